@@ -1,0 +1,169 @@
+Prowler-LSC design review
+=========================
+
+The plan was reviewed before design work by reading the requirements and the
+plan and working concrete cases through them. A second review of the plan
+followed, with cases found by reading alone. Each finding below has its
+failing case, its severity, the fix (or the reason for none) and the bench run
+or layout run that covers it. Bench runs are named by their ``+test=`` value in
+``tb/lsc_tb.sv``. A row whose cover is not yet passing says so in the Status
+column.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - One configuration copy at frame start serves two overlapping frames. The
+       last output lines of frame *f* are made after ``vid_frame_start`` of
+       frame *f* + 1, so a ratio change resamples them with the new step.
+     - medium
+     - Snapshot of the whole set at ``vid_frame_start``, used by the output
+       side from the same frame's first output line.
+     - ``ahb`` (frames case, back-to-back frames with a change written right
+       after a frame start)
+     - open
+   * - R2
+     - Four-tap Lagrange weights at phase 1/2 are (-1/16, 9/16, 9/16, -1/16),
+       so a line (1023, 0) bins to 575 and not 512.
+     - medium
+     - ``H_TAPS`` is 2 or 4. At ``H_STEP`` = 0x2000 the weights are
+       (0, 1/2, 1/2, 0).
+     - ``binning``, against the model's exact average
+     - open
+   * - R3
+     - Negative weights overshoot at a full-scale edge, -40 or 1079, which wraps
+       at the degamma address.
+     - medium
+     - The resampler saturates to 0..1023.
+     - ``upscale`` with full-scale edges
+     - open
+   * - R4
+     - A synchronizer on ``ahb_hresetn`` makes the first transfer after its
+       release end OKAY while the slave is still in reset. The write is lost.
+     - high
+     - ``ahb_hresetn`` is used as delivered in ``hclk``, and synchronized only
+       toward ``pclk``.
+     - ``resets``, access in the first cycle after each reset
+     - open
+   * - R5
+     - A table access while ``prst_n`` is low hangs the bus, or ends OKAY with
+       the write dropped.
+     - high
+     - A synchronized pixel-ready flag ends such an access with ERROR.
+     - ``resets``, table access during ``prst_n`` and ``prst_n`` during a
+       waiting access
+     - open
+   * - R6
+     - The partition's cell ceiling was read as 16,000, too low for four taps.
+     - none
+     - No change. The partition's ceiling is 48,000 and the top's 16,000.
+     - not applicable
+     - closed
+   * - R7
+     - With gapless output lines no table cycle is free, so an AHB table read
+       waits a whole frame.
+     - medium
+     - The resampler leaves one cycle free at every output line start.
+     - ``upscale``, table reads during continuous 2x video with the wait bound
+       asserted
+     - open
+   * - R8
+     - An asynchronous reset moves table pins inside the macro's setup and hold
+       window, and an always-on table is corrupted.
+     - medium
+     - Partition reset made by ``pclk`` flops, a top register before every
+       table pin, no asynchronous reset on pin registers or on the AHB side's
+       table address and data.
+     - ``resets``, each reset during table writes at several phases, tables
+       read back
+     - open
+   * - R9
+     - The cell ceilings are twice the plan, so an oversized netlist would still
+       pass the size check.
+     - high
+     - No change to the ceilings. The outline and the utilization check hold
+       the floorplan.
+     - floorplan check in CI, utilization of both levels
+     - open
+   * - R10
+     - TopMetal2 over the L carried only VDD, so VSS taps in the south and east
+       had no strap and the two grounds were apart.
+     - high
+     - VDD and VSS interleaved over the L, VDD_SW and VSS over the partition,
+       each tap on a strap of its own net.
+     - sign-off grid, LVS and IR at both levels, TopMetal2 spacing check
+     - open
+   * - R11
+     - A column of three line buffers leaves 111 um for pin channels that need
+       about 160 um, and global routing fails.
+     - medium
+     - Two macro rows with pins toward the middle, with a gap at mid-south for
+       the clock and lookup pins.
+     - placement and global route of ``lsc_sw`` with no overflow
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - ``prst_n`` falls just before an edge while an AHB table write is
+       granted. It clears the grant asynchronously, the unreset pin registers
+       take write enable with a mixed address, and an unrelated entry is
+       overwritten.
+     - high
+     - The table logic that feeds the pin registers is reset synchronously,
+       from ``prst_n`` synchronized on both edges. The partition's reset and
+       the isolation enable change only on ``pclk`` edges.
+     - ``resets`` and ``resets_sweep``, reset in each cycle of a table write,
+       whole table read back
+     - open
+   * - S2
+     - ``ahb_hresetn`` during a table write that waits on the ``pclk`` side.
+       The first transfer after the reset reloads the address and data
+       registers, and the old request writes D1 at A2.
+     - high
+     - The address and data registers are held, and the first transfer waits,
+       until a synchronized flag shows no request pending in ``pclk``. The
+       flag's synchronizer resets to busy.
+     - ``resets``, ``ahb_hresetn`` with a write pending, new write in the
+       first cycle after
+     - open
+   * - S3
+     - Configuration copied at two points from live registers. Software writes
+       just after frame *N* starts, and frame *N* runs with the old width and
+       the new ratio.
+     - high
+     - One coherent snapshot of the whole set at ``vid_frame_start``, loaded
+       into the output side at the same frame's first output line.
+     - ``ahb`` (frames case)
+     - open
+   * - S4
+     - Input enable changed only at ``vid_frame_start``, so standby entry after
+       the last frame never sees the input disabled, and a mid-frame reset
+       leaves the source stuck.
+     - medium
+     - A cleared enable applies at once between frames. ``pwr_sw_idle`` needs
+       both ready outputs low. After reset or enable the ports take and drop
+       words until a frame start.
+     - ``standby``
+     - open

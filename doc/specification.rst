@@ -1,0 +1,469 @@
+Prowler-LSC specification
+=========================
+
+Prowler-LSC is the pixel-binning scaler of a microLED wall receiving card. It
+takes 30-bit RGB video and a per-LED coefficient stream, resamples each source
+line onto the LED lattice, linearizes each color through a degamma table,
+applies a per-LED 3x3 color matrix, dithers the result to 10 bits and maps it
+through a pulse-width table to the 16-bit PWM counts that the driver serializer
+sends to the LEDs. It runs at 103 MHz on ``pclk`` and is configured over a
+32-bit AHB-Lite port on ``hclk``. Ports and registers are listed in the
+Prowler-LSC interface document. This document says what the block computes and
+when.
+
+Levels and supplies
+-------------------
+
+=========  =====================================================================  ===========
+Level      Contents                                                               Supply
+=========  =====================================================================  ===========
+``lsc_sw`` Video input, line buffers, resampler, coefficient input, calibration,  VDD_SW
+           dither, BIST fan-out. Hardened partition in the northwest.
+``lsc_top``AHB slave and registers, crossings, timing generator, tables, output   VDD
+           stage, clamps, reset synchronizers, BIST port, instance ``u_sw``.
+=========  =====================================================================  ===========
+
+VDD_SW is switched off by the board in standby. Everything that must survive
+standby (registers, tables, timing, output) is in VDD.
+
+Data path
+---------
+
+Each output line of ``DST_WIDTH`` LEDs goes through these stages in order.
+
+========================  ===========  ====================================================
+Stage                     Unit         Result per pixel
+========================  ===========  ====================================================
+Source line storage       linebuf      30-bit source pixels of the two rows needed
+Vertical filter           resample     Three 14-bit colors (sixteenths of a code)
+Horizontal filter         resample     Three 10-bit codes, rounded and saturated
+Degamma lookup            tables       Three 16-bit linear values
+Color matrix              calib        Three 16-bit linear values
+Dither                    dither       Three 10-bit codes
+PWM lookup                tables       Three 16-bit PWM counts
+Output register           output       ``ser_data``
+========================  ===========  ====================================================
+
+Throughput is one output pixel per cycle. When the horizontal step is above
+1.0, the resampler reads one source pixel per cycle and so gives one output
+pixel every ``H_STEP`` / 4096 cycles on average.
+
+Number formats
+--------------
+
+=========================  ==========================================================
+Quantity                   Format
+=========================  ==========================================================
+Source color               Unsigned 10 bits, 0 to 1023.
+Step (``H_STEP``,          Unsigned Q2.12. 4096 is 1.0. Range 0x0800 (0.5, 2x upscale)
+``V_STEP``)                to 0x2000 (2.0, 2x2 binning).
+Position                   Signed Q12.12 (24 bits).
+Phase                      Bits 11:8 of the position, 0 to 15 (sixteenths).
+Vertical weights           Unsigned, in sixteenths, 16 - phase and phase.
+Horizontal weights         Signed, in 1/256, four taps or two.
+Degamma and matrix output  Unsigned 16 bits, linear.
+Coefficient word           64 bits per LED, see Color matrix.
+Dither error               Unsigned 6 bits per color, 0 to 63.
+Stored next-line error     Unsigned 10 bits per color, 0 to 567.
+PWM count                  Unsigned 16 bits.
+=========================  ==========================================================
+
+A right shift is arithmetic (floor). ``clamp(v, a, b)`` is ``min(max(v, a), b)``.
+
+Video input
+-----------
+
+A frame is ``SRC_HEIGHT`` lines of ``SRC_WIDTH`` pixels. The first pixel of a
+frame carries ``vid_frame_start`` and the last pixel of every line carries
+``vid_line_end``. The input copies ``SRC_WIDTH`` and ``SRC_HEIGHT``, and all
+other frame fields (see Configuration), at the pixel that carries
+``vid_frame_start``.
+
+The input has three states.
+
+==============  ==============================================================
+State           Behavior
+==============  ==============================================================
+Disabled        ``vid_ready`` low. Entered at reset, and when ``IN_EN`` is low
+                while waiting for a frame or at the end of a frame.
+Waiting         ``vid_ready`` high. Pixels are taken and dropped until one
+                carries ``vid_frame_start``. Entered when ``IN_EN`` is high in
+                Disabled, and after the last line of a frame.
+Receiving       Pixels are written to the line buffers. ``vid_ready`` falls
+                while no buffer is free, while a short line is padded, and on a
+                frame-start pixel until the previous frame's first output line
+                has started.
+==============  ==============================================================
+
+Line-length errors are handled so that every stored line has exactly
+``SRC_WIDTH`` pixels.
+
+* A line that ends (``vid_line_end``) before ``SRC_WIDTH`` pixels is padded
+  with copies of its last pixel, one per cycle, with ``vid_ready`` low.
+* A line that reaches ``SRC_WIDTH`` pixels without ``vid_line_end`` ends
+  there. Later pixels are dropped up to and including the next one with
+  ``vid_line_end``.
+* ``vid_frame_start`` on a pixel other than the first of a frame is ignored.
+
+Each of these raises ``src_err_event`` once and sets ``STATUS.SRC_ERR``. After
+``SRC_HEIGHT`` lines the input goes to Waiting, or to Disabled if ``IN_EN`` is
+low.
+
+Line buffers
+------------
+
+Three 1024 x 32 macros hold source rows in turn: row *n* of the stream goes to
+buffer *n* mod 3, counted from the partition's reset. Bits 29:0 hold the pixel
+as received and bits 31:30 are zero. A row is read only once complete. A buffer
+is written again only when no output line that is pending or in progress needs
+the row that it holds. Rows that no output line of their frame needs are
+written and never read.
+
+Resampler
+---------
+
+Output line *k* of a frame (0 to ``DST_HEIGHT`` - 1) and output pixel *x*
+(0 to ``DST_WIDTH`` - 1) take their source positions from
+
+.. code-block:: text
+
+   vpos = (V_STEP >> 1) - 2048 + k * V_STEP        (Q12.12, signed)
+   hpos = (H_STEP >> 1) - 2048 + x * H_STEP
+   j0 = vpos >> 12      vph = (vpos >> 8) & 15
+   i0 = hpos >> 12      hph = (hpos >> 8) & 15
+
+so that pixel centers line up (at 2.0, output pixel *x* sits between source
+pixels 2 *x* and 2 *x* + 1). Rows and columns outside the frame repeat its
+edge: ``row(j) = clamp(j, 0, SRC_HEIGHT - 1)`` and
+``col(i) = clamp(i, 0, SRC_WIDTH - 1)``.
+
+The vertical filter gives, for each color and column *c*,
+
+.. code-block:: text
+
+   V(c) = (16 - vph) * P[row(j0)][c] + vph * P[row(j0 + 1)][c]
+
+Row ``row(j0 + 1)`` is needed only when ``vph`` is not zero. At ratio 1 each
+output line therefore needs exactly one source row, which keeps frames back to
+back at full rate.
+
+The horizontal filter has ``H_TAPS`` taps (parameter of ``lsc_resample``, 2 or 4).
+
+.. code-block:: text
+
+   H_TAPS = 2:  taps i0, i0+1           weights 256 - 16*hph, 16*hph
+   H_TAPS = 4:  taps i0-1, i0, i0+1, i0+2   weights W4[hph][0..3]
+                except when H_STEP = 0x2000: weights 0, 256 - 16*hph, 16*hph, 0
+
+   acc = sum over taps of weight * V(col(tap))
+   out = clamp((acc + 2048) >> 12, 0, 1023)
+
+``W4`` holds cubic Lagrange weights at ``t = hph / 16`` for the taps at -1, 0,
+1 and 2, each rounded to the nearest 1/256 (half away from zero), with the
+weight of tap 0 then set so that the four sum to 256. The generator of the
+table in the RTL and in the reference model is ``model/gen_weights.py``. At
+``H_STEP`` = 0x2000 the phase is always 8 and the weights are 1/2 and 1/2, so
+2x2 binning gives exactly ``(a + b + c + d + 2) >> 2`` with either tap count.
+Negative weights can push ``acc`` below 0 or above 1023 x 4096, and the
+saturation keeps such pixels at 0 or 1023 (no wrap into the degamma address).
+
+The resampler starts an output line when its rows are complete (and, with
+``CAL_EN``, its coefficient bank, see below). Between the last pixel of one line
+and the first pixel of the next it leaves at least one cycle with no pixel.
+That gap passes through the pipeline unchanged and gives each table one free
+cycle per output line for an AHB access.
+
+Tables
+------
+
+Six 1024 x 16 macros in VDD hold the degamma tables (R, G, B) and the PWM
+tables (R, G, B). The degamma address is the resampled code of its color; the
+PWM address is the dithered code. Software loads them over AHB. The tables
+have no reset and keep their contents in standby.
+
+A lookup takes exactly 4 ``pclk`` edges from the partition's address register
+to the partition's data register:
+
+=====  ================================================================
+Edge   Action
+=====  ================================================================
+0      The partition registers ``dg_valid`` and ``dg_addr_*``.
+1      The top's address register takes them (through the clamp).
+2      The macro reads.
+3      The top's data register takes the macro output.
+4      The partition registers ``dg_rdata_*``.
+=====  ================================================================
+
+The PWM lookup has the same edges 0 to 3, and edge 4 is the ``ser_*``
+register. Only the top's address register drives a table's pins. Its data
+input is chosen each cycle: the pipeline's lookup when ``dg_valid`` (or
+``pwm_valid``) is high, else a waiting AHB access. The logic that feeds these
+registers is reset synchronously, from ``prst_n`` synchronized on both edges,
+and the partition's reset and the isolation enable both change only on
+``pclk`` edges. So no reset or isolation change can alter a table pin within a
+cycle.
+
+Coefficient input
+-----------------
+
+A coefficient line is ``DST_WIDTH`` words, one per LED in order. The first word
+of a frame's line 0 carries ``coef_frame_start`` and the last word of each line
+carries ``coef_line_end``. The port copies ``DST_WIDTH`` and ``DST_HEIGHT`` at
+each ``coef_frame_start``.
+
+Two 512 x 64 banks alternate. The port writes line *n* into bank *n* mod 2,
+counted from the partition's reset, while the color matrix reads the other.
+A bank is free again once the output line that used it has passed the color
+matrix. With ``CAL_EN``, output line *k* of a frame takes the next complete
+bank in order and does not start before that bank is complete. Without
+``CAL_EN`` no bank is used and the coefficient port is not waited for.
+
+The port has the same Disabled, Waiting and Receiving states as the video
+input, driven by ``IN_EN`` and ``coef_frame_start``. It leaves Disabled only
+for Waiting, so after a reset or an enable it drops words up to the next
+``coef_frame_start``, and it enters Disabled only at a line end. Length errors
+are handled like those of video, except that a short line is completed with
+zero words (those LEDs show black). A coefficient line count runs from 0 at
+each ``coef_frame_start`` to ``DST_HEIGHT`` - 1. ``coef_frame_start`` on a line
+whose count is not 0, or its absence on a line whose count is 0, raises
+``coef_err_event``, and the count restarts at the marker. Banks are still
+paired with output lines in arrival order.
+
+Color matrix
+------------
+
+The coefficient word of an LED holds
+
+==========  =========  ==============================================
+Bits        Field      Format
+==========  =========  ==============================================
+10:0        ``gR``     unsigned, 2^-11 (0 to 2047/2048)
+21:11       ``gG``     unsigned, 2^-11
+32:22       ``gB``     unsigned, 2^-11
+37:33       ``RG``     signed two's complement, 2^-7 (-16/128 to 15/128)
+42:38       ``RB``     signed, 2^-7
+47:43       ``GR``     signed, 2^-7
+52:48       ``GB``     signed, 2^-7
+57:53       ``BR``     signed, 2^-7
+62:58       ``BG``     signed, 2^-7
+63          reserved   ignored
+==========  =========  ==============================================
+
+With ``CAL_EN`` high, for degamma outputs R, G and B (16 bits each):
+
+.. code-block:: text
+
+   R' = clamp((gR*R + 16*(RG*G + RB*B) + 1024) >> 11, 0, 65535)
+   G' = clamp((gG*G + 16*(GR*R + GB*B) + 1024) >> 11, 0, 65535)
+   B' = clamp((gB*B + 16*(BR*R + BG*G) + 1024) >> 11, 0, 65535)
+
+With ``CAL_EN`` low, R' = R, G' = G and B' = B.
+
+Dither
+------
+
+The dither reduces each 16-bit color C of output line *y* (0 at the frame's
+first line) to a 10-bit code q, carrying the error along the line and to the
+next line with Floyd-Steinberg weights, plus a temporal offset that depends on
+the frame index *f* (``frame_index``, sampled at the frame's first pixel).
+
+.. code-block:: text
+
+   toff  = {-24, 8, -8, 24}[f]
+   above = 0 if y = 0, else S[x] stored by line y-1
+   left  = 0 if x = 0, else (7 * e[x-1]) >> 4
+   v     = C + (above >> 4) + left + toff
+   q, e  = 0, 0                 if v < 0
+           1023, 63             if v > 65535
+           v >> 6, v & 63       otherwise
+   S[x]  = 3*e[x+1] + 5*e[x] + e[x-1]   (e[-1] = e[DST_WIDTH] = 0)
+
+``S`` is kept for all three colors (10 bits each) in the 512 x 32 two-port
+macro, bits 9:0 R, 19:10 G, 29:20 B. The first line of a frame reads no stored
+value, so the macro's contents after power-up are never used. The along-line
+error (``left``) of one pixel feeds the next pixel in the following cycle.
+
+With ``DITHER_EN`` low, q = C >> 6 and nothing is stored or offset.
+
+Output stage and timing
+-----------------------
+
+The output stage is live when ``OUT_EN`` is high and isolation is off, and
+blank otherwise. It only changes state at a line start.
+
+* Live: every pipeline pixel is sent, with ``ser_line_start`` from
+  ``pwm_line_start`` and ``ser_subframe_start`` from ``pwm_frame_start``.
+  Nothing is sent while the pipeline has no line.
+* Blank: a blank line starts ``LINE_PERIOD`` cycles after the last line start
+  sent, live or blank. It is ``DST_WIDTH`` pixels of zero counts in
+  consecutive cycles, with ``ser_line_start`` on the first. Blank lines are
+  counted from 0 on entering blank, modulo ``DST_HEIGHT``, and line 0 carries
+  ``ser_subframe_start``. Pipeline pixels are dropped.
+
+Live to blank happens at the first line start, live or blank, after the output
+is required to blank. A pipeline line that starts then is dropped. Blank to
+live happens at a pipeline pixel that carries ``pwm_frame_start`` while the
+output is required to be live. A blank line in progress then ends early. The
+output is blank after ``prst_n``.
+
+``lsc_timing`` keeps the blank-line counters and the frame index. The frame
+index counts the ``pwm_frame_start`` markers that reach the top, modulo 4, from
+0 at ``prst_n``. The dither of a frame therefore uses the number of frames
+dithered before it since ``prst_n``, modulo 4. Standby and the partition's
+reset do not clear it.
+
+Configuration
+-------------
+
+Software writes the registers in ``hclk``. The whole set (``CTRL``,
+``SRC_SIZE``, ``DST_SIZE``, ``H_STEP``, ``V_STEP``, ``LINE_PERIOD``) crosses
+to ``pclk`` together, through a four-phase handshake whose ``hclk`` side holds
+a copy of the set that has no reset and is only loaded between handshakes. The
+``pclk`` side keeps the last set received (the staging set, in VDD). A new set
+is sent after every register write, after ``ahb_hresetn``, and when
+``PCLK_READY`` rises after ``prst_n``.
+
+The pixel side uses the staging set at three points.
+
+==============================  ==============================================
+Point                           Fields
+==============================  ==============================================
+Continuously                    ``IN_EN`` (see Video input), ``OUT_EN``,
+                                ``LINE_PERIOD`` and the blank-line sizes
+                                (at line starts)
+``vid_frame_start``             All fields into the frame's snapshot. The
+                                input uses ``SRC_WIDTH`` and ``SRC_HEIGHT`` at
+                                once.
+The frame's first output line   The resampler, matrix and dither take
+                                ``H_STEP``, ``V_STEP``, ``DST_WIDTH``,
+                                ``DST_HEIGHT``, ``SRC_*``, ``CAL_EN`` and
+                                ``DITHER_EN`` from the frame's snapshot.
+==============================  ==============================================
+
+The last output lines of frame *f* are made after ``vid_frame_start`` of frame
+*f* + 1 (at ratio 1, up to two lines later). Because the frame's snapshot is
+taken whole at its own ``vid_frame_start`` and used only from its own first
+output line, each frame is processed with one set. A frame-start pixel waits
+(``vid_ready`` low) while the previous frame's snapshot has not yet been taken
+by its first output line.
+
+Resets
+------
+
+==================  ====================================  ===========================================
+Reset               Clears                                Minimum length
+==================  ====================================  ===========================================
+``prst_n``          Every ``pclk`` register of VDD except  8 ``pclk`` cycles and 4 ``hclk`` cycles,
+                    table contents and BIST port           so that ``PCLK_READY`` falls at the
+                    registers. Also resets the partition.  ``hclk`` side and a waiting access ends.
+``ahb_hresetn``     Every ``hclk`` register except the     4 ``hclk`` cycles (8 ``pclk`` cycles), so
+                    table request's address and data and   that the crossing synchronizers in both
+                    the configuration copy being sent.     directions are flushed.
+``pwr_sw_rst_n``    The partition (``sw_rst_n``).          4 ``pclk`` cycles.
+==================  ====================================  ===========================================
+
+``prst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, except in the table logic, which uses a copy synchronized on
+both edges. ``ahb_hresetn`` is used as delivered in ``hclk``, and a
+synchronizer carries it to ``pclk`` flops only. ``sw_rst_n`` is low while
+``prst_n`` or ``pwr_sw_rst_n`` is low, and is made by ``pclk`` flops, so it is
+asserted and released on a ``pclk`` edge. With ``scan_mode`` high the
+synchronizers are bypassed and the ports reset the registers directly.
+
+No port takes a transfer while the logic behind it is in reset: ``vid_ready``
+and ``coef_ready`` are low during ``sw_rst_n``, and an AHB table access ends
+with ERROR while ``PCLK_READY`` is low. Register accesses need only ``hclk``
+and are taken in the first cycle after ``ahb_hresetn`` rises. A table access
+in that cycle is accepted and waits until the ``pclk`` side has finished any
+request from before the reset.
+
+Standby
+-------
+
+Standby entry:
+
+1. Software clears ``IN_EN`` and waits for ``STATUS.SW_IDLE``.
+2. The power controller raises ``pwr_iso_en``. After two ``pclk`` edges the
+   clamps hold every partition output at 0, the partition's clock stops, and
+   ``pwr_sw_idle`` stays high. The output goes blank at the next line start.
+3. At least 4 ``pclk`` cycles later it asserts ``pwr_sw_rst_n`` and switches
+   VDD_SW off.
+
+Standby exit:
+
+1. The power controller switches VDD_SW on and, after the supply settles,
+   releases ``pwr_sw_rst_n`` (low for at least 4 ``pclk`` cycles with the
+   clock running, so it lowers ``pwr_iso_en`` no sooner than 4 cycles after).
+2. It lowers ``pwr_iso_en``. The partition's clock restarts with the partition
+   in its reset state.
+3. Software sets ``IN_EN`` (if it was cleared). The input waits for a frame
+   start, and the output returns to live at the first frame.
+
+Registers, tables, the timing generator and the frame index are kept. The
+next line buffer row and coefficient bank are 0 again.
+
+BIST
+----
+
+The chip's test controller reaches each macro's BIST pins through the BIST
+port. The port registers (no reset) drive the selected macro's ``*_BIST_EN``
+and its BIST control, address, data and mask pins, and the read data returns
+through the macro's read register and one multiplexer register per level to
+``bist_dout``, with a fixed latency of 5 cycles. The BIST clock pins are tied
+to the macro's clock. Each macro wrapper ties ``*_DLY`` to 1.
+
+Scan
+----
+
+Every flop is a scan flop, stitched after placement into chains of at most 400
+flops, each within one level, one supply and one clock. Clock gates
+(``sg13g2_slgcp_1``) take ``scan_en`` on their test enable. With
+``scan_mode`` high, reset synchronizers are bypassed and the partition's clock
+gate is enabled. ``scan_out`` is tied low in the RTL and driven by the chains
+once stitched.
+
+Floorplan and clocking
+----------------------
+
+.. code-block:: text
+
+    north: vid_* (west)              coef_* (east)
+   +-----------------------------------------------------------+---------+
+   |  LB0    LB1    LB2    coef bank 0      (R0, pins south)    |         |
+   |  resampler       calibration        dither    lsc_sw       |  east   |
+   |  coef bank 1   [clock, lookup pins]   error   (VDD_SW)     |  leg    |
+   +------------------------------(MX, pins north)--------------+ output  |
+   | AHB, regs,  DG0 DG1 DG2            PWM0 PWM1 PWM2            timing  |
+   | pclk in (SW)      tables face north, clamps between                   |
+   +----------------------------------------------------------------------+
+    south: ahb_*, pwr_*, scan_*, bist_*                      east: ser_*
+
+The die is 2560 x 1600 um (1.6:1) with a 30 um core inset. The partition
+(2120 x 1120 um) sits in the northwest, and VDD fills the L along the south
+and east edges. ``pclk`` enters at the southwest corner, runs east along the
+south strip and up the east leg, and reaches the partition at the middle of its
+south edge.
+
+=============================================  ===================================
+Figure                                         Derivation
+=============================================  ===================================
+Macro area                                     3 x 0.1402 + 2 x 0.1501 + 0.1507
+                                               + 6 x 0.0797 = 1.349 mm2
+Core area                                      2500 x 1540 um = 3.850 mm2
+Logic area at 53 %                             0.53 x 3.850 - 1.349 = 0.692 mm2
+Partition north row                            3 x 416.64 + 784.48 = 2034 of 2120 um
+Partition south row                            784.48 + 685.49 = 1470 um, 650 um gap
+Partition core between rows                    1120 - 336.5 - 219.8 = 564 um
+SRAM read margin                               9.708 - 0.3 - 1.05 x 7.55 = 1.48 ns
+                                               for wire, setup and skew
+Table lookup                                   4 edges, one register per cycle
+Throughput at ratio 1                          512 pixels + 1 free cycle + about
+                                               4 cycles of line turnaround, under 528
+Table access wait                              at most one line, 528 cycles (5.1 us)
+Static drop per level                          2 % at 1.25 x power is 1.6 % at power,
+                                               0.8 % for each level
+=============================================  ===================================
+
+The ``pclk`` insertion delay from the southwest corner to the furthest
+register (about 3 mm of trunk) is estimated at 2.2 to 2.8 ns against the
+3.0 ns limit, so the trunk is built and measured from the first layout.
