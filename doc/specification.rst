@@ -86,9 +86,12 @@ State           Behavior
 ==============  ==============================================================
 Disabled        ``vid_ready`` low. Entered at reset, and when ``IN_EN`` is low
                 while waiting for a frame or at the end of a frame.
-Waiting         ``vid_ready`` high. Pixels are taken and dropped until one
-                carries ``vid_frame_start``. Entered when ``IN_EN`` is high in
-                Disabled, and after the last line of a frame.
+Waiting         Pixels are taken and dropped until one carries
+                ``vid_frame_start``. Entered when ``IN_EN`` is high in
+                Disabled, and after the last line of a frame. ``vid_ready`` is
+                high, except while the previous frame's snapshot has not been
+                taken or the next row's buffer is not free, since the
+                registered ready cannot look at the offered pixel first.
 Receiving       Pixels are written to the line buffers. ``vid_ready`` falls
                 while no buffer is free, while a short line is padded, and on a
                 frame-start pixel until the previous frame's first output line
@@ -300,11 +303,18 @@ blank otherwise. It only changes state at a line start.
   counted from 0 on entering blank, modulo ``DST_HEIGHT``, and line 0 carries
   ``ser_subframe_start``. Pipeline pixels are dropped.
 
-Live to blank happens at the first line start, live or blank, after the output
-is required to blank. A pipeline line that starts then is dropped. Blank to
-live happens at a pipeline pixel that carries ``pwm_frame_start`` while the
-output is required to be live. A blank line in progress then ends early. The
-output is blank after ``prst_n``.
+Live to blank happens once the output is required to blank and the live line
+in progress is complete, that is ``DST_WIDTH`` pixels have been sent since its
+start, or no pipeline pixel has come for ``LINE_PERIOD`` cycles. A binned line
+can take twice ``DST_WIDTH`` cycles, so the blank timer alone never ends a
+live line. The first blank line then starts ``LINE_PERIOD`` cycles after the
+last line start sent, or at once if that time has passed. Pipeline lines that
+start after the switch are dropped. Blank to live happens at a pipeline pixel
+that carries ``pwm_frame_start`` while the output is required to be live. A
+blank line in progress then ends early. The output is blank after ``prst_n``,
+and its first blank line starts ``LINE_PERIOD`` cycles after the release. The
+blank-line period is the larger of ``LINE_PERIOD`` and ``DST_WIDTH`` + 2, and
+the blank line's width and count are taken at each blank line start.
 
 ``lsc_timing`` keeps the blank-line counters and the frame index. The frame
 index counts the ``pwm_frame_start`` markers that reach the top, modulo 4, from
