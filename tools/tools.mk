@@ -1,0 +1,19 @@
+# Team tools: synthesis, place and route, equivalence
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+EQUIV_EXE ?= eqcheck
+SYNTH_THREADS ?= 4
+EQUIV_THREADS ?= 4
+
+# Synthesis of one level: $(call synthesize,TOP,OUT_DIR,SDC,LIB_FILES,BLACKBOXES)
+synthesize = mkdir -p $(2) && \
+	RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(5)" SDC_FILE=$(3) SDC_DIR=/opt/signoff LIB_FILES="$(4)" \
+	LEF_FILES="$(TECH_LEF) $(SC_LEF)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_EXE) tools/synth.tcl $(1) $(2) 2>&1 | tee $(2)/1_synth.log
+
+# One layout stage: $(call layout,SCRIPT,LOG)
+layout = $(PNR_EXE) -threads $(NUM_CORES) -no_init -no_splash -exit $(1) 2>&1 | tee $(2)
+
+# Equivalence of a placed netlist with the RTL: $(call equiv,TOP,NETLIST,WORK_DIR,LIB_FILES,CLOCKS)
+equiv = tools/equiv.sh $(1) $(2) $(3) "$(4)" "$(5)"
