@@ -1,0 +1,4 @@
+# lsc_sw func mode
+
+set mode func
+source constraints/lsc_sw.sdc

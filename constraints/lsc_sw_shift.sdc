@@ -1,0 +1,4 @@
+# lsc_sw shift mode
+
+set mode shift
+source constraints/lsc_sw.sdc

@@ -1,0 +1,4 @@
+# lsc_top shift mode
+
+set mode shift
+source constraints/lsc_top.sdc

@@ -1,0 +1,68 @@
+# lsc_top macros
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+set site_width 0.48
+set row_height 3.78
+
+# Find the instances of one master, in name order
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap pair [lsort -index 0 $found] { lindex $pair 1 }
+}
+
+proc width_of {inst} {
+    expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc height_of {inst} {
+    expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+set partition [lindex [macros_of lsc_sw] 0]
+set tables [macros_of RM_IHPSG13_1P_1024x16_c2_bm_bist]
+if {$partition eq "" || [llength $tables] != 6} {
+    error "macros: expected the partition and 6 tables"
+}
+
+# Partition at the northwest, flush with the west core edge, below a 25 um channel for the north pins
+set north_channel 25.0
+set partition_y [expr {$core_lly + floor(($core_ury - $north_channel - [height_of $partition] - $core_lly) / $row_height) * $row_height}]
+place_macro -macro_name [$partition getName] -location [list $core_llx $partition_y] -orientation R0
+set partition_box [list $core_llx $partition_y [expr {$core_llx + [width_of $partition]}] [expr {$partition_y + [height_of $partition]}]]
+
+# Tables in the south strip, mirrored so their pins face the partition: degamma west, PWM east, centred
+# under the partition's lookup pins. The u_dg tables sort ahead of the u_pwm ones.
+set table_gap 9.6
+set table_width [width_of [lindex $tables 0]]
+set row_width [expr {6 * $table_width + 5 * $table_gap}]
+set lookup_x [expr {$core_llx + 1110.0}]
+set x [expr {$core_llx + round(($lookup_x - $row_width / 2 - $core_llx) / $site_width) * $site_width}]
+set tables_west $x
+foreach inst $tables {
+    place_macro -macro_name [$inst getName] -location [list $x $core_lly] -orientation MX
+    set x [expr {$x + $table_width + $table_gap}]
+}
+set tables_east [expr {$x - $table_gap}]
+set tables_top [expr {$core_lly + [height_of [lindex $tables 0]]}]
+
+# Keep-outs: 4.8 um beside each macro, which empties the gaps between tables, and 10.08 um above and below
+cut_rows -halo_width_x 4.8 -halo_width_y 10.08
+
+# Remove the rows of the north channel, which carries wires only
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] >= [lindex $partition_box 3] * $dbu} {
+        odb::dbRow_destroy $row
+    }
+}
+puts "macros: partition at $partition_box, tables from $tables_west to $tables_east"
