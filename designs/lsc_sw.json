@@ -51,7 +51,18 @@
     "seconds": 40,
     "instance": "dut.u_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +h_taps=4",
+      "+test=binning +h_taps=4",
+      "+test=upscale +h_taps=4",
+      "+test=stalls +h_taps=4",
+      "+test=ahb +h_taps=4",
+      "+test=resets +h_taps=4",
+      "+test=resets_sweep +h_taps=4",
+      "+test=standby +h_taps=4",
+      "+test=errors +h_taps=4",
+      "+test=bist +h_taps=4",
+      "+test=stalls +seed=2 +h_taps=4",
+      "+test=resets_sweep +seed=2 +h_taps=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -224,7 +224,10 @@ bank in order and does not start before that bank is complete. Without
 The port has the same Disabled, Waiting and Receiving states as the video
 input, driven by ``IN_EN`` and ``coef_frame_start``. It leaves Disabled only
 for Waiting, so after a reset or an enable it drops words up to the next
-``coef_frame_start``, and it enters Disabled only at a line end. Length errors
+``coef_frame_start``. Once ``IN_EN`` is low it enters Disabled at once from
+Waiting, or from Receiving at the end of the coefficient frame (after line
+``DST_HEIGHT`` - 1), so that the output lines of a frame already started still
+get their banks. Length errors
 are handled like those of video, except that a short line is completed with
 zero words (those LEDs show black). A coefficient line count runs from 0 at
 each ``coef_frame_start`` to ``DST_HEIGHT`` - 1. ``coef_frame_start`` on a line

@@ -30,7 +30,8 @@ module lsc_ahb (
   output logic [15:0] table_wdata,
   input  logic        table_busy,
   input  logic        table_ack,
-  input  logic [15:0] table_rdata
+  input  logic [15:0] table_rdata,
+  input  logic        scan_en
 );
 
   typedef enum logic [1:0] {
@@ -66,6 +67,8 @@ module lsc_ahb (
   logic        busy_sync;
   logic        ack_sync;
   logic        table_free;
+  logic        request_load;
+  logic        request_clk;
 
   // Decode the address phase
   assign accept       = ahb_hsel & ahb_hready & ahb_htrans[1];
@@ -132,7 +135,8 @@ module lsc_ahb (
     .pclk_ready  (ready_sync),
     .read_data   (reg_read_data),
     .cfg_write   (cfg_write),
-    .cfg_set     (cfg_set)
+    .cfg_set     (cfg_set),
+    .scan_en     (scan_en)
   );
 
   assign table_free = ready_ok & ~busy_sync & ~ack_sync;
@@ -214,13 +218,20 @@ module lsc_ahb (
   end
 
   // Hold the request without reset so a reset never changes it mid-transfer
-  always_ff @(posedge hclk) begin
-    if (state == ISSUE && ready_sync && table_free) begin
-      table_select  <= phase_select;
-      table_address <= phase_address;
-      table_write   <= phase_write;
-      table_wdata   <= ahb_hwdata[15:0];
-    end
+  assign request_load = (state == ISSUE) && ready_sync && table_free;
+
+  lsc_clock_gate u_request_gate (
+    .clk     (hclk),
+    .en      (request_load),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    table_select  <= phase_select;
+    table_address <= phase_address;
+    table_write   <= phase_write;
+    table_wdata   <= ahb_hwdata[15:0];
   end
 
 endmodule

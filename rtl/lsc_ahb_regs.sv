@@ -15,7 +15,8 @@ module lsc_ahb_regs (
   input  logic        pclk_ready,
   output logic [31:0] read_data,
   output logic        cfg_write,
-  output logic [85:0] cfg_set
+  output logic [85:0] cfg_set,
+  input  logic        scan_en
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4C530001;
@@ -56,6 +57,7 @@ module lsc_ahb_regs (
   logic        write_h_step;
   logic        write_v_step;
   logic        write_line_period;
+  logic        config_clk;
 
   // Decode writes
   assign write_ctrl        = write_en & (write_index == 3'd1);
@@ -116,7 +118,17 @@ module lsc_ahb_regs (
   assign src_error_next   = src_event | (src_error & ~(write_status & wdata[0]));
   assign coef_error_next  = coef_event | (coef_error & ~(write_status & wdata[1]));
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // Clock the configuration fields only on a write to one of them
+  // The gate also opens while the reset is asserted. A simulator applies a
+  // reset that is low from time zero only at a clock edge, so keep that edge.
+  lsc_clock_gate u_config_gate (
+    .clk     (hclk),
+    .en      (cfg_write | ~hresetn),
+    .test_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge hresetn) begin
     if (!hresetn) begin
       ctrl        <= 4'h0;
       src_width   <= 11'h100;
@@ -126,8 +138,6 @@ module lsc_ahb_regs (
       h_step      <= 14'h1000;
       v_step      <= 14'h1000;
       line_period <= 12'h210;
-      src_error   <= 1'b0;
-      coef_error  <= 1'b0;
     end else begin
       ctrl        <= ctrl_next;
       src_width   <= src_width_next;
@@ -137,8 +147,16 @@ module lsc_ahb_regs (
       h_step      <= h_step_next;
       v_step      <= v_step_next;
       line_period <= line_period_next;
-      src_error   <= src_error_next;
-      coef_error  <= coef_error_next;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      src_error  <= 1'b0;
+      coef_error <= 1'b0;
+    end else begin
+      src_error  <= src_error_next;
+      coef_error <= coef_error_next;
     end
   end
 

@@ -28,7 +28,9 @@ module lsc_calib (
   // Result, seven edges after the degamma lookup
   output logic [15:0] cal_r,
   output logic [15:0] cal_g,
-  output logic [15:0] cal_b
+  output logic [15:0] cal_b,
+
+  input  logic        scan_en
 );
 
   logic [15:0]        color_in [3];
@@ -53,6 +55,11 @@ module lsc_calib (
 
   logic signed [17:0] scaled [3];
   logic [15:0]        matrix [3];
+
+  logic               matrix_product_clk;
+  logic               matrix_sum_clk;
+  logic               bypass_product_clk;
+  logic               bypass_sum_clk;
 
   // Read the LED's word from its line's bank
   assign rd_en        = request_valid & request_cal_en;
@@ -98,25 +105,65 @@ module lsc_calib (
   assign first_other[2]  = color_in[0];
   assign second_other[2] = color_in[1];
 
+  // Clock only the branch that the pixel uses. The matrix result is taken
+  // only with its enable and the bypass only without, so both stay exact.
+  lsc_clock_gate u_matrix_product_gate (
+    .clk     (pclk),
+    .en      (enable_in),
+    .test_en (scan_en),
+    .gclk    (matrix_product_clk)
+  );
+
+  lsc_clock_gate u_matrix_sum_gate (
+    .clk     (pclk),
+    .en      (enable_product),
+    .test_en (scan_en),
+    .gclk    (matrix_sum_clk)
+  );
+
+  lsc_clock_gate u_bypass_product_gate (
+    .clk     (pclk),
+    .en      (~enable_in),
+    .test_en (scan_en),
+    .gclk    (bypass_product_clk)
+  );
+
+  lsc_clock_gate u_bypass_sum_gate (
+    .clk     (pclk),
+    .en      (~enable_product),
+    .test_en (scan_en),
+    .gclk    (bypass_sum_clk)
+  );
+
   // Multiply, the gain split in two 8-bit halves of the color
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge matrix_product_clk) begin
     for (int c = 0; c < 3; c++) begin
       product_low[c]    <= gain[c] * color_in[c][7:0];
       product_high[c]   <= gain[c] * color_in[c][15:8];
       product_first[c]  <= cross_first[c] * $signed({1'b0, first_other[c]});
       product_second[c] <= cross_second[c] * $signed({1'b0, second_other[c]});
-      color_product[c]  <= color_in[c];
+    end
+  end
+
+  always_ff @(posedge bypass_product_clk) begin
+    for (int c = 0; c < 3; c++) begin
+      color_product[c] <= color_in[c];
     end
   end
 
   // Add the terms and the rounding constant
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge matrix_sum_clk) begin
     for (int c = 0; c < 3; c++) begin
       sum[c] <= $signed({10'd0, product_low[c]})
               + $signed({2'd0, product_high[c], 8'd0})
               + ($signed({{3{product_first[c][21]}}, product_first[c], 4'd0}))
               + ($signed({{3{product_second[c][21]}}, product_second[c], 4'd0}))
               + 29'sd1024;
+    end
+  end
+
+  always_ff @(posedge bypass_sum_clk) begin
+    for (int c = 0; c < 3; c++) begin
       color_sum[c] <= color_product[c];
     end
   end

@@ -7,7 +7,8 @@ module lsc_cfg_cdc (
   input  logic [85:0] reg_set,
   input  logic        pclk,
   input  logic        prst_n,
-  output logic [85:0] stage_set
+  output logic [85:0] stage_set,
+  input  logic        scan_en
 );
 
   localparam logic [85:0] STAGE_RESET = {12'h210, 14'h1000, 14'h1000, 10'h100, 10'h100, 11'h100, 11'h100, 4'h0};
@@ -19,6 +20,9 @@ module lsc_cfg_cdc (
   logic        request_sync;
   logic        acknowledge;
   logic        load_copy;
+  logic        load_stage;
+  logic        copy_clk;
+  logic        stage_clk;
 
   // Load the copy only between handshakes
   assign load_copy = pending & ~request & ~acknowledge_sync;
@@ -38,10 +42,15 @@ module lsc_cfg_cdc (
   end
 
   // Hold the copy without reset so a reset never changes it mid-transfer
-  always_ff @(posedge hclk) begin
-    if (load_copy) begin
-      copy_set <= reg_set;
-    end
+  lsc_clock_gate u_copy_gate (
+    .clk     (hclk),
+    .en      (load_copy),
+    .test_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_set <= reg_set;
   end
 
   // Start busy so nothing loads before the pixel side is seen idle
@@ -63,12 +72,27 @@ module lsc_cfg_cdc (
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       acknowledge <= 1'b0;
-      stage_set   <= STAGE_RESET;
     end else begin
       acknowledge <= request_sync;
-      if (request_sync & ~acknowledge) begin
-        stage_set <= copy_set;
-      end
+    end
+  end
+
+  assign load_stage = request_sync & ~acknowledge;
+
+  // The gate also opens while the reset is asserted. A simulator applies a
+  // reset that is low from time zero only at a clock edge, so keep that edge.
+  lsc_clock_gate u_stage_gate (
+    .clk     (pclk),
+    .en      (load_stage | ~prst_n),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      stage_set <= STAGE_RESET;
+    end else begin
+      stage_set <= copy_set;
     end
   end
 

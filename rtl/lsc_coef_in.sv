@@ -61,6 +61,7 @@ module lsc_coef_in (
   logic [8:0]  position_next;
   logic [9:0]  line_count;
   logic [9:0]  line_count_next;
+  logic        frame_open;
   logic [8:0]  width_m1;
   logic [8:0]  width_m1_next;
   logic [9:0]  height_m1;
@@ -99,21 +100,75 @@ module lsc_coef_in (
   logic [63:0] bank_din [2];
   logic [2:0]  select_delay;
 
-  // Decode the word on the port
-  assign take        = coef_valid & coef_ready;
+  logic        push;
+  logic [1:0]  entry_full;
+  logic [1:0]  entry_frame_start;
+  logic [1:0]  entry_line_end;
+  logic [63:0] entry_data [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_frame_start;
+  logic        head_line_end;
+  logic [9:0]  entry_width [2];
+  logic [9:0]  entry_height [2];
+  logic [9:0]  head_width;
+  logic [9:0]  head_height;
+  logic        take_ready;
+  logic [1:0]  fill_worst;
+  logic        room_next;
+
+  // Capture the port into a two-entry buffer
+  assign push = coef_valid & coef_ready;
+
+  always_ff @(posedge pclk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      entry_frame_start <= 2'b00;
+      entry_line_end    <= 2'b00;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (push && write_pointer == i[0]) begin
+          entry_frame_start[i] <= coef_frame_start;
+          entry_line_end[i]    <= coef_line_end;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (push && write_pointer == i[0]) begin
+        entry_data[i]   <= coef_data;
+        entry_width[i]  <= cfg_dst_width;
+        entry_height[i] <= cfg_dst_height;
+      end
+    end
+  end
+
+  // Read the oldest entry
+  assign head_valid       = entry_full[read_pointer];
+  assign head_data        = entry_data[read_pointer];
+  assign head_frame_start = entry_frame_start[read_pointer];
+  assign head_line_end    = entry_line_end[read_pointer];
+  assign head_width       = entry_width[read_pointer];
+  assign head_height      = entry_height[read_pointer];
+
+  // Decode the word at the head
+  assign take        = head_valid & take_ready;
   assign first_word  = (position == 9'd0);
   assign accept_word = take & ~dropping & ~filling
-                     & ((state == RECEIVING) | ((state == WAITING) & coef_frame_start));
+                     & ((state == RECEIVING) | ((state == WAITING) & head_frame_start));
   assign fill_word   = (state == RECEIVING) & filling;
 
   // Restart the frame at a marker on a first word
-  assign marker_restart   = first_word & coef_frame_start;
+  assign marker_restart   = first_word & head_frame_start;
   assign count_this_line  = marker_restart ? 10'd0 : line_count;
-  assign height_this_line = marker_restart ? (cfg_dst_height - 10'd1) : height_m1;
+  assign height_this_line = marker_restart ? (head_height - 10'd1) : height_m1;
 
   always_comb begin
     if (marker_restart) begin
-      word_is_last = (cfg_dst_width == 10'd1);
+      word_is_last = (head_width == 10'd1);
     end else begin
       word_is_last = (position == width_m1);
     end
@@ -121,10 +176,10 @@ module lsc_coef_in (
 
   // Check the word against the line and frame
   assign error_marker  = accept_word & marker_restart & (state == RECEIVING) & (line_count != 10'd0);
-  assign error_missing = accept_word & first_word & ~coef_frame_start & (line_count == 10'd0);
-  assign error_inside  = accept_word & ~first_word & coef_frame_start;
-  assign error_short   = accept_word & coef_line_end & ~word_is_last;
-  assign error_long    = accept_word & word_is_last & ~coef_line_end;
+  assign error_missing = accept_word & first_word & ~head_frame_start & (line_count == 10'd0);
+  assign error_inside  = accept_word & ~first_word & head_frame_start;
+  assign error_short   = accept_word & head_line_end & ~word_is_last;
+  assign error_long    = accept_word & word_is_last & ~head_line_end;
 
   // End a line at its width or at the last fill word
   assign line_done = (accept_word & word_is_last) | (fill_word & (position == width_m1));
@@ -155,10 +210,10 @@ module lsc_coef_in (
         end
       end
       default: begin
-        if (between_lines && !cfg_in_en && !accept_word) begin
+        if (between_lines && !cfg_in_en && !accept_word && line_count == 10'd0) begin
           state_next    = DISABLED;
           dropping_next = 1'b0;
-        end else if (dropping && take && coef_line_end) begin
+        end else if (dropping && take && head_line_end) begin
           dropping_next = 1'b0;
         end
       end
@@ -166,16 +221,16 @@ module lsc_coef_in (
 
     // Copy the sizes at a frame marker
     if (accept_word && marker_restart) begin
-      width_m1_next   = cfg_dst_width[8:0] - 9'd1;
-      height_m1_next  = cfg_dst_height - 10'd1;
+      width_m1_next   = head_width[8:0] - 9'd1;
+      height_m1_next  = head_height - 10'd1;
       line_count_next = 10'd0;
     end
 
     if (accept_word) begin
       position_next = position + 9'd1;
-      if (coef_line_end && !word_is_last) begin
+      if (head_line_end && !word_is_last) begin
         filling_next = 1'b1;
-      end else if (word_is_last && !coef_line_end) begin
+      end else if (word_is_last && !head_line_end) begin
         dropping_next = 1'b1;
       end
     end
@@ -218,6 +273,9 @@ module lsc_coef_in (
     end
   end
 
+  // Finish the frame in progress after IN_EN falls, so its output lines get their banks
+  assign frame_open = cfg_in_en | (line_count_next != 10'd0);
+
   // Offer the port only when the next word has a place
   always_comb begin
     case (state_next)
@@ -228,9 +286,9 @@ module lsc_coef_in (
         if (filling_next) begin
           ready_next = 1'b0;
         end else if (dropping_next) begin
-          ready_next = cfg_in_en;
+          ready_next = frame_open;
         end else if (position_next == 9'd0) begin
-          ready_next = cfg_in_en & (bank_state_next[write_bank_next] == BANK_FREE);
+          ready_next = frame_open & (bank_state_next[write_bank_next] == BANK_FREE);
         end else begin
           ready_next = 1'b1;
         end
@@ -239,6 +297,29 @@ module lsc_coef_in (
         ready_next = 1'b0;
       end
     endcase
+  end
+
+  // Keep room for a word in flight, and take one word at a time while IN_EN is low
+  assign fill_worst = {1'b0, entry_full[0]} + {1'b0, entry_full[1]} + {1'b0, coef_ready} - {1'b0, take};
+  assign room_next  = frame_open ? (fill_worst <= 2'd1) : (fill_worst == 2'd0);
+
+  // Buffer pointers
+  always_ff @(posedge pclk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      entry_full    <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (push && write_pointer == i[0]) begin
+          entry_full[i] <= 1'b1;
+        end else if (take && read_pointer == i[0]) begin
+          entry_full[i] <= 1'b0;
+        end
+      end
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ take;
+    end
   end
 
   always_ff @(posedge pclk or negedge sw_rst_n) begin
@@ -254,6 +335,7 @@ module lsc_coef_in (
       read_bank       <= 1'b0;
       bank_state[0]   <= BANK_FREE;
       bank_state[1]   <= BANK_FREE;
+      take_ready      <= 1'b0;
       coef_ready      <= 1'b0;
       coef_bank_ready <= 1'b0;
       coef_bank_next  <= 1'b0;
@@ -269,7 +351,8 @@ module lsc_coef_in (
       read_bank       <= read_bank_next;
       bank_state[0]   <= bank_state_next[0];
       bank_state[1]   <= bank_state_next[1];
-      coef_ready      <= ready_next;
+      take_ready      <= ready_next;
+      coef_ready      <= ready_next & room_next;
       coef_bank_ready <= (bank_state_next[read_bank_next] == BANK_FULL);
       coef_bank_next  <= read_bank_next;
     end
@@ -324,7 +407,7 @@ module lsc_coef_in (
     for (int b = 0; b < 2; b++) begin
       if ((accept_word || fill_word) && write_bank == b[0]) begin
         bank_addr[b] <= position;
-        bank_din[b]  <= filling ? 64'd0 : coef_data;
+        bank_din[b]  <= filling ? 64'd0 : head_data;
       end else if (rd_en && rd_bank == b[0]) begin
         bank_addr[b] <= rd_addr;
       end

@@ -35,7 +35,9 @@ module lsc_dither (
   input  logic [31:0] bist_din,
   input  logic [31:0] bist_mask,
   output logic [31:0] ram_a_rdata,
-  output logic [31:0] ram_b_rdata
+  output logic [31:0] ram_b_rdata,
+
+  input  logic        scan_en
 );
 
   typedef struct packed {
@@ -116,6 +118,11 @@ module lsc_dither (
   logic [8:0]         history_addr [2];
   logic [29:0]        history_data [2];
 
+  logic               offset_load;
+  logic               offset_clk;
+  logic               error_clk;
+  logic               behind_clk;
+
   // Track line 0 of the frame
   assign first_line = in_line_start ? in_frame_start : line_zero;
 
@@ -162,10 +169,21 @@ module lsc_dither (
   end
 
   // Sample the temporal offset with the frame's first pixel
-  always_ff @(posedge pclk or negedge sw_rst_n) begin
+  assign offset_load = side_delay[1].valid & side_delay[1].frame_start;
+
+  // The gates also open while the reset is asserted. A simulator applies a
+  // reset that is low from time zero only at a clock edge, so keep that edge.
+  lsc_clock_gate u_offset_gate (
+    .clk     (pclk),
+    .en      (offset_load | ~sw_rst_n),
+    .test_en (scan_en),
+    .gclk    (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge sw_rst_n) begin
     if (!sw_rst_n) begin
       offset <= -6'sd24;
-    end else if (side_delay[1].valid && side_delay[1].frame_start) begin
+    end else begin
       case (frame_index)
         2'd0:    offset <= -6'sd24;
         2'd1:    offset <= 6'sd8;
@@ -250,17 +268,28 @@ module lsc_dither (
 
   always_ff @(posedge pclk or negedge sw_rst_n) begin
     if (!sw_rst_n) begin
-      valid_l  <= 1'b0;
+      valid_l <= 1'b0;
+    end else begin
+      valid_l <= valid_p;
+    end
+  end
+
+  lsc_clock_gate u_error_gate (
+    .clk     (pclk),
+    .en      (valid_p | ~sw_rst_n),
+    .test_en (scan_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
       error[0] <= 6'd0;
       error[1] <= 6'd0;
       error[2] <= 6'd0;
     end else begin
-      valid_l <= valid_p;
-      if (valid_p) begin
-        error[0] <= error_new[0];
-        error[1] <= error_new[1];
-        error[2] <= error_new[2];
-      end
+      error[0] <= error_new[0];
+      error[1] <= error_new[1];
+      error[2] <= error_new[2];
     end
   end
 
@@ -310,13 +339,20 @@ module lsc_dither (
   end
 
   // Keep the errors of the two pixels behind
-  always_ff @(posedge pclk or negedge sw_rst_n) begin
+  lsc_clock_gate u_behind_gate (
+    .clk     (pclk),
+    .en      (valid_l | ~sw_rst_n),
+    .test_en (scan_en),
+    .gclk    (behind_clk)
+  );
+
+  always_ff @(posedge behind_clk or negedge sw_rst_n) begin
     if (!sw_rst_n) begin
       for (int c = 0; c < 3; c++) begin
         center[c] <= 6'd0;
         behind[c] <= 6'd0;
       end
-    end else if (valid_l) begin
+    end else begin
       for (int c = 0; c < 3; c++) begin
         center[c] <= error[c];
         behind[c] <= line_start_l ? 6'd0 : center[c];

@@ -50,7 +50,9 @@ module lsc_resample #(
   output logic        rs_cal_en,
   output logic        rs_dither_en,
   output logic        rs_bank,
-  output logic        rs_idle
+  output logic        rs_idle,
+
+  input  logic        scan_en
 );
 
   import lsc_resample_weights::*;
@@ -72,6 +74,10 @@ module lsc_resample #(
 
   // Frame set in use by the line setup
   setup_t             setup;
+  logic               frame_load;
+  logic               setup_busy;
+  logic               frame_clk;
+  logic               setup_clk;
   logic               same_frame;
   logic               sf_first;
   logic               sf_cal_en;
@@ -180,6 +186,7 @@ module lsc_resample #(
   logic               s_valid;
   logic signed [26:0] s_acc    [3];
   logic [14:0]        s_flags;
+  logic               lookup_clk;
   logic signed [26:0] sum      [3];
   logic signed [26:0] rounded  [3];
   logic [9:0]         code     [3];
@@ -207,41 +214,36 @@ module lsc_resample #(
   assign buf_a    = (buf_sum >= 3'd3) ? buf_sum[1:0] - 2'd3 : buf_sum[1:0];
   assign buf_b    = (row_phase == 4'd0 || row_b == row_a) ? buf_a : (buf_a == 2'd2) ? 2'd0 : buf_a + 2'd1;
 
+  // Gate the frame set and the setup registers
+  assign frame_load = (setup == S_IDLE) && snap_valid;
+  assign setup_busy = frame_load
+                   || (setup == S_MULT)
+                   || (setup == S_FRAME)
+                   || (setup == S_ROW)
+                   || (setup == S_DESC);
+
+  // The gates also open while the reset is asserted. A simulator applies a
+  // reset that is low from time zero only at a clock edge, so keep that edge.
+  lsc_clock_gate u_frame_gate (
+    .clk     (pclk),
+    .en      (frame_load | ~sw_rst_n),
+    .test_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  lsc_clock_gate u_setup_gate (
+    .clk     (pclk),
+    .en      (setup_busy | ~sw_rst_n),
+    .test_en (scan_en),
+    .gclk    (setup_clk)
+  );
+
+  // Step the line setup
   always_ff @(posedge pclk or negedge sw_rst_n) begin
     if (!sw_rst_n) begin
-      setup         <= S_IDLE;
-      same_frame    <= 1'b0;
-      sf_first      <= 1'b0;
-      sf_cal_en     <= 1'b0;
-      sf_dither_en  <= 1'b0;
-      sf_src_wm1    <= 10'd0;
-      sf_src_height <= 11'd1;
-      sf_dst_wm1    <= 9'd0;
-      lines_left    <= 10'd0;
-      sf_h_step     <= 14'h1000;
-      sf_v_step     <= 14'h1000;
-      sf_base_row   <= 12'd0;
-      sf_end_row    <= 12'd0;
-      mult_bits     <= 9'd0;
-      mult_count    <= 4'd0;
-      mult_acc      <= 23'd0;
-      fr_reads      <= 12'd0;
-      fr_v_first    <= 12'sd0;
-      fr_frac       <= 12'd0;
-      fr_special    <= 1'b0;
-      vpos          <= 25'sd0;
-      row_a         <= 11'd0;
-      row_b         <= 11'd0;
-      row_phase     <= 4'd0;
-      row_ptr       <= 11'd0;
-      buf_ptr       <= 2'd0;
-      nd_valid      <= 1'b0;
-      nd_first      <= 1'b0;
-      nd_buf_a      <= 2'd0;
-      nd_buf_b      <= 2'd0;
-      nd_phase      <= 4'd0;
-      nd_need       <= 11'd0;
-      nd_release    <= 12'd0;
+      setup      <= S_IDLE;
+      same_frame <= 1'b0;
+      nd_valid   <= 1'b0;
     end else begin
       if (vin_frame) begin
         same_frame <= 1'b0;
@@ -252,29 +254,102 @@ module lsc_resample #(
       end
 
       case (setup)
-        // Load the next frame's snapshot
         S_IDLE: begin
           if (snap_valid) begin
-            setup         <= S_MULT;
-            same_frame    <= 1'b1;
-            sf_first      <= 1'b1;
-            sf_cal_en     <= snap_cal_en;
-            sf_dither_en  <= snap_dither_en;
-            sf_src_wm1    <= 10'(snap_src_width - 11'd1);
-            sf_src_height <= snap_src_height;
-            sf_dst_wm1    <= 9'(snap_dst_width - 10'd1);
-            lines_left    <= snap_dst_height;
-            sf_h_step     <= snap_h_step;
-            sf_v_step     <= snap_v_step;
-            sf_base_row   <= snap_base_row;
-            sf_end_row    <= snap_base_row + {1'b0, snap_src_height};
-            mult_bits     <= 9'(snap_dst_width - 10'd1);
-            mult_count    <= 4'd9;
-            mult_acc      <= 23'd0;
-            vpos          <= $signed({12'd0, snap_v_step[13:1]}) - 25'sd2048;
-            row_ptr       <= 11'd0;
-            buf_ptr       <= snap_base_buf;
+            setup      <= S_MULT;
+            same_frame <= 1'b1;
           end
+        end
+
+        S_MULT: begin
+          if (mult_count == 4'd1) begin
+            setup <= S_FRAME;
+          end
+        end
+
+        S_FRAME: begin
+          setup <= S_ROW;
+        end
+
+        S_ROW: begin
+          setup <= S_DESC;
+        end
+
+        S_DESC: begin
+          nd_valid <= 1'b1;
+          setup    <= S_WAIT;
+        end
+
+        default: begin
+          if (!nd_valid) begin
+            setup <= (lines_left == 10'd0) ? S_IDLE : S_ROW;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Load the next frame's set from the snapshot
+  always_ff @(posedge frame_clk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      sf_cal_en     <= 1'b0;
+      sf_dither_en  <= 1'b0;
+      sf_src_wm1    <= 10'd0;
+      sf_src_height <= 11'd1;
+      sf_dst_wm1    <= 9'd0;
+      sf_h_step     <= 14'h1000;
+      sf_v_step     <= 14'h1000;
+      sf_base_row   <= 12'd0;
+      sf_end_row    <= 12'd0;
+    end else begin
+      sf_cal_en     <= snap_cal_en;
+      sf_dither_en  <= snap_dither_en;
+      sf_src_wm1    <= 10'(snap_src_width - 11'd1);
+      sf_src_height <= snap_src_height;
+      sf_dst_wm1    <= 9'(snap_dst_width - 10'd1);
+      sf_h_step     <= snap_h_step;
+      sf_v_step     <= snap_v_step;
+      sf_base_row   <= snap_base_row;
+      sf_end_row    <= snap_base_row + {1'b0, snap_src_height};
+    end
+  end
+
+  // Work through the frame and line setup
+  always_ff @(posedge setup_clk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      sf_first   <= 1'b0;
+      lines_left <= 10'd0;
+      mult_bits  <= 9'd0;
+      mult_count <= 4'd0;
+      mult_acc   <= 23'd0;
+      fr_reads   <= 12'd0;
+      fr_v_first <= 12'sd0;
+      fr_frac    <= 12'd0;
+      fr_special <= 1'b0;
+      vpos       <= 25'sd0;
+      row_a      <= 11'd0;
+      row_b      <= 11'd0;
+      row_phase  <= 4'd0;
+      row_ptr    <= 11'd0;
+      buf_ptr    <= 2'd0;
+      nd_first   <= 1'b0;
+      nd_buf_a   <= 2'd0;
+      nd_buf_b   <= 2'd0;
+      nd_phase   <= 4'd0;
+      nd_need    <= 11'd0;
+      nd_release <= 12'd0;
+    end else begin
+      case (setup)
+        // Start the frame from the snapshot
+        S_IDLE: begin
+          sf_first   <= 1'b1;
+          lines_left <= snap_dst_height;
+          mult_bits  <= 9'(snap_dst_width - 10'd1);
+          mult_count <= 4'd9;
+          mult_acc   <= 23'd0;
+          vpos       <= $signed({12'd0, snap_v_step[13:1]}) - 25'sd2048;
+          row_ptr    <= 11'd0;
+          buf_ptr    <= snap_base_buf;
         end
 
         // Multiply the last LED index by the step
@@ -282,9 +357,6 @@ module lsc_resample #(
           mult_acc   <= (mult_acc << 1) + (mult_bits[8] ? {9'd0, sf_h_step} : 23'd0);
           mult_bits  <= mult_bits << 1;
           mult_count <= mult_count - 4'd1;
-          if (mult_count == 4'd1) begin
-            setup <= S_FRAME;
-          end
         end
 
         // Derive the line's read span
@@ -293,7 +365,6 @@ module lsc_resample #(
           fr_v_first <= i0_first - 12'(HALF) + 12'sd1;
           fr_frac    <= hpos_first[11:0];
           fr_special <= (sf_h_step == 14'h2000);
-          setup      <= S_ROW;
         end
 
         // Clamp the two source rows
@@ -313,12 +384,10 @@ module lsc_resample #(
           end else begin
             row_b <= j1[10:0];
           end
-          setup <= S_DESC;
         end
 
         // Publish the line descriptor
         S_DESC: begin
-          nd_valid   <= 1'b1;
           nd_first   <= sf_first;
           nd_buf_a   <= buf_a;
           nd_buf_b   <= buf_b;
@@ -330,14 +399,9 @@ module lsc_resample #(
           vpos       <= vpos + $signed({11'd0, sf_v_step});
           lines_left <= lines_left - 10'd1;
           sf_first   <= 1'b0;
-          setup      <= S_WAIT;
         end
 
-        // Wait until the line starts
         default: begin
-          if (!nd_valid) begin
-            setup <= (lines_left == 10'd0) ? S_IDLE : S_ROW;
-          end
         end
       endcase
     end
@@ -633,37 +697,44 @@ module lsc_resample #(
   end
 
   // Lookup outputs
+  lsc_clock_gate u_lookup_gate (
+    .clk     (pclk),
+    .en      (s_valid | ~sw_rst_n),
+    .test_en (scan_en),
+    .gclk    (lookup_clk)
+  );
+
   always_ff @(posedge pclk or negedge sw_rst_n) begin
     if (!sw_rst_n) begin
       dg_valid       <= 1'b0;
-      dg_addr_r      <= 10'd0;
-      dg_addr_g      <= 10'd0;
-      dg_addr_b      <= 10'd0;
-      rs_x           <= 9'd0;
       rs_line_start  <= 1'b0;
       rs_frame_start <= 1'b0;
       rs_line_last   <= 1'b0;
-      rs_cal_en      <= 1'b0;
-      rs_dither_en   <= 1'b0;
-      rs_bank        <= 1'b0;
     end else begin
-      dg_valid <= s_valid;
-      if (s_valid) begin
-        dg_addr_r      <= code[2];
-        dg_addr_g      <= code[1];
-        dg_addr_b      <= code[0];
-        rs_x           <= s_flags[14:6];
-        rs_line_start  <= s_flags[5];
-        rs_frame_start <= s_flags[4];
-        rs_line_last   <= s_flags[3];
-        rs_cal_en      <= s_flags[2];
-        rs_dither_en   <= s_flags[1];
-        rs_bank        <= s_flags[0];
-      end else begin
-        rs_line_start  <= 1'b0;
-        rs_frame_start <= 1'b0;
-        rs_line_last   <= 1'b0;
-      end
+      dg_valid       <= s_valid;
+      rs_line_start  <= s_valid && s_flags[5];
+      rs_frame_start <= s_valid && s_flags[4];
+      rs_line_last   <= s_valid && s_flags[3];
+    end
+  end
+
+  always_ff @(posedge lookup_clk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      dg_addr_r    <= 10'd0;
+      dg_addr_g    <= 10'd0;
+      dg_addr_b    <= 10'd0;
+      rs_x         <= 9'd0;
+      rs_cal_en    <= 1'b0;
+      rs_dither_en <= 1'b0;
+      rs_bank      <= 1'b0;
+    end else begin
+      dg_addr_r    <= code[2];
+      dg_addr_g    <= code[1];
+      dg_addr_b    <= code[0];
+      rs_x         <= s_flags[14:6];
+      rs_cal_en    <= s_flags[2];
+      rs_dither_en <= s_flags[1];
+      rs_bank      <= s_flags[0];
     end
   end
 

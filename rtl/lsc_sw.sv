@@ -1,7 +1,7 @@
 // Switched partition
 
 module lsc_sw #(
-  parameter int H_TAPS = 2
+  parameter int H_TAPS = 4
 ) (
   input  logic        pclk,
   input  logic        sw_rst_n,
@@ -66,8 +66,8 @@ module lsc_sw #(
   output logic [63:0] bist_dout,
 
   // Scan, stitched after placement
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
   input  logic [11:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -268,7 +268,8 @@ module lsc_sw #(
     .rs_cal_en       (rs_cal_en),
     .rs_dither_en    (rs_dither_en),
     .rs_bank         (rs_bank),
-    .rs_idle         (rs_idle)
+    .rs_idle         (rs_idle),
+    .scan_en         (scan_en)
   );
 
   // Delay the side band along the degamma lookup
@@ -348,7 +349,8 @@ module lsc_sw #(
     .rd_data        (coef_rd_data),
     .cal_r          (cal_r),
     .cal_g          (cal_g),
-    .cal_b          (cal_b)
+    .cal_b          (cal_b),
+    .scan_en        (scan_en)
   );
 
   lsc_dither u_dither (
@@ -380,7 +382,8 @@ module lsc_sw #(
     .bist_din        (macro_din[31:0]),
     .bist_mask       (macro_mask[31:0]),
     .ram_a_rdata     (error_a_rdata),
-    .ram_b_rdata     (error_b_rdata)
+    .ram_b_rdata     (error_b_rdata),
+    .scan_en         (scan_en)
   );
 
   lsc_sw_bist u_bist (
@@ -411,7 +414,8 @@ module lsc_sw #(
     .coef_rdata0    (coef_rdata0),
     .coef_rdata1    (coef_rdata1),
     .error_a_rdata  (error_a_rdata),
-    .error_b_rdata  (error_b_rdata)
+    .error_b_rdata  (error_b_rdata),
+    .scan_en        (scan_en)
   );
 
   // Report idle when every unit and the pipeline behind the resampler are empty

@@ -33,14 +33,19 @@ module lsc_sw_bist (
   input  logic [63:0] coef_rdata0,
   input  logic [63:0] coef_rdata1,
   input  logic [31:0] error_a_rdata,
-  input  logic [31:0] error_b_rdata
+  input  logic [31:0] error_b_rdata,
+
+  input  logic        scan_en
 );
 
   logic [2:0]  source;
-  logic [2:0]  source_delay [3];
+  logic [2:0]  source_port;
+  logic [2:0]  source_delay [2];
   logic        read;
   logic [1:0]  read_delay;
   logic [63:0] selected;
+  logic        access_clk;
+  logic        return_clk;
 
   // Name the macro that a read returns from, 7 for none
   always_comb begin
@@ -67,22 +72,35 @@ module lsc_sw_bist (
     macro_men         <= bist_men;
     macro_wen         <= bist_wen;
     macro_ren         <= bist_ren;
-    macro_addr        <= bist_addr;
-    macro_din         <= bist_din;
-    macro_mask        <= bist_mask;
     read              <= bist_en & bist_men & bist_ren;
-    source_delay[0]   <= source;
+  end
+
+  // Hold address and data while BIST is off, when every macro ignores them.
+  // The enables and controls above still load every cycle, so they take
+  // defined levels at the first edge as before.
+  lsc_clock_gate u_access_gate (
+    .clk     (pclk),
+    .en      (bist_en),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    macro_addr  <= bist_addr;
+    macro_din   <= bist_din;
+    macro_mask  <= bist_mask;
+    source_port <= source;
   end
 
   // Follow the read through the macro and its wrapper register
   always_ff @(posedge pclk) begin
     read_delay      <= {read_delay[0], read};
+    source_delay[0] <= source_port;
     source_delay[1] <= source_delay[0];
-    source_delay[2] <= source_delay[1];
   end
 
   always_comb begin
-    case (source_delay[2])
+    case (source_delay[1])
       3'd0:    selected = {32'd0, linebuf_rdata0};
       3'd1:    selected = {32'd0, linebuf_rdata1};
       3'd2:    selected = {32'd0, linebuf_rdata2};
@@ -95,10 +113,15 @@ module lsc_sw_bist (
   end
 
   // Hold the last read's data
-  always_ff @(posedge pclk) begin
-    if (read_delay[1]) begin
-      bist_dout <= selected;
-    end
+  lsc_clock_gate u_return_gate (
+    .clk     (pclk),
+    .en      (read_delay[1]),
+    .test_en (scan_en),
+    .gclk    (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    bist_dout <= selected;
   end
 
 endmodule

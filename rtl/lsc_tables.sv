@@ -37,7 +37,8 @@ module lsc_tables (
   input  logic [15:0] bist_mask,
   input  logic [3:0]  bist_return_sel,
   input  logic        bist_return_en,
-  output logic [15:0] bist_rdata
+  output logic [15:0] bist_rdata,
+  input  logic        scan_en
 );
 
   typedef enum logic [2:0] {
@@ -74,6 +75,12 @@ module lsc_tables (
   logic [15:0] bist_pin_mask;
   logic [2:0]  ready_delay;
   logic [15:0] bist_selected;
+  logic        access_load;
+  logic        rdata_load;
+  logic        access_clk;
+  logic        rdata_clk;
+  logic        bist_pin_clk;
+  logic        bist_return_clk;
 
   // Synchronize the request with no reset so no reset edge reaches the pins
   lsc_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_request_sync (
@@ -134,19 +141,35 @@ module lsc_tables (
   end
 
   // Capture the request fields once, when the request is seen
-  always_ff @(posedge pclk) begin
-    if (state == IDLE && request_sync) begin
-      access_write   <= table_write;
-      access_address <= table_address;
-      access_wdata   <= table_wdata;
-    end
+  assign access_load = (state == IDLE) && request_sync;
+
+  lsc_clock_gate u_access_gate (
+    .clk     (pclk),
+    .en      (access_load),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write   <= table_write;
+    access_address <= table_address;
+    access_wdata   <= table_wdata;
   end
 
-  // Capture read data three edges after issue
-  always_ff @(posedge pclk) begin
+  // Capture read data three edges after issue, clocking the synchronous reset too
+  assign rdata_load = !table_rst_n || (state == READ3);
+
+  lsc_clock_gate u_rdata_gate (
+    .clk     (pclk),
+    .en      (rdata_load),
+    .test_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (!table_rst_n) begin
       table_rdata <= 16'd0;
-    end else if (state == READ3) begin
+    end else begin
       table_rdata <= selected_rdata;
     end
   end
@@ -191,9 +214,20 @@ module lsc_tables (
     for (int i = 0; i < 6; i++) begin
       bist_pin_en[i] <= bist_en & (bist_sel == 4'(i + 6));
     end
-    bist_pin_men  <= bist_men;
-    bist_pin_wen  <= bist_wen;
-    bist_pin_ren  <= bist_ren;
+    bist_pin_men <= bist_men;
+    bist_pin_wen <= bist_wen;
+    bist_pin_ren <= bist_ren;
+  end
+
+  // Hold address and data while BIST is off, when every macro ignores them
+  lsc_clock_gate u_bist_pin_gate (
+    .clk     (pclk),
+    .en      (bist_en),
+    .test_en (scan_en),
+    .gclk    (bist_pin_clk)
+  );
+
+  always_ff @(posedge bist_pin_clk) begin
     bist_pin_addr <= bist_addr;
     bist_pin_din  <= bist_din;
     bist_pin_mask <= bist_mask;
@@ -327,10 +361,19 @@ module lsc_tables (
     endcase
   end
 
-  always_ff @(posedge pclk or negedge prst_n) begin
+  // The gate also opens while the reset is asserted. A simulator applies a
+  // reset that is low from time zero only at a clock edge, so keep that edge.
+  lsc_clock_gate u_bist_return_gate (
+    .clk     (pclk),
+    .en      (bist_return_en | ~prst_n),
+    .test_en (scan_en),
+    .gclk    (bist_return_clk)
+  );
+
+  always_ff @(posedge bist_return_clk or negedge prst_n) begin
     if (!prst_n) begin
       bist_rdata <= 16'd0;
-    end else if (bist_return_en) begin
+    end else begin
       bist_rdata <= bist_selected;
     end
   end

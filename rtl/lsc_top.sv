@@ -1,8 +1,6 @@
 // Prowler-LSC top level
 
-module lsc_top #(
-  parameter int H_TAPS = 2
-) (
+module lsc_top (
   input  logic        pclk,
   input  logic        hclk,
   /* verilator lint_off SYNCASYNCNET */
@@ -163,6 +161,8 @@ module lsc_top #(
   logic [3:0][3:0] bist_read_sel;
   logic [15:0] bist_table_rdata;
   logic        bist_table_read;
+  logic        bist_port_clk;
+  logic        bist_dout_clk;
 
   // Synchronize the pixel reset
   lsc_reset_sync u_prst_sync (
@@ -264,7 +264,8 @@ module lsc_top #(
     .table_wdata     (table_wdata),
     .table_busy      (table_busy),
     .table_ack       (table_ack),
-    .table_rdata     (table_rdata)
+    .table_rdata     (table_rdata),
+    .scan_en         (scan_en)
   );
 
   // Configuration crossing
@@ -275,7 +276,8 @@ module lsc_top #(
     .reg_set   (cfg_set),
     .pclk      (pclk),
     .prst_n    (prst_sync_n),
-    .stage_set (stage_set)
+    .stage_set (stage_set),
+    .scan_en   (scan_en)
   );
 
   assign cfg_in_en       = stage_set[0];
@@ -292,19 +294,31 @@ module lsc_top #(
 
   // Register the BIST port with no reset
   always_ff @(posedge pclk) begin
-    bist_en_q     <= bist_en;
+    bist_en_q  <= bist_en;
+    bist_men_q <= bist_men;
+    bist_wen_q <= bist_wen;
+    bist_ren_q <= bist_ren;
+  end
+
+  // Hold select, address and data while BIST is off. Every user qualifies
+  // them with bist_en_q, which still loads every cycle.
+  lsc_clock_gate u_bist_port_gate (
+    .clk     (pclk),
+    .en      (bist_en),
+    .test_en (scan_en),
+    .gclk    (bist_port_clk)
+  );
+
+  always_ff @(posedge bist_port_clk) begin
     bist_sel_q    <= bist_sel;
     bist_port_b_q <= bist_port_b;
     bist_addr_q   <= bist_addr;
     bist_din_q    <= bist_din;
     bist_mask_q   <= bist_mask;
-    bist_men_q    <= bist_men;
-    bist_wen_q    <= bist_wen;
-    bist_ren_q    <= bist_ren;
   end
 
   // Switched partition
-  lsc_sw #(.H_TAPS(H_TAPS)) u_sw (
+  lsc_sw u_sw (
     .pclk             (sw_pclk),
     .sw_rst_n         (sw_rst_n),
     .vid_valid        (vid_valid),
@@ -440,7 +454,8 @@ module lsc_top #(
     .bist_mask       (bist_mask_q[15:0]),
     .bist_return_sel (bist_read_sel[2]),
     .bist_return_en  (bist_table_read),
-    .bist_rdata      (bist_table_rdata)
+    .bist_rdata      (bist_table_rdata),
+    .scan_en         (scan_en)
   );
 
   // Timing generator
@@ -503,10 +518,19 @@ module lsc_top #(
   assign bist_table_read = bist_read[2] & (bist_read_sel[2] >= 4'd6) & (bist_read_sel[2] < 4'd12);
 
   // Choose the BIST read data
-  always_ff @(posedge pclk or negedge prst_sync_n) begin
+  // The gate also opens while the reset is asserted. A simulator applies a
+  // reset that is low from time zero only at a clock edge, so keep that edge.
+  lsc_clock_gate u_bist_dout_gate (
+    .clk     (pclk),
+    .en      (bist_read[3] | ~prst_sync_n),
+    .test_en (scan_en),
+    .gclk    (bist_dout_clk)
+  );
+
+  always_ff @(posedge bist_dout_clk or negedge prst_sync_n) begin
     if (!prst_sync_n) begin
       bist_dout <= 64'd0;
-    end else if (bist_read[3]) begin
+    end else begin
       if (bist_read_sel[3] < 4'd6) begin
         bist_dout <= bist_dout_clamped;
       end else if (bist_read_sel[3] < 4'd12) begin

@@ -96,7 +96,68 @@ module lsc_video_in (
   logic        snap_valid_next;
   logic        ready_next;
 
-  assign accept = vid_valid & vid_ready;
+  logic        push;
+  logic [1:0]  entry_full;
+  logic [31:0] entry_word [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [31:0] head_word;
+  logic        head_valid;
+  logic [29:0] head_data;
+  logic        head_frame_start;
+  logic        head_line_end;
+  logic [71:0] entry_set [2];
+  logic [71:0] head_set;
+  logic        head_cal_en;
+  logic        head_dither_en;
+  logic [10:0] head_src_width;
+  logic [10:0] head_src_height;
+  logic [9:0]  head_dst_width;
+  logic [9:0]  head_dst_height;
+  logic [13:0] head_h_step;
+  logic [13:0] head_v_step;
+  logic        take_ready;
+  logic [1:0]  fill_worst;
+  logic        room_next;
+
+  // Capture the port into a two-entry buffer
+  assign push = vid_valid & vid_ready;
+
+  always_ff @(posedge pclk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      entry_word[0] <= 32'd0;
+      entry_word[1] <= 32'd0;
+    end else begin
+      if (push && !write_pointer) begin
+        entry_word[0] <= {vid_line_end, vid_frame_start, vid_data};
+      end
+      if (push && write_pointer) begin
+        entry_word[1] <= {vid_line_end, vid_frame_start, vid_data};
+      end
+    end
+  end
+
+  // Keep the frame fields of each word, because the snapshot belongs to the edge that takes the word
+  always_ff @(posedge pclk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (push && write_pointer == i[0]) begin
+        entry_set[i] <= {cfg_cal_en, cfg_dither_en, cfg_src_width, cfg_src_height,
+                         cfg_dst_width, cfg_dst_height, cfg_h_step, cfg_v_step};
+      end
+    end
+  end
+
+  // Read the oldest entry
+  assign head_word        = read_pointer ? entry_word[1] : entry_word[0];
+  assign head_valid       = entry_full[read_pointer];
+  assign head_data        = head_word[29:0];
+  assign head_frame_start = head_word[30];
+  assign head_line_end    = head_word[31];
+  assign head_set         = read_pointer ? entry_set[1] : entry_set[0];
+  assign {head_cal_en, head_dither_en, head_src_width, head_src_height,
+          head_dst_width, head_dst_height, head_h_step, head_v_step} = head_set;
+
+  assign accept = head_valid & take_ready;
 
   // Next state
   always_comb begin
@@ -107,7 +168,7 @@ module lsc_video_in (
     pad_pixel_next = pad_pixel;
     frame_take     = 1'b0;
     write          = 1'b0;
-    write_data     = vid_data;
+    write_data     = head_data;
     error          = 1'b0;
     row_done       = 1'b0;
     frame_done     = 1'b0;
@@ -123,12 +184,12 @@ module lsc_video_in (
       end
 
       WAITING: begin
-        if (accept && vid_frame_start) begin
+        if (accept && head_frame_start) begin
           frame_take = 1'b1;
           write      = 1'b1;
           state_next = RECEIVING;
-          width_use  = cfg_src_width[9:0] - 10'd1;
-          height_use = cfg_src_height;
+          width_use  = head_src_width[9:0] - 10'd1;
+          height_use = head_src_height;
           rows_use   = 11'd0;
         end else if (!cfg_in_en) begin
           state_next = DISABLED;
@@ -143,10 +204,10 @@ module lsc_video_in (
           end
 
           DROP: begin
-            if (accept && vid_frame_start) begin
+            if (accept && head_frame_start) begin
               error = 1'b1;
             end
-            if (accept && vid_line_end) begin
+            if (accept && head_line_end) begin
               mode_next     = NORMAL;
               tail_end_next = 1'b0;
               frame_done    = tail_end;
@@ -157,7 +218,7 @@ module lsc_video_in (
             if (accept) begin
               write = 1'b1;
             end
-            if (accept && vid_frame_start) begin
+            if (accept && head_frame_start) begin
               error = 1'b1;
             end
           end
@@ -171,16 +232,16 @@ module lsc_video_in (
         row_done = 1'b1;
         if (mode == PAD) begin
           mode_next = NORMAL;
-        end else if (!vid_line_end) begin
+        end else if (!head_line_end) begin
           error     = 1'b1;
           mode_next = DROP;
         end
       end else begin
         column_next = column + 10'd1;
-        if (mode != PAD && vid_line_end) begin
+        if (mode != PAD && head_line_end) begin
           error          = 1'b1;
           mode_next      = PAD;
-          pad_pixel_next = vid_data;
+          pad_pixel_next = head_data;
         end
       end
     end
@@ -223,6 +284,29 @@ module lsc_video_in (
     endcase
   end
 
+  // Keep room for a word in flight, and take one word at a time while IN_EN is low
+  assign fill_worst = {1'b0, entry_full[0]} + {1'b0, entry_full[1]} + {1'b0, vid_ready} - {1'b0, accept};
+  assign room_next  = cfg_in_en ? (fill_worst <= 2'd1) : (fill_worst == 2'd0);
+
+  // Buffer pointers
+  always_ff @(posedge pclk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      entry_full    <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (push && write_pointer == i[0]) begin
+          entry_full[i] <= 1'b1;
+        end else if (accept && read_pointer == i[0]) begin
+          entry_full[i] <= 1'b0;
+        end
+      end
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ accept;
+    end
+  end
+
   // Input state
   always_ff @(posedge pclk or negedge sw_rst_n) begin
     if (!sw_rst_n) begin
@@ -236,6 +320,7 @@ module lsc_video_in (
       pad_pixel     <= 30'd0;
       width_m1      <= 10'd0;
       height        <= 11'd1;
+      take_ready    <= 1'b0;
       vid_ready     <= 1'b0;
       src_err_event <= 1'b0;
       vin_frame     <= 1'b0;
@@ -250,7 +335,8 @@ module lsc_video_in (
       pad_pixel     <= pad_pixel_next;
       width_m1      <= width_use;
       height        <= height_use;
-      vid_ready     <= ready_next;
+      take_ready    <= ready_next;
+      vid_ready     <= ready_next & room_next;
       src_err_event <= error;
       vin_frame     <= frame_take;
     end
@@ -290,14 +376,14 @@ module lsc_video_in (
     end else begin
       snap_valid <= snap_valid_next;
       if (frame_take) begin
-        snap_cal_en     <= cfg_cal_en;
-        snap_dither_en  <= cfg_dither_en;
-        snap_src_width  <= cfg_src_width;
-        snap_src_height <= cfg_src_height;
-        snap_dst_width  <= cfg_dst_width;
-        snap_dst_height <= cfg_dst_height;
-        snap_h_step     <= cfg_h_step;
-        snap_v_step     <= cfg_v_step;
+        snap_cal_en     <= head_cal_en;
+        snap_dither_en  <= head_dither_en;
+        snap_src_width  <= head_src_width;
+        snap_src_height <= head_src_height;
+        snap_dst_width  <= head_dst_width;
+        snap_dst_height <= head_dst_height;
+        snap_h_step     <= head_h_step;
+        snap_v_step     <= head_v_step;
         snap_base_buf   <= buffer;
         snap_base_row   <= row;
       end
