@@ -1,6 +1,7 @@
 {
   "top": "lsc_sw",
   "files": [
+    "rtl/lsc_clock_gate.sv",
     "rtl/lsc_ram_1024x32.sv",
     "rtl/lsc_ram_512x64.sv",
     "rtl/lsc_ram_2p_512x32.sv",
@@ -32,7 +33,6 @@
     "files": [
       "rtl/lsc_sync.sv",
       "rtl/lsc_reset_sync.sv",
-      "rtl/lsc_clock_gate.sv",
       "rtl/lsc_ram_1024x16.sv",
       "rtl/lsc_ahb_regs.sv",
       "rtl/lsc_cfg_cdc.sv",

@@ -84,6 +84,7 @@
   "spec": "doc/specification.rst",
   "model": "model/lsc_model.py",
   "macros": [
+    "lsc_sw",
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
