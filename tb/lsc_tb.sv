@@ -1181,6 +1181,7 @@ module lsc_tb;
   int blank_period_alt;
   bit blank_first_exact;
   int mismatch_prints;
+  longint last_live_pixel;
 
   task automatic push_expect(input int first, input int last, input int index);
     efr_start[efr_tail % QUEUE_SIZE] = first;
@@ -1342,6 +1343,7 @@ module lsc_tb;
       line_kind = LINE_LIVE;
       line_pixels = 1;
       live_pixels++;
+      last_live_pixel = pcycle + 1;
       live_line_starts++;
       blank_mode = 0;
       if (measure_lines && last_live_valid && pcycle + 1 - last_live_start > line_cycles_max) begin
@@ -1354,6 +1356,8 @@ module lsc_tb;
         frame_active = 0;
         efr_head++;
         frames_done++;
+        line_kind = LINE_NONE;
+      end else if (frame_active && expect_words[expect_ptr][48]) begin
         line_kind = LINE_NONE;
       end
     end else if (data == 48'h0) begin
@@ -1386,6 +1390,7 @@ module lsc_tb;
         expect_ptr++;
         line_pixels++;
         live_pixels++;
+        last_live_pixel = pcycle + 1;
       end else if (line_ambiguous && data == 48'h0) begin
         // Take the line for blank after all: its first pixel only looked like the frame start
         frame_active = 0;
@@ -1478,7 +1483,8 @@ module lsc_tb;
         fail($sformatf("vid_ready %0d, coef_ready %0d while the partition is in reset or isolated", vid_ready,
                        coef_ready));
       end
-      if (iso_edges > 2 && pwr_sw_idle !== 1'b1) begin
+      // The isolation passes two synchronizing edges and pwr_sw_idle is registered, so it is high from the fourth edge
+      if (iso_edges > 3 && pwr_sw_idle !== 1'b1) begin
         fail("pwr_sw_idle low while isolated");
       end
 
@@ -1491,6 +1497,24 @@ module lsc_tb;
           idle_rise_seen = 1;
           idle_rise_pending = pixels_pending();
         end
+      end
+    end
+  end
+
+  // Once idle with the input disabled and nothing offered, the partition stays idle
+  bit idle_watch;
+  bit idle_watch_high;
+  longint idle_watch_rise;
+
+  always @(posedge pclk) begin
+    if (idle_watch) begin
+      if (pwr_sw_idle === 1'b1 && !idle_watch_high) begin
+        idle_watch_high = 1;
+        idle_watch_rise = pcycle + 1;
+      end else if (pwr_sw_idle !== 1'b1 && idle_watch_high) begin
+        fail($sformatf("pwr_sw_idle fell %0d cycles after it rose, with the input disabled and nothing offered",
+                       pcycle + 1 - idle_watch_rise));
+        idle_watch_high = 0;
       end
     end
   end
@@ -1769,6 +1793,99 @@ module lsc_tb;
     int response;
     ahb_call(OP_OLD_NEW, 1'b0, table_address(table_number, entry), {31'h0, must_be_new}, 3'd2,
              {new_value, old_value}, what, data, response);
+  endtask
+
+  // Plain cases made by the bench
+
+  // Give the matrix gain of a plain case's line, the same for the three colors
+  function automatic int plain_gain(input int line);
+    return 2047 - ((line * 97) % 1024);
+  endfunction
+
+  // Return the PWM count of a code through identity tables, the matrix with gain only, and no dither
+  function automatic logic [15:0] plain_count(input int code, input bit cal_en, input int gain);
+    longint linear;
+    linear = longint'(code) * 64;
+    if (cal_en) begin
+      linear = (longint'(gain) * linear + 1024) >>> 11;
+    end
+    return 16'(linear >>> 6);
+  endfunction
+
+  // Build a case at ratio 1 with identity tables, where every output pixel is its source pixel scaled by its line's gain
+  task automatic make_plain_case(input string name, input int width, input int height, input int frames, input bit cal_en);
+    logic [29:0] pixel;
+    logic [47:0] data;
+    logic [63:0] gains;
+    int gain;
+    case_name = name;
+    for (int entry = 0; entry < 1024; entry++) begin
+      for (int table_number = 0; table_number < 3 + zero; table_number++) begin
+        case_tables[table_number * 1024 + entry] = 16'(entry * 64);
+        case_tables[(table_number + 3) * 1024 + entry] = 16'(entry);
+      end
+    end
+    reg_count = 6;
+    case_regs[0] = {8'hFF, REG_SRC_SIZE, 32'((height << 16) | width)};
+    case_regs[1] = {8'hFF, REG_DST_SIZE, 32'((height << 16) | width)};
+    case_regs[2] = {8'hFF, REG_H_STEP, 32'h1000};
+    case_regs[3] = {8'hFF, REG_V_STEP, 32'h1000};
+    case_regs[4] = {8'hFF, REG_LINE_PERIOD, 32'h0210};
+    case_regs[5] = {8'hFF, REG_CTRL, IN_EN | OUT_EN | (cal_en ? 32'h4 : 32'h0)};
+    video_count = 0;
+    coef_count = 0;
+    expect_count = 0;
+    for (int f = 0; f < frames; f++) begin
+      video_frame_offset[f] = video_count;
+      coef_frame_offset[f] = coef_count;
+      expect_frame_offset[f] = expect_count;
+      for (int y = 0; y < height; y++) begin
+        gain = plain_gain(f * height + y);
+        gains = {1'b0, 30'h0, 11'(gain), 11'(gain), 11'(gain)};
+        for (int x = 0; x < width; x++) begin
+          pixel = 30'(test_random());
+          video_words[video_count] = {(x == 0 && y == 0), (x == width - 1), 30'(pixel)};
+          video_count++;
+          if (cal_en) begin
+            coef_words[coef_count] = {2'b00, (x == 0 && y == 0), (x == width - 1), gains};
+            coef_count++;
+          end
+          data = {plain_count(int'(pixel[29:20]), cal_en, gain), plain_count(int'(pixel[19:10]), cal_en, gain),
+                  plain_count(int'(pixel[9:0]), cal_en, gain)};
+          expect_words[expect_count] = {2'b00, (x == 0 && y == 0), (x == 0), data};
+          expect_count++;
+        end
+      end
+    end
+    video_frame_offset[frames] = video_count;
+    coef_frame_offset[frames] = coef_count;
+    expect_frame_offset[frames] = expect_count;
+    video_frames = frames;
+    coef_frames = cal_en ? frames : 0;
+    expect_frames = frames;
+    frame_count = frames;
+    dst_width = width;
+    dst_height = height;
+    first_index = pred_index % 4;
+    source_errors = 0;
+    coef_errors = 0;
+    note($sformatf("plain case %s: %0d frames of %0d x %0d, CAL_EN %0d", name, frames, width, height, cal_en));
+  endtask
+
+  // Play a plain case from an idle pipeline and compare every pixel
+  task automatic run_plain_case(input string name, input int width, input int height, input int frames, input bit cal_en);
+    int frames_before;
+    make_plain_case(name, width, height, frames, cal_en);
+    load_tables_bist();
+    setup_registers();
+    frames_before = frames_done;
+    play_case();
+    wait_done(20000, name);
+    pclk_wait(50);
+    if (frames_done - frames_before != frames) begin
+      fail($sformatf("%s: %0d of %0d frames matched", name, frames_done - frames_before, frames));
+    end
+    report_frames(name);
   endtask
 
   // Tests
@@ -2209,6 +2326,18 @@ module lsc_tb;
     note("pwr_sw_rst_n alone with a table access first: passed");
   endtask
 
+  // Assert pwr_sw_rst_n a given number of cycles into a live line
+  task automatic episode_sw_reset_in_line(input int offset);
+    wait_output_line(1, "pwr_sw_rst_n within a line");
+    wait_line_start();
+    repeat (offset) @(posedge pclk);
+    #1;
+    allow_resync = 1;
+    pulse_sw_reset();
+    wait_frames(2, 20000, "frames after pwr_sw_rst_n within a line");
+    allow_resync = 0;
+  endtask
+
   // Table write and read while prst_n is low end with ERROR
   task automatic episode_access_in_prst();
     logic [31:0] data;
@@ -2435,6 +2564,12 @@ module lsc_tb;
     episode_hresetn(1'b1);
     episode_sw_reset();
 
+    // Partition reset at points spread over an output line
+    for (int offset = 8; offset < 64 + zero; offset += 16) begin
+      episode_sw_reset_in_line(offset);
+    end
+    note("pwr_sw_rst_n at four points of a live line: passed");
+
     // Table accesses and prst_n
     episode_access_in_prst();
     episode_prst_while_waiting();
@@ -2562,6 +2697,7 @@ module lsc_tb;
   endtask
 
   task automatic test_standby();
+    int frames_before;
     logic [31:0] status;
     logic [31:0] ctrl;
     logic [31:0] data;
@@ -2718,6 +2854,90 @@ module lsc_tb;
     wait_done(40000, "frames after prst_n in mid-frame");
     report_frames("after prst_n in mid-frame");
     check_status_clean("standby");
+
+    // One-pixel lines, so the last pixel of the last frame goes through the pipeline alone
+    make_plain_case("narrow", 1, 5, 2, 0);
+    load_tables_bist();
+    setup_registers();
+    play_case();
+    while (!sources_done()) begin
+      @(posedge pclk);
+    end
+    #1;
+    check_idle_ready = 1;
+    idle_rise_seen = 0;
+    idle_watch_high = 0;
+    idle_watch = 1;
+    ahb_write(REG_CTRL, reg_shadow[1] & ~IN_EN);
+    wait_done(20000, "narrow frames");
+    pclk_wait(20);
+    read_status(status);
+    if (status[2] !== 1'b1) begin
+      fail("STATUS.SW_IDLE low after the narrow frames");
+    end
+    idle_watch = 0;
+    check_idle_ready = 0;
+    if (!idle_watch_high) begin
+      fail("pwr_sw_idle did not rise after the narrow frames");
+    end else begin
+      note($sformatf("pwr_sw_idle rose %0d cycles before the last live pixel", last_live_pixel - idle_watch_rise));
+
+      // Isolation acts two edges after the rise and the lookup takes four more, so nothing may come later
+      if (last_live_pixel > idle_watch_rise + 5) begin
+        fail($sformatf("live pixel %0d cycles after pwr_sw_idle rose", last_live_pixel - idle_watch_rise));
+      end
+    end
+    report_frames("narrow frames");
+
+    // Isolate and reset the partition in mid-line, then leave standby with IN_EN low
+    make_plain_case("wide", 200, 4, 2, 0);
+    setup_registers();
+    frames_before = frames_done;
+    play_case();
+    while (!sources_done()) begin
+      @(posedge pclk);
+    end
+    #1;
+    ahb_write(REG_CTRL, reg_shadow[1] & ~IN_EN);
+    while (efr_tail - efr_head > 1 || current_output_line() < 1) begin
+      @(posedge pclk);
+    end
+    wait_line_start();
+    pclk_wait(50);
+    allow_drop = 1;
+    allow_resync = 1;
+    pwr_iso_en = 1'b1;
+    pclk_wait(5);
+    pwr_sw_rst_n = 1'b0;
+    pclk_wait(6);
+    pwr_sw_rst_n = 1'b1;
+    pclk_wait(6);
+    idle_watch_high = 0;
+    idle_watch = 1;
+    pwr_iso_en = 1'b0;
+    pclk_wait(300);
+    idle_watch = 0;
+    if (!idle_watch_high) begin
+      fail("pwr_sw_idle low after standby with IN_EN low");
+    end
+    if (frames_done - frames_before != 1) begin
+      fail($sformatf("%0d frames out before the partition was isolated in mid-line, expected 1",
+                     frames_done - frames_before));
+    end
+    note("partition isolated and reset in mid-line: idle after standby with IN_EN low");
+
+    // Both frames again after IN_EN
+    frames_before = frames_done;
+    ahb_write(REG_CTRL, reg_shadow[1] | IN_EN);
+    first_index = pred_index % 4;
+    play_case();
+    wait_done(40000, "frames after an isolation in mid-line");
+    allow_drop = 0;
+    allow_resync = 0;
+    if (frames_done - frames_before != 2) begin
+      fail($sformatf("%0d of 2 frames matched after an isolation in mid-line", frames_done - frames_before));
+    end
+    report_frames("after an isolation in mid-line");
   endtask
 
   task automatic test_errors();
@@ -2772,6 +2992,18 @@ module lsc_tb;
     end
     note($sformatf("the model counts %0d source and %0d coefficient errors; STATUS shows them as sticky bits",
                    source_errors, coef_errors));
+
+    // Frame 1 ended with a long line and its coefficient frame stopped at line 8, so the next frame start counts
+    run_plain_case("plain after errors", 2, 9, 1, 1);
+    read_status(status);
+    if (status[1:0] !== 2'b10) begin
+      fail($sformatf("STATUS 0x%08h after a coefficient frame start at line 8 of 12", status));
+    end
+    ahb_write(REG_STATUS, SRC_ERR | COEF_ERR);
+
+    // Clean frames of an odd height count their coefficient lines without an error
+    run_plain_case("plain", 3, 7, 2, 1);
+    check_status_clean("plain frames after the errors case");
   endtask
 
   task automatic test_bist();
@@ -2808,6 +3040,19 @@ module lsc_tb;
         bist_cycle(1'b1, select, 1'b0, addresses[a], 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
       end
       bist_off(3);
+
+      // Write the other half of a 1024-word macro at the same low bits, then read both halves
+      if (depth == 1024) begin
+        for (int a = 0; a < 6 + zero; a++) begin
+          bist_cycle(1'b1, select, 1'b0, addresses[a] ^ 512, ~patterns[(a + 2) % 5] ^ 64'(a << 8),
+                     64'hFFFFFFFFFFFFFFFF, 1'b1, 1'b1, 1'b0);
+        end
+        for (int a = 0; a < 6 + zero; a++) begin
+          bist_cycle(1'b1, select, 1'b0, addresses[a], 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+          bist_cycle(1'b1, select, 1'b0, addresses[a] ^ 512, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+        end
+        bist_off(3);
+      end
 
       // Partial-mask writes, each read in the next cycle
       for (int a = 0; a < 6 + zero; a++) begin
@@ -2950,6 +3195,10 @@ module lsc_tb;
     sw_reset_edges = 0;
     iso_edges = 0;
     check_idle_ready = 0;
+    idle_watch = 0;
+    idle_watch_high = 0;
+    idle_watch_rise = 0;
+    last_live_pixel = 0;
     idle_rise_pending = 0;
     idle_rise_seen = 0;
     traffic_on = 0;
