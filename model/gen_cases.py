@@ -256,11 +256,11 @@ def case_small():
     words = []
     coef = []
     for _ in range(2):
-        words += frame_words(noise_rows(rng, 64, 8))
-        coef += coef_frame_words(rng, 64, 8)
+        words += frame_words(noise_rows(rng, 64, 32))
+        coef += coef_frame_words(rng, 64, 32)
     ctrl = model.IN_EN | model.OUT_EN | model.CAL_EN | model.DITHER_EN
     return {
-        "writes": setup_writes((64, 8), (64, 8), 0x1000, 0x1000, ctrl),
+        "writes": setup_writes((64, 32), (64, 32), 0x1000, 0x1000, ctrl),
         "tables": random_tables(rng),
         "video": words,
         "coef": coef,

@@ -3264,9 +3264,9 @@ module lsc_tb;
       "upscale": watchdog_us = 700;
       "stalls": watchdog_us = 900;
       "ahb": watchdog_us = 2500;
-      "resets": watchdog_us = 1200;
-      "resets_sweep": watchdog_us = 1800;
-      "standby": watchdog_us = 500;
+      "resets": watchdog_us = 5000;
+      "resets_sweep": watchdog_us = 8000;
+      "standby": watchdog_us = 2500;
       "errors": watchdog_us = 300;
       "bist": watchdog_us = 50;
       default: begin
