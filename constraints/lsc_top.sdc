@@ -49,10 +49,10 @@ if {$mode in {func standby}} {
 
 # Standby
 if {$mode eq "standby"} {
-    # Standby: VDD_SW is off and the clamps hold every partition output at 0. The synchronized copy of
-    # pwr_iso_en is held at 1 on its last flop's output, so that the clamps and the stopped partition
-    # clock are timed as they stand in standby.
-    set_case_analysis 1 [get_pins {u_iso_sync.q*/Q}]
+    # Standby: VDD_SW is off and the clamps hold every partition output at 0. The synchronizer stores
+    # pwr_iso_en inverted, so its last flop's output is held at 0, and the clamps and the stopped
+    # partition clock are timed as they stand in standby.
+    set_case_analysis 0 [get_pins {u_iso_sync.stored*/Q}]
 }
 
 # Drivers and loads

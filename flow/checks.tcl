@@ -33,7 +33,11 @@ proc check_constrained {} {
         } elseif {[string match "*missing set_output_delay*" $kind]} {
             set paths [list -to [get_ports $name]]
         } elseif {[string match "*unconstrained endpoint*" $kind]} {
+            # An input port that drives nothing ends no path
             set endpoint [get_ports -quiet $name]
+            if {$endpoint ne "" && [get_property $endpoint direction] eq "input"} {
+                continue
+            }
             if {$endpoint eq ""} {
                 set endpoint [get_pins $name]
             }
@@ -118,4 +122,35 @@ proc check_supplies {nets} {
         check_power_grid -net $net
     }
     puts "check: every supply pin connected to $nets"
+}
+
+# Clock arrival at every register and macro clock pin of a clock, as {corner {pin early late}}
+proc clock_arrivals {clock corners} {
+    set head "($clock ^) r "
+    set found {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+        foreach corner $corners {
+            utl::redirectStringBegin
+            report_arrival -scene $corner -digits 4 $pin
+            set text [utl::redirectStringEnd]
+            set at [string first $head $text]
+            if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+                dict lappend found $corner [list [get_full_name $pin] $early $late]
+            }
+        }
+    }
+    return $found
+}
+
+# Print insertion delay and skew of a clock at each corner
+proc report_insertion {clock corners} {
+    dict for {corner pins} [clock_arrivals $clock $corners] {
+        set early [lsort -real -index 1 $pins]
+        set late [lsort -real -index 2 $pins]
+        set first [lindex $early 0]
+        set last [lindex $late end]
+        puts [format "clock: %s at %s, %d sinks, insertion %.3f to %.3f ns, skew %.3f ns (%s to %s)" $clock $corner \
+            [llength $pins] [lindex $first 1] [lindex $last 2] [expr {[lindex $last 2] - [lindex $first 1]}] \
+            [lindex $first 0] [lindex $last 0]]
+    }
 }

@@ -10,9 +10,13 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 # Scan chains by location
 source flow/scan_stitch.tcl
 
-# Electrical and setup repair, then legal placement
+# Buffer every switching port, scan ports included, so that its load and drive stay a cell's own
+buffer_ports
+
+# Electrical and setup repair, then legal placement. Nets of ports under case analysis, scan_en and
+# scan_mode among them, get their buffer trees too.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring

@@ -24,6 +24,20 @@ export MAX_ROUTING_LAYER := Metal5
 export PLACE_DENSITY := 0.60
 export NUM_CORES := 4
 
-# The same views at the typical and fast corners (the kit's fast SRAM views are at -55 C)
-typ_libs = $(subst slow_1p08V_125C,typ_1p20V_25C,$(1))
-fast_libs = $(foreach f,$(1),$(if $(findstring RM_IHPSG13,$(f)),$(subst slow_1p08V_125C,fast_1p32V_m55C,$(f)),$(subst slow_1p08V_125C,fast_1p32V_m40C,$(f))))
+# Clock tree: skew of each level's own tree, slew at the slow corner (sign-off holds 150 ps at typical),
+# and the hold margin that SRAM inputs need
+export CTS_MAX_SKEW := 0.15
+export CTS_MAX_SLEW := 0.20
+export HOLD_MARGIN := 0.10
+
+# Routing: fill cells without decap, which breaks Metal1 spacing
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS merge
+KLAYOUT_MAP := $(PLATFORM_DIR)/sg13g2.map
+SC_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+macro_gds = $(foreach m,$(1),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+
+# The same views at the typical and fast corners (the kit's fast SRAM views are at -55 C), a partition's too
+typ_libs = $(subst _slow.lib,_typ.lib,$(subst slow_1p08V_125C,typ_1p20V_25C,$(1)))
+fast_libs = $(subst _slow.lib,_fast.lib,$(foreach f,$(1),$(if $(findstring RM_IHPSG13,$(f)),$(subst slow_1p08V_125C,fast_1p32V_m55C,$(f)),$(subst slow_1p08V_125C,fast_1p32V_m40C,$(f)))))

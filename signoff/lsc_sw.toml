@@ -37,6 +37,20 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The top's tables, which the bench around the partition instantiates
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer or other test bypass, so scan_mode reaches no logic; the port keeps the scan interface alike at both levels"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_src_width[10]"]
+reason = "SRC_WIDTH is 1 to 1024, and the input and resampler use the width less one, which fits ten bits, so bit 10 changes nothing"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

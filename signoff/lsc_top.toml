@@ -6,6 +6,7 @@ design = "designs/lsc_top.json"
 # The flow's build folder (make BUILD_DIR=...)
 [vars]
 build = "build"
+signoff_out = "build/signoff"
 
 # The flow lays out with the kit's own technology and cell LEF, which hold its TopMetal2 spacing rule
 [platform]
@@ -38,6 +39,7 @@ name = "lsc_sw"
 lef = "$build/lsc_sw/lsc_sw.lef"
 gds = "$build/lsc_sw/6_final.gds"
 lib = { slow = "$build/lsc_sw/lsc_sw_slow.lib", typical = "$build/lsc_sw/lsc_sw_typ.lib", fast = "$build/lsc_sw/lsc_sw_fast.lib" }
+report = "$signoff_out/lsc_sw/report.json"
 
 # The SRAMs of both levels
 [[macro]]
@@ -51,6 +53,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# AHB-Lite inputs that the slave takes and does not use, as the interface document lists them
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "burst type and protection are accepted and not used; a transfer is taken on htrans[1] alone, since SEQ and NONSEQ are served alike; no register holds write data above bit 26"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -59,10 +59,7 @@ set tables_top [expr {$core_lly + [height_of [lindex $tables 0]]}]
 # Keep-outs: 4.8 um beside each macro, which empties the gaps between tables, and 10.08 um above and below
 cut_rows -halo_width_x 4.8 -halo_width_y 10.08
 
-# Remove the rows of the north channel, which carries wires only
-foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] >= [lindex $partition_box 3] * $dbu} {
-        odb::dbRow_destroy $row
-    }
-}
+# The rows of the north channel above the partition's keep-out stay, for the diodes and buffers of the
+# partition's north pins: a diode that stands further away joins its net only on an upper layer, so it
+# protects nothing below.
 puts "macros: partition at $partition_box, tables from $tables_west to $tables_east"
