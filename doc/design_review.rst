@@ -5,9 +5,8 @@ The plan was reviewed before design work by reading the requirements and the
 plan and working concrete cases through them. A second review of the plan
 followed, with cases found by reading alone. Each finding below has its
 failing case, its severity, the fix (or the reason for none) and the bench run
-or layout run that covers it. Bench runs are named by their ``+test=`` value in
-``tb/lsc_tb.sv``. A row whose cover is not yet passing says so in the Status
-column.
+or layout run that covers it. Bench runs are named by their ``+test=`` value. Status is closed when the
+covering run passes on the current design, and open otherwise.
 
 First review
 ------------
@@ -31,7 +30,7 @@ First review
        side from the same frame's first output line.
      - ``ahb`` (frames case, back-to-back frames with a change written right
        after a frame start)
-     - open
+     - closed
    * - R2
      - Four-tap Lagrange weights at phase 1/2 are (-1/16, 9/16, 9/16, -1/16),
        so a line (1023, 0) bins to 575 and not 512.
@@ -39,14 +38,14 @@ First review
      - ``H_TAPS`` is 2 or 4. At ``H_STEP`` = 0x2000 the weights are
        (0, 1/2, 1/2, 0).
      - ``binning``, against the model's exact average
-     - open
+     - closed
    * - R3
      - Negative weights overshoot at a full-scale edge, -40 or 1079, which wraps
        at the degamma address.
      - medium
      - The resampler saturates to 0..1023.
      - ``upscale`` with full-scale edges
-     - open
+     - closed
    * - R4
      - A synchronizer on ``ahb_hresetn`` makes the first transfer after its
        release end OKAY while the slave is still in reset. The write is lost.
@@ -54,7 +53,7 @@ First review
      - ``ahb_hresetn`` is used as delivered in ``hclk``, and synchronized only
        toward ``pclk``.
      - ``resets``, access in the first cycle after each reset
-     - open
+     - closed
    * - R5
      - A table access while ``prst_n`` is low hangs the bus, or ends OKAY with
        the write dropped.
@@ -62,7 +61,7 @@ First review
      - A synchronized pixel-ready flag ends such an access with ERROR.
      - ``resets``, table access during ``prst_n`` and ``prst_n`` during a
        waiting access
-     - open
+     - closed
    * - R6
      - The partition's cell ceiling was read as 16,000, too low for four taps.
      - none
@@ -76,7 +75,7 @@ First review
      - The resampler leaves one cycle free at every output line start.
      - ``upscale``, table reads during continuous 2x video with the wait bound
        asserted
-     - open
+     - closed
    * - R8
      - An asynchronous reset moves table pins inside the macro's setup and hold
        window, and an always-on table is corrupted.
@@ -86,15 +85,16 @@ First review
        table address and data.
      - ``resets``, each reset during table writes at several phases, tables
        read back
-     - open
+     - closed
    * - R9
      - The cell ceilings are twice the plan, so an oversized netlist would still
        pass the size check.
      - high
      - No change to the ceilings. The outline and the utilization check hold
        the floorplan.
-     - floorplan check in CI, utilization of both levels
-     - open
+     - floorplan check in CI, utilization of both levels (49 to 51 %, runs
+       place-2 and layout-4)
+     - closed
    * - R10
      - TopMetal2 over the L carried only VDD, so VSS taps in the south and east
        had no strap and the two grounds were apart.
@@ -109,8 +109,9 @@ First review
      - medium
      - Two macro rows with pins toward the middle, with a gap at mid-south for
        the clock and lookup pins.
-     - placement and global route of ``lsc_sw`` with no overflow
-     - open
+     - placement and global route of ``lsc_sw`` with no overflow (run
+       layout-3)
+     - closed
 
 Second review
 -------------
@@ -136,7 +137,7 @@ Second review
        the isolation enable change only on ``pclk`` edges.
      - ``resets`` and ``resets_sweep``, reset in each cycle of a table write,
        whole table read back
-     - open
+     - closed
    * - S2
      - ``ahb_hresetn`` during a table write that waits on the ``pclk`` side.
        The first transfer after the reset reloads the address and data
@@ -147,7 +148,7 @@ Second review
        flag's synchronizer resets to busy.
      - ``resets``, ``ahb_hresetn`` with a write pending, new write in the
        first cycle after
-     - open
+     - closed
    * - S3
      - Configuration copied at two points from live registers. Software writes
        just after frame *N* starts, and frame *N* runs with the old width and
@@ -156,7 +157,7 @@ Second review
      - One coherent snapshot of the whole set at ``vid_frame_start``, loaded
        into the output side at the same frame's first output line.
      - ``ahb`` (frames case)
-     - open
+     - closed
    * - S4
      - Input enable changed only at ``vid_frame_start``, so standby entry after
        the last frame never sees the input disabled, and a mid-frame reset
@@ -166,4 +167,4 @@ Second review
        both ready outputs low. After reset or enable the ports take and drop
        words until a frame start.
      - ``standby``
-     - open
+     - closed
