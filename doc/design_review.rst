@@ -102,7 +102,8 @@ First review
      - VDD and VSS interleaved over the L, VDD_SW and VSS over the partition,
        each tap on a strap of its own net.
      - sign-off grid, LVS and IR at both levels, TopMetal2 spacing check
-     - open
+       (run signoff-4)
+     - closed
    * - R11
      - A column of three line buffers leaves 111 um for pin channels that need
        about 160 um, and global routing fails.

@@ -34,3 +34,7 @@ layout-6,2026-12-25,015acbf,lsc_top final slow (top tree skew limit 0.08 ns),1.1
 layout-6,2026-12-25,015acbf,lsc_top final fast,2.871,0.000,0.066,0,0,2958570,
 layout-6,2026-12-25,015acbf,flat func slow (flow extraction),1.006,0.000,0.155,,,,
 layout-6,2026-12-25,015acbf,flat func fast (flow extraction),3.025,0.000,0.059,,,,
+signoff-4,2026-12-25,7ffd797,lsc_sw sign-off (PASS),1.115,0.000,0.062,0,0,1388333,31210
+signoff-4,2026-12-25,7ffd797,lsc_top sign-off (PASS),1.114,0.000,0.070,0,0,2958570,5477
+signoff-4,2026-12-25,7ffd797,flat func slow (sign-off parasitics),0.919,0.000,0.164,,,,
+signoff-4,2026-12-25,7ffd797,flat func fast (sign-off parasitics),3.029,0.000,0.050,,,,

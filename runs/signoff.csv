@@ -15,16 +15,16 @@ lsc_sw,timed_endpoints,31467
 lsc_sw,wire_length_um,2.21043e+06
 lsc_top,bench_cycles,44393
 lsc_top,bench_line_cycles,524
-lsc_top,cell_area_um2,105716
+lsc_top,cell_area_um2,106128
 lsc_top,core_area_um2,3.84517e+06
 lsc_top,die_area_um2,4.096e+06
 lsc_top,excepted_endpoints,2596
 lsc_top,exceptions,15
-lsc_top,hold_slack_ns,0.067818
+lsc_top,hold_slack_ns,0.069851
 lsc_top,max_delays_ns,9.708
 lsc_top,period_ns,9.708
-lsc_top,power_mw,67.3546
-lsc_top,setup_slack_ns,1.01555
+lsc_top,power_mw,67.5134
+lsc_top,setup_slack_ns,1.11441
 lsc_top,synth_cells,2606
 lsc_top,timed_endpoints,13440
-lsc_top,wire_length_um,1.04612e+06
+lsc_top,wire_length_um,1.04107e+06
