@@ -147,16 +147,16 @@ Port              Dir   Width  Description
 ``bist_dout``     out   64     Read data, zero above the macro's width.
 ================  ====  =====  =======================================================
 
-==========  ============================  =================================
-``bist_sel``  Macro                       Instance
-==========  ============================  =================================
-0, 1, 2     line buffers 0, 1, 2          ``u_sw.u_linebuf.u_ram0`` .. ``u_ram2``
-3, 4        coefficient banks 0, 1        ``u_sw.u_coef_in.u_ram0``, ``u_ram1``
-5           next-line error (2 ports)     ``u_sw.u_dither.u_ram``
-6, 7, 8     degamma tables R, G, B        ``u_tables.u_dg0`` .. ``u_dg2``
-9, 10, 11   PWM tables R, G, B            ``u_tables.u_pwm0`` .. ``u_pwm2``
-12 to 15    none (``bist_dout`` reads 0)
-==========  ============================  =================================
+============  ============================  =========================================
+``bist_sel``  Macro                         Instance
+============  ============================  =========================================
+0, 1, 2       line buffers 0, 1, 2          ``u_sw.u_linebuf.u_ram0`` .. ``u_ram2``
+3, 4          coefficient banks 0, 1        ``u_sw.u_coef_in.u_ram0``, ``u_ram1``
+5             next-line error (2 ports)     ``u_sw.u_dither.u_ram``
+6, 7, 8       degamma tables R, G, B        ``u_tables.u_dg0`` .. ``u_dg2``
+9, 10, 11     PWM tables R, G, B            ``u_tables.u_pwm0`` .. ``u_pwm2``
+12 to 15      none (``bist_dout`` reads 0)
+============  ============================  =========================================
 
 Every BIST input is registered at the port, with no reset. A read that the port
 samples on edge *k* (``bist_en``, ``bist_men`` and ``bist_ren`` high) shows its
@@ -173,21 +173,21 @@ All registers are 32 bits at word addresses. Reserved bits read 0 and ignore
 writes. Unmapped addresses inside 0x0000 to 0x3FFF read 0 and ignore writes
 with an OKAY response.
 
-=========  ===============  ======  =========  ==============================================
-Offset     Name             Access  Reset      Fields
-=========  ===============  ======  =========  ==============================================
-0x0000     ``ID``           RO      0x4C530001  Block identifier.
-0x0004     ``CTRL``         RW      0x0         0 ``IN_EN``, 1 ``OUT_EN``, 2 ``CAL_EN``, 3 ``DITHER_EN``.
-0x0008     ``STATUS``       mixed   0x0         0 ``SRC_ERR`` (W1C), 1 ``COEF_ERR`` (W1C),
-                                                 2 ``SW_IDLE`` (RO), 3 ``PCLK_READY`` (RO).
-0x000C     ``SRC_SIZE``     RW      0x01000100  10:0 ``SRC_WIDTH`` (1 to 1024),
-                                                 26:16 ``SRC_HEIGHT`` (1 to 2047).
-0x0010     ``DST_SIZE``     RW      0x01000100  9:0 ``DST_WIDTH`` (1 to 512),
-                                                 25:16 ``DST_HEIGHT`` (1 to 1023).
-0x0014     ``H_STEP``       RW      0x1000      13:0 horizontal step, Q2.12, 0x0800 to 0x2000.
-0x0018     ``V_STEP``       RW      0x1000      13:0 vertical step, Q2.12, 0x0800 to 0x2000.
-0x001C     ``LINE_PERIOD``  RW      0x0210      11:0 blank-line period in ``pclk`` cycles.
-=========  ===============  ======  =========  ==============================================
+=========  ===============  ======  ==========  ==============================================
+Offset     Name             Access  Reset       Fields
+=========  ===============  ======  ==========  ==============================================
+0x0000     ``ID``           RO      0x4C530001   Block identifier.
+0x0004     ``CTRL``         RW      0x0          0 ``IN_EN``, 1 ``OUT_EN``, 2 ``CAL_EN``, 3 ``DITHER_EN``.
+0x0008     ``STATUS``       mixed   0x0          0 ``SRC_ERR`` (W1C), 1 ``COEF_ERR`` (W1C),
+                                                  2 ``SW_IDLE`` (RO), 3 ``PCLK_READY`` (RO).
+0x000C     ``SRC_SIZE``     RW      0x01000100   10:0 ``SRC_WIDTH`` (1 to 1024),
+                                                  26:16 ``SRC_HEIGHT`` (1 to 2047).
+0x0010     ``DST_SIZE``     RW      0x01000100   9:0 ``DST_WIDTH`` (1 to 512),
+                                                  25:16 ``DST_HEIGHT`` (1 to 1023).
+0x0014     ``H_STEP``       RW      0x1000       13:0 horizontal step, Q2.12, 0x0800 to 0x2000.
+0x0018     ``V_STEP``       RW      0x1000       13:0 vertical step, Q2.12, 0x0800 to 0x2000.
+0x001C     ``LINE_PERIOD``  RW      0x0210       11:0 blank-line period in ``pclk`` cycles.
+=========  ===============  ======  ==========  ==============================================
 
 A write of a width, height or step outside its range stores the nearest
 value inside it (0 becomes 1, 1025 becomes 1024, 0x3000 becomes 0x2000).
@@ -254,44 +254,44 @@ whatever software writes while the previous frame is still being output.
 Where requests meet
 -------------------
 
-=================================================  ===========================================================
-Case                                               Outcome
-=================================================  ===========================================================
-AHB table access and pipeline read, same table     The pipeline wins. The access waits for a free cycle.
-AHB table write and the same entry's pipeline      The pipeline reads the old or the new entry, by the cycle
-read in the same line                              in which the write is carried out. Write tables between
-                                                   frames for a clean change.
-Table write and ``prst_n``                         Carried out whole or not at all. The transfer ends with
-                                                   ERROR if ``PCLK_READY`` falls while it waits, else OKAY.
-                                                   No other entry changes.
-Table write and ``pwr_sw_rst_n`` or ``pwr_iso_en``  Carried out whole. A partition reset or isolation never
-                                                   reaches a table pin within a cycle.
-Table transfer and ``ahb_hresetn``                 A request already passed to ``pclk`` is carried out whole.
-                                                   The first transfer after the reset is accepted and held
-                                                   with wait states until that request is finished.
-Register write and ``vid_frame_start``             The frame uses the old set if the handshake has not
-                                                   delivered the new one by that edge, else the new one.
-                                                   Never a mixture.
-Two writes within one handshake                    The later value wins. Both are applied as one set.
-Coefficient bank swap and a late stream            An output line with ``CAL_EN`` waits until its bank is
-                                                   complete. ``vid_ready`` falls when the line buffers fill.
-Short source line (``vid_line_end`` early)         The rest of the line is filled with its last pixel and
-                                                   ``SRC_ERR`` is set.
-Long source line (no ``vid_line_end`` by           The line ends at ``SRC_WIDTH`` pixels. Words up to the one
-``SRC_WIDTH``)                                     with ``vid_line_end`` are dropped. ``SRC_ERR`` is set.
-``vid_frame_start`` inside a frame                 The marker is ignored and ``SRC_ERR`` is set.
-Short coefficient line                             The rest of the line is filled with zero words (those LEDs
-                                                   are black) and ``COEF_ERR`` is set.
-Long coefficient line                              The line ends at ``DST_WIDTH`` words. Words up to the one
-                                                   with ``coef_line_end`` are dropped. ``COEF_ERR`` is set.
-``coef_frame_start`` on a line other than line 0,  ``COEF_ERR`` is set. The coefficient line count restarts at
-or missing on line 0                               the marker. Lines are still paired with output lines in order.
-BIST and functional use of one macro               BIST wins. The functional access is lost.
-``OUT_EN`` or standby change within a line         The line completes in its old state. The change applies from
-                                                   the next line start.
-``pwr_sw_rst_n`` in mid-line                       The output line in progress ends early at ``ser_*``. The next
-                                                   line starts with ``ser_line_start``.
-=================================================  ===========================================================
+===================================================  ===========================================================
+Case                                                 Outcome
+===================================================  ===========================================================
+AHB table access and pipeline read, same table       The pipeline wins. The access waits for a free cycle.
+AHB table write and the same entry's pipeline        The pipeline reads the old or the new entry, by the cycle
+read in the same line                                in which the write is carried out. Write tables between
+                                                     frames for a clean change.
+Table write and ``prst_n``                           Carried out whole or not at all. The transfer ends with
+                                                     ERROR if ``PCLK_READY`` falls while it waits, else OKAY.
+                                                     No other entry changes.
+Table write and ``pwr_sw_rst_n`` or ``pwr_iso_en``   Carried out whole. A partition reset or isolation never
+                                                     reaches a table pin within a cycle.
+Table transfer and ``ahb_hresetn``                   A request already passed to ``pclk`` is carried out whole.
+                                                     The first transfer after the reset is accepted and held
+                                                     with wait states until that request is finished.
+Register write and ``vid_frame_start``               The frame uses the old set if the handshake has not
+                                                     delivered the new one by that edge, else the new one.
+                                                     Never a mixture.
+Two writes within one handshake                      The later value wins. Both are applied as one set.
+Coefficient bank swap and a late stream              An output line with ``CAL_EN`` waits until its bank is
+                                                     complete. ``vid_ready`` falls when the line buffers fill.
+Short source line (``vid_line_end`` early)           The rest of the line is filled with its last pixel and
+                                                     ``SRC_ERR`` is set.
+Long source line (no ``vid_line_end`` by             The line ends at ``SRC_WIDTH`` pixels. Words up to the one
+``SRC_WIDTH``)                                       with ``vid_line_end`` are dropped. ``SRC_ERR`` is set.
+``vid_frame_start`` inside a frame                   The marker is ignored and ``SRC_ERR`` is set.
+Short coefficient line                               The rest of the line is filled with zero words (those LEDs
+                                                     are black) and ``COEF_ERR`` is set.
+Long coefficient line                                The line ends at ``DST_WIDTH`` words. Words up to the one
+                                                     with ``coef_line_end`` are dropped. ``COEF_ERR`` is set.
+``coef_frame_start`` on a line other than line 0,    ``COEF_ERR`` is set. The coefficient line count restarts at
+or missing on line 0                                 the marker. Lines are still paired with output lines in order.
+BIST and functional use of one macro                 BIST wins. The functional access is lost.
+``OUT_EN`` or standby change within a line           The line completes in its old state. The change applies from
+                                                     the next line start.
+``pwr_sw_rst_n`` in mid-line                         The output line in progress ends early at ``ser_*``. The next
+                                                     line starts with ``ser_line_start``.
+===================================================  ===========================================================
 
 Boundary of the switched partition
 ----------------------------------

@@ -14,14 +14,14 @@ when.
 Levels and supplies
 -------------------
 
-=========  =====================================================================  ===========
-Level      Contents                                                               Supply
-=========  =====================================================================  ===========
-``lsc_sw`` Video input, line buffers, resampler, coefficient input, calibration,  VDD_SW
-           dither, BIST fan-out. Hardened partition in the northwest.
-``lsc_top``AHB slave and registers, crossings, timing generator, tables, output   VDD
-           stage, clamps, reset synchronizers, BIST port, instance ``u_sw``.
-=========  =====================================================================  ===========
+===========  =====================================================================  ===========
+Level        Contents                                                               Supply
+===========  =====================================================================  ===========
+``lsc_sw``   Video input, line buffers, resampler, coefficient input, calibration,  VDD_SW
+             dither, BIST fan-out. Hardened partition in the northwest.
+``lsc_top``  AHB slave and registers, crossings, timing generator, tables, output   VDD
+             stage, clamps, reset synchronizers, BIST port, instance ``u_sw``.
+===========  =====================================================================  ===========
 
 VDD_SW is switched off by the board in standby. Everything that must survive
 standby (registers, tables, timing, output) is in VDD.
@@ -363,17 +363,17 @@ by its first output line.
 Resets
 ------
 
-==================  ====================================  ===========================================
-Reset               Clears                                Minimum length
-==================  ====================================  ===========================================
-``prst_n``          Every ``pclk`` register of VDD except  8 ``pclk`` cycles and 4 ``hclk`` cycles,
-                    table contents and BIST port           so that ``PCLK_READY`` falls at the
-                    registers. Also resets the partition.  ``hclk`` side and a waiting access ends.
-``ahb_hresetn``     Every ``hclk`` register except the     4 ``hclk`` cycles (8 ``pclk`` cycles), so
-                    table request's address and data and   that the crossing synchronizers in both
-                    the configuration copy being sent.     directions are flushed.
-``pwr_sw_rst_n``    The partition (``sw_rst_n``).          4 ``pclk`` cycles.
-==================  ====================================  ===========================================
+==================  =====================================  ===========================================
+Reset               Clears                                 Minimum length
+==================  =====================================  ===========================================
+``prst_n``          Every ``pclk`` register of VDD except   8 ``pclk`` cycles and 4 ``hclk`` cycles,
+                    table contents and BIST port            so that ``PCLK_READY`` falls at the
+                    registers. Also resets the partition.   ``hclk`` side and a waiting access ends.
+``ahb_hresetn``     Every ``hclk`` register except the      4 ``hclk`` cycles (8 ``pclk`` cycles), so
+                    table request's address and data and    that the crossing synchronizers in both
+                    the configuration copy being sent.      directions are flushed.
+``pwr_sw_rst_n``    The partition (``sw_rst_n``).           4 ``pclk`` cycles.
+==================  =====================================  ===========================================
 
 ``prst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, except in the table logic, which uses a copy synchronized on
