@@ -92,3 +92,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_line_cycles"
 max = 528
+
+# outline 1.6:1 at 53% utilization of the frozen design's cells and macros (1.973 mm2):
+# a 2520 x 1575 um die with a 30 um core inset
+[[goal]]
+figure = "die_area_um2"
+max = 3969000
