@@ -38,6 +38,7 @@ foreach corner $corners {
         [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/5_groute_setup.rpt
+write_db $::env(RESULTS_DIR)/5_1_groute.odb
 
 # Antennas on the global routes
 repair_antennas sg13g2_antennanp -ratio_margin 10

@@ -81,8 +81,8 @@ set die_width [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
 if {$level eq "lsc_top"} {
     set sides {
-        {vid_*  north 0.0 0.5}
-        {coef_* north 0.5 1.0}
+        {vid_*  north 0.0 1.0}
+        {coef_* north 0.0 1.0}
         {ser_*  east  0.0 1.0}
         {ahb_*  south 0.0 1.0}
         {pwr_*  south 0.0 1.0}
@@ -109,6 +109,8 @@ if {$level eq "lsc_top"} {
 }
 set misplaced 0
 set checked 0
+set video_east -1
+set coef_west 1e12
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -142,6 +144,11 @@ foreach bterm [$block getBTerms] {
                 fail "pin $name is not on the $edge edge between [expr {$low * 100}]% and [expr {$high * 100}]%"
             }
         }
+        if {[string match vid_* $name]} {
+            set video_east [expr {max($video_east, [$box xMax])}]
+        } elseif {[string match coef_* $name]} {
+            set coef_west [expr {min($coef_west, [$box xMin])}]
+        }
         set layer [[$box getTechLayer] getName]
         if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
             fail "pin $name is on $layer, outside Metal1 to Metal5"
@@ -151,6 +158,11 @@ foreach bterm [$block getBTerms] {
 }
 if {!$misplaced} {
     pass "$checked signal pins on their interface's edge, on Metal2 to Metal5"
+}
+if {$video_east >= $coef_west} {
+    fail "video pins reach [expr {$video_east / $dbu}] um, east of the first coefficient pin at [expr {$coef_west / $dbu}] um"
+} elseif {$video_east >= 0} {
+    pass "video pins west of the coefficient pins on the north edge"
 }
 
 # Routing layers of the flow: signals on Metal1 to Metal5

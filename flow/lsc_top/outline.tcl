@@ -1,4 +1,13 @@
 # lsc_top outline
 
-# Die 2560 x 1600 um, core 30 um inside it, edges on the 0.48 um site and 3.78 um row grid
-initialize_floorplan -die_area {0 0 2560 1600} -core_area {30.24 30.24 2529.60 1568.70} -site $::env(PLACE_SITE)
+# Die 2520 x 1575 um (1.6:1); core 30.24 um inside it, its far edges brought down onto the 0.48 um site and
+# 3.78 um row grid
+set die_width 2520.0
+set die_height 1575.0
+set inset 30.24
+set site_width 0.48
+set row_height 3.78
+set core_urx [expr {$inset + floor(($die_width - 2 * $inset) / $site_width + 1e-6) * $site_width}]
+set core_ury [expr {$inset + floor(($die_height - 2 * $inset) / $row_height + 1e-6) * $row_height}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $inset $inset $core_urx $core_ury] \
+    -site $::env(PLACE_SITE)

@@ -1,28 +1,13 @@
 # lsc_top pins
 
-# Span of the partition's pins of one interface, in the top's coordinates
-proc partition_span {pattern} {
-    set inst [lindex [macros_of lsc_sw] 0]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [$inst getLocation] origin_x origin_y
-    set low 1e9
-    set high -1e9
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[string match $pattern [$mterm getName]]} {
-            set box [$mterm getBBox]
-            set low [expr {min($low, ($origin_x + [$box xMin]) / double($dbu))}]
-            set high [expr {max($high, ($origin_x + [$box xMax]) / double($dbu))}]
-        }
-    }
-    list $low $high
-}
-
-# North edge: video in the west half and coefficients in the east half, each over its partition pins
-lassign [partition_span vid_*] low high
-set_io_pin_constraint -region top:[expr {$low - 20}]-[expr {min($high + 20, 1280)}] \
+# North edge: video in the west and coefficients in the east, each over its partition pins, split midway
+# between the two groups
+lassign [partition_span vid_*] video_low video_high
+lassign [partition_span coef_*] coef_low coef_high
+set north_split [expr {($video_high + $coef_low) / 2}]
+set_io_pin_constraint -region top:[expr {$video_low - 20}]-[expr {min($video_high + 20, $north_split)}] \
     -pin_names {vid_valid vid_ready vid_data* vid_frame_start vid_line_end}
-lassign [partition_span coef_*] low high
-set_io_pin_constraint -region top:[expr {max($low - 20, 1280)}]-[expr {$high + 120}] \
+set_io_pin_constraint -region top:[expr {max($coef_low - 20, $north_split)}]-[expr {$coef_high + 120}] \
     -pin_names {coef_valid coef_ready coef_data* coef_frame_start coef_line_end}
 
 # East edge: serializer, along the east leg
