@@ -14,6 +14,10 @@ from lsc_model import pack_pixel
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 BEFORE_VIDEO = 0xFF
 
+# The testbench counts error events by reading and clearing STATUS in a loop, which resolves events of one stream
+# only this many words apart
+EVENT_SPACING = 32
+
 
 def size_word(width, height):
     return (height << 16) | width
@@ -195,7 +199,7 @@ def case_frames():
     }
 
 
-def error_frame_words(rows, short_row, short_length, long_row, long_extra, stray_row, stray_x):
+def error_frame_words(rows, short_row, short_length, long_row, long_extra, stray_row, stray_x, dropped_start=None):
     words = []
     for row_number, row in enumerate(rows):
         line = [[int(row_number == 0 and x == 0), int(x == len(row) - 1), pixel] for x, pixel in enumerate(row)]
@@ -205,10 +209,12 @@ def error_frame_words(rows, short_row, short_length, long_row, long_extra, stray
             line = line[:short_length]
             line[-1][1] = 1
 
-        # Run a long line past its width
+        # Run a long line past its width, maybe with a frame start among the dropped words
         if row_number == long_row:
             line[-1][1] = 0
-            line += [[0, int(n == long_extra - 1), pixel ^ 0x3FFFFFFF] for n, pixel in enumerate(row[:long_extra])]
+            extra = [[int(n == dropped_start), int(n == long_extra - 1), pixel ^ 0x3FFFFFFF]
+                     for n, pixel in enumerate(row[:long_extra])]
+            line += extra
 
         # Mark a stray frame start
         if row_number == stray_row:
@@ -221,12 +227,16 @@ def error_frame_words(rows, short_row, short_length, long_row, long_extra, stray
 def case_errors():
     rng = random.Random(1006)
     ctrl = model.IN_EN | model.OUT_EN | model.CAL_EN | model.DITHER_EN
+    writes = setup_writes((100, 10), (128, 12), 0x0C80, 0x0D55, ctrl)
 
-    # Video with three errors per frame and junk between frames
+    # Make frame 1 one line taller, so a stray start in frame 0 must not take the new height
+    writes += [(0, model.REG_SRC_SIZE, size_word(100, 11))]
+
+    # Video with errors in both frames and junk between frames
     words = [(0, 0, rng.getrandbits(30)), (0, 1, rng.getrandbits(30))]
-    words += error_frame_words(noise_rows(rng, 100, 10), 2, 60, 5, 7, 7, 0)
+    words += error_frame_words(noise_rows(rng, 100, 10), 2, 60, 5, 40, 7, 0, dropped_start=36)
     words += [(0, 0, rng.getrandbits(30)), (0, 1, rng.getrandbits(30)), (0, 0, rng.getrandbits(30))]
-    words += error_frame_words(noise_rows(rng, 100, 10), 6, 1, 9, 4, 3, 40)
+    words += error_frame_words(noise_rows(rng, 100, 11), 6, 1, 10, 4, 3, 40)
 
     # Coefficients with junk, short and long lines and two marker errors
     coef = [(0, 0, rng.getrandbits(64)), (0, 1, rng.getrandbits(64))]
@@ -242,12 +252,36 @@ def case_errors():
         coef += line_words
 
     return {
-        "writes": setup_writes((100, 10), (128, 12), 0x0C80, 0x0D55, ctrl),
+        "writes": writes,
         "tables": random_tables(rng),
         "video": words,
         "coef": coef,
-        "source_errors": 6,
+        "source_errors": 7,
         "coef_errors": 4,
+    }
+
+
+def case_start_wait():
+    rng = random.Random(1008)
+
+    # Upscale 2x from a source that always has a pixel, so each frame start waits for a free line buffer
+    writes = setup_writes((33, 15), (64, 32), 0x0800, 0x0800, model.IN_EN | model.OUT_EN)
+
+    # Change the steps right after frame starts 1 and 2 are taken, while each waits in the input buffer
+    writes += [
+        (1, model.REG_H_STEP, 0x0A00),
+        (2, model.REG_V_STEP, 0x0A00),
+    ]
+
+    # An odd word count per frame puts successive frame starts in alternate buffer entries
+    words = []
+    for _ in range(4):
+        words += frame_words(noise_rows(rng, 33, 15))
+    return {
+        "writes": writes,
+        "tables": identity_tables(),
+        "video": words,
+        "coef": [],
     }
 
 
@@ -275,6 +309,7 @@ CASES = [
     ("stalls", case_stalls, (2, 4), 0),
     ("frames", case_frames, (2, 4), 0),
     ("errors", case_errors, (2, 4), 0),
+    ("start_wait", case_start_wait, (2, 4), 2),
     ("small_f0", case_small, (2,), 0),
     ("small_f1", case_small, (2,), 1),
     ("small_f2", case_small, (2,), 2),
@@ -322,7 +357,21 @@ def write_case(name, case, result, h_taps, first_frame_index):
     size += write_hex(folder, "video.hex", "video words {frame_start, line_end, data[29:0]}", video, 8)
     size += write_hex(folder, "coef.hex", "coefficient words {2'b00, frame_start, line_end, data[63:0]}", coef, 17)
     size += write_hex(folder, "expect.hex", "live output {2'b00, subframe_start, line_start, data[47:0]}", expect, 13)
+    size += write_hex(folder, "events.hex", "error events, source then coefficient, {cause[7:0], frame[11:0], "
+                      "line[11:0], word[31:0]}", event_words(result), 16)
     return size
+
+
+def event_words(result):
+    return [(event.cause << 56) | (event.frame << 44) | (event.line << 32) | event.word
+            for event in result["source_events"] + result["coef_events"]]
+
+
+def check_spacing(name, events):
+    for before, after in zip(events, events[1:]):
+        if after.word - before.word < EVENT_SPACING:
+            raise SystemExit("%s: error events at words %d and %d are closer than %d words"
+                             % (name, before.word, after.word, EVENT_SPACING))
 
 
 def main():
@@ -339,6 +388,9 @@ def main():
         for key in ("source_errors", "coef_errors"):
             if key in case and results[2][key] != case[key]:
                 raise SystemExit("%s: model counts %d %s, case built for %d" % (name, results[2][key], key, case[key]))
+
+        check_spacing(name, results[2]["source_events"])
+        check_spacing(name, results[2]["coef_events"])
 
         # Check that a case without a four-tap folder does not depend on H_TAPS
         if 4 not in tap_counts and results[2]["expect"] != results[4]["expect"]:

@@ -99,6 +99,29 @@ def frame_configs(writes, frames):
     return configs
 
 
+# Error causes, numbered as in the cases' events.hex
+SHORT_LINE = 1
+LONG_LINE = 2
+STRAY_START = 3
+COEF_SHORT_LINE = 4
+COEF_LONG_LINE = 5
+COEF_EARLY_START = 6
+COEF_MISSING_START = 7
+COEF_INNER_START = 8
+
+
+class ErrorEvent:
+    # One error pulse: its cause, the frame and line it belongs to, and the stream word that raises it
+    def __init__(self, cause, frame, line, word):
+        self.cause = cause
+        self.frame = frame
+        self.line = line
+        self.word = word
+
+    def __repr__(self):
+        return "ErrorEvent(%d, frame %d, line %d, word %d)" % (self.cause, self.frame, self.line, self.word)
+
+
 class SourceFrame:
     def __init__(self, config):
         self.config = config
@@ -106,16 +129,20 @@ class SourceFrame:
 
 
 def receive_video(words, config_for_frame):
-    # Return (complete frames, error count, incomplete frame or None)
+    # Return (complete frames, error events, incomplete frame or None)
     frames = []
-    errors = 0
+    events = []
     frame = None
     line = []
     dropping = False
+    dropped_frame = 0
+    dropped_line = 0
 
-    for frame_start, line_end, data in words:
-        # Drop the rest of a long line
+    for index, (frame_start, line_end, data) in enumerate(words):
+        # Drop the rest of a long line; a frame start there is ignored like any stray one
         if dropping:
+            if frame_start:
+                events.append(ErrorEvent(STRAY_START, dropped_frame, dropped_line, index))
             if line_end:
                 dropping = False
             continue
@@ -127,18 +154,20 @@ def receive_video(words, config_for_frame):
             frame = SourceFrame(config_for_frame(len(frames)))
             line = []
         elif frame_start:
-            errors += 1
+            events.append(ErrorEvent(STRAY_START, len(frames), len(frame.rows), index))
 
         line.append(data & 0x3FFFFFFF)
         width = frame.config.src_width
 
         # Pad a short line, cut a long one
         if line_end and len(line) < width:
-            errors += 1
+            events.append(ErrorEvent(SHORT_LINE, len(frames), len(frame.rows), index))
             line.extend([line[-1]] * (width - len(line)))
         elif len(line) == width and not line_end:
-            errors += 1
+            events.append(ErrorEvent(LONG_LINE, len(frames), len(frame.rows), index))
             dropping = True
+            dropped_frame = len(frames)
+            dropped_line = len(frame.rows)
 
         if len(line) == width:
             frame.rows.append(line)
@@ -147,22 +176,23 @@ def receive_video(words, config_for_frame):
                 frames.append(frame)
                 frame = None
 
-    return frames, errors, frame
+    return frames, events, frame
 
 
 def receive_coefficients(words, config_at_marker):
-    # Return (complete lines, error count, words of an unfinished line)
+    # Return (complete lines, error events, words of an unfinished line)
     lines = []
-    errors = 0
+    events = []
     receiving = False
     dropping = False
     markers = 0
     width = 0
     height = 0
     count = 0
+    frame_number = -1
     line = []
 
-    for frame_start, line_end, data in words:
+    for index, (frame_start, line_end, data) in enumerate(words):
         if dropping:
             if line_end:
                 dropping = False
@@ -175,29 +205,31 @@ def receive_coefficients(words, config_at_marker):
             receiving = True
             count = 0
 
-        # Check the frame marker against the line count
+        # Check the frame marker against the line count; a line at count 0 starts a frame, marked or not
         if not line:
             if frame_start:
                 if count != 0:
-                    errors += 1
+                    events.append(ErrorEvent(COEF_EARLY_START, frame_number, count, index))
                 count = 0
                 config = config_at_marker(markers)
                 markers += 1
                 width = config.dst_width
                 height = config.dst_height
-            elif count == 0:
-                errors += 1
+            if count == 0:
+                frame_number += 1
+            if count == 0 and not frame_start:
+                events.append(ErrorEvent(COEF_MISSING_START, frame_number, count, index))
         elif frame_start:
-            errors += 1
+            events.append(ErrorEvent(COEF_INNER_START, frame_number, count, index))
 
         line.append(data & 0xFFFFFFFFFFFFFFFF)
 
         # Complete a short line with zero words, cut a long one
         if line_end and len(line) < width:
-            errors += 1
+            events.append(ErrorEvent(COEF_SHORT_LINE, frame_number, count, index))
             line.extend([0] * (width - len(line)))
         elif len(line) == width and not line_end:
-            errors += 1
+            events.append(ErrorEvent(COEF_LONG_LINE, frame_number, count, index))
             dropping = True
 
         if len(line) == width:
@@ -205,7 +237,7 @@ def receive_coefficients(words, config_at_marker):
             line = []
             count = (count + 1) % height
 
-    return lines, errors, line
+    return lines, events, line
 
 
 def position(step, index):
@@ -352,7 +384,7 @@ def run_case(writes, tables, video_words, coef_words, h_taps, first_frame_index=
     # Return the live output stream and the figures of one case
     frame_starts = sum(1 for word in video_words if word[0])
     configs = frame_configs(writes, frame_starts + 1)
-    frames, source_errors, unfinished = receive_video(video_words, lambda number: configs[number])
+    frames, source_events, unfinished = receive_video(video_words, lambda number: configs[number])
     if unfinished is not None:
         raise ValueError("video ends inside a frame")
 
@@ -365,7 +397,7 @@ def run_case(writes, tables, video_words, coef_words, h_taps, first_frame_index=
     sizes = {(frame.config.dst_width, frame.config.dst_height) for frame in frames}
     if len(sizes) > 1:
         raise ValueError("DST_SIZE must not change within a case")
-    coef_lines, coef_errors, coef_rest = receive_coefficients(coef_words, lambda number: configs[0])
+    coef_lines, coef_events, coef_rest = receive_coefficients(coef_words, lambda number: configs[0])
     if coef_rest:
         raise ValueError("coefficients end inside a line")
     needed = sum(frame.config.dst_height for frame in frames if frame.config.enabled(CAL_EN))
@@ -385,7 +417,9 @@ def run_case(writes, tables, video_words, coef_words, h_taps, first_frame_index=
     return {
         "expect": expect,
         "frames": frames,
-        "source_errors": source_errors,
-        "coef_errors": coef_errors,
+        "source_errors": len(source_events),
+        "coef_errors": len(coef_events),
+        "source_events": source_events,
+        "coef_events": coef_events,
         "coef_lines": len(coef_lines),
     }

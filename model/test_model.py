@@ -128,10 +128,25 @@ def check_video_rules():
         (0, 0, 20), (0, 0, 21), (0, 0, 22), (1, 0, 23), (0, 0, 24), (0, 1, 25),
         (0, 0, 98),
     ]
-    frames, errors, unfinished = model.receive_video(words, lambda number: config)
+    frames, events, unfinished = model.receive_video(words, lambda number: config)
     assert unfinished is None
     assert [frame.rows for frame in frames] == [[[10, 11, 11, 11], [20, 21, 22, 23]]]
-    assert errors == 3, errors
+    found = [(event.cause, event.frame, event.line, event.word) for event in events]
+    assert found == [(model.SHORT_LINE, 0, 0, 2), (model.STRAY_START, 0, 1, 6), (model.LONG_LINE, 0, 1, 6)], found
+
+
+def check_dropped_start():
+    # A frame start among the dropped words of a long last line is an error, and no frame
+    config = make_config((2, 1), (2, 1), 0x1000, 0x1000)
+    words = [
+        (1, 0, 10), (0, 0, 11), (0, 0, 12), (1, 0, 13), (0, 1, 14),
+        (1, 0, 20), (0, 1, 21),
+    ]
+    frames, events, unfinished = model.receive_video(words, lambda number: config)
+    assert unfinished is None
+    assert [frame.rows for frame in frames] == [[[10, 11]], [[20, 21]]]
+    found = [(event.cause, event.frame, event.line, event.word) for event in events]
+    assert found == [(model.LONG_LINE, 0, 0, 1), (model.STRAY_START, 0, 0, 3)], found
 
 
 def check_coefficient_rules():
@@ -144,10 +159,12 @@ def check_coefficient_rules():
         (1, 0, 8), (0, 0, 9), (0, 1, 10),
         (0, 0, 11), (0, 0, 12), (0, 1, 13),
     ]
-    lines, errors, rest = model.receive_coefficients(words, lambda number: config)
+    lines, events, rest = model.receive_coefficients(words, lambda number: config)
     assert rest == []
     assert lines == [[1, 2, 3], [4, 0, 0], [5, 6, 7], [8, 9, 10], [11, 12, 13]], lines
-    assert errors == 4, errors
+    found = [(event.cause, event.frame, event.line, event.word) for event in events]
+    assert found == [(model.COEF_SHORT_LINE, 0, 1, 4), (model.COEF_MISSING_START, 1, 0, 5),
+                     (model.COEF_LONG_LINE, 1, 0, 7), (model.COEF_EARLY_START, 1, 1, 10)], found
 
 
 def check_register_timing():
@@ -169,6 +186,7 @@ CHECKS = [
     ("swapped weights caught", check_mutant_caught),
     ("dither conservation", check_dither_conservation),
     ("video length rules", check_video_rules),
+    ("frame start in a dropped tail", check_dropped_start),
     ("coefficient line rules", check_coefficient_rules),
     ("register timing", check_register_timing),
 ]

@@ -11,6 +11,7 @@ module lsc_tb;
   localparam int FRAMES_MAX = 64;
   localparam int QUEUE_SIZE = 256;
   localparam int SMALL_STRIDE = 4096;
+  localparam int EVENTS_MAX = 64;
 
   // Register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -47,6 +48,10 @@ module lsc_tb;
 
   // Throughput limit of a 512 to 512 line
   localparam int LINE_CYCLES_MAX = 528;
+
+  // A register set reaches the pixel side about 4 hclk and 3 pclk cycles (12 pclk) after its write, and the check
+  // that a frame start waited for it allows twice that
+  localparam int SET_CROSSING_CYCLES = 24;
 
   // Run options
   string test_name;
@@ -273,6 +278,7 @@ module lsc_tb;
   logic [31:0] video_words [0:WORDS_MAX-1];
   logic [67:0] coef_words [0:WORDS_MAX-1];
   logic [51:0] expect_words [0:WORDS_MAX-1];
+  logic [63:0] event_words [0:EVENTS_MAX-1];
 
   string case_name;
   int reg_count;
@@ -286,6 +292,8 @@ module lsc_tb;
   int case_taps;
   int source_errors;
   int coef_errors;
+  int source_event_list [0:EVENTS_MAX-1];
+  int coef_event_list [0:EVENTS_MAX-1];
 
   int video_frame_offset [0:FRAMES_MAX];
   int video_frames;
@@ -323,6 +331,34 @@ module lsc_tb;
     $readmemh({folder, "/counts.hex"}, case_counts);
   endtask
 
+  // Read the model's error events and list each stream's in order
+  task automatic load_events(input string folder, input string name);
+    int source_found;
+    int coef_found;
+    if (source_errors + coef_errors > EVENTS_MAX) begin
+      fail($sformatf("case %s has more error events than the bench holds", name));
+      return;
+    end
+    if (source_errors + coef_errors > 0) begin
+      $readmemh({folder, "/events.hex"}, event_words);
+    end
+    source_found = 0;
+    coef_found = 0;
+    for (int i = 0; i < source_errors + coef_errors; i++) begin
+      if (event_words[i][63:56] >= 8'd1 && event_words[i][63:56] <= 8'd3) begin
+        source_event_list[source_found] = i;
+        source_found++;
+      end else begin
+        coef_event_list[coef_found] = i;
+        coef_found++;
+      end
+    end
+    if (source_found != source_errors || coef_found != coef_errors) begin
+      fail($sformatf("case %s: events.hex holds %0d source and %0d coefficient events, counts.hex %0d and %0d", name,
+                     source_found, coef_found, source_errors, coef_errors));
+    end
+  endtask
+
   task automatic load_case(input string name);
     string folder;
     folder = case_folder(name);
@@ -350,6 +386,7 @@ module lsc_tb;
       $readmemh({folder, "/coef.hex"}, coef_words);
     end
     $readmemh({folder, "/expect.hex"}, expect_words);
+    load_events(folder, name);
 
     // Check the tap count that the expectation was made for
     if (case_taps != h_taps) begin
@@ -939,6 +976,19 @@ module lsc_tb;
     note("tables loaded through the BIST port");
   endtask
 
+  // Tell whether the tables already hold the loaded case's entries
+  function automatic bit tables_hold_case();
+    for (int table_number = 0; table_number < 6; table_number++) begin
+      for (int entry = 0; entry < 1024; entry++) begin
+        if (!macro_known[6 + table_number][entry] ||
+            table_value(table_number, entry) !== case_tables[table_number * 1024 + entry]) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
   // Compare all six tables with the shadow through the BIST port
   task automatic check_tables_bist(input string what);
     int errors_before;
@@ -970,6 +1020,8 @@ module lsc_tb;
   bit video_offered;
   int video_taken;
   int video_starts_taken;
+  longint start_edge;
+  longint start_ready_edge;
   int video_gap_percent;
   int video_burst_permille;
   int video_gap_left;
@@ -1028,6 +1080,8 @@ module lsc_tb;
       if (video_offered && vid_valid === 1'b1 && vid_ready === 1'b1) begin
         video_taken++;
         if (vid_frame_start === 1'b1) begin
+          start_edge = pcycle + 1;
+          start_ready_edge = 0;
           video_starts_taken++;
         end
         video_ptr++;
@@ -1080,6 +1134,13 @@ module lsc_tb;
         vid_line_end = video_rng[30];
         vid_data = video_rng[29:0];
       end
+    end
+  end
+
+  // Find the first edge after a frame start is taken at which vid_ready is high again
+  always @(posedge pclk) begin
+    if (start_edge > 0 && start_ready_edge == 0 && pcycle + 1 > start_edge && vid_ready === 1'b1) begin
+      start_ready_edge = pcycle + 1;
     end
   end
 
@@ -1601,6 +1662,8 @@ module lsc_tb;
 
   bit traffic_on;
   int traffic_next;
+  bit start_wait_check;
+  int held_starts;
 
   // Queue the whole loaded case with its register writes at frame starts
   task automatic play_case();
@@ -1620,18 +1683,45 @@ module lsc_tb;
     join_none
   endtask
 
+  // Require the frame start to wait in the input until its frame's writes have crossed, so the set kept with it counts
+  task automatic check_held_start(input longint held_start, input longint write_edge, input int frame);
+    longint start;
+    start = pcycle;
+    while (start_ready_edge == 0 && pcycle - start < 20000) begin
+      @(posedge pclk);
+    end
+    #1;
+    if (start_edge != held_start || start_ready_edge == 0) begin
+      fail($sformatf("bench timing: the start of frame %0d was not followed by vid_ready", frame));
+    end else if (start_ready_edge - write_edge < SET_CROSSING_CYCLES) begin
+      fail($sformatf("bench timing: the start of frame %0d waited %0d cycles, only %0d after its writes ended", frame,
+                     start_ready_edge - held_start, start_ready_edge - write_edge));
+    end else begin
+      held_starts++;
+      note($sformatf("start of frame %0d held %0d cycles at the input, %0d after its writes ended", frame,
+                     start_ready_edge - held_start, start_ready_edge - write_edge));
+    end
+  endtask
+
   // Write the registers tagged with frame n right after frame n's start is taken
   task automatic follow_frame_writes(input int starts_base);
     int frame;
+    longint held_start;
+    longint write_edge;
     for (int r = 0; r < reg_count; r++) begin
       frame = case_regs[r][55:48];
       if (frame != 8'hFF) begin
         while (video_starts_taken - starts_base < frame + 1) begin
           @(video_starts_taken);
         end
+        held_start = start_edge;
         regs_pending = 1;
         ahb_write(case_regs[r][47:32], case_regs[r][31:0]);
         regs_pending = 0;
+        write_edge = pcycle;
+        if (start_wait_check && (r == reg_count - 1 || case_regs[r + 1][55:48] != frame)) begin
+          check_held_start(held_start, write_edge, frame);
+        end
       end
     end
   endtask
@@ -1739,6 +1829,108 @@ module lsc_tb;
     read_status(status);
     if ((status & (SRC_ERR | COEF_ERR)) != 0) begin
       fail($sformatf("%s: STATUS 0x%08h shows an error", what, status));
+    end
+  endtask
+
+  // Error events, counted through STATUS
+
+  bit error_watch_on;
+  bit error_watch_busy;
+  int source_seen;
+  int coef_seen;
+
+  function automatic string cause_name(input logic [7:0] cause);
+    case (cause)
+      8'd1: return "short line";
+      8'd2: return "long line";
+      8'd3: return "stray frame start";
+      8'd4: return "short coefficient line";
+      8'd5: return "long coefficient line";
+      8'd6: return "frame start on a line other than 0";
+      8'd7: return "no frame start on line 0";
+      8'd8: return "frame start inside a line";
+      default: return "unknown cause";
+    endcase
+  endfunction
+
+  // Match one STATUS bit to the next event of its stream, whose word must have been taken already
+  task automatic count_error_event(input bit coefficient);
+    int seen;
+    int expected;
+    int taken;
+    logic [63:0] event_word;
+    string stream;
+    seen = coefficient ? coef_seen : source_seen;
+    expected = coefficient ? coef_errors : source_errors;
+    taken = coefficient ? coef_ptr : video_ptr;
+    stream = coefficient ? "coefficient" : "source";
+    if (seen >= expected) begin
+      fail($sformatf("%s error event %0d seen, the model gives %0d", stream, seen + 1, expected));
+    end else begin
+      event_word = event_words[coefficient ? coef_event_list[seen] : source_event_list[seen]];
+      if (taken <= int'(event_word[31:0])) begin
+        fail($sformatf("%s error event %0d seen before word %0d was taken (%s, frame %0d line %0d)", stream, seen + 1,
+                       event_word[31:0], cause_name(event_word[63:56]), event_word[55:44], event_word[43:32]));
+      end else begin
+        note($sformatf("%s error event %0d: %s, frame %0d line %0d, word %0d", stream, seen + 1,
+                       cause_name(event_word[63:56]), event_word[55:44], event_word[43:32], event_word[31:0]));
+      end
+    end
+    if (coefficient) begin
+      coef_seen++;
+    end else begin
+      source_seen++;
+    end
+  endtask
+
+  // Count and clear the error bits that STATUS shows
+  task automatic poll_error_status();
+    logic [31:0] status;
+    read_status(status);
+    if (status[0]) begin
+      count_error_event(1'b0);
+    end
+    if (status[1]) begin
+      count_error_event(1'b1);
+    end
+    if ((status & (SRC_ERR | COEF_ERR)) != 0) begin
+      ahb_write(REG_STATUS, status & (SRC_ERR | COEF_ERR));
+    end
+  endtask
+
+  // Poll STATUS while the watch is on. A case keeps the events of one stream 32 words apart, so no two fall in one poll.
+  initial begin : error_watch
+    #1;
+    wait (bench_started);
+    forever begin
+      wait (error_watch_on);
+      error_watch_busy = 1;
+      while (error_watch_on) begin
+        poll_error_status();
+      end
+      error_watch_busy = 0;
+    end
+  end
+
+  task automatic start_error_watch();
+    source_seen = 0;
+    coef_seen = 0;
+    error_watch_on = 1;
+  endtask
+
+  // Stop polling, take the last events, and compare the counts with the model's
+  task automatic stop_error_watch(input string what);
+    error_watch_on = 0;
+    wait (!error_watch_busy);
+    repeat (8 + zero) @(posedge hclk);
+    #1;
+    poll_error_status();
+    if (source_seen != source_errors || coef_seen != coef_errors) begin
+      fail($sformatf("%s: %0d source and %0d coefficient error events seen, the model gives %0d and %0d", what,
+                     source_seen, coef_seen, source_errors, coef_errors));
+    end else begin
+      note($sformatf("%s: %0d source and %0d coefficient error events, as the model gives", what, source_seen,
+                     coef_seen));
     end
   endtask
 
@@ -1872,10 +2064,15 @@ module lsc_tb;
     note($sformatf("plain case %s: %0d frames of %0d x %0d, CAL_EN %0d", name, frames, width, height, cal_en));
   endtask
 
-  // Play a plain case from an idle pipeline and compare every pixel
-  task automatic run_plain_case(input string name, input int width, input int height, input int frames, input bit cal_en);
+  // Play a plain case from an idle pipeline and compare every pixel, with a stray frame start ending line stray_row if above 0
+  task automatic run_plain_case(input string name, input int width, input int height, input int frames, input bit cal_en,
+                                input int stray_row);
     int frames_before;
     make_plain_case(name, width, height, frames, cal_en);
+    if (stray_row > 0) begin
+      video_words[stray_row * width + width - 1][31] = 1'b1;
+      source_errors = 1;
+    end
     load_tables_bist();
     setup_registers();
     frames_before = frames_done;
@@ -1940,6 +2137,7 @@ module lsc_tb;
   endtask
 
   task automatic test_upscale();
+    int frames_before;
     load_case("upscale");
     load_tables_bist();
     setup_registers();
@@ -1967,6 +2165,28 @@ module lsc_tb;
       fail($sformatf("only %0d table reads during video", reads_done));
     end
     check_status_clean("upscale");
+
+    // Change the steps while frame starts wait in the input for a free line buffer
+    load_case("start_wait");
+    if (!tables_hold_case()) begin
+      load_tables_bist();
+    end
+    setup_registers();
+    frames_before = frames_done;
+    held_starts = 0;
+    start_wait_check = 1;
+    play_case();
+    wait_done(100000, "start_wait");
+    pclk_wait(200);
+    start_wait_check = 0;
+    if (frames_done - frames_before != frame_count) begin
+      fail($sformatf("start_wait: %0d of %0d frames matched", frames_done - frames_before, frame_count));
+    end
+    if (held_starts != 2) begin
+      fail($sformatf("start_wait: %0d of 2 frame starts held at the input while a new set crossed", held_starts));
+    end
+    report_frames("start_wait");
+    check_status_clean("start_wait");
   endtask
 
   task automatic test_stalls();
@@ -2949,14 +3169,27 @@ module lsc_tb;
     if ((status & (SRC_ERR | COEF_ERR)) != 0) begin
       fail($sformatf("STATUS 0x%08h shows an error before video", status));
     end
-    play_case();
 
-    // After frame 0 both error bits are set; clear them one at a time
-    wait_frames(1, 100000, "errors frame 0");
-    read_status(status);
-    if (status[0] !== (source_errors > 0) || status[1] !== (coef_errors > 0)) begin
-      fail($sformatf("STATUS 0x%08h after frame 0 with source and coefficient errors", status));
+    // Count every error event of both frames against the model
+    start_error_watch();
+    play_case();
+    wait_done(100000, "errors");
+    pclk_wait(200);
+    stop_error_watch("errors");
+    if (frames_done != frame_count) begin
+      fail($sformatf("errors: %0d of %0d frames matched", frames_done, frame_count));
     end
+    report_frames("errors");
+
+    // Frame 1 ended with a long line and its coefficient frame stopped at line 8, so the next frame start counts,
+    // and a stray frame start in line 4 adds a source error
+    run_plain_case("plain after errors", 2, 9, 1, 1, 4);
+    read_status(status);
+    if (status[1:0] !== 2'b11) begin
+      fail($sformatf("STATUS 0x%08h after a stray frame start and a coefficient frame start at line 8 of 12", status));
+    end
+
+    // Clear the sticky bits one at a time
     ahb_write(REG_STATUS, 32'h0);
     read_status(status);
     if (status[1:0] !== 2'b11) begin
@@ -2972,37 +3205,10 @@ module lsc_tb;
     if (status[1:0] !== 2'b00) begin
       fail($sformatf("STATUS 0x%08h after clearing COEF_ERR", status));
     end
-    note("STATUS error bits set by frame 0 and cleared one at a time");
-
-    // Frame 1 has errors of both kinds again
-    wait_done(100000, "errors");
-    pclk_wait(200);
-    if (frames_done != frame_count) begin
-      fail($sformatf("errors: %0d of %0d frames matched", frames_done, frame_count));
-    end
-    report_frames("errors");
-    read_status(status);
-    if (status[1:0] !== 2'b11) begin
-      fail($sformatf("STATUS 0x%08h after frame 1 with errors of both kinds", status));
-    end
-    ahb_write(REG_STATUS, SRC_ERR | COEF_ERR);
-    read_status(status);
-    if (status[1:0] !== 2'b00) begin
-      fail($sformatf("STATUS 0x%08h after clearing both", status));
-    end
-    note($sformatf("the model counts %0d source and %0d coefficient errors; STATUS shows them as sticky bits",
-                   source_errors, coef_errors));
-
-    // Frame 1 ended with a long line and its coefficient frame stopped at line 8, so the next frame start counts
-    run_plain_case("plain after errors", 2, 9, 1, 1);
-    read_status(status);
-    if (status[1:0] !== 2'b10) begin
-      fail($sformatf("STATUS 0x%08h after a coefficient frame start at line 8 of 12", status));
-    end
-    ahb_write(REG_STATUS, SRC_ERR | COEF_ERR);
+    note("STATUS error bits set and cleared one at a time");
 
     // Clean frames of an odd height count their coefficient lines without an error
-    run_plain_case("plain", 3, 7, 2, 1);
+    run_plain_case("plain", 3, 7, 2, 1, 0);
     check_status_clean("plain frames after the errors case");
   endtask
 
@@ -3035,9 +3241,9 @@ module lsc_tb;
                    64'hFFFFFFFFFFFFFFFF, 1'b1, 1'b1, 1'b0);
       end
 
-      // Back-to-back reads pin the latency
+      // Back-to-back reads pin the latency, with data and a full mask that a read must not write
       for (int a = 0; a < 6 + zero; a++) begin
-        bist_cycle(1'b1, select, 1'b0, addresses[a], 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+        bist_cycle(1'b1, select, 1'b0, addresses[a], ~patterns[a % 5], 64'hFFFFFFFFFFFFFFFF, 1'b1, 1'b0, 1'b1);
       end
       bist_off(3);
 
@@ -3156,6 +3362,14 @@ module lsc_tb;
     video_offered = 0;
     video_taken = 0;
     video_starts_taken = 0;
+    start_edge = 0;
+    start_ready_edge = 0;
+    start_wait_check = 0;
+    held_starts = 0;
+    error_watch_on = 0;
+    error_watch_busy = 0;
+    source_seen = 0;
+    coef_seen = 0;
     video_gap_percent = 0;
     video_burst_permille = 0;
     video_gap_left = 0;
