@@ -169,3 +169,15 @@ Second review
        words until a frame start.
      - ``standby``
      - closed
+   * - S5
+     - Power-up with the partition reset low from the first ``pclk`` edge and
+       the clamps closed. The partition's clock is gated, so its registers
+       see no edge while their reset is low, and a simulation from a random
+       start keeps a stale frame marker that advances the frame index when
+       the clamps open (the first frame then dithers with the second frame's
+       offset). Found by the netlist simulations from random starts.
+     - medium
+     - The partition's clock gate also opens while the pixel reset is low.
+     - sign-off netlist simulations from three random starts; the ``stalls``
+       run from 40 random starts on the RTL
+     - closed

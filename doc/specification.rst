@@ -380,7 +380,9 @@ synchronizer, except in the table logic, which uses a copy synchronized on
 both edges. ``ahb_hresetn`` is used as delivered in ``hclk``, and a
 synchronizer carries it to ``pclk`` flops only. ``sw_rst_n`` is low while
 ``prst_n`` or ``pwr_sw_rst_n`` is low, and is made by ``pclk`` flops, so it is
-asserted and released on a ``pclk`` edge. With ``scan_mode`` high the
+asserted and released on a ``pclk`` edge. The partition's clock runs while
+``prst_n`` is low, even with the clamps closed, so the partition's registers
+see clock edges during their reset. With ``scan_mode`` high the
 synchronizers are bypassed and the ports reset the registers directly.
 
 No port takes a transfer while the logic behind it is in reset: ``vid_ready``
@@ -397,7 +399,8 @@ Standby entry:
 
 1. Software clears ``IN_EN`` and waits for ``STATUS.SW_IDLE``.
 2. The power controller raises ``pwr_iso_en``. After two ``pclk`` edges the
-   clamps hold every partition output at 0, the partition's clock stops, and
+   clamps hold every partition output at 0, the partition's clock stops (it
+   runs again only during a pixel reset), and
    ``pwr_sw_idle`` stays high. The output goes blank at the next line start.
 3. At least 4 ``pclk`` cycles later it asserts ``pwr_sw_rst_n`` and switches
    VDD_SW off.

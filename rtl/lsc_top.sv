@@ -205,8 +205,10 @@ module lsc_top (
 
   assign sw_rst_n = scan_mode ? prst_n : sw_rst_q;
 
-  // Gate the partition clock while isolated
-  assign sw_clock_en = ~isolated | scan_mode;
+  // Gate the partition clock while isolated. The gate also opens during the
+  // pixel reset, when the partition reset is asserted too: a simulator applies
+  // a reset that is low from time zero only at a clock edge.
+  assign sw_clock_en = ~isolated | scan_mode | ~prst_sync_n;
 
   lsc_clock_gate u_sw_clock_gate (
     .clk     (pclk),
