@@ -38,7 +38,8 @@ set worst_pin ""
 set over 0
 set pins 0
 foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin]} {
+    # Skip the partition's boundary pins, which carry no slew of their own
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} {
         continue
     }
     incr pins
