@@ -1,0 +1,356 @@
+Prowler-LSC integration notes
+=============================
+
+``lsc_top`` is delivered as one hard block. It holds the always-on logic on
+VDD (register port, timing, tables, output stage, clamps) and, in its
+northwest, the hardened partition ``lsc_sw`` (instance ``u_sw``) on the
+switched supply VDD_SW. You place ``lsc_top`` as a whole, feed its three
+supplies at its TopMetal2 taps, bring ``pclk`` to its southwest corner and
+connect its signal pins at the edges. Ports and registers are described in the
+Prowler-LSC interface document, and the behavior behind them in the Prowler-LSC
+specification.
+
+Figures in these notes come from the run named in each table. Run signoff-4
+was built on a 2560 x 1600 um die, so its positions will change with the next
+build, while sides, layers and counts stay as described.
+
+Outline and pins
+----------------
+
+The die is 2520 x 1575 um (1.6:1), with the core 30.24 um inside every edge.
+Signal pins sit on the die edge, on Metal2 along the north and south edges
+and on Metal3 along the east edge, at least two routing tracks apart. The
+west edge carries no signal pin.
+
+===========  ===========================================================  ======
+Edge         Ports                                                        Layer
+===========  ===========================================================  ======
+North        ``vid_*`` in the west half, ``coef_*`` in the east half,     Metal2
+             each over the partition's own pins
+East         ``ser_*``, along the east leg                                Metal3
+South, west  ``pclk`` at the southwest corner, then ``hclk``, ``ahb_*``,  Metal2
+             ``prst_n`` and ``pwr_*``, west of the tables
+South, east  ``scan_*`` and ``bist_*``, east of the tables                Metal2
+===========  ===========================================================  ======
+
+``pclk`` is a 0.4 x 2.0 um pin on Metal2, 9.6 um east of the core's west edge
+(39.84 um from the die's west edge). The pin placer sets every other pin
+within the span of its group, so read the positions from the LEF of the build
+you receive.
+
+======================  ====================  ==========
+Pin group               Span (um)             Run
+======================  ====================  ==========
+``vid_*``               x 995.5 to 1153.9     signoff-4
+``coef_*``              x 1368.0 to 2000.6    signoff-4
+``ser_*``               y 315.8 to 411.6      signoff-4
+``hclk``, ``ahb_*``,    x 50.9 to 395.5       signoff-4
+``prst_n``, ``pwr_*``
+``scan_*``, ``bist_*``  x 1884.5 to 2505.6    signoff-4
+======================  ====================  ==========
+
+Clocks
+------
+
+``pclk`` (9.708 ns, 40 ns in scan shift) enters at the southwest corner, runs
+east along the south strip and up the east leg, and reaches the partition at
+the middle of its south edge. ``hclk`` (20 ns, 40 ns in scan shift) is
+asynchronous to ``pclk``. The project holds ``pclk`` to an insertion delay of
+at most 3.0 ns and a skew of at most 0.6 ns, so that you can balance it with
+the serializer.
+
+The insertion delay below is measured from the ``pclk`` pin to every ``pclk``
+register and macro clock pin of both levels, flat over both netlists with the
+sign-off's parasitics.
+
+=======  ============  =====  ==================  =========  ==========
+Corner   Modes         Sinks  Insertion (ns)      Skew (ns)  Run
+=======  ============  =====  ==================  =========  ==========
+slow     all but       4,862  1.662 to 2.134      0.472      signoff-4
+         standby
+slow     standby       4,862  1.716 to 2.134      0.418      signoff-4
+fast     all           4,862  0.736 to 0.956      0.220      signoff-4
+=======  ============  =====  ==================  =========  ==========
+
+The port budgets below count from the mean clock arrival at the registers. The
+sign-off measured that arrival, and its spread, over the top's own port
+registers in every mode (one ``pclk`` register fewer in standby).
+
+=======  =======  =========  =================  ==================  ==========
+Clock    Corner   Registers  Mean arrival (ns)  Register skew (ns)  Run
+=======  =======  =========  =================  ==================  ==========
+pclk     slow     268        1.919              0.092               signoff-4
+pclk     typ      268        1.231              0.065               signoff-4
+pclk     fast     268        0.835              0.054               signoff-4
+hclk     slow     182        1.367              0.093               signoff-4
+hclk     typ      182        0.897              0.083               signoff-4
+hclk     fast     182        0.620              0.080               signoff-4
+=======  =======  =========  =================  ==================  ==========
+
+Port budgets
+------------
+
+Each budget is the time that the chip may use outside the block. An input
+budget runs from the clock edge at the mean register arrival to the data at
+the pin, and an output budget from the pin to the chip's capturing edge.
+Every clocked port also has a minimum input or output delay of 0 ns against
+the same edge, for hold. The sign-off checked the budgets at every corner.
+
+======================================  =====  ==========  ===========  ==========
+Ports                                   Clock  Input (ns)  Output (ns)  Run
+======================================  =====  ==========  ===========  ==========
+Video (``vid_*``)                       pclk   4.4         4.4          signoff-4
+Coefficients (``coef_*``)               pclk   5.3         5.3          signoff-4
+Serializer (``ser_*``)                  pclk               3.9          signoff-4
+AHB-Lite (``ahb_*``, ``ahb_hresetn``)   hclk   10.0        9.0          signoff-4
+BIST (``bist_*``)                       pclk   4.854       4.854        signoff-4
+Scan chains 0 to 16                     pclk   4.854       4.854        signoff-4
+Scan chains 17 to 19                    hclk   10.0        10.0         signoff-4
+``scan_en``, ``scan_mode``              pclk   4.854                    signoff-4
+``scan_en``, ``scan_mode``              hclk   10.0                     signoff-4
+======================================  =====  ==========  ===========  ==========
+
+In scan shift every budget is half of the 40 ns period. ``prst_n``,
+``pwr_iso_en``, ``pwr_sw_rst_n`` and ``pwr_sw_idle`` belong to no clock. The
+three inputs reach only synchronizers (or, in test mode, reset pins), and
+``pwr_sw_idle`` is a register output that the power controller reads through
+its own synchronizer. Each of them is bounded to 9.708 ns inside the block
+and has no hold check.
+
+Timing as signed off
+--------------------
+
+The sign-off times the top with the partition's Liberty view. The project's
+own check times both netlists flat with the sign-off's parasitics, and that is
+the figure to use for paths that cross into ``u_sw``.
+
+====================================  ================  ==========  =========  ==========
+Level                                 Modes, corner     Setup (ns)  Hold (ns)  Run
+====================================  ================  ==========  =========  ==========
+``lsc_sw``                            all, worst        1.115       0.062      signoff-4
+``lsc_top`` with the partition view   all, worst        1.114       0.070      signoff-4
+Both levels flat                      all, slow         0.919       0.164      signoff-4
+Both levels flat                      all, fast         3.029       0.050      signoff-4
+====================================  ================  ==========  =========  ==========
+
+Supplies and taps
+-----------------
+
+VDD and VSS feed the L along the south and east edges, and VDD_SW and VSS
+feed the partition. Each supply enters only at its taps, 10 x 10 um squares on
+TopMetal2, each on one of the block's straps.
+
+=======  ====  =================================================
+Net      Taps  Where
+=======  ====  =================================================
+VDD      5     three on the east edge, two on the southmost VDD
+               strap
+VDD_SW   5     three on the west edge, two on the northmost
+               VDD_SW strap
+VSS      6     two on the west edge, two on the east edge, one
+               on the southmost and one on the northmost strap
+=======  ====  =================================================
+
+=======  =========================================================  ==========
+Net      Tap centers, x, y (um)                                     Run
+=======  =========================================================  ==========
+VDD      (2555, 313.36), (2555, 793.36), (2555, 1273.36),           signoff-4
+         (773, 73.36), (1797, 73.36)
+VDD_SW   (5, 613.36), (5, 973.36), (5, 1333.36), (773, 1513.36),    signoff-4
+         (1541, 1513.36)
+VSS      (5, 463.36), (5, 1183.36), (2555, 463.36),                 signoff-4
+         (2555, 1183.36), (1285, 103.36), (1285, 1483.36)
+=======  =========================================================  ==========
+
+Signals of both levels route on Metal1 to Metal5 from edge to edge, and the
+grid uses Metal5, TopMetal1 (vertical straps 6 um wide at a 60 um pitch) and
+TopMetal2 (horizontal straps at a 60 um pitch, most of them 10 um wide, with
+20 um between a supply strap and its VSS strap). The LEF blocks Metal1 to
+Metal5 over the whole outline and gives the TopMetal1 and TopMetal2 straps as
+drawn. Over the block the chip may therefore route only on TopMetal1 and
+TopMetal2, in the gaps between the straps, and a chip shape may touch a strap
+only if it carries the strap's net. Where a chip line runs beside a TopMetal2
+strap for more than 50 um, keep it 5 um away, because the straps are wider
+than 5 um (the kit's TM2.bR).
+
+The static IR drop was computed with ideal supplies at the taps. Its limit is
+2 % at 1.25 times the power, shared as 0.8 % per level at the power itself
+(Prowler-LSC specification, section Floorplan and clocking). The drop of your
+own grid up to the taps adds to these figures.
+
+=======  =============  ==================  ==========
+Net      ``lsc_top``    ``lsc_sw``          Run
+=======  =============  ==================  ==========
+VDD      0.336 %                            signoff-4
+VDD_SW   0.178 %        0.029 %             signoff-4
+VSS      0.219 %        0.024 %             signoff-4
+=======  =============  ==================  ==========
+
+Power intent and standby
+------------------------
+
+The power intent has two domains and no level shifter, since both supplies
+are at 1.2 V.
+
+==========  ===================  ============================================
+Domain      Supply set           Contents
+==========  ===================  ============================================
+``PD_TOP``  VDD, VSS             The top, including the clamps
+``PD_SW``   VDD_SW, VSS          Instance ``u_sw``
+==========  ===================  ============================================
+
+The power states are ``func`` (VDD on, VDD_SW on) and ``standby`` (VDD on,
+VDD_SW off). Every output of ``PD_SW`` is clamped to 0 in the parent, on VDD,
+by the signal ``isolated``, which is ``pwr_iso_en`` after a two-flop ``pclk``
+synchronizer. Inputs of ``PD_SW`` are not isolated, because VDD drives them
+and stays on. The clamps are kit AND gates already in the netlist (instance
+``u_clamp``), so if your tools insert isolation cells from the power intent,
+tell them that these clamps exist, to avoid a second clamp on every output.
+
+The power controller drives the sequence below. ``pclk`` must run throughout,
+because the synchronizer and the partition's reset are made by ``pclk``
+flops. The steps follow the Prowler-LSC specification, section Standby, and the
+Prowler-LSC interface, section Power control.
+
+====  ===================================================  ===========================
+Step  Action                                               Minimum time
+====  ===================================================  ===========================
+1     Software clears ``IN_EN`` and waits until
+      ``STATUS.SW_IDLE`` (``pwr_sw_idle``) is high.
+2     Raise ``pwr_iso_en``. After two ``pclk`` edges the
+      clamps hold every partition output at 0 and the
+      partition clock stops.
+3     Assert ``pwr_sw_rst_n`` (low), then switch VDD_SW    4 ``pclk`` cycles after
+      off.                                                 step 2
+4     Switch VDD_SW on and wait until it has settled.
+5     Release ``pwr_sw_rst_n``.                            Low for 4 ``pclk`` cycles
+                                                           in all
+6     Lower ``pwr_iso_en``. The partition restarts in      4 ``pclk`` cycles after
+      its reset state.                                     step 5
+7     Software sets ``IN_EN`` again.
+====  ===================================================  ===========================
+
+Registers, tables, the timing generator and the frame index are kept through
+standby. Never switch VDD_SW off while the clamps are open. The isolation
+simulation does exactly that as its bad input, and it fails.
+
+Resets
+------
+
+Every minimum length counts cycles of running clocks (Prowler-LSC
+specification, section Resets).
+
+=================  ======================================  ==================================
+Reset              Clears                                  Minimum length
+=================  ======================================  ==================================
+``prst_n``         Every ``pclk`` register of VDD except   8 ``pclk`` and 4 ``hclk`` cycles
+                   table contents and the BIST port, and
+                   the partition
+``ahb_hresetn``    Every ``hclk`` register except the      4 ``hclk`` cycles (8 ``pclk``
+                   pending table request and the           cycles)
+                   configuration copy being sent
+``pwr_sw_rst_n``   The partition                           4 ``pclk`` cycles
+=================  ======================================  ==================================
+
+``prst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. ``ahb_hresetn`` must be released synchronously to ``hclk``,
+since it is timed as an AHB input. With ``scan_mode`` high the synchronizers
+are bypassed, and the reset ports act on the registers directly.
+
+Test
+----
+
+Every flop except those of the synchronizers is a scan flop. The chains are
+stitched after placement, each within one level, one supply and one clock,
+and hold at most 400 flops. Clock gates take ``scan_en`` on their test enable.
+
+===========  =========================  =======  ===================  ==========
+``scan_in``  Level                      Clock    Flops per chain      Run
+===========  =========================  =======  ===================  ==========
+0 to 11      ``lsc_sw``                 pclk     343                  signoff-4
+12 to 15     ``lsc_top``                pclk     145                  signoff-4
+16           ``lsc_top``                pclk     141                  signoff-4
+17 to 19     ``lsc_top``                hclk     89                   signoff-4
+===========  =========================  =======  ===================  ==========
+
+``scan_out`` bit *n* ends chain *n*. Chains 0 to 11 run through the
+partition, so they shift only with VDD_SW on and ``pwr_iso_en`` low.
+
+=========  ===========  =============  ============================================
+Mode       ``scan_en``  ``scan_mode``  Use
+=========  ===========  =============  ============================================
+func       0            0              Normal operation, both supplies on
+standby    0            0              VDD_SW off, clamps on
+shift      1            1              Shift at 40 ns on both clocks, reset
+                                       synchronizers bypassed, partition clock on
+capture    0            1              Capture at speed, with the same bypasses
+=========  ===========  =============  ============================================
+
+The BIST port (``bist_*``, south edge, ``pclk``) gives the chip's test
+controller each of the 12 SRAM macros in turn. Its inputs are registered at
+the port without reset, and a read shows its data on ``bist_dout`` 5 cycles
+after the edge that samples it. The macro select codes are listed in the
+Prowler-LSC interface, section BIST port. Use BIST with the pipeline stopped
+(input disabled and ``pwr_sw_idle`` high).
+
+Hand-off folder
+---------------
+
+``make handoff HANDOFF_RUN=NAME`` runs after ``make signoff`` and fills the
+hand-off folder from that build.
+
+=========================================  ==================================================  ===========================================
+File                                       Contents                                            Read by
+=========================================  ==================================================  ===========================================
+``lsc_top.gds``                            Merged layout: the top, the partition, the SRAMs    Chip GDS merge, DRC and LVS
+                                           and the kit's cells
+``lsc_top.lef``                            Abstract of the block, with its pins                Chip floorplan, placement and router
+``lsc_top_slow.lib``, ``_typ``, ``_fast``  Timing views at the three corners                   Chip synthesis and static timing
+``lsc_top.v``, ``lsc_sw.v``                Routed netlists, as the sign-off exported them      Static timing, LVS, gate-level simulation
+``lsc_sw.lef``, ``lsc_sw_CORNER.lib``      Partition views, for timing ``lsc_top.v`` with      Static timing
+                                           ``u_sw`` as a black box
+``LEVEL_CORNER.spef``                      Parasitics of each level at ``slow_1p08V_125C``,    Flat static timing (``lsc_sw``'s under
+                                           ``typ_1p20V_25C`` and ``fast_1p32V_m40C``           ``u_sw``)
+``lsc_top_MODE.sdc``                       One self-contained SDC for each of ``func``,        Static timing of the block
+                                           ``standby``, ``shift`` and ``capture``
+``lsc_top.upf``                            Power intent                                        Chip power intent, power-aware checks
+``ir/LEVEL/NET.log``, ``.voltage.csv``,    Static IR drop summary, voltage map and current     Chip power review
+``.current.csv``                           map of each supply at each level
+``sim/scan.log``, ``sim/iso.log``,         Scan shift and isolation simulations, their bad     Review
+``sim/*.verdict``                          input runs and the verdicts
+``MANIFEST.rst``                           Every file with its kind, level, corner or mode,    Receiving checks
+                                           size, SHA-256, run and commit
+=========================================  ==================================================  ===========================================
+
+The netlists are those that the parasitics were extracted from, without
+filler and decap cells. The netlist simulations ran on the flow's own final
+netlists, which also hold those cells.
+
+Each SDC names in its header the netlists it is written for and the register
+clock pin that its port delays count from. Where that pin lies inside
+``u_sw``, the file serves only for timing with ``lsc_sw.v``, and the header
+says so. The manifest step fails when an expected file is missing or empty,
+when an SDC reads another file, or when a simulation verdict is not a pass.
+
+Estimates and unchecked points
+------------------------------
+
+* The scan, isolation and reset simulations run on the final netlists in zero
+  delay, four states and without SDF. The scan run covers connectivity, order
+  and length of every chain, not shift timing. Scan capture is not simulated.
+* The isolation simulation models VDD_SW by a wrapper around the partition's
+  netlist, which drives its outputs unknown and makes every flop, latch and
+  macro word unknown at switch-off. The power intent itself is not simulated,
+  and the sign-off does not read it. The clamps' own supply is assumed on.
+* The SRAM models are the kit's, in simulation and in timing. The kit's
+  fast SRAM views are at -55 C, against -40 C for the cells.
+* The sign-off times the top with the partition's Liberty view. Flat timing
+  over both netlists is the project's own check.
+* The IR drop is static, with ideal supplies at the taps and the power of the
+  bench's workload run. Its activity comes from a zero-delay run, so glitch
+  power is left out.
+* DRC did not check metal density, and treats the SRAM macros as the kit's
+  black boxes.
+* The top's LEF and Liberty views and the self-contained SDCs are written by
+  ``make handoff``. Run signoff-4 made none of them, so they are new with the
+  next run.
