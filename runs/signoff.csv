@@ -1,30 +1,30 @@
 name,figure,value
 lsc_sw,bench_cycles,44393
 lsc_sw,bench_line_cycles,524
-lsc_sw,cell_area_um2,516930
-lsc_sw,core_area_um2,1.84248e+06
-lsc_sw,die_area_um2,2.3744e+06
+lsc_sw,cell_area_um2,519417
+lsc_sw,core_area_um2,1.78665e+06
+lsc_sw,die_area_um2,2.31504e+06
 lsc_sw,excepted_endpoints,0
 lsc_sw,exceptions,6
-lsc_sw,hold_slack_ns,0.061849
+lsc_sw,hold_slack_ns,0.061192
 lsc_sw,period_ns,9.708
-lsc_sw,power_mw,50.7622
-lsc_sw,setup_slack_ns,1.11523
+lsc_sw,power_mw,50.7408
+lsc_sw,setup_slack_ns,0.874926
 lsc_sw,synth_cells,25842
 lsc_sw,timed_endpoints,31467
-lsc_sw,wire_length_um,2.21043e+06
+lsc_sw,wire_length_um,2.23453e+06
 lsc_top,bench_cycles,44393
 lsc_top,bench_line_cycles,524
-lsc_top,cell_area_um2,106128
-lsc_top,core_area_um2,3.84517e+06
-lsc_top,die_area_um2,4.096e+06
+lsc_top,cell_area_um2,106356
+lsc_top,core_area_um2,3.71879e+06
+lsc_top,die_area_um2,3.969e+06
 lsc_top,excepted_endpoints,2596
 lsc_top,exceptions,15
-lsc_top,hold_slack_ns,0.069851
+lsc_top,hold_slack_ns,0.07805
 lsc_top,max_delays_ns,9.708
 lsc_top,period_ns,9.708
-lsc_top,power_mw,67.5134
-lsc_top,setup_slack_ns,1.11441
-lsc_top,synth_cells,2606
-lsc_top,timed_endpoints,13440
-lsc_top,wire_length_um,1.04107e+06
+lsc_top,power_mw,67.4351
+lsc_top,setup_slack_ns,0.954449
+lsc_top,synth_cells,2616
+lsc_top,timed_endpoints,13823
+lsc_top,wire_length_um,1.02518e+06
