@@ -165,13 +165,13 @@ signoff:
 	@[ -n "$(RUN)" ] || { echo "signoff: name the run, as in make signoff RUN=signoff-5"; exit 1; }
 	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) gds views
-	status=0; \
+	status=0; commit=$(HANDOFF_COMMIT); \
 	signoff run signoff/lsc_sw.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/lsc_sw -j $(SIGNOFF_THREADS) --record || status=1; \
 	signoff run signoff/lsc_top.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k own-checks || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(BUILD_DIR) NETSIM_DIR=$(BUILD_DIR)/netsim -k netsim || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) top-views-compare || status=1; \
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) HANDOFF_RUN=$(RUN) handoff || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$$commit handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
 	exit $$status
 
