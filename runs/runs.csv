@@ -3,3 +3,9 @@ signoff-4,2026-12-25,7ffd797,lsc_sw sign-off (PASS),1.115,0.000,0.062,0,0,138833
 signoff-4,2026-12-25,7ffd797,lsc_top sign-off (PASS),1.114,0.000,0.070,0,0,2958570,5477
 signoff-4,2026-12-25,7ffd797,flat func slow (sign-off parasitics),0.919,0.000,0.164,,,,
 signoff-4,2026-12-25,7ffd797,flat func fast (sign-off parasitics),3.029,0.000,0.050,,,,
+outline-1b,2026-12-25,44dd1c1,lsc_top global route (partition 2120 x 1120 from signoff-4; FAIL: 672 nets for 337 tracks; slacks after the tree),0.215,0.000,0.100,672,,,4570
+outline-1a,2026-12-25,44dd1c1,lsc_top global route (partition 2120 x 1092; views of the placed partition),0.427,0.000,0.100,0,,,4484
+signoff-5,2026-12-25,764ff2e,lsc_sw sign-off (PASS),0.875,0.000,0.061,0,0,1390817,31642
+signoff-5,2026-12-25,764ff2e,lsc_top sign-off (PASS),0.954,0.000,0.078,0,0,2899428,5521
+signoff-5,2026-12-25,764ff2e,flat func slow (sign-off parasitics),0.841,0.000,0.148,,,,
+signoff-5,2026-12-25,764ff2e,flat func fast (sign-off parasitics),2.952,0.000,0.043,,,,
