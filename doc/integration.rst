@@ -10,14 +10,14 @@ connect its signal pins at the edges. Ports and registers are described in the
 Prowler-LSC interface document, and the behavior behind them in the Prowler-LSC
 specification.
 
-Figures in these notes come from the run named in each table. Run signoff-4
-was built on a 2560 x 1600 um die, so its positions will change with the next
-build, while sides, layers and counts stay as described.
+Figures in these notes come from the run named in each table.
 
 Outline and pins
 ----------------
 
-The die is 2520 x 1575 um (1.6:1), with the core 30.24 um inside every edge.
+The die is 2520 x 1575 um (1.6:1). The core lies 30.24 um inside the west,
+south and east edges and 32.76 um inside the north edge, where its last row
+ends.
 Signal pins sit on the die edge, on Metal2 along the north and south edges
 and on Metal3 along the east edge, at least two routing tracks apart. The
 west edge carries no signal pin.
@@ -25,8 +25,8 @@ west edge carries no signal pin.
 ===========  ===========================================================  ======
 Edge         Ports                                                        Layer
 ===========  ===========================================================  ======
-North        ``vid_*`` in the west half, ``coef_*`` in the east half,     Metal2
-             each over the partition's own pins
+North        ``vid_*`` to the west of ``coef_*``, each over the           Metal2
+             partition's own pins
 East         ``ser_*``, along the east leg                                Metal3
 South, west  ``pclk`` at the southwest corner, then ``hclk``, ``ahb_*``,  Metal2
              ``prst_n`` and ``pwr_*``, west of the tables
@@ -38,16 +38,15 @@ South, east  ``scan_*`` and ``bist_*``, east of the tables                Metal2
 within the span of its group, so read the positions from the LEF of the build
 you receive.
 
-======================  ====================  ==========
-Pin group               Span (um)             Run
-======================  ====================  ==========
-``vid_*``               x 995.5 to 1153.9     signoff-4
-``coef_*``              x 1368.0 to 2000.6    signoff-4
-``ser_*``               y 315.8 to 411.6      signoff-4
-``hclk``, ``ahb_*``,    x 50.9 to 395.5       signoff-4
-``prst_n``, ``pwr_*``
-``scan_*``, ``bist_*``  x 1884.5 to 2505.6    signoff-4
-======================  ====================  ==========
+==========================================  ====================  ==========
+Pin group                                   Span (um)             Run
+==========================================  ====================  ==========
+``vid_*``                                   x 1054.1 to 1133.8    signoff-5
+``coef_*``                                  x 1368.0 to 2109.1    signoff-5
+``ser_*``                                   y 311.6 to 416.6      signoff-5
+``hclk``, ``ahb_*``, ``prst_n``, ``pwr_*``  x 50.9 to 394.6       signoff-5
+``scan_*``, ``bist_*``                      x 1883.5 to 2469.1    signoff-5
+==========================================  ====================  ==========
 
 Clocks
 ------
@@ -66,25 +65,25 @@ sign-off's parasitics.
 =======  ============  =====  ==================  =========  ==========
 Corner   Modes         Sinks  Insertion (ns)      Skew (ns)  Run
 =======  ============  =====  ==================  =========  ==========
-slow     all but       4,862  1.662 to 2.134      0.472      signoff-4
-         standby
-slow     standby       4,862  1.716 to 2.134      0.418      signoff-4
-fast     all           4,862  0.736 to 0.956      0.220      signoff-4
+slow     all           4,862  1.588 to 2.009      0.421      signoff-5
+fast     all           4,862  0.695 to 0.953      0.259      signoff-5
 =======  ============  =====  ==================  =========  ==========
 
 The port budgets below count from the mean clock arrival at the registers. The
 sign-off measured that arrival, and its spread, over the top's own port
-registers in every mode (one ``pclk`` register fewer in standby).
+registers in every mode (one ``pclk`` register fewer in standby). The table
+gives the func figures, which shift and capture repeat. Standby has the same
+mean arrival and a smaller ``pclk`` spread.
 
 =======  =======  =========  =================  ==================  ==========
 Clock    Corner   Registers  Mean arrival (ns)  Register skew (ns)  Run
 =======  =======  =========  =================  ==================  ==========
-pclk     slow     268        1.919              0.092               signoff-4
-pclk     typ      268        1.231              0.065               signoff-4
-pclk     fast     268        0.835              0.054               signoff-4
-hclk     slow     182        1.367              0.093               signoff-4
-hclk     typ      182        0.897              0.083               signoff-4
-hclk     fast     182        0.620              0.080               signoff-4
+pclk     slow     270        1.810              0.083               signoff-5
+pclk     typ      270        1.177              0.070               signoff-5
+pclk     fast     270        0.816              0.061               signoff-5
+hclk     slow     183        1.787              0.063               signoff-5
+hclk     typ      183        1.171              0.039               signoff-5
+hclk     fast     183        0.813              0.035               signoff-5
 =======  =======  =========  =================  ==================  ==========
 
 Port budgets
@@ -99,15 +98,15 @@ the same edge, for hold. The sign-off checked the budgets at every corner.
 ======================================  =====  ==========  ===========  ==========
 Ports                                   Clock  Input (ns)  Output (ns)  Run
 ======================================  =====  ==========  ===========  ==========
-Video (``vid_*``)                       pclk   4.4         4.4          signoff-4
-Coefficients (``coef_*``)               pclk   5.3         5.3          signoff-4
-Serializer (``ser_*``)                  pclk               3.9          signoff-4
-AHB-Lite (``ahb_*``, ``ahb_hresetn``)   hclk   10.0        9.0          signoff-4
-BIST (``bist_*``)                       pclk   4.854       4.854        signoff-4
-Scan chains 0 to 16                     pclk   4.854       4.854        signoff-4
-Scan chains 17 to 19                    hclk   10.0        10.0         signoff-4
-``scan_en``, ``scan_mode``              pclk   4.854                    signoff-4
-``scan_en``, ``scan_mode``              hclk   10.0                     signoff-4
+Video (``vid_*``)                       pclk   4.4         4.4          signoff-5
+Coefficients (``coef_*``)               pclk   5.3         5.3          signoff-5
+Serializer (``ser_*``)                  pclk               3.9          signoff-5
+AHB-Lite (``ahb_*``, ``ahb_hresetn``)   hclk   10.0        9.0          signoff-5
+BIST (``bist_*``)                       pclk   4.854       4.854        signoff-5
+Scan chains 0 to 16                     pclk   4.854       4.854        signoff-5
+Scan chains 17 to 19                    hclk   10.0        10.0         signoff-5
+``scan_en``, ``scan_mode``              pclk   4.854                    signoff-5
+``scan_en``, ``scan_mode``              hclk   10.0                     signoff-5
 ======================================  =====  ==========  ===========  ==========
 
 In scan shift every budget is half of the 40 ns period. ``prst_n``,
@@ -127,10 +126,10 @@ the figure to use for paths that cross into ``u_sw``.
 ====================================  ================  ==========  =========  ==========
 Level                                 Modes, corner     Setup (ns)  Hold (ns)  Run
 ====================================  ================  ==========  =========  ==========
-``lsc_sw``                            all, worst        1.115       0.062      signoff-4
-``lsc_top`` with the partition view   all, worst        1.114       0.070      signoff-4
-Both levels flat                      all, slow         0.919       0.164      signoff-4
-Both levels flat                      all, fast         3.029       0.050      signoff-4
+``lsc_sw``                            all, worst        0.875       0.061      signoff-5
+``lsc_top`` with the partition view   all, worst        0.954       0.078      signoff-5
+Both levels flat                      all, slow         0.841       0.148      signoff-5
+Both levels flat                      all, fast         2.952       0.043      signoff-5
 ====================================  ================  ==========  =========  ==========
 
 Supplies and taps
@@ -154,12 +153,12 @@ VSS      6     two on the west edge, two on the east edge, one
 =======  =========================================================  ==========
 Net      Tap centers, x, y (um)                                     Run
 =======  =========================================================  ==========
-VDD      (2555, 313.36), (2555, 793.36), (2555, 1273.36),           signoff-4
-         (773, 73.36), (1797, 73.36)
-VDD_SW   (5, 613.36), (5, 973.36), (5, 1333.36), (773, 1513.36),    signoff-4
-         (1541, 1513.36)
-VSS      (5, 463.36), (5, 1183.36), (2555, 463.36),                 signoff-4
-         (2555, 1183.36), (1285, 103.36), (1285, 1483.36)
+VDD      (2515, 313.36), (2515, 793.36), (2515, 1273.36),           signoff-5
+         (761, 73.36), (1769, 73.36)
+VDD_SW   (5, 613.36), (5, 973.36), (5, 1333.36), (761, 1513.36),    signoff-5
+         (1517, 1513.36)
+VSS      (5, 463.36), (5, 1183.36), (2515, 463.36),                 signoff-5
+         (2515, 1183.36), (1265, 103.36), (1265, 1483.36)
 =======  =========================================================  ==========
 
 Signals of both levels route on Metal1 to Metal5 from edge to edge, and the
@@ -181,9 +180,9 @@ own grid up to the taps adds to these figures.
 =======  =============  ==================  ==========
 Net      ``lsc_top``    ``lsc_sw``          Run
 =======  =============  ==================  ==========
-VDD      0.336 %                            signoff-4
-VDD_SW   0.178 %        0.029 %             signoff-4
-VSS      0.219 %        0.024 %             signoff-4
+VDD      0.134 %                            signoff-5
+VDD_SW   0.183 %        0.059 %             signoff-5
+VSS      0.242 %        0.033 %             signoff-5
 =======  =============  ==================  ==========
 
 Power intent and standby
@@ -267,10 +266,10 @@ and hold at most 400 flops. Clock gates take ``scan_en`` on their test enable.
 ===========  =========================  =======  ===================  ==========
 ``scan_in``  Level                      Clock    Flops per chain      Run
 ===========  =========================  =======  ===================  ==========
-0 to 11      ``lsc_sw``                 pclk     343                  signoff-4
-12 to 15     ``lsc_top``                pclk     145                  signoff-4
-16           ``lsc_top``                pclk     141                  signoff-4
-17 to 19     ``lsc_top``                hclk     89                   signoff-4
+0 to 11      ``lsc_sw``                 pclk     343                  signoff-5
+12 to 15     ``lsc_top``                pclk     145                  signoff-5
+16           ``lsc_top``                pclk     141                  signoff-5
+17 to 19     ``lsc_top``                hclk     89                   signoff-5
 ===========  =========================  =======  ===================  ==========
 
 ``scan_out`` bit *n* ends chain *n*. Chains 0 to 11 run through the
@@ -296,41 +295,49 @@ Prowler-LSC interface, section BIST port. Use BIST with the pipeline stopped
 Hand-off folder
 ---------------
 
-``make handoff HANDOFF_RUN=NAME`` runs after ``make signoff`` and fills the
-hand-off folder from that build.
+After its checks, ``make signoff RUN=NAME`` runs ``make handoff
+HANDOFF_RUN=NAME``, and that fills the hand-off folder from the same build.
+You can run ``make handoff`` on its own later to fill the folder again.
 
-=========================================  ==================================================  ===========================================
-File                                       Contents                                            Read by
-=========================================  ==================================================  ===========================================
-``lsc_top.gds``                            Merged layout: the top, the partition, the SRAMs    Chip GDS merge, DRC and LVS
-                                           and the kit's cells
-``lsc_top.lef``                            Abstract of the block, with its pins                Chip floorplan, placement and router
-``lsc_top_slow.lib``, ``_typ``, ``_fast``  Timing views at the three corners                   Chip synthesis and static timing
-``lsc_top.v``, ``lsc_sw.v``                Routed netlists, as the sign-off exported them      Static timing, LVS, gate-level simulation
-``lsc_sw.lef``, ``lsc_sw_CORNER.lib``      Partition views, for timing ``lsc_top.v`` with      Static timing
-                                           ``u_sw`` as a black box
-``LEVEL_CORNER.spef``                      Parasitics of each level at ``slow_1p08V_125C``,    Flat static timing (``lsc_sw``'s under
-                                           ``typ_1p20V_25C`` and ``fast_1p32V_m40C``           ``u_sw``)
-``lsc_top_MODE.sdc``                       One self-contained SDC for each of ``func``,        Static timing of the block
-                                           ``standby``, ``shift`` and ``capture``
-``lsc_top.upf``                            Power intent                                        Chip power intent, power-aware checks
-``ir/LEVEL/NET.log``, ``.voltage.csv``,    Static IR drop summary, voltage map and current     Chip power review
-``.current.csv``                           map of each supply at each level
-``sim/scan.log``, ``sim/iso.log``,         Scan shift and isolation simulations, their bad     Review
-``sim/*.verdict``                          input runs and the verdicts
-``MANIFEST.rst``                           Every file with its kind, level, corner or mode,    Receiving checks
-                                           size, SHA-256, run and commit
-=========================================  ==================================================  ===========================================
+========================================================  ==========================================  ==============================
+File                                                      Contents                                    Read by
+========================================================  ==========================================  ==============================
+``lsc_top.gds``                                           Merged layout: the top, the partition, the  Chip GDS merge, DRC and LVS
+                                                          SRAMs and the kit's cells
+``lsc_top.lef``                                           Abstract of the block, with its pins        Chip floorplan, placement and
+                                                                                                      router
+``lsc_top_slow.lib``, ``_typ``, ``_fast``                 Timing views at the three corners           Chip synthesis and static
+                                                                                                      timing
+``lsc_top.v``, ``lsc_sw.v``                               Routed netlists, as the sign-off exported   Static timing, LVS, gate-level
+                                                          them                                        simulation
+``lsc_sw.lef``, ``lsc_sw_CORNER.lib``                     Partition views, for timing ``lsc_top.v``   Static timing
+                                                          with ``u_sw`` as a black box
+``LEVEL_CORNER.spef``                                     Parasitics of each level at                 Flat static timing
+                                                          ``slow_1p08V_125C``, ``typ_1p20V_25C`` and  (``lsc_sw``'s under ``u_sw``)
+                                                          ``fast_1p32V_m40C``
+``lsc_top_MODE.sdc``                                      One self-contained SDC for each of          Static timing of the block
+                                                          ``func``, ``standby``, ``shift`` and
+                                                          ``capture``
+``lsc_top.upf``                                           Power intent                                Chip power intent, power-aware
+                                                                                                      checks
+``ir/LEVEL/NET.log``, ``.voltage.csv``, ``.current.csv``  Static IR drop summary, voltage map and     Chip power review
+                                                          current map of each supply at each level
+``sim/scan.log``, ``sim/iso.log``, ``sim/*.verdict``      Scan shift and isolation simulations,       Review
+                                                          their bad input runs and the verdicts
+``MANIFEST.rst``                                          Every file with its kind, level, corner or  Receiving checks
+                                                          mode, size, SHA-256, run and commit
+========================================================  ==========================================  ==============================
 
 The netlists are those that the parasitics were extracted from, without
 filler and decap cells. The netlist simulations ran on the flow's own final
 netlists, which also hold those cells.
 
-Each SDC names in its header the netlists it is written for and the register
-clock pin that its port delays count from. Where that pin lies inside
-``u_sw``, the file serves only for timing with ``lsc_sw.v``, and the header
-says so. The manifest step fails when an expected file is missing or empty,
-when an SDC reads another file, or when a simulation verdict is not a pass.
+Each SDC names in its header the netlists and parasitics it was written for,
+and the register clock pins that its port delays count from, picked at the
+slow corner. The files name only objects of the top, so they serve both with
+``lsc_sw.v`` linked under ``u_sw`` and with the partition's LEF and Liberty
+view. The manifest step fails when an expected file is missing or empty, when
+an SDC reads another file, or when a simulation verdict is not a pass.
 
 Estimates and unchecked points
 ------------------------------
@@ -351,6 +358,13 @@ Estimates and unchecked points
   power is left out.
 * DRC did not check metal density, and treats the SRAM macros as the kit's
   black boxes.
-* The top's LEF and Liberty views and the self-contained SDCs are written by
-  ``make handoff``. Run signoff-4 made none of them, so they are new with the
-  next run.
+* The top's LEF and Liberty views and the self-contained SDCs were made by
+  run signoff-5. The Liberty views cover func mode only. They have no arcs for
+  the scan inputs or the unread AHB inputs, and they leave out the
+  ``pwr_sw_idle`` bound, which only the SDCs carry. Over 126 arcs the views
+  differ from flat timing of the same ports by at most 0.015 ns.
+* Each SDC counts its port delays from register clock pins picked at the slow
+  corner, where the sign-off picks other pins at the fast corner. Read alone
+  at each corner, every SDC gave the sign-off's worst slack within 2 % of the
+  period. With ``lsc_sw.v`` linked under ``u_sw`` the files were read, but
+  their slack was not compared.
