@@ -9,3 +9,5 @@ signoff-5,2026-12-25,764ff2e,lsc_sw sign-off (PASS),0.875,0.000,0.061,0,0,139081
 signoff-5,2026-12-25,764ff2e,lsc_top sign-off (PASS),0.954,0.000,0.078,0,0,2899428,5521
 signoff-5,2026-12-25,764ff2e,flat func slow (sign-off parasitics),0.841,0.000,0.148,,,,
 signoff-5,2026-12-25,764ff2e,flat func fast (sign-off parasitics),2.952,0.000,0.043,,,,
+release-1,2026-12-25,41a0aff,lsc_sw signoff run --release on the signoff-5 build (PASS),0.875,0.000,0.061,0,0,1390817,31642
+release-1,2026-12-25,41a0aff,lsc_top signoff run --release on the signoff-5 build (PASS),0.954,0.000,0.078,0,0,2899428,5521

@@ -82,3 +82,18 @@ Still open
 * A video word that is both a stray frame start and the end of a short or long line raises one
   ``src_err_event`` pulse, where the specification counts each error. The bench's cases keep such words
   apart, and the RTL is unchanged.
+
+Release
+-------
+
+Run release-1 ran ``signoff run --release`` on the build of this run, at commit 41a0aff (this run's
+recorded figures committed), each level into a folder of its own:
+
+::
+
+  SIGNOFF PASS lsc_sw: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+  SIGNOFF PASS lsc_top: 31 passed; not applicable: frozen, rebuilt, faults
+  PASS  record       17 of 17 items passed
+
+At a release of over 10,000 cells the command leaves out the kit's extra DRC rules, which the normal
+run of signoff-5 had passed.
