@@ -15,10 +15,14 @@ lib_flags=()
 for lib in $libs; do
     lib_flags+=(--lib "$lib")
 done
+box_flags=()
+for box in ${BLACKBOXES:-}; do
+    box_flags+=(--blackbox "$box")
+done
 
 # Reference without the scan outputs, which the RTL ties low and the chains drive
 echo "equiv: reference of $top"
-gatesyn ref --top "$top" "${lib_flags[@]}" --remove-port scan_out --findings "$work/in/ref.findings" \
+gatesyn ref --top "$top" "${lib_flags[@]}" "${box_flags[@]}" --remove-port scan_out --findings "$work/in/ref.findings" \
     -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # Netlist copy with the scan outputs turned into wires
@@ -37,6 +41,10 @@ PY
 
 # Job
 clock_list=$(printf "'%s', " $clocks)
+control_rule=""
+if [ $(echo $clocks | wc -w) -gt 1 ]; then
+    control_rule="control_rule: off"
+fi
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -49,6 +57,7 @@ golden_x: free
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: {scan_en: 0}
+$control_rule
 threads: ${EQUIV_THREADS:-4}
 budget_wall_s: 900
 report_json: 'report.json'
