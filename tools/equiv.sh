@@ -5,7 +5,7 @@ set -euo pipefail
 top=$1
 netlist=$2
 work=$(realpath -m "$3")
-libs=$4
+libs=$(for lib in $4; do realpath "$lib"; done)
 clocks=$5
 
 # eqcheck refuses paths through links and inputs in its own folder
