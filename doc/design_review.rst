@@ -181,3 +181,91 @@ Second review
      - sign-off netlist simulations from three random starts; the ``stalls``
        run from 40 random starts on the RTL
      - closed
+
+Release 1.1 review
+------------------
+
+The plan for the status-event fix of release 1.1 was reviewed in the same way
+before the ECO was written. E5 and E6 were found while the ECO was built and
+its bench written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A ``prst_n``-only reset clears the ``pclk`` toggle from 1 to 0 while
+       ``PCLK_READY`` still reads high in ``hclk``, so the edge detector
+       sets ``STATUS.SRC_ERR`` with no event. With ``hclk`` stopped during
+       the reset it happens every time.
+     - high
+     - The toggle and the returned copy's synchronizer follow only the
+       ``pclk`` copy of the AHB reset. ``prst_n`` clears only the pending
+       flag.
+     - ``resets`` (``prst_n`` alone with the toggle at 1, ``hclk`` stopped
+       and at four phases), which fails on release 1.0
+     - closed
+   * - E2
+     - Hooking the new flops to the nearest ``pclk`` leaf can pick the
+       partition's gated clock (about 1 ns less latency, so the flat skew
+       passes 0.6 ns and the handshake stops in standby) or a macro's leaf.
+     - medium
+     - The ECO takes the leaf of the status toggles by query, or a leaf
+       buffer added on the same parent net where that leaf is full. Leaves
+       of gated clocks and macros are never candidates.
+     - own clock tree check with the new sinks' latency; ``standby`` (an
+       event pending when ``pwr_iso_en`` rises)
+     - closed
+   * - E3
+     - The ECO steps had no hold repair, and a new scan link between flops on
+       different leaves can fail hold in shift mode at the fast corner.
+     - medium
+     - Each new scan flop is stitched between two chained flops of its own
+       leaf. Hold repair adds delay cells on changed nets only.
+     - ECO sign-off slack in shift and capture at the fast corner; scan
+       shift simulation through every chain
+     - closed
+   * - E4
+     - An event in the first ``pclk`` cycles after ``ahb_hresetn`` rises is
+       dropped, against the rule that the next event after a reset reaches
+       ``STATUS``.
+     - low
+     - The specification defines the end of an AHB-only reset for the
+       status path and says that events before it are dropped (see E5 for
+       its length).
+     - ``resets`` (events on both sides of that end)
+     - closed
+   * - E5
+     - ``ahb_hresetn`` taken straight into the ``pclk`` reset synchronizer
+       cannot be timed. The port carries its AHB budget (10 ns against
+       ``hclk``), and a crossing into ``pclk`` must be bounded by 9.708 ns,
+       so the sign-off found 16.8 ns of arrival against 9.3 ns allowed.
+     - medium
+     - An ``hclk`` flag falls with ``ahb_hresetn`` and rises on the first
+       ``hclk`` edge after it, and the ``pclk`` synchronizer takes the flag.
+       The release then crosses from a register like every other crossing.
+       The end of an AHB-only reset for the status path becomes at most one
+       ``hclk`` cycle and three ``pclk`` cycles after ``ahb_hresetn`` rises,
+       where the plan gave three ``pclk`` cycles.
+     - ECO sign-off (constrained, crossings, slack); ``resets``
+     - closed
+   * - E6
+     - The plan says that a coefficient word with two errors raises one
+       ``coef_err_event``. ``lsc_coef_in``, which keeps its release 1.0
+       layout, raises one for each error, one cycle apart, and the handshake
+       delivers the second after the first's round trip, so a clear in
+       between sees ``COEF_ERR`` set again.
+     - low
+     - None in the design, since the partition is frozen for this ECO. The
+       specification and interface say one event per error for
+       coefficients, and one per word for video.
+     - ``errors`` (the two-error coefficient word cleared early, and the
+       ``coef_double`` case)
+     - closed
+

@@ -176,7 +176,7 @@ with an OKAY response.
 =========  ===============  ======  ==========  ==============================================
 Offset     Name             Access  Reset       Fields
 =========  ===============  ======  ==========  ==============================================
-0x0000     ``ID``           RO      0x4C530001   Block identifier.
+0x0000     ``ID``           RO      0x4C530002   Block identifier (0x4C530001 in release 1.0).
 0x0004     ``CTRL``         RW      0x0          0 ``IN_EN``, 1 ``OUT_EN``, 2 ``CAL_EN``, 3 ``DITHER_EN``.
 0x0008     ``STATUS``       mixed   0x0          0 ``SRC_ERR`` (W1C), 1 ``COEF_ERR`` (W1C),
                                                   2 ``SW_IDLE`` (RO), 3 ``PCLK_READY`` (RO).
@@ -193,7 +193,12 @@ A write of a width, height or step outside its range stores the nearest
 value inside it (0 becomes 1, 1025 becomes 1024, 0x3000 becomes 0x2000).
 ``LINE_PERIOD`` values below ``DST_WIDTH`` + 2 act as ``DST_WIDTH`` + 2.
 Writing 1 to a W1C bit clears it. A status event and a clearing write in
-the same ``hclk`` cycle leave the bit set.
+the same ``hclk`` cycle leave the bit set. ``SRC_ERR`` and ``COEF_ERR`` are
+set by every burst of errors, however close its words are, within the
+latency that the specification gives under Status events. A video word with
+two errors raises one event. A coefficient word with two errors raises two,
+one cycle apart, so ``COEF_ERR`` can be set again by that word after a clear
+that lands within the latency.
 
 ``SW_IDLE`` reads the value of ``pwr_sw_idle``, and ``PCLK_READY`` is high
 when the pixel side is out of reset. Both pass a two-flop synchronizer, so they

@@ -108,7 +108,11 @@ Line-length errors are handled so that every stored line has exactly
   ``vid_line_end``.
 * ``vid_frame_start`` on a pixel other than the first of a frame is ignored.
 
-Each of these raises ``src_err_event`` once and sets ``STATUS.SRC_ERR``. After
+A word that is taken raises ``src_err_event`` once if it carries any of these
+errors, so a stray frame start on the word that ends a short line, or on the
+word at which a long line is cut, counts once. In drop mode a stray frame start
+on a dropped word raises the event too. The event sets ``STATUS.SRC_ERR`` (see
+Status events). After
 ``SRC_HEIGHT`` lines the input goes to Waiting, or to Disabled if ``IN_EN`` is
 low.
 
@@ -233,7 +237,12 @@ zero words (those LEDs show black). A coefficient line count runs from 0 at
 each ``coef_frame_start`` to ``DST_HEIGHT`` - 1. ``coef_frame_start`` on a line
 whose count is not 0, or its absence on a line whose count is 0, raises
 ``coef_err_event``, and the count restarts at the marker. Banks are still
-paired with output lines in arrival order.
+paired with output lines in arrival order. Unlike the video input, the
+coefficient input raises ``coef_err_event`` once for each error, so a word
+with two errors (a frame start on the word at which a long line is cut, for
+example) raises two events one cycle apart. ``COEF_ERR`` shows both as one
+until software clears it; a clear that lands before the second event reaches
+``STATUS`` (see Status events) sees the bit set again.
 
 Color matrix
 ------------
@@ -360,6 +369,62 @@ output line, each frame is processed with one set. A frame-start pixel waits
 (``vid_ready`` low) while the previous frame's snapshot has not yet been taken
 by its first output line.
 
+Status events
+-------------
+
+Each partition error event reaches its sticky ``STATUS`` bit through a
+handshake between ``pclk`` and ``hclk``, one for each stream. In ``pclk`` an
+event sets a pending flag. The flag is sent as a toggle when the previous
+toggle has come back: ``hclk`` takes the toggle through a two-flop
+synchronizer, sets the ``STATUS`` bit on each change, and returns its
+synchronized copy through a two-flop ``pclk`` synchronizer. Events that arrive
+while a toggle is in flight merge into the pending flag. Nothing that
+``STATUS`` can show is lost by that, because the bits are sticky, so every
+burst of events sets the bit, however close its events are.
+
+==========================================  =====================================================
+Case                                        Latency from the event's ``pclk`` edge to ``STATUS``
+==========================================  =====================================================
+No toggle in flight                         5 ``hclk`` cycles at most
+A toggle in flight, the bit cleared by       3 ``pclk`` + 8 ``hclk`` cycles at most (about 190 ns)
+software before it lands
+==========================================  =====================================================
+
+The second row counts the rest of the round trip of the toggle in flight
+(3 ``hclk`` cycles to the ``hclk`` synchronizer, 3 ``pclk`` cycles back, 1
+``pclk`` cycle to send) and then 5 ``hclk`` cycles for the new toggle. A read
+of ``STATUS`` one ``hclk`` cycle before the bit is stored already shows it.
+
+The toggles and the ``pclk`` synchronizer of the returned copy are reset only
+by a ``pclk`` copy of the AHB reset. An ``hclk`` flag falls with
+``ahb_hresetn`` at once and rises on the first ``hclk`` edge after it, and a
+``pclk`` reset synchronizer carries it, asserted asynchronously and released
+after two ``pclk`` edges. The flag is a register, so the release crosses to
+``pclk`` like every other crossing, bounded by one ``pclk`` period, while the
+port itself keeps its AHB input budget. ``prst_n`` clears only the pending
+flags. So the value that ``hclk`` watches moves only on an event or with the
+``hclk`` side's own reset, and a reset of either side alone never sets a
+``STATUS`` bit and never stops the handshake. With ``scan_mode`` high,
+``prst_n`` resets the toggles, as every other ``pclk`` flop.
+
+===========================  ==================================================================
+Reset alone                  Effect on the status path
+===========================  ==================================================================
+``prst_n``                   Pending events are dropped. A toggle in flight completes, and the
+                             first event after the pixel reset is delivered.
+``ahb_hresetn``              ``STATUS`` and the handshake are cleared at once, with or without
+                             clocks. Events are dropped until the ``pclk`` copy is released,
+                             at most 1 ``hclk`` cycle and 3 ``pclk`` cycles (50 ns) after
+                             ``ahb_hresetn`` rises. The first event after that is delivered.
+``pwr_sw_rst_n``, standby    No effect. The handshake is in VDD on the free-running ``pclk``,
+                             so an event pending when ``pwr_iso_en`` rises is still delivered.
+===========================  ==================================================================
+
+Release 1.0 toggled on every event and had no return path. Two events one
+``pclk`` cycle apart made a toggle pulse of 9.708 ns, which ``hclk`` misses in
+about half of its phases, so ``STATUS`` could stay clear after two errors.
+Release 1.0 reads ``ID`` as 0x4C530001, and release 1.1 as 0x4C530002.
+
 Resets
 ------
 
@@ -377,8 +442,9 @@ Reset               Clears                                 Minimum length
 
 ``prst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, except in the table logic, which uses a copy synchronized on
-both edges. ``ahb_hresetn`` is used as delivered in ``hclk``, and a
-synchronizer carries it to ``pclk`` flops only. ``sw_rst_n`` is low while
+both edges. ``ahb_hresetn`` is used as delivered in ``hclk``, and only the
+``pclk`` flops of the status handshake follow it, through a flag and a reset
+synchronizer (see Status events). ``sw_rst_n`` is low while
 ``prst_n`` or ``pwr_sw_rst_n`` is low, and is made by ``pclk`` flops, so it is
 asserted and released on a ``pclk`` edge. The partition's clock runs while
 ``prst_n`` is low, even with the clamps closed, so the partition's registers
@@ -454,8 +520,8 @@ Floorplan and clocking
    +----------------------------------------------------------------------+
     south: ahb_*, pwr_*, scan_*, bist_*                      east: ser_*
 
-The die is 2560 x 1600 um (1.6:1) with a 30 um core inset. The partition
-(2120 x 1120 um) sits in the northwest, and VDD fills the L along the south
+The die is 2520 x 1575 um (1.6:1) with a 30.24 um core inset. The partition
+(2120 x 1092 um) sits in the northwest, and VDD fills the L along the south
 and east edges. ``pclk`` enters at the southwest corner, runs east along the
 south strip and up the east leg, and reaches the partition at the middle of its
 south edge.
@@ -465,11 +531,11 @@ Figure                                         Derivation
 =============================================  ===================================
 Macro area                                     3 x 0.1402 + 2 x 0.1501 + 0.1507
                                                + 6 x 0.0797 = 1.349 mm2
-Core area                                      2500 x 1540 um = 3.850 mm2
-Logic area at 53 %                             0.53 x 3.850 - 1.349 = 0.692 mm2
+Core area                                      2459.52 x 1512 um = 3.719 mm2
+Logic area at 53 %                             0.53 x 3.719 - 1.349 = 0.622 mm2
 Partition north row                            3 x 416.64 + 784.48 = 2034 of 2120 um
 Partition south row                            784.48 + 685.49 = 1470 um, 650 um gap
-Partition core between rows                    1120 - 336.5 - 219.8 = 564 um
+Partition core between rows                    1092 - 336.5 - 219.8 = 536 um
 SRAM read margin                               9.708 - 0.3 - 1.05 x 7.55 = 1.48 ns
                                                for wire, setup and skew
 Table lookup                                   4 edges, one register per cycle
@@ -478,6 +544,13 @@ Throughput at ratio 1                          512 pixels + 1 free cycle + about
 Table access wait                              at most one line, 528 cycles (5.1 us)
 Static drop per level                          2 % at 1.25 x power is 1.6 % at power,
                                                0.8 % for each level
+Clock slew, from release 1.1                   0.5 ns at every clock pin, about 5 % of
+                                               the pclk period. A flop's clock-to-output
+                                               at the slow corner grows by about 0.09 ns
+                                               from a 0.17 ns clock edge to a 0.5 ns one
+                                               (kit Liberty, 23 fF), within the 0.1 ns
+                                               hold margin that the flow keeps between
+                                               leaves. The tree is built for 0.2 ns.
 =============================================  ===================================
 
 The ``pclk`` insertion delay from the southwest corner to the furthest
