@@ -17,7 +17,6 @@ include tools/tools.mk
 
 SW_DIR := $(BUILD_DIR)/lsc_sw
 TOP_DIR := $(BUILD_DIR)/lsc_top
-HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 # Content stamps: a stamp is rewritten only when the hash of its files changes, so a file that is touched
 # but not changed rebuilds nothing
@@ -132,21 +131,129 @@ model:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Function checks of both levels: the lock, the design files, every bench run and the mutants
+# Function checks of both levels: the lock, the design files, every bench run and the mutants; and of
+# release 1.1's top on the patched sources
 CI_THREADS ?= 4
 .PHONY: function
-function:
+function: eco-sources
 	signoff run signoff/lsc_sw.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw -j $(CI_THREADS)
 	signoff run signoff/lsc_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top -j $(CI_THREADS)
+	signoff run signoff/lsc_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_eco -j $(CI_THREADS)
 
 # Continuous integration: the model and function checks, both levels through placement, their floorplan
 # check, the partition's proof and both levels' constraints
 ci: model function $(SW_DIR)/3_place.odb checks equiv early
 
+# Release 1.1: the status-event fix as a functional ECO on release 1.0's routed top. The patches in
+# eco/ apply to a copy of the sources, the patched top is synthesized again, and a scripted stage takes
+# the routed layout of release 1.0 onto the new netlist; lsc_sw keeps its release 1.0 layout and views.
+# The stage reads release 1.0's sign-off parasitics, so it follows that sign-off run.
+ECO_SRC := build/eco_src
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_TOP := $(ECO_DIR)/lsc_top
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(shell find tests/cases -type f)
+eco_step = $(MAKE) --no-print-directory -f flow/stage.mk BUILD_DIR=$(ECO_DIR) DESIGN_CONFIG=flow/lsc_top/config.mk \
+	RTL_FILES="$(ECO_RTL)" SDC_FILE=constraints/lsc_top_eco_func.sdc $(1)
+
+.PHONY: eco-sources eco eco-equiv
+eco-sources: $(ECO_SRC)/applied
+eco: $(ECO_TOP)/6_final.gds
+
+# Patched copy of the RTL, bench, model and cases
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_INPUTS)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+# The ECO's build folder sees release 1.0's partition as its own
+$(ECO_DIR)/lsc_sw:
+	mkdir -p $(ECO_DIR)
+	ln -sfn ../lsc_sw $@
+
+# Synthesis of the patched top
+$(ECO_TOP)/1_synth.v: $(ECO_SRC)/applied $(call stamp,sdc) $(call stamp,synth) $(call stamp,common) | $(ECO_DIR)/lsc_sw
+	$(call eco_step,synth)
+
+# The new netlist with release 1.0's scan cells and chains, so that only the changed logic differs
+$(ECO_TOP)/eco_netlist.v: $(ECO_TOP)/1_synth.v $(TOP_DIR)/6_final.v flow/eco/scan_mirror.py
+	python3 flow/eco/scan_mirror.py $< $(TOP_DIR)/6_final.v $(TOP_DIR)/scan_chains.txt $@
+
+# ECO stage on release 1.0's routed top: netlist change, clocks, scan, placement, repairs and routing
+$(ECO_TOP)/5_route.odb: $(ECO_TOP)/eco_netlist.v $(TOP_DIR)/6_final.odb $(SIGNOFF_DIR)/lsc_top/report.json \
+		flow/eco/eco.tcl flow/eco/stage.mk tools/eco_netlist.tcl $(wildcard constraints/lsc_top*.sdc)
+	$(MAKE) --no-print-directory -f flow/eco/stage.mk BUILD_DIR=$(ECO_DIR) START_DIR=$(TOP_DIR) \
+	  START_SIGNOFF=$(SIGNOFF_DIR)/lsc_top eco
+
+# Extraction, final timing, DEF and netlist, and the GDS, as for release 1.0
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_route.odb flow/finish.tcl
+	$(call eco_step,finish)
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(SW_DIR)/6_final.gds flow/gds.py
+	$(call eco_step,gds)
+
+# Release 1.1's bench on release 1.0's RTL: the errors and resets runs must fail there, on the status
+# bursts and on the pixel reset alone. The failing lines go to runs/.
+ECO_ON_RELEASE_DIR := $(BUILD_DIR)/eco_bench_on_1.0
+ECO_ON_RELEASE_REPORT := runs/eco_bench_on_1.0.txt
+.PHONY: eco-bench-on-1.0
+eco-bench-on-1.0: $(ECO_SRC)/applied
+	mkdir -p $(ECO_ON_RELEASE_DIR)
+	{ echo "+define+FUNCTIONAL"; \
+	  for file in $(SRAM_MODELS) $(CELL_MODELS); do echo "-v $$file"; done; \
+	  for file in $(RTL_FILES) $(ECO_SRC)/tb/lsc_tb.sv; do echo "$(CURDIR)/$$file"; done; } > $(ECO_ON_RELEASE_DIR)/bench.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top lsc_tb -Mdir $(ECO_ON_RELEASE_DIR)/obj -o lsc_tb \
+	  -j 4 -f $(ECO_ON_RELEASE_DIR)/bench.f > $(ECO_ON_RELEASE_DIR)/verilator.log 2>&1 || { tail -n 30 $(ECO_ON_RELEASE_DIR)/verilator.log; exit 1; }
+	echo "# Release 1.1's bench on release 1.0's RTL, written by make eco-bench-on-1.0: each run must fail" > $(ECO_ON_RELEASE_REPORT)
+	status=0; for test in errors resets; do \
+	  $(ECO_ON_RELEASE_DIR)/obj/lsc_tb +test=$$test +h_taps=4 +cases=$(ECO_SRC)/tests/cases +period_ns=9.708 \
+	    > $(ECO_ON_RELEASE_DIR)/$$test.log 2>&1 || true; \
+	  failures=$$(grep -c 'FAIL' $(ECO_ON_RELEASE_DIR)/$$test.log || true); \
+	  last=$$(grep -v '^- ' $(ECO_ON_RELEASE_DIR)/$$test.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] || [ "$$failures" = 0 ]; then \
+	    echo "eco-bench-on-1.0: $$test passed on release 1.0's RTL FAIL" | tee -a $(ECO_ON_RELEASE_REPORT); status=1; \
+	  else \
+	    echo "eco-bench-on-1.0: $$test fails on release 1.0's RTL as it must, $$failures lines with FAIL; the first:" \
+	      | tee -a $(ECO_ON_RELEASE_REPORT); \
+	    grep 'FAIL' $(ECO_ON_RELEASE_DIR)/$$test.log | sed 's/^\[ *[0-9.]* ns\] //' | head -n 8 | tee -a $(ECO_ON_RELEASE_REPORT); \
+	  fi; \
+	done; exit $$status
+
+# The ECO's routed netlist against the patched RTL, with the partition and the SRAMs at their pins
+eco-equiv: $(ECO_TOP)/6_final.v
+	RTL_FILES="$(ECO_RTL)" BLACKBOXES=lsc_sw \
+	  $(call equiv,lsc_top,$(ECO_TOP)/6_final.v,$(ECO_DIR)/equiv,$(SC_LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS)) $(SW_DIR)/lsc_sw_slow.lib,pclk hclk)
+
 # Sign-off: both levels from a clean build to GDS, the sign-off command on each, then the project's own
 # checks across both levels and the simulations of the final netlists. Every part runs, and the target
 # fails at the end if one failed.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
+
+# The top that the own checks, views and hand-off read: release 1.0's by default, the ECO's with
+# RELEASE=1.1
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.1)
+LAYOUT_ROOT := $(BUILD_DIR)/eco
+TOP_SIGNOFF_NAME := lsc_top_eco
+TOP_SDC := lsc_top_eco
+RUNS_SUFFIX := _1.1
+SHIFT_VIEW_CORNERS := slow fast
+CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_clock_slew.sdc) \
+	NEW_SINKS="src_err_pending* coef_err_pending* u_return_sync.* u_ahb_rst_sync.* u_ahb.ahb_reset_done*"
+else
+LAYOUT_ROOT := $(BUILD_DIR)
+TOP_SIGNOFF_NAME := lsc_top
+TOP_SDC := lsc_top
+RUNS_SUFFIX :=
+SHIFT_VIEW_CORNERS :=
+CLOCK_SLEW_ENV :=
+endif
+TOP_LAYOUT := $(LAYOUT_ROOT)/lsc_top
+TOP_SIGNOFF := $(SIGNOFF_DIR)/$(TOP_SIGNOFF_NAME)
+NETSIM_OUT := $(LAYOUT_ROOT)/netsim
+HANDOFF_DIR := $(BUILD_DIR)/handoff/$(RELEASE)
 SIGNOFF_THREADS ?= 8
 FLAT_MODES := func standby shift capture
 FLAT_CORNERS := slow fast
@@ -156,36 +263,50 @@ FLAT_LIBS_fast := $(call fast_libs,$(FLAT_LIBS_slow))
 SPEF_slow := slow_1p08V_125C
 SPEF_fast := fast_1p32V_m40C
 flat_env = MODE=$(1) CORNER=$(2) LIBS="$(FLAT_LIBS_$(2))" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-	MACRO_LEFS="$(call macro_lefs,$(ALL_MACROS))" SW_NETLIST=$(SIGNOFF_DIR)/lsc_sw/layout/final.v TOP_NETLIST=$(SIGNOFF_DIR)/lsc_top/layout/final.v \
-	SW_SPEF=$(SIGNOFF_DIR)/lsc_sw/parasitics/$(SPEF_$(2)).spef TOP_SPEF=$(SIGNOFF_DIR)/lsc_top/parasitics/$(SPEF_$(2)).spef
+	MACRO_LEFS="$(call macro_lefs,$(ALL_MACROS))" SW_NETLIST=$(SIGNOFF_DIR)/lsc_sw/layout/final.v TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	SW_SPEF=$(SIGNOFF_DIR)/lsc_sw/parasitics/$(SPEF_$(2)).spef TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(SPEF_$(2)).spef \
+	SDC_PREFIX=$(TOP_SDC)
 FLAT_RUN := $(PNR_EXE) -threads 4 -no_init -no_splash -exit
 
 .PHONY: signoff own-checks clock-tree flat-timing utilization topmetal2 ir-reports
 signoff:
 	@[ -n "$(RUN)" ] || { echo "signoff: name the run, as in make signoff RUN=signoff-5"; exit 1; }
-	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR) $(SIGNOFF_DIR) $(HANDOFF_DIR)
+	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/handoff $(ECO_DIR)
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) gds views
 	status=0; commit=$(HANDOFF_COMMIT); \
 	signoff run signoff/lsc_sw.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/lsc_sw -j $(SIGNOFF_THREADS) --record || status=1; \
 	signoff run signoff/lsc_top.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RELEASE=1.0 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$$commit release-checks || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) eco eco-equiv || status=1; \
+	signoff run signoff/lsc_top_eco.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top_eco -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RELEASE=1.1 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$$commit release-checks || status=1; \
+	exit $$status
+
+# The project's own checks, the netlist simulations, the top's views and the hand-off folder of one
+# release, as in make release-checks RELEASE=1.1 HANDOFF_RUN=signoff-6. Every part runs, and the target
+# fails at the end if one failed.
+.PHONY: release-checks
+release-checks:
+	status=0; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k own-checks || status=1; \
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(BUILD_DIR) NETSIM_DIR=$(BUILD_DIR)/netsim -k netsim || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(LAYOUT_ROOT) NETSIM_DIR=$(NETSIM_OUT) -k netsim || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) top-views-compare || status=1; \
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$$commit handoff || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
 	exit $$status
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
 
 # pclk insertion and skew over both levels, and clock slew, in every mode at both corners
-clock_tree_run = $(call flat_env,$(1),$(2)) INSERTION_LIMIT=3.0 SKEW_LIMIT=0.6 $(FLAT_RUN) scripts/clock_tree.tcl 2>&1 \
+clock_tree_run = $(call flat_env,$(1),$(2)) $(CLOCK_SLEW_ENV) INSERTION_LIMIT=3.0 SKEW_LIMIT=0.6 $(FLAT_RUN) scripts/clock_tree.tcl 2>&1 \
 	| tee $(SIGNOFF_DIR)/clock_tree_$(1)_$(2).log | grep '^clock_tree:' || status=1;
 clock-tree:
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call clock_tree_run,$(mode),$(corner)))) exit $$status
 
 # Flat timing across the hierarchy, worst ends into runs/
-FLAT_REPORT := runs/flat_timing.rpt
+FLAT_REPORT := runs/flat_timing$(RUNS_SUFFIX).rpt
 flat_timing_run = $(call flat_env,$(1),$(2)) REPORT_FILE=$(FLAT_REPORT) $(FLAT_RUN) scripts/flat_timing.tcl 2>&1 \
 	| tee $(SIGNOFF_DIR)/flat_timing_$(1)_$(2).log | grep '^flat_timing:' || status=1;
 flat-timing:
@@ -196,15 +317,15 @@ flat-timing:
 # Cells and macros of both levels over the top's core
 utilization:
 	LEF_FILES="$(SC_LEF) $(call macro_lefs,$(ALL_MACROS)) $(SW_DIR)/lsc_sw.lef" \
-	  python3 scripts/utilization.py $(SW_DIR)/6_final.def $(TOP_DIR)/6_final.def
+	  python3 scripts/utilization.py $(SW_DIR)/6_final.def $(TOP_LAYOUT)/6_final.def
 
 # TopMetal2 spacing of wide lines on the final GDS, which holds both levels
 topmetal2:
-	$(PYTHON_EXE) scripts/topmetal2.py $(TOP_DIR)/6_final.gds $(SW_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/topmetal2.py $(TOP_LAYOUT)/6_final.gds $(SW_DIR)/6_final.gds
 
 # Static IR reports of both levels, copied for the hand-off
 ir-reports:
-	python3 scripts/ir_reports.py $(SIGNOFF_DIR) $(HANDOFF_DIR)
+	python3 scripts/ir_reports.py $(SIGNOFF_DIR) $(HANDOFF_DIR) $(TOP_SIGNOFF_NAME)
 
 # Hand-off views of the whole top for the chip: a LEF abstract of the routed layout, and a timing view
 # of each corner from the flat design of both levels with the sign-off's parasitics, each corner in a
@@ -212,55 +333,65 @@ ir-reports:
 FLAT_LIBS_typ := $(call typ_libs,$(FLAT_LIBS_slow))
 SPEF_typ := typ_1p20V_25C
 TOP_VIEW_CORNERS := slow typ fast
-TOP_VIEWS := $(TOP_DIR)/lsc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/lsc_top_$(corner).lib)
+TOP_VIEWS := $(TOP_LAYOUT)/lsc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_LAYOUT)/lsc_top_$(corner).lib) \
+	$(foreach corner,$(SHIFT_VIEW_CORNERS),$(TOP_LAYOUT)/lsc_top_shift_$(corner).lib)
 TOP_VIEW_LEFS := $(TECH_LEF) $(SC_LEF) $(call macro_lefs,$(TOP_MACROS)) $(SW_DIR)/lsc_sw.lef
-COMPARE_DIR := $(BUILD_DIR)/top_views
+COMPARE_DIR := $(BUILD_DIR)/top_views/$(RELEASE)
 
 .PHONY: top-views top-views-compare
 top-views: $(TOP_VIEWS)
 
-$(TOP_DIR)/lsc_top.lef: $(TOP_DIR)/6_final.def $(SW_DIR)/lsc_sw.lef flow/top_views.tcl
-	LEF_FILES="$(TOP_VIEW_LEFS)" DEF_FILE=$< VIEW_FILE=$@ $(call layout,flow/top_views.tcl,$(TOP_DIR)/top_views_lef.log)
+$(TOP_LAYOUT)/lsc_top.lef: $(TOP_LAYOUT)/6_final.def $(SW_DIR)/lsc_sw.lef flow/top_views.tcl
+	LEF_FILES="$(TOP_VIEW_LEFS)" DEF_FILE=$< VIEW_FILE=$@ $(call layout,flow/top_views.tcl,$(TOP_LAYOUT)/top_views_lef.log)
 
-$(TOP_DIR)/lsc_top_%.lib: $(SIGNOFF_DIR)/lsc_sw/report.json $(SIGNOFF_DIR)/lsc_top/report.json flow/top_views.tcl scripts/flat_load.tcl
-	$(call flat_env,func,$*) VIEW_FILE=$@ $(call layout,flow/top_views.tcl,$(TOP_DIR)/top_views_$*.log)
+$(TOP_LAYOUT)/lsc_top_%.lib: $(SIGNOFF_DIR)/lsc_sw/report.json $(TOP_SIGNOFF)/report.json flow/top_views.tcl scripts/flat_load.tcl
+	$(call flat_env,func,$*) VIEW_FILE=$@ $(call layout,flow/top_views.tcl,$(TOP_LAYOUT)/top_views_$*.log)
+
+# Scan shift views, where the chip's hold at the fast corner is the risk
+$(TOP_LAYOUT)/lsc_top_shift_%.lib: $(SIGNOFF_DIR)/lsc_sw/report.json $(TOP_SIGNOFF)/report.json flow/top_views.tcl scripts/flat_load.tcl
+	$(call flat_env,shift,$*) VIEW_FILE=$@ $(call layout,flow/top_views.tcl,$(TOP_LAYOUT)/top_views_shift_$*.log)
 
 # The views against flat timing of the same ports: the flat side in the router's timer, the views in
 # OpenROAD's
-compare_flat = $(call flat_env,func,$(1)) COMPARE_DIR=$(COMPARE_DIR) \
-	$(call layout,scripts/liberty_compare.tcl,$(COMPARE_DIR)/flat_$(1).log);
-compare_model = $(call flat_env,func,$(1)) COMPARE_DIR=$(COMPARE_DIR) VIEW_LIB=$(TOP_DIR)/lsc_top_$(1).lib \
-	VIEW_LEF=$(TOP_DIR)/lsc_top.lef openroad -threads 4 -no_init -no_splash -exit scripts/liberty_compare.tcl 2>&1 | tee $(COMPARE_DIR)/model_$(1).log;
+compare_flat = $(call flat_env,$(2),$(1)) COMPARE_DIR=$(COMPARE_DIR)/$(2) \
+	$(call layout,scripts/liberty_compare.tcl,$(COMPARE_DIR)/$(2)/flat_$(1).log);
+compare_model = $(call flat_env,$(2),$(1)) COMPARE_DIR=$(COMPARE_DIR)/$(2) VIEW_LIB=$(TOP_LAYOUT)/lsc_top_$(3)$(1).lib \
+	VIEW_LEF=$(TOP_LAYOUT)/lsc_top.lef openroad -threads 4 -no_init -no_splash -exit scripts/liberty_compare.tcl 2>&1 | tee $(COMPARE_DIR)/$(2)/model_$(1).log;
+COMPARE_REPORT := runs/lsc_top_views_compare$(RUNS_SUFFIX).txt
 top-views-compare: $(TOP_VIEWS) scripts/liberty_compare.tcl
-	mkdir -p $(COMPARE_DIR)
-	$(foreach corner,$(TOP_VIEW_CORNERS),$(call compare_flat,$(corner)) $(call compare_model,$(corner)))
-	COMPARE_DIR=$(COMPARE_DIR) COMPARE_CORNERS="$(TOP_VIEW_CORNERS)" COMPARE_TABLE=$(COMPARE_DIR)/compare.txt \
+	mkdir -p $(COMPARE_DIR)/func $(COMPARE_DIR)/shift
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(call compare_flat,$(corner),func) $(call compare_model,$(corner),func,))
+	MODE=func COMPARE_DIR=$(COMPARE_DIR)/func COMPARE_CORNERS="$(TOP_VIEW_CORNERS)" COMPARE_TABLE=$(COMPARE_DIR)/compare.txt \
 	  tclsh scripts/liberty_compare.tcl
+	$(foreach corner,$(SHIFT_VIEW_CORNERS),$(call compare_flat,$(corner),shift) $(call compare_model,$(corner),shift,shift_))
+	$(if $(SHIFT_VIEW_CORNERS),MODE=shift COMPARE_DIR=$(COMPARE_DIR)/shift COMPARE_CORNERS="$(SHIFT_VIEW_CORNERS)" \
+	  COMPARE_TABLE=$(COMPARE_DIR)/compare_shift.txt tclsh scripts/liberty_compare.tcl)
+	cat $(COMPARE_DIR)/compare.txt $(if $(SHIFT_VIEW_CORNERS),$(COMPARE_DIR)/compare_shift.txt) > $(COMPARE_REPORT)
 
 # Hand-off folder of both levels, from what make signoff made, as in make handoff HANDOFF_RUN=signoff-5
 HANDOFF_RUN ?=
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
-HANDOFF_LOGS := $(BUILD_DIR)/netsim/logs
+HANDOFF_LOGS := $(NETSIM_OUT)/logs
 
 # Copy the layout, views, netlists, parasitics and power intent, write one SDC per mode, copy the IR
 # reports and the simulations with their verdicts, then list and check the folder
-handoff: $(TOP_DIR)/6_final.gds $(SW_VIEWS) $(TOP_VIEWS)
+handoff: $(TOP_LAYOUT)/6_final.gds $(SW_VIEWS) $(TOP_VIEWS)
 	@[ -n "$(HANDOFF_RUN)" ] || { echo "handoff: name the run, as in make handoff HANDOFF_RUN=signoff-5"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/sim
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/lsc_top.gds
+	cp $(TOP_LAYOUT)/6_final.gds $(HANDOFF_DIR)/lsc_top.gds
 	cp $(SW_VIEWS) $(TOP_VIEWS) upf/lsc_top.upf $(HANDOFF_DIR)/
-	for level in lsc_sw lsc_top; do \
-	  cp $(SIGNOFF_DIR)/$$level/layout/final.v $(HANDOFF_DIR)/$$level.v; \
-	  for spef in $(SIGNOFF_DIR)/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF_DIR)/$${level}_$$(basename $$spef); done; \
-	done
+	cp $(SIGNOFF_DIR)/lsc_sw/layout/final.v $(HANDOFF_DIR)/lsc_sw.v
+	cp $(TOP_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/lsc_top.v
+	for spef in $(SIGNOFF_DIR)/lsc_sw/parasitics/*.spef; do cp $$spef $(HANDOFF_DIR)/lsc_sw_$$(basename $$spef); done
+	for spef in $(TOP_SIGNOFF)/parasitics/*.spef; do cp $$spef $(HANDOFF_DIR)/lsc_top_$$(basename $$spef); done
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(HANDOFF_SDC)
-	python3 scripts/ir_reports.py $(SIGNOFF_DIR) $(HANDOFF_DIR)
+	python3 scripts/ir_reports.py $(SIGNOFF_DIR) $(HANDOFF_DIR) $(TOP_SIGNOFF_NAME)
 	for name in scan scan_wrong_length iso iso_power_off_early; do cp $(HANDOFF_LOGS)/$$name.log $(HANDOFF_DIR)/sim/; done
 	for name in scan iso; do \
 	  { grep -E '^(SCAN|ISO) (PASS|FAIL)$$' $(HANDOFF_DIR)/sim/$$name.log || true; } | tail -n 1 > $(HANDOFF_DIR)/sim/$$name.verdict; \
 	done
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(if $(SHIFT_VIEW_CORNERS),--shift-views)
 
 clean:
 	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR)
@@ -276,7 +407,7 @@ signoff_libs = $(subst $(KIT_REF)/sg13g2_stdcell/lib/,$(PLATFORM_DIR)/lib/,$(FLA
 top_env = $(call flat_env,$(1),$(2)) LIBS="$(call signoff_libs,$(2))" SW_LEF=$(SW_DIR)/lsc_sw.lef SW_LIB=$(SW_DIR)/lsc_sw_$(2).lib
 HANDOFF_SDC := $(foreach mode,$(FLAT_MODES),$(HANDOFF_DIR)/lsc_top_$(mode).sdc)
 
-$(HANDOFF_DIR)/lsc_top_%.sdc: constraints/lsc_top_%.sdc constraints/lsc_top.sdc scripts/handoff_sdc.tcl $(SIGNOFF_DIR)/lsc_top/report.json
+$(HANDOFF_DIR)/lsc_top_%.sdc: constraints/$(TOP_SDC)_%.sdc constraints/lsc_top.sdc scripts/handoff_sdc.tcl $(TOP_SIGNOFF)/report.json
 	mkdir -p $(@D)
 	$(call top_env,$*,slow) SDC_FILE=$@ RUN_NAME=$(HANDOFF_RUN) COMMIT=$(HANDOFF_COMMIT) $(SDC_RUN) scripts/handoff_sdc.tcl \
 	  > $(SIGNOFF_DIR)/handoff_sdc_$*.log 2>&1 || { tail -n 20 $(SIGNOFF_DIR)/handoff_sdc_$*.log; exit 1; }
@@ -285,12 +416,24 @@ $(HANDOFF_DIR)/lsc_top_%.sdc: constraints/lsc_top_%.sdc constraints/lsc_top.sdc 
 	  > $(SIGNOFF_DIR)/handoff_sdc_$*_fast.log 2>&1 || { tail -n 20 $(SIGNOFF_DIR)/handoff_sdc_$*_fast.log; exit 1; }
 	grep '^handoff_sdc: $*: the fast corner' $(SIGNOFF_DIR)/handoff_sdc_$*_fast.log
 
+# The top's sign-off netlist and SPEF timed once with each revision of the cell Liberty: the kit's, which
+# the flow reads, and the flow platform's copy, which the sign-off, the hand-off SDC and the top's views
+# read
+REVISION_REPORT := runs/liberty_revision$(RUNS_SUFFIX).txt
+revision_run = $(call top_env,func,$(2)) $(if $(filter kit,$(1)),LIBS="$(FLAT_LIBS_$(2))") $(SDC_RUN) scripts/liberty_revision.tcl 2>&1 \
+	| tee $(SIGNOFF_DIR)/liberty_revision_$(1)_$(2).log | grep '^liberty_revision:' | tee -a $(REVISION_REPORT) || status=1;
+
+.PHONY: liberty-revision
+liberty-revision: $(TOP_SIGNOFF)/report.json scripts/liberty_revision.tcl
+	echo "# Top timing with each revision of the cell Liberty, written by scripts/liberty_revision.tcl" > $(REVISION_REPORT)
+	@status=0; $(foreach corner,slow fast,$(foreach source,kit platform,$(call revision_run,$(source),$(corner)))) exit $$status
+
 # Each hand-off SDC read alone into the same kind of session, in every mode at both corners. Its worst setup
 # and hold must lie within 2% of the shortest period of the sign-off's figures. A second reading with
 # lsc_sw.v linked under u_sw must find every name, and its figures are for information.
-SDC_CHECK_REPORT := runs/sdc_check.txt
+SDC_CHECK_REPORT := runs/sdc_check$(RUNS_SUFFIX).txt
 sdc_check_run = $(call top_env,$(1),$(2)) PARTITION=$(3) SDC_FILE=$(HANDOFF_DIR)/lsc_top_$(1).sdc \
-	REFERENCE=$(SIGNOFF_DIR)/lsc_top/report.json $(FLAT_RUN) scripts/sdc_check.tcl 2>&1 \
+	REFERENCE=$(TOP_SIGNOFF)/report.json $(FLAT_RUN) scripts/sdc_check.tcl 2>&1 \
 	| tee $(SIGNOFF_DIR)/sdc_check_$(1)_$(2)_$(3).log | grep '^sdc_check:' | tee -a $(SDC_CHECK_REPORT) || status=1;
 
 .PHONY: sdc-check

@@ -21,6 +21,32 @@ if {$verdict eq "FAIL"} {
 puts [format "clock_tree: %s %s pclk over %d sinks: insertion %.3f to %.3f ns (limit %.1f), skew %.3f ns (limit %.2f) %s" \
     $mode $corner $sinks $early $late $insertion_limit $skew $skew_limit $verdict]
 
+# Latency at the clock pins of the flops that NEW_SINKS names, such as an ECO's; the skew above
+# already holds every pclk sink
+if {[info exists ::env(NEW_SINKS)]} {
+    foreach pattern $::env(NEW_SINKS) {
+        set cells [get_cells -quiet $pattern]
+        if {![llength $cells]} {
+            puts "clock_tree: $mode $corner new sinks $pattern match nothing FAIL"
+            incr failures
+            continue
+        }
+        foreach cell $cells {
+            set pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$pin eq ""} {
+                puts "clock_tree: $mode $corner [get_full_name $cell] has no clock pin FAIL"
+                incr failures
+                continue
+            }
+            set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+            set latest [get_property $pin arrival_max_rise]
+            set earliest [get_property $pin arrival_min_rise]
+            puts [format "clock_tree: %s %s new sink %s on %s, latency %.3f to %.3f ns" $mode $corner \
+                [get_full_name $pin] $clock $earliest $latest]
+        }
+    }
+}
+
 # Clock slew at every pin of the clock networks, against the SDC's limit on clock paths
 set limit ""
 if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {

@@ -22,6 +22,6 @@ read_spef -path u_sw $::env(SW_SPEF)
 
 # Read the top's constraints of this mode, behind the tree
 set ::clock_tree_built 1
-read_sdc constraints/lsc_top_$mode.sdc
+read_sdc constraints/$::env(SDC_PREFIX)_$mode.sdc
 set_propagated_clock [all_clocks]
 puts "flat: $mode at $corner loaded"

@@ -19,6 +19,8 @@ RULES = [
     (r"(lsc_\w+)\.lef", "abstract (LEF)", r"\1", "all", "chip floorplan, placement and router"),
     (r"(lsc_top|lsc_sw)_(slow|typ|fast)\.lib", "timing view (Liberty)", r"\1", r"\2",
      "chip static timing and synthesis"),
+    (r"(lsc_top)_shift_(slow|fast)\.lib", "timing view, shift mode (Liberty)", r"\1", r"shift, \2",
+     "chip static timing of scan shift"),
     (r"(lsc_\w+)\.v", "netlist (Verilog)", r"\1", "all", "static timing, LVS, gate-level simulation"),
     (r"(lsc_top|lsc_sw)_(\w+)\.spef", "parasitics (SPEF)", r"\1", r"\2", "flat static timing"),
     (r"(lsc_top)_(\w+)\.sdc", "constraints (SDC)", r"\1", r"\2", "static timing of the block"),
@@ -42,8 +44,10 @@ def classify(path):
     return "other", "", "", "not known"
 
 
-def expected_files():
+def expected_files(shift_views):
     files = ["lsc_top.gds", "lsc_top.upf"]
+    if shift_views:
+        files += [f"lsc_top_shift_{corner}.lib" for corner in ("slow", "fast")]
     for level in LEVELS:
         files.append(f"{level}.v")
         files.append(f"{level}.lef")
@@ -88,6 +92,7 @@ parser = argparse.ArgumentParser(description="Write MANIFEST.rst of a hand-off f
 parser.add_argument("handoff_dir")
 parser.add_argument("run", help="run that made the files, such as signoff-4")
 parser.add_argument("commit", help="commit that the run was built from")
+parser.add_argument("--shift-views", action="store_true", help="the top's shift-mode views are part of the folder")
 args = parser.parse_args()
 
 handoff_dir = args.handoff_dir
@@ -101,7 +106,7 @@ if not os.path.isdir(handoff_dir):
 
 # Check the expected files
 problems = []
-expected = expected_files()
+expected = expected_files(args.shift_views)
 print(f"handoff_manifest: checking {len(expected)} expected files in {handoff_dir}", flush=True)
 for name in expected:
     path = os.path.join(handoff_dir, name)

@@ -49,7 +49,7 @@ puts "handoff_sdc: $mode: lsc_top loaded at the $corner corner with lsc_sw's vie
 
 # Read the mode's constraints behind the built tree
 set ::clock_tree_built 1
-set source_sdc constraints/lsc_top_$mode.sdc
+set source_sdc constraints/$::env(SDC_PREFIX)_$mode.sdc
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
 

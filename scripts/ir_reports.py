@@ -7,10 +7,12 @@ import sys
 # Supplies of each level, as the grid scripts connect them
 LEVELS = {"lsc_sw": ["VDD_SW", "VSS"], "lsc_top": ["VDD", "VDD_SW", "VSS"]}
 
+# The top's sign-off folder may be another run's, such as an ECO's
 signoff_dir, handoff_dir = sys.argv[1:3]
+folders = {"lsc_sw": "lsc_sw", "lsc_top": sys.argv[3] if len(sys.argv) > 3 else "lsc_top"}
 failures = 0
 for level, nets in LEVELS.items():
-    out = os.path.join(signoff_dir, level)
+    out = os.path.join(signoff_dir, folders[level])
     report = os.path.join(out, "report.json")
     ir_dir = os.path.join(out, "ir")
     if not os.path.exists(report) or not os.path.isdir(ir_dir):

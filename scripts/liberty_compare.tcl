@@ -4,13 +4,20 @@ set design lsc_top
 set out_dir $::env(COMPARE_DIR)
 file mkdir $out_dir
 
-# Ports of each interface and their arcs
+# Ports of each interface and their arcs; in shift mode the scan ports of both levels' chains too
 set samples {
     pclk {vid_valid vid_data[0] vid_data[29] vid_line_end} {setup hold}
     pclk {coef_valid coef_data[0] coef_data[63] coef_frame_start} {setup hold}
     pclk {vid_ready coef_ready ser_valid ser_data[0] ser_data[47] ser_line_start} {output_max output_min}
     hclk {ahb_hsel ahb_haddr[2] ahb_hwrite ahb_hwdata[0]} {setup hold}
     hclk {ahb_hreadyout ahb_hrdata[0] ahb_hrdata[26]} {output_max output_min}
+}
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+    lappend samples \
+        pclk {scan_in[0] scan_in[11] scan_in[12] scan_in[16]} {setup hold} \
+        pclk {scan_out[0] scan_out[11] scan_out[12] scan_out[16]} {output_max output_min} \
+        hclk {scan_in[17] scan_in[19]} {setup hold} \
+        hclk {scan_out[17] scan_out[19]} {output_max output_min}
 }
 
 # Table of every corner and the verdict
@@ -70,7 +77,7 @@ if {[info exists ::env(COMPARE_TABLE)]} {
         error "liberty_compare: no results in $out_dir"
     }
 
-    set text "# Top timing views against flat timing, written by scripts/liberty_compare.tcl\n"
+    set text "# Top timing views against flat timing in $::env(MODE) mode, written by scripts/liberty_compare.tcl\n"
     set layout "%-17s %-11s %-5s %-5s %9s %9s %9s  %s\n"
     append text [format $layout port arc clock corner "model ns" "flat ns" "diff ns" verdict]
     foreach row $rows {
@@ -128,7 +135,7 @@ if {[info exists ::env(VIEW_LIB)]} {
     link_design view_wrapper
 
     set ::clock_tree_built 1
-    read_sdc constraints/lsc_top_$::env(MODE).sdc
+    read_sdc constraints/$::env(SDC_PREFIX)_$::env(MODE).sdc
     set_propagated_clock [all_clocks]
 } else {
     set source flat
