@@ -105,5 +105,9 @@ proc set_driving_cell {args} {}
 # Timing view of one corner from the flat design of both levels
 source scripts/flat_load.tcl
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$corner -cell_name $design $view
-puts "top_views: $view written from the flat design at $corner"
+set library ${design}_$corner
+if {$mode ne "func"} {
+    set library ${design}_${mode}_$corner
+}
+write_timing_model -library_name $library -cell_name $design $view
+puts "top_views: $view written from the flat design in $mode mode at $corner"
