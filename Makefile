@@ -17,6 +17,7 @@ include tools/tools.mk
 
 SW_DIR := $(BUILD_DIR)/lsc_sw
 TOP_DIR := $(BUILD_DIR)/lsc_top
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
 # Content stamps: a stamp is rewritten only when the hash of its files changes, so a file that is touched
 # but not changed rebuilds nothing
@@ -229,7 +230,6 @@ eco-equiv: $(ECO_TOP)/6_final.v
 # Sign-off: both levels from a clean build to GDS, the sign-off command on each, then the project's own
 # checks across both levels and the simulations of the final netlists. Every part runs, and the target
 # fails at the end if one failed.
-SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
 # The top that the own checks, views and hand-off read: release 1.0's by default, the ECO's with
 # RELEASE=1.1
@@ -294,6 +294,7 @@ release-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
+	$(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
 	exit $$status
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
@@ -427,6 +428,13 @@ revision_run = $(call top_env,func,$(2)) $(if $(filter kit,$(1)),LIBS="$(FLAT_LI
 liberty-revision: $(TOP_SIGNOFF)/report.json scripts/liberty_revision.tcl
 	echo "# Top timing with each revision of the cell Liberty, written by scripts/liberty_revision.tcl" > $(REVISION_REPORT)
 	@status=0; $(foreach corner,slow fast,$(foreach source,kit platform,$(call revision_run,$(source),$(corner)))) exit $$status
+
+# Pin table of the hand-off LEF for the integration notes. From release 1.0 on the pins are fixed, so
+# the table of release 1.1 also holds every pin to release 1.0's LEF.
+PIN_TABLE := doc/lsc_top_pins.rst
+.PHONY: pin-table
+pin-table: $(TOP_LAYOUT)/lsc_top.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $(TOP_LAYOUT)/lsc_top.lef $(PIN_TABLE) $(HANDOFF_RUN) $(if $(filter 1.1,$(RELEASE)),$(TOP_DIR)/lsc_top.lef)
 
 # Each hand-off SDC read alone into the same kind of session, in every mode at both corners. Its worst setup
 # and hold must lie within 2% of the shortest period of the sign-off's figures. A second reading with
