@@ -404,7 +404,9 @@ after two ``pclk`` edges. The flag is a register, so the release crosses to
 port itself keeps its AHB input budget. ``prst_n`` clears only the pending
 flags. So the value that ``hclk`` watches moves only on an event or with the
 ``hclk`` side's own reset, and a reset of either side alone never sets a
-``STATUS`` bit and never stops the handshake. With ``scan_mode`` high,
+``STATUS`` bit and never stops the handshake. The status path needs no clock
+for the AHB reset to act, while the minimum length in the Resets table still
+holds for the other crossings. With ``scan_mode`` high,
 ``prst_n`` resets the toggles, as every other ``pclk`` flop.
 
 ===========================  ==================================================================
@@ -414,8 +416,9 @@ Reset alone                  Effect on the status path
                              first event after the pixel reset is delivered.
 ``ahb_hresetn``              ``STATUS`` and the handshake are cleared at once, with or without
                              clocks. Events are dropped until the ``pclk`` copy is released,
-                             at most 1 ``hclk`` cycle and 3 ``pclk`` cycles (50 ns) after
-                             ``ahb_hresetn`` rises. The first event after that is delivered.
+                             on the third ``pclk`` edge at most after the first ``hclk`` edge
+                             that follows the rise (50 ns with both clocks running). The
+                             first event after that is delivered.
 ``pwr_sw_rst_n``, standby    No effect. The handshake is in VDD on the free-running ``pclk``,
                              so an event pending when ``pwr_iso_en`` rises is still delivered.
 ===========================  ==================================================================
