@@ -145,87 +145,15 @@ function: eco-sources
 # check, the partition's proof and both levels' constraints
 ci: model function $(SW_DIR)/3_place.odb checks equiv early
 
-# Release 1.1: the status-event fix as a functional ECO on release 1.0's routed top. The patches in
-# eco/ apply to a copy of the sources, the patched top is synthesized again, and a scripted stage takes
-# the routed layout of release 1.0 onto the new netlist; lsc_sw keeps its release 1.0 layout and views.
-# The stage reads release 1.0's sign-off parasitics, so it follows that sign-off run.
-ECO_SRC := build/eco_src
+# Release 1.1: the status-event fix as a functional ECO on release 1.0's routed top, in its own
+# makefile (flow/eco/eco.mk), which holds no rule for release 1.0's files. The patches in eco/ apply to a
+# copy of the sources in build/eco_src, and the ECO's layout goes to $(BUILD_DIR)/eco.
 ECO_DIR := $(BUILD_DIR)/eco
-ECO_TOP := $(ECO_DIR)/lsc_top
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(shell find tests/cases -type f)
-eco_step = $(MAKE) --no-print-directory -f flow/stage.mk BUILD_DIR=$(ECO_DIR) DESIGN_CONFIG=flow/lsc_top/config.mk \
-	RTL_FILES="$(ECO_RTL)" SDC_FILE=constraints/lsc_top_eco_func.sdc $(1)
+ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco/eco.mk BUILD_DIR=$(BUILD_DIR)
 
-.PHONY: eco-sources eco eco-equiv
-eco-sources: $(ECO_SRC)/applied
-eco: $(ECO_TOP)/6_final.gds
-
-# Patched copy of the RTL, bench, model and cases
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_INPUTS)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-# The ECO's build folder sees release 1.0's partition as its own
-$(ECO_DIR)/lsc_sw:
-	mkdir -p $(ECO_DIR)
-	ln -sfn ../lsc_sw $@
-
-# Synthesis of the patched top
-$(ECO_TOP)/1_synth.v: $(ECO_SRC)/applied $(call stamp,sdc) $(call stamp,synth) $(call stamp,common) | $(ECO_DIR)/lsc_sw
-	$(call eco_step,synth)
-
-# The new netlist with release 1.0's scan cells and chains, so that only the changed logic differs
-$(ECO_TOP)/eco_netlist.v: $(ECO_TOP)/1_synth.v $(TOP_DIR)/6_final.v flow/eco/scan_mirror.py
-	python3 flow/eco/scan_mirror.py $< $(TOP_DIR)/6_final.v $(TOP_DIR)/scan_chains.txt $@
-
-# ECO stage on release 1.0's routed top: netlist change, clocks, scan, placement, repairs and routing
-$(ECO_TOP)/5_route.odb: $(ECO_TOP)/eco_netlist.v $(TOP_DIR)/6_final.odb $(SIGNOFF_DIR)/lsc_top/report.json \
-		flow/eco/eco.tcl flow/eco/stage.mk tools/eco_netlist.tcl $(wildcard constraints/lsc_top*.sdc)
-	$(MAKE) --no-print-directory -f flow/eco/stage.mk BUILD_DIR=$(ECO_DIR) START_DIR=$(TOP_DIR) \
-	  START_SIGNOFF=$(SIGNOFF_DIR)/lsc_top eco
-
-# Extraction, final timing, DEF and netlist, and the GDS, as for release 1.0
-$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef &: $(ECO_TOP)/5_route.odb flow/finish.tcl
-	$(call eco_step,finish)
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(SW_DIR)/6_final.gds flow/gds.py
-	$(call eco_step,gds)
-
-# Release 1.1's bench on release 1.0's RTL: the errors and resets runs must fail there, on the status
-# bursts and on the pixel reset alone. The failing lines go to runs/.
-ECO_ON_RELEASE_DIR := $(BUILD_DIR)/eco_bench_on_1.0
-ECO_ON_RELEASE_REPORT := runs/eco_bench_on_1.0.txt
-.PHONY: eco-bench-on-1.0
-eco-bench-on-1.0: $(ECO_SRC)/applied
-	mkdir -p $(ECO_ON_RELEASE_DIR)
-	{ echo "+define+FUNCTIONAL"; \
-	  for file in $(SRAM_MODELS) $(CELL_MODELS); do echo "-v $$file"; done; \
-	  for file in $(RTL_FILES) $(ECO_SRC)/tb/lsc_tb.sv; do echo "$(CURDIR)/$$file"; done; } > $(ECO_ON_RELEASE_DIR)/bench.f
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top lsc_tb -Mdir $(ECO_ON_RELEASE_DIR)/obj -o lsc_tb \
-	  -j 4 -f $(ECO_ON_RELEASE_DIR)/bench.f > $(ECO_ON_RELEASE_DIR)/verilator.log 2>&1 || { tail -n 30 $(ECO_ON_RELEASE_DIR)/verilator.log; exit 1; }
-	echo "# Release 1.1's bench on release 1.0's RTL, written by make eco-bench-on-1.0: each run must fail" > $(ECO_ON_RELEASE_REPORT)
-	status=0; for test in errors resets; do \
-	  $(ECO_ON_RELEASE_DIR)/obj/lsc_tb +test=$$test +h_taps=4 +cases=$(ECO_SRC)/tests/cases +period_ns=9.708 \
-	    > $(ECO_ON_RELEASE_DIR)/$$test.log 2>&1 || true; \
-	  failures=$$(grep -c 'FAIL' $(ECO_ON_RELEASE_DIR)/$$test.log || true); \
-	  last=$$(grep -v '^- ' $(ECO_ON_RELEASE_DIR)/$$test.log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] || [ "$$failures" = 0 ]; then \
-	    echo "eco-bench-on-1.0: $$test passed on release 1.0's RTL FAIL" | tee -a $(ECO_ON_RELEASE_REPORT); status=1; \
-	  else \
-	    echo "eco-bench-on-1.0: $$test fails on release 1.0's RTL as it must, $$failures lines with FAIL; the first:" \
-	      | tee -a $(ECO_ON_RELEASE_REPORT); \
-	    grep 'FAIL' $(ECO_ON_RELEASE_DIR)/$$test.log | sed 's/^\[ *[0-9.]* ns\] //' | head -n 8 | tee -a $(ECO_ON_RELEASE_REPORT); \
-	  fi; \
-	done; exit $$status
-
-# The ECO's routed netlist against the patched RTL, with the partition and the SRAMs at their pins
-eco-equiv: $(ECO_TOP)/6_final.v
-	RTL_FILES="$(ECO_RTL)" BLACKBOXES=lsc_sw \
-	  $(call equiv,lsc_top,$(ECO_TOP)/6_final.v,$(ECO_DIR)/equiv,$(SC_LIB_SLOW) $(call macro_libs_slow,$(TOP_MACROS)) $(SW_DIR)/lsc_sw_slow.lib,pclk hclk)
+.PHONY: eco-sources eco eco-equiv eco-bench-on-1.0
+eco-sources eco eco-equiv eco-bench-on-1.0:
+	$(ECO_MAKE) $@
 
 # Sign-off: both levels from a clean build to GDS, the sign-off command on each, then the project's own
 # checks across both levels and the simulations of the final netlists. Every part runs, and the target
@@ -268,6 +196,10 @@ flat_env = MODE=$(1) CORNER=$(2) LIBS="$(FLAT_LIBS_$(2))" TECH_LEF=$(TECH_LEF) S
 	SDC_PREFIX=$(TOP_SDC)
 FLAT_RUN := $(PNR_EXE) -threads 4 -no_init -no_splash -exit
 
+# Release 1.0's layout as signed off, which the ECO and every later step must leave as it is
+RELEASE_1_0_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v)) \
+	$(SW_VIEWS)
+
 .PHONY: signoff own-checks clock-tree flat-timing utilization topmetal2 ir-reports
 signoff:
 	@[ -n "$(RUN)" ] || { echo "signoff: name the run, as in make signoff RUN=signoff-5"; exit 1; }
@@ -276,10 +208,12 @@ signoff:
 	status=0; commit=$(HANDOFF_COMMIT); \
 	signoff run signoff/lsc_sw.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/lsc_sw -j $(SIGNOFF_THREADS) --record || status=1; \
 	signoff run signoff/lsc_top.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top -j $(SIGNOFF_THREADS) --record || status=1; \
+	sha256sum $(RELEASE_1_0_FILES) > $(SIGNOFF_DIR)/release_1.0.sha; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RELEASE=1.0 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$$commit release-checks || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) eco eco-equiv || status=1; \
 	signoff run signoff/lsc_top_eco.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top_eco -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RELEASE=1.1 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$$commit release-checks || status=1; \
+	sha256sum --quiet -c $(SIGNOFF_DIR)/release_1.0.sha || { echo "signoff: release 1.0's layout changed after its sign-off FAIL"; status=1; }; \
 	exit $$status
 
 # The project's own checks, the netlist simulations, the top's views and the hand-off folder of one
