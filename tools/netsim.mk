@@ -4,7 +4,8 @@
 # make iso-sim      standby with the partition unpowered behind the clamps, then frames after power-up
 # make xreset-sim   control outputs known after reset, from an unknown start
 #
-# Each target first copies a consistent pair of final netlists from NETSIM_LAYOUT into NETSIM_DIR, and
+# NETSIM_TB and NETSIM_CASES name the benches and cases of the release under test. Each target first
+# copies a consistent pair of final netlists from NETSIM_LAYOUT into NETSIM_DIR, and
 # each ends with a run on a bad input that must fail.
 
 NETSIM_DIR ?= build/netsim
@@ -15,6 +16,7 @@ NETSIM_PERIOD ?= 9.708
 NETSIM_SCAN_PERIOD ?= 40.0
 NETSIM_H_TAPS ?= 4
 NETSIM_CASES ?= tests/cases
+NETSIM_TB ?= tb
 NETSIM_NETLISTS := $(NETSIM_DIR)/netlists
 
 # Kit models of the cells and macros
@@ -85,12 +87,12 @@ $(NETSIM_DIR)/chain_lengths.hex: netsim-netlists
 scan-sim: $(NETSIM_DIR)/chain_lengths.hex
 	mkdir -p $(NETSIM_DIR)/logs
 	@echo "netsim: scan shift at $(NETSIM_SCAN_PERIOD) ns"
-	status=0; $(NETSIM_POPPY) $(NETSIM_NETLISTS)/lsc_sw.v $(NETSIM_NETLISTS)/lsc_top.v tb/lsc_scan_tb.sv --top lsc_scan_tb \
+	status=0; $(NETSIM_POPPY) $(NETSIM_NETLISTS)/lsc_sw.v $(NETSIM_NETLISTS)/lsc_top.v $(NETSIM_TB)/lsc_scan_tb.sv --top lsc_scan_tb \
 	  +lengths=$(NETSIM_DIR)/chain_lengths.hex +period_ns=$(NETSIM_SCAN_PERIOD) > $(NETSIM_DIR)/logs/scan.log 2>&1 || status=$$?; \
 	grep -E '^(chain|scan:|SCAN)' $(NETSIM_DIR)/logs/scan.log || true; \
 	$(call netsim_expect,$(NETSIM_DIR)/logs/scan.log,PASS,$$status)
 	@echo "netsim: scan shift with chain 5 expected one flop longer, which must fail"
-	status=0; $(NETSIM_POPPY) $(NETSIM_NETLISTS)/lsc_sw.v $(NETSIM_NETLISTS)/lsc_top.v tb/lsc_scan_tb.sv --top lsc_scan_tb \
+	status=0; $(NETSIM_POPPY) $(NETSIM_NETLISTS)/lsc_sw.v $(NETSIM_NETLISTS)/lsc_top.v $(NETSIM_TB)/lsc_scan_tb.sv --top lsc_scan_tb \
 	  +lengths=$(NETSIM_DIR)/chain_lengths.hex +period_ns=$(NETSIM_SCAN_PERIOD) +wrong_chain=5 +wrong_by=1 \
 	  > $(NETSIM_DIR)/logs/scan_wrong_length.log 2>&1 || status=$$?; \
 	grep -E 'FAIL' $(NETSIM_DIR)/logs/scan_wrong_length.log || true; \
@@ -132,7 +134,7 @@ $(NETSIM_DIR)/lsc_sw_powered.v: netsim-netlists
 	sed 's/^module lsc_sw (/module lsc_sw_powered (/' $(NETSIM_NETLISTS)/lsc_sw.v > $@
 	grep -q '^module lsc_sw_powered (' $@
 
-NETSIM_ISO_FILES := $(NETSIM_DIR)/lsc_sw_powered.v tb/lsc_sw_power.sv $(NETSIM_NETLISTS)/lsc_top.v tb/lsc_tb.sv tb/lsc_iso_tb.sv
+NETSIM_ISO_FILES := $(NETSIM_DIR)/lsc_sw_powered.v $(NETSIM_TB)/lsc_sw_power.sv $(NETSIM_NETLISTS)/lsc_top.v $(NETSIM_TB)/lsc_tb.sv $(NETSIM_TB)/lsc_iso_tb.sv
 NETSIM_ISO_ARGS := --top lsc_iso_tb +incdir+$(NETSIM_DIR) +test=standby +h_taps=$(NETSIM_H_TAPS) +cases=$(NETSIM_CASES) \
   +period_ns=$(NETSIM_PERIOD)
 
@@ -150,7 +152,7 @@ iso-sim: $(NETSIM_DIR)/lsc_sw_powered.v $(NETSIM_DIR)/lsc_top_state.svh $(NETSIM
 	grep -q 'iso: FAIL: .* is unknown while isolated' $(NETSIM_DIR)/logs/iso_power_off_early.log
 	@echo "netsim: iso-sim: PASS"
 
-NETSIM_XRESET_FILES := $(NETSIM_NETLISTS)/lsc_sw.v $(NETSIM_NETLISTS)/lsc_top.v tb/lsc_xreset_tb.sv
+NETSIM_XRESET_FILES := $(NETSIM_NETLISTS)/lsc_sw.v $(NETSIM_NETLISTS)/lsc_top.v $(NETSIM_TB)/lsc_xreset_tb.sv
 
 xreset-sim: netsim-netlists
 	mkdir -p $(NETSIM_DIR)/logs
