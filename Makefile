@@ -155,6 +155,12 @@ ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco/eco.mk BUILD_DIR=$(BUILD_DIR
 eco-sources eco eco-equiv eco-bench-on-1.0:
 	$(ECO_MAKE) $@
 
+# Here the ECO's layout files only have to exist, so that no rule of release 1.0's flow applies to them
+ECO_LAYOUT_FILES := $(addprefix $(ECO_DIR)/lsc_top/,1_synth.v 5_route.odb 6_final.odb 6_final.def 6_final.v 6_final.spef \
+	6_final.gds scan_chains.txt)
+$(ECO_LAYOUT_FILES):
+	@[ -e $@ ] || { echo "make: $@ is missing, run make eco first"; exit 1; }
+
 # Sign-off: both levels from a clean build to GDS, the sign-off command on each, then the project's own
 # checks across both levels and the simulations of the final netlists. Every part runs, and the target
 # fails at the end if one failed.
@@ -168,6 +174,7 @@ TOP_SIGNOFF_NAME := lsc_top_eco
 TOP_SDC := lsc_top_eco
 RUNS_SUFFIX := _1.1
 SHIFT_VIEW_CORNERS := slow fast
+RELEASE_SOURCES := build/eco_src
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_clock_slew.sdc) \
 	NEW_SINKS="src_err_pending* coef_err_pending* u_return_sync.* u_ahb_rst_sync.* u_ahb.ahb_reset_done*"
 else
@@ -176,6 +183,7 @@ TOP_SIGNOFF_NAME := lsc_top
 TOP_SDC := lsc_top
 RUNS_SUFFIX :=
 SHIFT_VIEW_CORNERS :=
+RELEASE_SOURCES := .
 CLOCK_SLEW_ENV :=
 endif
 TOP_LAYOUT := $(LAYOUT_ROOT)/lsc_top
@@ -223,7 +231,8 @@ signoff:
 release-checks:
 	status=0; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k own-checks || status=1; \
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(LAYOUT_ROOT) NETSIM_DIR=$(NETSIM_OUT) -k netsim || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(LAYOUT_ROOT) NETSIM_DIR=$(NETSIM_OUT) \
+	  NETSIM_TB=$(RELEASE_SOURCES)/tb NETSIM_CASES=$(RELEASE_SOURCES)/tests/cases -k netsim || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) top-views-compare || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
