@@ -11,3 +11,10 @@ signoff-5,2026-12-25,764ff2e,flat func slow (sign-off parasitics),0.841,0.000,0.
 signoff-5,2026-12-25,764ff2e,flat func fast (sign-off parasitics),2.952,0.000,0.043,,,,
 release-1,2026-12-25,41a0aff,lsc_sw signoff run --release on the signoff-5 build (PASS),0.875,0.000,0.061,0,0,1390817,31642
 release-1,2026-12-25,41a0aff,lsc_top signoff run --release on the signoff-5 build (PASS),0.954,0.000,0.078,0,0,2899428,5521
+signoff-7,2026-12-26,b68425b,lsc_sw sign-off (PASS; release 1.0 rebuilt),0.875,0.000,0.061,0,0,1390817,31642
+signoff-7,2026-12-26,b68425b,lsc_top sign-off (PASS; release 1.0 rebuilt),0.954,0.000,0.078,0,0,2899428,5521
+signoff-7,2026-12-26,b68425b,flat func slow release 1.0 (sign-off parasitics),0.841,0.000,0.148,,,,
+signoff-7,2026-12-26,b68425b,flat func fast release 1.0 (sign-off parasitics),2.952,0.000,0.043,,,,
+signoff-7,2026-12-26,b68425b,lsc_top_eco sign-off (PASS; release 1.1 ECO on release 1.0's routed top),0.954,0.000,0.077,0,0,2900311,5564
+signoff-7,2026-12-26,b68425b,flat func slow release 1.1 (sign-off parasitics),0.841,0.000,0.145,,,,
+signoff-7,2026-12-26,b68425b,flat func fast release 1.1 (sign-off parasitics),2.952,0.000,0.043,,,,

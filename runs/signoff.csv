@@ -28,3 +28,18 @@ lsc_top,setup_slack_ns,0.954449
 lsc_top,synth_cells,2616
 lsc_top,timed_endpoints,13823
 lsc_top,wire_length_um,1.02518e+06
+lsc_top_eco,bench_cycles,44393
+lsc_top_eco,bench_line_cycles,524
+lsc_top_eco,cell_area_um2,107229
+lsc_top_eco,core_area_um2,3.71879e+06
+lsc_top_eco,die_area_um2,3.969e+06
+lsc_top_eco,excepted_endpoints,2668
+lsc_top_eco,exceptions,15
+lsc_top_eco,hold_slack_ns,0.077316
+lsc_top_eco,max_delays_ns,9.708
+lsc_top_eco,period_ns,9.708
+lsc_top_eco,power_mw,67.4922
+lsc_top_eco,setup_slack_ns,0.954304
+lsc_top_eco,synth_cells,2656
+lsc_top_eco,timed_endpoints,13903
+lsc_top_eco,wire_length_um,1.02662e+06
