@@ -10,7 +10,10 @@ connect its signal pins at the edges. Ports and registers are described in the
 Prowler-LSC interface document, and the behavior behind them in the Prowler-LSC
 specification.
 
-Figures in these notes come from the run named in each table.
+These notes describe release 1.1, which changes only the top's status
+handshake (Prowler-LSC specification, section Status events) and keeps
+release 1.0's partition, pins and outline. Figures come from the run named in
+each table; run signoff-7 built both releases.
 
 Outline and pins
 ----------------
@@ -34,18 +37,20 @@ South, east  ``scan_*`` and ``bist_*``, east of the tables                Metal2
 ===========  ===========================================================  ======
 
 ``pclk`` is a 0.4 x 2.0 um pin on Metal2, 9.6 um east of the core's west edge
-(39.84 um from the die's west edge). The pin placer sets every other pin
-within the span of its group, so read the positions from the LEF of the build
-you receive.
+(39.84 um from the die's west edge). The pins are fixed from release 1.0 on:
+the ECO of release 1.1 keeps every pin's shape and the order along each edge,
+which its sign-off checks against release 1.0's layout, and the hand-off LEF of
+release 1.1 gives each pin where release 1.0's gives it. The section Pin table
+at the end lists them all.
 
 ==========================================  ====================  ==========
 Pin group                                   Span (um)             Run
 ==========================================  ====================  ==========
-``vid_*``                                   x 1054.1 to 1133.8    signoff-5
-``coef_*``                                  x 1368.0 to 2109.1    signoff-5
-``ser_*``                                   y 311.6 to 416.6      signoff-5
-``hclk``, ``ahb_*``, ``prst_n``, ``pwr_*``  x 50.9 to 394.6       signoff-5
-``scan_*``, ``bist_*``                      x 1883.5 to 2469.1    signoff-5
+``vid_*``                                   x 1054.1 to 1133.8    signoff-7
+``coef_*``                                  x 1368.0 to 2109.1    signoff-7
+``ser_*``                                   y 311.6 to 416.6      signoff-7
+``hclk``, ``ahb_*``, ``prst_n``, ``pwr_*``  x 50.9 to 394.6       signoff-7
+``scan_*``, ``bist_*``                      x 1883.5 to 2469.1    signoff-7
 ==========================================  ====================  ==========
 
 Clocks
@@ -56,7 +61,10 @@ east along the south strip and up the east leg, and reaches the partition at
 the middle of its south edge. ``hclk`` (20 ns, 40 ns in scan shift) is
 asynchronous to ``pclk``. The project holds ``pclk`` to an insertion delay of
 at most 3.0 ns and a skew of at most 0.6 ns, so that you can balance it with
-the serializer.
+the serializer. From release 1.1 every clock pin has a slew of at most 0.5 ns
+(Prowler-LSC specification, section Floorplan and clocking). A repeater on the
+``hclk`` root net took its worst slew from 0.596 to 0.306 ns at the slow
+corner, and the ``hclk`` registers' mean arrival from 1.787 to 1.749 ns.
 
 The insertion delay below is measured from the ``pclk`` pin to every ``pclk``
 register and macro clock pin of both levels, flat over both netlists with the
@@ -65,8 +73,8 @@ sign-off's parasitics.
 =======  ============  =====  ==================  =========  ==========
 Corner   Modes         Sinks  Insertion (ns)      Skew (ns)  Run
 =======  ============  =====  ==================  =========  ==========
-slow     all           4,862  1.588 to 2.009      0.421      signoff-5
-fast     all           4,862  0.695 to 0.953      0.259      signoff-5
+slow     all           4,870  1.589 to 2.011      0.422      signoff-7
+fast     all           4,870  0.695 to 0.954      0.259      signoff-7
 =======  ============  =====  ==================  =========  ==========
 
 The port budgets below count from the mean clock arrival at the registers. The
@@ -78,12 +86,12 @@ mean arrival and a smaller ``pclk`` spread.
 =======  =======  =========  =================  ==================  ==========
 Clock    Corner   Registers  Mean arrival (ns)  Register skew (ns)  Run
 =======  =======  =========  =================  ==================  ==========
-pclk     slow     270        1.810              0.083               signoff-5
-pclk     typ      270        1.177              0.070               signoff-5
-pclk     fast     270        0.816              0.061               signoff-5
-hclk     slow     183        1.787              0.063               signoff-5
-hclk     typ      183        1.171              0.039               signoff-5
-hclk     fast     183        0.813              0.035               signoff-5
+pclk     slow     270        1.812              0.084               signoff-7
+pclk     typ      270        1.179              0.070               signoff-7
+pclk     fast     270        0.817              0.061               signoff-7
+hclk     slow     184        1.749              0.063               signoff-7
+hclk     typ      184        1.124              0.038               signoff-7
+hclk     fast     184        0.766              0.036               signoff-7
 =======  =======  =========  =================  ==================  ==========
 
 Port budgets
@@ -98,15 +106,15 @@ the same edge, for hold. The sign-off checked the budgets at every corner.
 ======================================  =====  ==========  ===========  ==========
 Ports                                   Clock  Input (ns)  Output (ns)  Run
 ======================================  =====  ==========  ===========  ==========
-Video (``vid_*``)                       pclk   4.4         4.4          signoff-5
-Coefficients (``coef_*``)               pclk   5.3         5.3          signoff-5
-Serializer (``ser_*``)                  pclk               3.9          signoff-5
-AHB-Lite (``ahb_*``, ``ahb_hresetn``)   hclk   10.0        9.0          signoff-5
-BIST (``bist_*``)                       pclk   4.854       4.854        signoff-5
-Scan chains 0 to 16                     pclk   4.854       4.854        signoff-5
-Scan chains 17 to 19                    hclk   10.0        10.0         signoff-5
-``scan_en``, ``scan_mode``              pclk   4.854                    signoff-5
-``scan_en``, ``scan_mode``              hclk   10.0                     signoff-5
+Video (``vid_*``)                       pclk   4.4         4.4          signoff-7
+Coefficients (``coef_*``)               pclk   5.3         5.3          signoff-7
+Serializer (``ser_*``)                  pclk               3.9          signoff-7
+AHB-Lite (``ahb_*``, ``ahb_hresetn``)   hclk   10.0        9.0          signoff-7
+BIST (``bist_*``)                       pclk   4.854       4.854        signoff-7
+Scan chains 0 to 16                     pclk   4.854       4.854        signoff-7
+Scan chains 17 to 19                    hclk   10.0        10.0         signoff-7
+``scan_en``, ``scan_mode``              pclk   4.854                    signoff-7
+``scan_en``, ``scan_mode``              hclk   10.0                     signoff-7
 ======================================  =====  ==========  ===========  ==========
 
 In scan shift every budget is half of the 40 ns period. ``prst_n``,
@@ -126,10 +134,10 @@ the figure to use for paths that cross into ``u_sw``.
 ====================================  ================  ==========  =========  ==========
 Level                                 Modes, corner     Setup (ns)  Hold (ns)  Run
 ====================================  ================  ==========  =========  ==========
-``lsc_sw``                            all, worst        0.875       0.061      signoff-5
-``lsc_top`` with the partition view   all, worst        0.954       0.078      signoff-5
-Both levels flat                      all, slow         0.841       0.148      signoff-5
-Both levels flat                      all, fast         2.952       0.043      signoff-5
+``lsc_sw``                            all, worst        0.875       0.061      signoff-7
+``lsc_top`` with the partition view   all, worst        0.954       0.077      signoff-7
+Both levels flat                      all, slow         0.841       0.145      signoff-7
+Both levels flat                      all, fast         2.952       0.043      signoff-7
 ====================================  ================  ==========  =========  ==========
 
 Supplies and taps
@@ -153,11 +161,11 @@ VSS      6     two on the west edge, two on the east edge, one
 =======  =========================================================  ==========
 Net      Tap centers, x, y (um)                                     Run
 =======  =========================================================  ==========
-VDD      (2515, 313.36), (2515, 793.36), (2515, 1273.36),           signoff-5
+VDD      (2515, 313.36), (2515, 793.36), (2515, 1273.36),           signoff-7
          (761, 73.36), (1769, 73.36)
-VDD_SW   (5, 613.36), (5, 973.36), (5, 1333.36), (761, 1513.36),    signoff-5
+VDD_SW   (5, 613.36), (5, 973.36), (5, 1333.36), (761, 1513.36),    signoff-7
          (1517, 1513.36)
-VSS      (5, 463.36), (5, 1183.36), (2515, 463.36),                 signoff-5
+VSS      (5, 463.36), (5, 1183.36), (2515, 463.36),                 signoff-7
          (2515, 1183.36), (1265, 103.36), (1265, 1483.36)
 =======  =========================================================  ==========
 
@@ -180,9 +188,9 @@ own grid up to the taps adds to these figures.
 =======  =============  ==================  ==========
 Net      ``lsc_top``    ``lsc_sw``          Run
 =======  =============  ==================  ==========
-VDD      0.134 %                            signoff-5
-VDD_SW   0.183 %        0.059 %             signoff-5
-VSS      0.242 %        0.033 %             signoff-5
+VDD      0.134 %                            signoff-7
+VDD_SW   0.183 %        0.059 %             signoff-7
+VSS      0.242 %        0.033 %             signoff-7
 =======  =============  ==================  ==========
 
 Power intent and standby
@@ -247,14 +255,20 @@ Reset              Clears                                  Minimum length
                    the partition
 ``ahb_hresetn``    Every ``hclk`` register except the      4 ``hclk`` cycles (8 ``pclk``
                    pending table request and the           cycles)
-                   configuration copy being sent
+                   configuration copy being sent, and,
+                   from release 1.1, the ``pclk`` flops
+                   of the status handshake
 ``pwr_sw_rst_n``   The partition                           4 ``pclk`` cycles
 =================  ======================================  ==================================
 
 ``prst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. ``ahb_hresetn`` must be released synchronously to ``hclk``,
-since it is timed as an AHB input. With ``scan_mode`` high the synchronizers
-are bypassed, and the reset ports act on the registers directly.
+since it is timed as an AHB input. In release 1.1 it also reaches ``pclk``
+flops, through an ``hclk`` flag and a ``pclk`` reset synchronizer, so the port
+keeps its AHB budget and no path from it into ``pclk`` needs a budget of its
+own. With ``scan_mode`` high the synchronizers are bypassed, and the reset
+ports act on the registers directly (``prst_n`` on the status handshake's
+``pclk`` flops).
 
 Test
 ----
@@ -262,14 +276,19 @@ Test
 Every flop except those of the synchronizers is a scan flop. The chains are
 stitched after placement, each within one level, one supply and one clock,
 and hold at most 400 flops. Clock gates take ``scan_en`` on their test enable.
+The ECO of release 1.1 put its three new scan flops into chains 12, 13 and
+18, each between two flops of its own clock leaf, so those chains are one
+flop longer than in release 1.0.
 
 ===========  =========================  =======  ===================  ==========
 ``scan_in``  Level                      Clock    Flops per chain      Run
 ===========  =========================  =======  ===================  ==========
-0 to 11      ``lsc_sw``                 pclk     343                  signoff-5
-12 to 15     ``lsc_top``                pclk     145                  signoff-5
-16           ``lsc_top``                pclk     141                  signoff-5
-17 to 19     ``lsc_top``                hclk     89                   signoff-5
+0 to 11      ``lsc_sw``                 pclk     343                  signoff-7
+12, 13       ``lsc_top``                pclk     146 (145 in 1.0)     signoff-7
+14, 15       ``lsc_top``                pclk     145                  signoff-7
+16           ``lsc_top``                pclk     141                  signoff-7
+17, 19       ``lsc_top``                hclk     89                   signoff-7
+18           ``lsc_top``                hclk     90 (89 in 1.0)       signoff-7
 ===========  =========================  =======  ===================  ==========
 
 ``scan_out`` bit *n* ends chain *n*. Chains 0 to 11 run through the
@@ -295,9 +314,10 @@ Prowler-LSC interface, section BIST port. Use BIST with the pipeline stopped
 Hand-off folder
 ---------------
 
-After its checks, ``make signoff RUN=NAME`` runs ``make handoff
-HANDOFF_RUN=NAME``, and that fills the hand-off folder from the same build.
-You can run ``make handoff`` on its own later to fill the folder again.
+``make signoff RUN=NAME`` fills one hand-off folder for each release from the
+same build, ``build/handoff/1.0/`` and ``build/handoff/1.1/``, after that
+release's checks. Release 1.1 is the one to integrate. You can fill a folder
+again with ``make handoff RELEASE=1.1 HANDOFF_RUN=NAME``.
 
 ========================================================  ==========================================  ==============================
 File                                                      Contents                                    Read by
@@ -308,6 +328,8 @@ File                                                      Contents              
                                                                                                       router
 ``lsc_top_slow.lib``, ``_typ``, ``_fast``                 Timing views at the three corners           Chip synthesis and static
                                                                                                       timing
+``lsc_top_shift_slow.lib``, ``_fast`` (1.1)               Timing views in scan shift mode             Chip static timing of scan
+                                                                                                      shift
 ``lsc_top.v``, ``lsc_sw.v``                               Routed netlists, as the sign-off exported   Static timing, LVS, gate-level
                                                           them                                        simulation
 ``lsc_sw.lef``, ``lsc_sw_CORNER.lib``                     Partition views, for timing ``lsc_top.v``   Static timing
@@ -332,6 +354,13 @@ The netlists are those that the parasitics were extracted from, without
 filler and decap cells. The netlist simulations ran on the flow's own final
 netlists, which also hold those cells.
 
+The shift-mode views are written like the others, from the flat design of
+both levels in shift mode (``scan_en`` and ``scan_mode`` held at 1, both
+clocks at 40 ns). Use them to time the chip's scan shift, whose hold at the
+fast corner is the risk. Run signoff-7 compared 132 of their arcs at the
+``vid_*``, ``coef_*``, ``ser_*``, ``ahb_*``, ``scan_in`` and ``scan_out``
+ports with flat timing; all lie within 0.015 ns.
+
 Each SDC names in its header the netlists and parasitics it was written for,
 and the register clock pins that its port delays count from, picked at the
 slow corner. The files name only objects of the top, so they serve both with
@@ -341,6 +370,23 @@ an SDC reads another file, or when a simulation verdict is not a pass.
 
 Estimates and unchecked points
 ------------------------------
+
+* Cell Liberty revision. The sign-off, the hand-off SDCs and the top's views
+  time the cells with the flow platform's copy of the kit's Liberty (revision
+  0.1.3). The flow, and so the partition's views, time them with the kit's own
+  (revision 0.1.4). The top's sign-off netlist and SPEF of release 1.1, timed
+  once with each (run signoff-7, func mode), differ by at most 25 ps, and the
+  newer revision reads less slack:
+
+  =======  ==============  ==============  ==============  ==============
+  Corner   Setup, 0.1.3    Setup, 0.1.4    Hold, 0.1.3     Hold, 0.1.4
+  =======  ==============  ==============  ==============  ==============
+  slow     0.954 ns        0.929 ns        0.162 ns        0.145 ns
+  fast     2.924 ns        2.905 ns        0.077 ns        0.067 ns
+  =======  ==============  ==============  ==============  ==============
+
+  The hand-off's timing rests on revision 0.1.3. If your chip times with
+  0.1.4, expect the block's own paths to read those few picoseconds less.
 
 * The scan, isolation and reset simulations run on the final netlists in zero
   delay, four states and without SDF. The scan run covers connectivity, order
@@ -358,13 +404,19 @@ Estimates and unchecked points
   power is left out.
 * DRC did not check metal density, and treats the SRAM macros as the kit's
   black boxes.
-* The top's LEF and Liberty views and the self-contained SDCs were made by
-  run signoff-5. The Liberty views cover func mode only. They have no arcs for
-  the scan inputs or the unread AHB inputs, and they leave out the
-  ``pwr_sw_idle`` bound, which only the SDCs carry. Over 126 arcs the views
+* The top's LEF and Liberty views and the self-contained SDCs of release 1.1
+  were made by run signoff-7. The func views have no arcs for the scan inputs
+  or the unread AHB inputs, and the views leave out the ``pwr_sw_idle`` bound,
+  which only the SDCs carry. Over 126 func arcs and 132 shift arcs the views
   differ from flat timing of the same ports by at most 0.015 ns.
 * Each SDC counts its port delays from register clock pins picked at the slow
   corner, where the sign-off picks other pins at the fast corner. Read alone
   at each corner, every SDC gave the sign-off's worst slack within 2 % of the
   period. With ``lsc_sw.v`` linked under ``u_sw`` the files were read, but
   their slack was not compared.
+
+Pin table
+---------
+
+.. include:: lsc_top_pins.rst
+
