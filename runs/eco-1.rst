@@ -139,6 +139,15 @@ The new flops sit on free-running leaves, within the tree's own range (own clock
   clock_tree: func slow pclk over 4870 sinks: insertion 1.589 to 2.011 ns (limit 3.0), skew 0.422 ns (limit 0.60) PASS
   clock_tree: func slow clock slew at most 0.306 ns over 6971 pins (u_tables.u_pwm1.u_macro/A_BIST_CLK), 0 over 0.500 ns PASS
 
+``signoff run --release`` on ``signoff/lsc_top_eco.toml`` then passed on the same build at commit
+f409663, which holds the recorded figures (run release-2):
+
+::
+
+  PASS  drc          3 of 3 items passed, 688 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lsc_top_eco: 32 passed; not applicable: rebuilt, faults
+
 Release 1.1 against release 1.0
 -------------------------------
 
