@@ -48,7 +48,8 @@ Steps
    slew limit given a repeater; new gates placed by relaxation on their start pins and kept out of the
    partition and macros; fill removed and the new cells legalized with every start cell locked; new
    inputs moved to the nearest net of their buffer tree; each new scan flop stitched between two chained
-   flops of its own leaf; design and hold repair with every start cell and unchanged start net held;
+   flops of its own leaf; design and hold repair with every start cell and unchanged start net held
+   (six buffers for slew and load, five for hold in run signoff-7);
    incremental global route of the changed nets, antenna repair, detailed route, fill, detailed route.
 #. The flow's own final stage (extraction, netlist, DEF) and GDS merge.
 #. The routed netlist proved equal to the patched RTL (equivalence, partition and SRAMs at their pins).
@@ -148,6 +149,14 @@ f409663, which holds the recorded figures (run release-2):
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS lsc_top_eco: 32 passed; not applicable: rebuilt, faults
 
+The clock tree check holds every clock pin to the SDC's clock-path limit when one is given. On release
+1.0's layout with the 0.5 ns limit it fails, as it must:
+
+::
+
+  clock_tree: func slow slew 0.596 ns at clkbuf_leaf_0_hclk/A over 0.500 ns
+  clock_tree: func slow clock slew at most 0.596 ns over 6958 pins (clkbuf_leaf_0_hclk/A), 1 over 0.500 ns FAIL
+
 Release 1.1 against release 1.0
 -------------------------------
 
@@ -203,6 +212,12 @@ Still open
   six tables back to back in changing orders, the only port behaviour that ``selected`` feeds. Release
   1.0's control mutant 99 (``sw_idle`` terms) was a bench gap, and a port check of ``pwr_sw_idle``
   while the inputs wait with a ready output high now catches it in 11 of the 12 runs.
+* Hold repair on the changed nets added five ``sg13g2_buf_1`` cells (``hold*``), not the kit's delay
+  cells that the plan names; the repair picks its own cell and was not limited to delay cells. The
+  ECO's hold slack is +0.077 ns at the fast corner in every mode, shift included.
+* Mutant 112 is unreachable, but no bench assertion shows it: the assertion would have to watch
+  ``u_tables.selected`` inside the design, which the sign-off's design check bars the bench from. The
+  port-level read-back check stands in, and the reasoning above is the mutant's listed reason.
 * The single-reset cases run at chosen ``hclk`` phases, not at every phase, and an AHB reset with
   ``hclk`` stopped is played only with ``hclk`` restarting within one period of the release.
 * The bench assumes that an input raises its event on the edge after the word is taken, which the
