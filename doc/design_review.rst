@@ -227,7 +227,8 @@ its bench written.
        different leaves can fail hold in shift mode at the fast corner.
      - medium
      - Each new scan flop is stitched between two chained flops of its own
-       leaf. Hold repair adds delay cells on changed nets only.
+       leaf. Hold repair adds cells on changed nets only (five small
+       buffers in run signoff-7, where the plan named delay cells).
      - ECO sign-off slack in shift and capture at the fast corner; scan
        shift simulation through every chain
      - closed
