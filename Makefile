@@ -345,7 +345,7 @@ clean:
 # corner reports whether that corner picks other reference pins.
 # The sign-off reads the flow platform's copy of the cell Liberty, an older revision than the kit's, and its
 # pick of reference pins follows those delays, so these sessions read the same copy. OpenROAD writes the
-# files because the sign-off's helper gives the router's timer a pick of its own.
+# files because the sign-off's SDC procedures give the router's timer a pick of its own.
 SDC_RUN := openroad -threads 4 -no_init -no_splash -exit
 signoff_libs = $(subst $(KIT_REF)/sg13g2_stdcell/lib/,$(PLATFORM_DIR)/lib/,$(FLAT_LIBS_$(1)))
 top_env = $(call flat_env,$(1),$(2)) LIBS="$(call signoff_libs,$(2))" SW_LEF=$(SW_DIR)/lsc_sw.lef SW_LIB=$(SW_DIR)/lsc_sw_$(2).lib
