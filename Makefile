@@ -391,3 +391,16 @@ sdc_check_run = $(call top_env,$(1),$(2)) PARTITION=$(3) SDC_FILE=$(HANDOFF_DIR)
 sdc-check: $(HANDOFF_SDC) scripts/sdc_check.tcl
 	echo "# Hand-off SDC of each mode against the sign-off, written by scripts/sdc_check.tcl" > $(SDC_CHECK_REPORT)
 	@status=0; $(foreach partition,view netlist,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call sdc_check_run,$(mode),$(corner),$(partition))))) exit $$status
+
+# Trial timing of the 115 MHz grade: release 1.1's routed layouts (RELEASE=1.1 and the build of its
+# sign-off run) timed flat with the grade's constraints in every mode at both corners; every failing end
+# is listed, sorted into units and path classes by scripts/trial_classes.py
+TRIAL_DIR := $(BUILD_DIR)/g115_trial
+trial_run = $(call flat_env,$(1),$(2)) SDC_PREFIX=lsc_top_g115 TRIAL_TSV=$(TRIAL_DIR)/$(1)_$(2).tsv \
+	TRIAL_PATHS=$(TRIAL_DIR)/$(1)_$(2).paths \
+	TRIAL_CLASSES=$(TRIAL_DIR)/$(1)_$(2).classes $(FLAT_RUN) scripts/trial_timing.tcl > $(TRIAL_DIR)/$(1)_$(2).log 2>&1 \
+	&& grep '^trial_timing:' $(TRIAL_DIR)/$(1)_$(2).log
+.PHONY: g115-trial
+g115-trial:
+	mkdir -p $(TRIAL_DIR)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call trial_run,$(mode),$(corner));))

@@ -19,3 +19,4 @@ signoff-7,2026-12-26,b68425b,lsc_top_eco sign-off (PASS; release 1.1 ECO on rele
 signoff-7,2026-12-26,b68425b,flat func slow release 1.1 (sign-off parasitics),0.841,0.000,0.145,,,,
 signoff-7,2026-12-26,b68425b,flat func fast release 1.1 (sign-off parasitics),2.952,0.000,0.043,,,,
 release-2,2026-12-26,f409663,lsc_top_eco signoff run --release on the signoff-7 build (PASS),0.954,0.000,0.077,0,0,2900311,5564
+trial-g115-1,2026-12-26,ff74bc4,flat func slow release 1.1 at 8.695 ns (signoff-7 parasitics; 18 failing ends),-0.172,,0.043,,,,
