@@ -719,7 +719,8 @@ foreach corner $corners {
         [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
 
-# Hold repair with delay cells on changed nets
+# Hold repair on the changed nets, the unchanged ones being held above. The repair picks its own cells from
+# the library, buffers as well as delay cells; in release 1.1 it inserted five sg13g2_buf_1.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
