@@ -7,7 +7,24 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD_DIR ?= build
+
+# Release 1.2, the 115 MHz grade, builds both levels with these same rules from its own sources and
+# layout settings: release 1.1's RTL in build/g115_src, the settings in flow/g115, and a build folder of its
+# own, as in make GRADE=g115 BUILD_DIR=build/g115 gds views after make g115-sources. Without GRADE the rules
+# build release 1.0.
+GRADE ?=
+GRADE_SRC := build/g115_src
+ifeq ($(GRADE),g115)
+RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(sort $(wildcard rtl/lsc_*.sv)))
+CONFIG_ROOT := flow/g115
+GRADE_FLOW := $(wildcard flow/g115/*.tcl)
+CONFIG_SUFFIX := _g115
+else
 RTL_FILES ?= $(sort $(wildcard rtl/lsc_*.sv))
+CONFIG_ROOT := flow
+GRADE_FLOW :=
+CONFIG_SUFFIX :=
+endif
 export RTL_FILES
 
 include flow/settings.mk
@@ -18,6 +35,9 @@ include tools/tools.mk
 SW_DIR := $(BUILD_DIR)/lsc_sw
 TOP_DIR := $(BUILD_DIR)/lsc_top
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
+
+# Reports of a sign-off run, which make publish copies into runs/
+REPORT_DIR ?= $(BUILD_DIR)/reports
 
 # Content stamps: a stamp is rewritten only when the hash of its files changes, so a file that is touched
 # but not changed rebuilds nothing
@@ -30,14 +50,14 @@ STAMP_synth := tools/synth.tcl
 STAMP_floorplan := flow/floorplan.tcl flow/scan_replace.tcl
 STAMP_level_lsc_sw := $(wildcard flow/lsc_sw/*.tcl)
 STAMP_level_lsc_top := $(wildcard flow/lsc_top/*.tcl)
-STAMP_place := flow/place.tcl flow/scan_stitch.tcl
-STAMP_cts := flow/cts.tcl
+STAMP_place := flow/place.tcl flow/scan_stitch.tcl $(GRADE_FLOW)
+STAMP_cts := flow/cts.tcl $(GRADE_FLOW)
 STAMP_route := flow/route.tcl
 STAMP_finish := flow/finish.tcl
 STAMP_gds := flow/gds.py
 STAMP_abstract := flow/abstract.tcl
-STAMP_config_lsc_sw := flow/lsc_sw/config.mk
-STAMP_config_lsc_top := flow/lsc_top/config.mk
+STAMP_config_lsc_sw := $(sort flow/lsc_sw/config.mk $(CONFIG_ROOT)/lsc_sw/config.mk)
+STAMP_config_lsc_top := $(sort flow/lsc_top/config.mk $(CONFIG_ROOT)/lsc_top/config.mk)
 
 .PHONY: FORCE
 $(STAMP_DIR)/%.sum: FORCE
@@ -46,7 +66,7 @@ $(STAMP_DIR)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # One step of one level: $(call step,LEVEL,STEP)
-step = $(MAKE) --no-print-directory -f flow/stage.mk BUILD_DIR=$(BUILD_DIR) DESIGN_CONFIG=flow/$(1)/config.mk $(2)
+step = $(MAKE) --no-print-directory -f flow/stage.mk BUILD_DIR=$(BUILD_DIR) DESIGN_CONFIG=$(CONFIG_ROOT)/$(1)/config.mk $(2)
 
 .PHONY: all synth floorplan place cts route final gds views handoff images routed-images checks equiv early ci signoff clean
 all: place images
@@ -110,6 +130,12 @@ routed-images: runs/lsc_sw_routed.png runs/lsc_top_routed.png
 runs/%_routed.png: $(BUILD_DIR)/%/6_final.def flow/image.tcl
 	$(call step,$*,image IMAGE_FILE=$@ IMAGE_STAGE=6_final)
 
+# Pictures of the grade's routed levels, as in make GRADE=g115 BUILD_DIR=build/g115 g115-images
+.PHONY: g115-images
+g115-images: $(SW_DIR)/6_final.def $(TOP_DIR)/6_final.def flow/image.tcl
+	$(call step,lsc_sw,image IMAGE_FILE=runs/lsc_sw_g115_routed.png IMAGE_STAGE=6_final)
+	$(call step,lsc_top,image IMAGE_FILE=runs/lsc_top_g115_routed.png IMAGE_STAGE=6_final)
+
 # Floorplan and scan targets of the placed levels
 CHECK_LEFS := $(TECH_LEF) $(SC_LEF) $(call macro_lefs,$(SW_MACROS) $(TOP_MACROS)) $(SW_DIR)/lsc_sw.lef
 checks: $(SW_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
@@ -122,8 +148,8 @@ equiv: $(SW_DIR)/3_place.odb
 
 # Constraints and taps of both levels
 early: $(SW_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
-	signoff run signoff/lsc_sw.toml -D build=$(BUILD_DIR) --early $(SW_DIR)/3_place.def
-	signoff run signoff/lsc_top.toml -D build=$(BUILD_DIR) --early $(TOP_DIR)/3_place.def
+	signoff run signoff/lsc_sw$(CONFIG_SUFFIX).toml -D build=$(BUILD_DIR) --early $(SW_DIR)/3_place.def
+	signoff run signoff/lsc_top$(CONFIG_SUFFIX).toml -D build=$(BUILD_DIR) --early $(TOP_DIR)/3_place.def
 
 # Reference model: its self-check, and the committed cases against their generator
 .PHONY: model
@@ -136,14 +162,22 @@ model:
 # release 1.1's top on the patched sources
 CI_THREADS ?= 4
 .PHONY: function
-function: eco-sources
+function: eco-sources g115-sources
 	signoff run signoff/lsc_sw.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw -j $(CI_THREADS)
 	signoff run signoff/lsc_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top -j $(CI_THREADS)
 	signoff run signoff/lsc_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_eco -j $(CI_THREADS)
+	signoff run signoff/lsc_sw_g115.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_g115 -j $(CI_THREADS)
+	signoff run signoff/lsc_top_g115.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_g115 -j $(CI_THREADS)
 
 # Continuous integration: the model and function checks, both levels through placement, their floorplan
-# check, the partition's proof and both levels' constraints
-ci: model function $(SW_DIR)/3_place.odb checks equiv early
+# check, the partition's proof and both levels' constraints, for release 1.0 and for the grade
+ci: model function $(SW_DIR)/3_place.odb checks equiv early g115-ci
+
+# The grade's levels through placement, with the partition's views of its placement, and the same checks
+.PHONY: g115-ci
+g115-ci: g115-sources
+	$(MAKE) --no-print-directory GRADE=g115 BUILD_DIR=$(BUILD_DIR)/g115 VIEW_STAGE=3_place \
+	  $(BUILD_DIR)/g115/lsc_sw/3_place.odb checks equiv early
 
 # Release 1.1: the status-event fix as a functional ECO on release 1.0's routed top, in its own
 # makefile (flow/eco/eco.mk), which holds no rule for release 1.0's files. The patches in eco/ apply to a
@@ -177,6 +211,17 @@ SHIFT_VIEW_CORNERS := slow fast
 RELEASE_SOURCES := build/eco_src
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_clock_slew.sdc) \
 	NEW_SINKS="src_err_pending* coef_err_pending* u_return_sync.* u_ahb_rst_sync.* u_ahb.ahb_reset_done*"
+else ifeq ($(RELEASE),1.2)
+# Release 1.2 runs in the grade's own build folder (BUILD_DIR=.../g115, GRADE=g115), where lsc_top is the
+# grade's top; its clock check also holds each SRAM's clock to its read-data registers at all 12 macros
+LAYOUT_ROOT := $(BUILD_DIR)
+TOP_SIGNOFF_NAME := lsc_top
+TOP_SDC := lsc_top_g115
+RUNS_SUFFIX := _1.2
+SHIFT_VIEW_CORNERS := slow fast
+RELEASE_SOURCES := $(GRADE_SRC)
+CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
+	MACRO_CLOCKS=12
 else
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
@@ -189,7 +234,7 @@ endif
 TOP_LAYOUT := $(LAYOUT_ROOT)/lsc_top
 TOP_SIGNOFF := $(SIGNOFF_DIR)/$(TOP_SIGNOFF_NAME)
 NETSIM_OUT := $(LAYOUT_ROOT)/netsim
-HANDOFF_DIR := $(BUILD_DIR)/handoff/$(RELEASE)
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff/$(RELEASE)
 SIGNOFF_THREADS ?= 8
 FLAT_MODES := func standby shift capture
 FLAT_CORNERS := slow fast
@@ -208,21 +253,83 @@ FLAT_RUN := $(PNR_EXE) -threads 4 -no_init -no_splash -exit
 RELEASE_1_0_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v)) \
 	$(SW_VIEWS)
 
-.PHONY: signoff own-checks clock-tree flat-timing utilization topmetal2 ir-reports
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
+
+# Releases that a sign-off run covers, and whether its sign-off commands rewrite runs/signoff.csv (RECORD=1,
+# while working; a release run leaves it alone and writes only under the build folder)
+RELEASES ?= 1.0 1.1 1.2
+RECORD ?=
+SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record)
+G115_DIR := $(BUILD_DIR)/g115
+G115_MAKE = $(MAKE) --no-print-directory GRADE=g115 BUILD_DIR=$(G115_DIR) REPORT_DIR=$(REPORT_DIR)
+
 signoff:
-	@[ -n "$(RUN)" ] || { echo "signoff: name the run, as in make signoff RUN=signoff-5"; exit 1; }
-	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR) $(SIGNOFF_DIR) $(BUILD_DIR)/handoff $(ECO_DIR)
+	@[ -n "$(RUN)" ] || { echo "signoff: name the run, as in make signoff RUN=signoff-8"; exit 1; }
+	@[ -z "$$(git status --porcelain)" ] || [ "$(RECORD)" = 1 ] || \
+	  { echo "signoff: the tree has changes; a release run starts from a clean tree at a commit"; exit 1; }
+	rm -rf $(REPORT_DIR)
+	mkdir -p $(REPORT_DIR)
+	git describe --always --dirty --abbrev=12 > $(REPORT_DIR)/commit.txt
+	status=0; commit=$$(cat $(REPORT_DIR)/commit.txt); \
+	$(foreach release,$(RELEASES),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RUN=$(RUN) SIGNOFF_COMMIT=$$commit \
+	  signoff-$(release) || status=1;) \
+	echo "signoff: run $(RUN) of releases $(RELEASES) at $$commit, reports in $(REPORT_DIR); make publish copies them"; \
+	exit $$status
+
+# Release 1.0: both levels from a clean build to GDS, the sign-off command on each, the own checks
+signoff-1.0:
+	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR) $(SIGNOFF_DIR)/lsc_sw $(SIGNOFF_DIR)/lsc_top $(BUILD_DIR)/handoff/1.0 $(ECO_DIR)
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) gds views
-	status=0; commit=$(HANDOFF_COMMIT); \
-	signoff run signoff/lsc_sw.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/lsc_sw -j $(SIGNOFF_THREADS) --record || status=1; \
-	signoff run signoff/lsc_top.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top -j $(SIGNOFF_THREADS) --record || status=1; \
+	status=0; \
+	signoff run signoff/lsc_sw.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR)/lsc_sw $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lsc_top.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top $(SIGNOFF_FLAGS) || status=1; \
 	sha256sum $(RELEASE_1_0_FILES) > $(SIGNOFF_DIR)/release_1.0.sha; \
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RELEASE=1.0 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$$commit release-checks || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RELEASE=1.0 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
+	exit $$status
+
+# Release 1.1: the ECO on release 1.0's signed-off top, its sign-off and own checks; release 1.0's layout
+# must be the same afterwards
+signoff-1.1:
+	rm -rf $(ECO_DIR) $(SIGNOFF_DIR)/lsc_top_eco $(BUILD_DIR)/handoff/1.1
+	status=0; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) eco eco-equiv || status=1; \
-	signoff run signoff/lsc_top_eco.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top_eco -j $(SIGNOFF_THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RELEASE=1.1 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$$commit release-checks || status=1; \
+	signoff run signoff/lsc_top_eco.toml -D build=$(BUILD_DIR) -D signoff_out=$(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/lsc_top_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) RELEASE=1.1 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
 	sha256sum --quiet -c $(SIGNOFF_DIR)/release_1.0.sha || { echo "signoff: release 1.0's layout changed after its sign-off FAIL"; status=1; }; \
 	exit $$status
+
+# Release 1.2, the 115 MHz grade: both levels from the grade's sources in a build folder of their own, both
+# netlists proved equal to the grade's RTL, the sign-off command on each, the own checks
+signoff-1.2:
+	rm -rf $(G115_DIR) $(BUILD_DIR)/handoff/1.2
+	$(MAKE) --no-print-directory g115-sources
+	$(G115_MAKE) gds views
+	status=0; \
+	$(G115_MAKE) final-equiv || status=1; \
+	signoff run signoff/lsc_sw_g115.toml -D build=$(G115_DIR) --out $(G115_DIR)/signoff/lsc_sw $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lsc_top_g115.toml -D build=$(G115_DIR) -D signoff_out=$(G115_DIR)/signoff --out $(G115_DIR)/signoff/lsc_top \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	$(G115_MAKE) RELEASE=1.2 HANDOFF_DIR=$(BUILD_DIR)/handoff/1.2 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
+	exit $$status
+
+# Copy a sign-off run's reports into runs/, and release 1.1's pin table into doc/, as in make publish
+# RUN=signoff-8; the run's commit is checked against the reports' own
+publish:
+	@[ -n "$(RUN)" ] || { echo "publish: name the run, as in make publish RUN=signoff-8"; exit 1; }
+	@[ -f $(REPORT_DIR)/commit.txt ] || { echo "publish: $(REPORT_DIR) holds no run's reports"; exit 1; }
+	for report in $(REPORT_DIR)/*.rpt $(REPORT_DIR)/*.txt; do \
+	  [ "$$(basename $$report)" = commit.txt ] || cp $$report runs/; \
+	done
+	if [ -f $(REPORT_DIR)/lsc_top_pins.rst ]; then cp $(REPORT_DIR)/lsc_top_pins.rst doc/; fi
+	if [ -f $(REPORT_DIR)/lsc_top_pins_1.2.rst ]; then cp $(REPORT_DIR)/lsc_top_pins_1.2.rst runs/; fi
+	echo "publish: reports of run $(RUN) at $$(cat $(REPORT_DIR)/commit.txt) copied"
+
+# Both netlists of the grade's final layout against its RTL, the partition and the SRAMs at their pins
+.PHONY: final-equiv
+final-equiv: $(SW_DIR)/6_final.v $(TOP_DIR)/6_final.v
+	$(call equiv,lsc_sw,$(SW_DIR)/6_final.v,$(SW_DIR)/equiv_final,$(SC_LIB_SLOW) $(call macro_libs_slow,$(SW_MACROS)),pclk)
+	BLACKBOXES=lsc_sw $(call equiv,lsc_top,$(TOP_DIR)/6_final.v,$(TOP_DIR)/equiv_final,$(SC_LIB_SLOW) \
+	  $(call macro_libs_slow,$(TOP_MACROS)) $(SW_DIR)/lsc_sw_slow.lib,pclk hclk)
 
 # The project's own checks, the netlist simulations, the top's views and the hand-off folder of one
 # release, as in make release-checks RELEASE=1.1 HANDOFF_RUN=signoff-6. Every part runs, and the target
@@ -237,7 +344,7 @@ release-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
-	$(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
+	$(if $(filter 1.1 1.2,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
 	exit $$status
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
@@ -250,11 +357,11 @@ clock-tree:
 	status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call clock_tree_run,$(mode),$(corner)))) exit $$status
 
 # Flat timing across the hierarchy, worst ends into runs/
-FLAT_REPORT := runs/flat_timing$(RUNS_SUFFIX).rpt
+FLAT_REPORT := $(REPORT_DIR)/flat_timing$(RUNS_SUFFIX).rpt
 flat_timing_run = $(call flat_env,$(1),$(2)) REPORT_FILE=$(FLAT_REPORT) $(FLAT_RUN) scripts/flat_timing.tcl 2>&1 \
 	| tee $(SIGNOFF_DIR)/flat_timing_$(1)_$(2).log | grep '^flat_timing:' || status=1;
 flat-timing:
-	mkdir -p $(SIGNOFF_DIR)
+	mkdir -p $(SIGNOFF_DIR) $(REPORT_DIR)
 	echo "# Flat timing of both levels: worst ends by mode and corner, written by scripts/flat_timing.tcl" > $(FLAT_REPORT)
 	status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) exit $$status
 
@@ -301,9 +408,9 @@ compare_flat = $(call flat_env,$(2),$(1)) COMPARE_DIR=$(COMPARE_DIR)/$(2) \
 	$(call layout,scripts/liberty_compare.tcl,$(COMPARE_DIR)/$(2)/flat_$(1).log);
 compare_model = $(call flat_env,$(2),$(1)) COMPARE_DIR=$(COMPARE_DIR)/$(2) VIEW_LIB=$(TOP_LAYOUT)/lsc_top_$(3)$(1).lib \
 	VIEW_LEF=$(TOP_LAYOUT)/lsc_top.lef openroad -threads 4 -no_init -no_splash -exit scripts/liberty_compare.tcl 2>&1 | tee $(COMPARE_DIR)/$(2)/model_$(1).log;
-COMPARE_REPORT := runs/lsc_top_views_compare$(RUNS_SUFFIX).txt
+COMPARE_REPORT := $(REPORT_DIR)/lsc_top_views_compare$(RUNS_SUFFIX).txt
 top-views-compare: $(TOP_VIEWS) scripts/liberty_compare.tcl
-	mkdir -p $(COMPARE_DIR)/func $(COMPARE_DIR)/shift
+	mkdir -p $(COMPARE_DIR)/func $(COMPARE_DIR)/shift $(REPORT_DIR)
 	$(foreach corner,$(TOP_VIEW_CORNERS),$(call compare_flat,$(corner),func) $(call compare_model,$(corner),func,))
 	MODE=func COMPARE_DIR=$(COMPARE_DIR)/func COMPARE_CORNERS="$(TOP_VIEW_CORNERS)" COMPARE_TABLE=$(COMPARE_DIR)/compare.txt \
 	  tclsh scripts/liberty_compare.tcl
@@ -363,32 +470,37 @@ $(HANDOFF_DIR)/lsc_top_%.sdc: constraints/$(TOP_SDC)_%.sdc constraints/lsc_top.s
 # The top's sign-off netlist and SPEF timed once with each revision of the cell Liberty: the kit's, which
 # the flow reads, and the flow platform's copy, which the sign-off, the hand-off SDC and the top's views
 # read
-REVISION_REPORT := runs/liberty_revision$(RUNS_SUFFIX).txt
+REVISION_REPORT := $(REPORT_DIR)/liberty_revision$(RUNS_SUFFIX).txt
 revision_run = $(call top_env,func,$(2)) $(if $(filter kit,$(1)),LIBS="$(FLAT_LIBS_$(2))") $(SDC_RUN) scripts/liberty_revision.tcl 2>&1 \
 	| tee $(SIGNOFF_DIR)/liberty_revision_$(1)_$(2).log | grep '^liberty_revision:' | tee -a $(REVISION_REPORT) || status=1;
 
 .PHONY: liberty-revision
 liberty-revision: $(TOP_SIGNOFF)/report.json scripts/liberty_revision.tcl
+	mkdir -p $(REPORT_DIR)
 	echo "# Top timing with each revision of the cell Liberty, written by scripts/liberty_revision.tcl" > $(REVISION_REPORT)
 	@status=0; $(foreach corner,slow fast,$(foreach source,kit platform,$(call revision_run,$(source),$(corner)))) exit $$status
 
-# Pin table of the hand-off LEF for the integration notes. From release 1.0 on the pins are fixed, so
-# the table of release 1.1 also holds every pin to release 1.0's LEF.
-PIN_TABLE := doc/lsc_top_pins.rst
+# Pin table of the hand-off LEF for the integration notes, which make publish copies into doc/. From
+# release 1.0 on the pins are fixed, so the table of release 1.1 also holds every pin to release 1.0's LEF,
+# and release 1.2's table must equal the released one (doc/lsc_top_pins.rst) line for line.
+PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2,$(RELEASE)),_1.2).rst
 .PHONY: pin-table
 pin-table: $(TOP_LAYOUT)/lsc_top.lef scripts/pin_table.py
-	python3 scripts/pin_table.py $(TOP_LAYOUT)/lsc_top.lef $(PIN_TABLE) $(HANDOFF_RUN) $(if $(filter 1.1,$(RELEASE)),$(TOP_DIR)/lsc_top.lef)
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/pin_table.py $(TOP_LAYOUT)/lsc_top.lef $(PIN_TABLE) $(HANDOFF_RUN) $(if $(filter 1.1,$(RELEASE)),$(TOP_DIR)/lsc_top.lef) \
+	  $(if $(filter 1.2,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)
 
 # Each hand-off SDC read alone into the same kind of session, in every mode at both corners. Its worst setup
 # and hold must lie within 2% of the shortest period of the sign-off's figures. A second reading with
 # lsc_sw.v linked under u_sw must find every name, and its figures are for information.
-SDC_CHECK_REPORT := runs/sdc_check$(RUNS_SUFFIX).txt
+SDC_CHECK_REPORT := $(REPORT_DIR)/sdc_check$(RUNS_SUFFIX).txt
 sdc_check_run = $(call top_env,$(1),$(2)) PARTITION=$(3) SDC_FILE=$(HANDOFF_DIR)/lsc_top_$(1).sdc \
 	REFERENCE=$(TOP_SIGNOFF)/report.json $(FLAT_RUN) scripts/sdc_check.tcl 2>&1 \
 	| tee $(SIGNOFF_DIR)/sdc_check_$(1)_$(2)_$(3).log | grep '^sdc_check:' | tee -a $(SDC_CHECK_REPORT) || status=1;
 
 .PHONY: sdc-check
 sdc-check: $(HANDOFF_SDC) scripts/sdc_check.tcl
+	mkdir -p $(REPORT_DIR)
 	echo "# Hand-off SDC of each mode against the sign-off, written by scripts/sdc_check.tcl" > $(SDC_CHECK_REPORT)
 	@status=0; $(foreach partition,view netlist,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call sdc_check_run,$(mode),$(corner),$(partition))))) exit $$status
 
@@ -404,3 +516,17 @@ trial_run = $(call flat_env,$(1),$(2)) SDC_PREFIX=lsc_top_g115 TRIAL_TSV=$(TRIAL
 g115-trial:
 	mkdir -p $(TRIAL_DIR)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call trial_run,$(mode),$(corner));))
+
+# The grade's sources: release 1.1's patched copy of the RTL, bench, model and cases. No path of the grade
+# has called for an RTL change, so the grade adds no patch of its own; one would be listed here after
+# release 1.1's.
+GRADE_PATCHES := eco/rtl.patch eco/bench.patch
+GRADE_INPUTS := $(sort $(wildcard rtl/lsc_*.sv)) $(wildcard tb/*.sv) $(wildcard model/*.py) $(shell find tests/cases -type f)
+.PHONY: g115-sources
+g115-sources: $(GRADE_SRC)/applied
+$(GRADE_SRC)/applied: $(GRADE_PATCHES) $(GRADE_INPUTS)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb model tests $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	touch $@

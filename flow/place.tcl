@@ -4,8 +4,16 @@ set ::env(ODB_FILE) $::env(RESULTS_DIR)/2_floorplan.odb
 source flow/load.tcl
 set design $::env(DESIGN_NAME)
 
+# A release's own placement of registers ahead of global placement, where its settings name one
+if {[info exists ::env(DATA_REGISTER_TCL)]} {
+    source $::env(DATA_REGISTER_TCL)
+}
+
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+if {[info exists ::env(DATA_REGISTER_TCL)]} {
+    release_data_registers
+}
 
 # Scan chains by location
 source flow/scan_stitch.tcl

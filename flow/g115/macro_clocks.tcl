@@ -1,0 +1,175 @@
+# SRAM clocks no later than their read-data registers (release 1.2)
+#
+# Sourced by the clock tree stage right after the tree is built, before timing repair. At the grade a
+# read leaves 0.46 to 0.78 ns for the wire, the data register's setup and any clock difference, and the
+# tree builder balances a macro's clock pins with the registers, which left every macro 0.15 to 0.32 ns
+# late in release 1.1. Where a macro's clock pin is later than the earliest of its data registers, the
+# clock buffer that drives the pin is moved up the tree, one level at a time and at most MAX_LEVELS, onto
+# the net that drives its present parent, if that net has room under the fanout limit of 8. The buffer and
+# its short wire to the pin stay as built. The difference at each macro is reported before and after.
+
+namespace eval macro_clocks {
+    variable max_levels 2
+    variable fanout_limit 8
+}
+
+# Arrival of the rising clock edge at a pin, latest
+proc macro_clocks::arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# The macro's clock pins on a clock net, and its data registers' clock pins
+proc macro_clocks::clock_pins {macro} {
+    set pins {}
+    foreach pin [get_pins -quiet [get_full_name $macro]/*CLK] {
+        if {[sta::is_clock $pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc macro_clocks::register_clock_pins {macro} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name $macro]]
+    # Follow each read-data net through any buffers to the registers it reaches
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[string match *DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set pins {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set cell [$load getInst]
+            set clock_pin [$cell findITerm CLK]
+            if {$clock_pin ne "NULL"} {
+                lappend pins [get_pins [$cell getName]/CLK]
+            } elseif {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                foreach out [$cell getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Number of loads on a net
+proc macro_clocks::loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The buffer that drives a net, or NULL
+proc macro_clocks::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc macro_clocks::input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Move the buffer that drives one macro clock pin one level up the tree; returns 1 if it moved
+proc macro_clocks::raise {pin} {
+    variable fanout_limit
+    set block [ord::get_db_block]
+    set iterm [$block findITerm [get_full_name $pin]]
+    set leaf_net [$iterm getNet]
+    set leaf_buffer [driver $leaf_net]
+    if {$leaf_buffer eq "NULL" || [[$leaf_buffer getMaster] isBlock]} {
+        return 0
+    }
+    set leaf_input [input_iterm $leaf_buffer]
+    set parent_net [$leaf_input getNet]
+    set parent_buffer [driver $parent_net]
+    if {$parent_buffer eq "NULL"} {
+        return 0
+    }
+    set upper_net [[input_iterm $parent_buffer] getNet]
+    if {[loads $upper_net] >= $fanout_limit} {
+        puts "macro_clocks: [get_full_name $pin]: [$upper_net getName] is full, [$leaf_buffer getName] stays"
+        return 0
+    }
+    $leaf_input disconnect
+    $leaf_input connect $upper_net
+    puts "macro_clocks: [$leaf_buffer getName] moved from [$parent_net getName] to [$upper_net getName]"
+    return 1
+}
+
+proc macro_clocks::report {label} {
+    set rows {}
+    foreach cell [get_cells -hierarchical *] {
+        if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+            continue
+        }
+        set macro_pins [clock_pins $cell]
+        set register_pins [register_clock_pins $cell]
+        if {![llength $macro_pins] || ![llength $register_pins]} {
+            continue
+        }
+        set macro_late [tcl::mathfunc::max {*}[lmap pin $macro_pins {arrival $pin}]]
+        set register_early [tcl::mathfunc::min {*}[lmap pin $register_pins {arrival $pin}]]
+        lappend rows [list $cell $macro_pins $macro_late $register_early]
+        puts [format "macro_clocks: %s %s: macro clock %.3f ns, earliest of %d data registers %.3f ns, macro minus register %+.3f ns" \
+            $label [get_full_name $cell] $macro_late [llength $register_pins] $register_early \
+            [expr {$macro_late - $register_early}]]
+    }
+    return $rows
+}
+
+proc macro_clocks::run {} {
+    variable max_levels
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    for {set level 0} {$level < $max_levels} {incr level} {
+        set moved 0
+        # A buffer that drives several macros moves once a level
+        set buffers {}
+        foreach row [report [expr {$level == 0 ? "as built" : "after level $level"}]] {
+            lassign $row cell macro_pins macro_late register_early
+            if {$macro_late <= $register_early} {
+                continue
+            }
+            # Pins on one leaf move together
+            foreach pin $macro_pins {
+                set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+                set buffer [driver $net]
+                if {$buffer ne "NULL" && [lsearch -exact $buffers $buffer] < 0} {
+                    lappend buffers $buffer
+                    incr moved [raise $pin]
+                }
+            }
+        }
+        if {!$moved} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    report "final"
+}
+
+macro_clocks::run
