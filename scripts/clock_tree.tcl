@@ -90,6 +90,62 @@ if {$limit eq ""} {
     puts [format "clock_tree: %s %s clock slew at most %.3f ns over %d pins (%s), %d over %.3f ns %s" \
         $mode $corner $worst $pins $worst_pin $over $limit $verdict]
 }
+
+# SRAM clocks against their read-data registers, where MACRO_CLOCKS is set: at each macro its latest clock
+# pin less the earliest clock of the registers that its read data reaches through buffers. A macro clocked
+# later than those registers fails.
+if {[info exists ::env(MACRO_CLOCKS)]} {
+    set macros 0
+    foreach cell [get_cells -hierarchical *] {
+        if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+            continue
+        }
+        incr macros
+        set name [get_full_name $cell]
+        set macro_arrivals {}
+        foreach pin [get_pins -quiet $name/*CLK] {
+            if {[sta::is_clock $pin]} {
+                lappend macro_arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        set register_arrivals {}
+        set pending [get_pins -quiet $name/*DOUT*]
+        while {[llength $pending]} {
+            set pin [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach net [get_nets -quiet -of_objects $pin] {
+                foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                    set load_cell [get_cells -of_objects $load]
+                    set clock_pin [get_pins -quiet [get_full_name $load_cell]/CLK]
+                    if {[llength $clock_pin]} {
+                        lappend register_arrivals [get_property $clock_pin arrival_min_rise]
+                    } elseif {[string match sg13g2_buf_* [get_property $load_cell ref_name]]} {
+                        lappend pending [get_pins [get_full_name $load_cell]/X]
+                    }
+                }
+            }
+        }
+        if {![llength $macro_arrivals] || ![llength $register_arrivals]} {
+            puts "clock_tree: $mode $corner macro $name: no clock or no read-data register found FAIL"
+            incr failures
+            continue
+        }
+        set macro_late [tcl::mathfunc::max {*}$macro_arrivals]
+        set register_early [tcl::mathfunc::min {*}$register_arrivals]
+        set difference [expr {$macro_late - $register_early}]
+        set verdict [expr {$difference <= 0.0 ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            incr failures
+        }
+        puts [format "clock_tree: %s %s macro %s: clock %.3f ns, earliest of %d data registers %.3f ns, macro minus register %+.3f ns %s" \
+            $mode $corner $name $macro_late [llength $register_arrivals] $register_early $difference $verdict]
+    }
+    if {$macros != $::env(MACRO_CLOCKS)} {
+        puts "clock_tree: $mode $corner $macros macros found, $::env(MACRO_CLOCKS) expected FAIL"
+        incr failures
+    }
+}
+
 if {$failures} {
     exit 1
 }

@@ -1,10 +1,11 @@
 # Pin table of the top's LEF
 #
-# Usage: pin_table.py LEF OUT_RST RUN [SAME_AS_LEF]
+# Usage: pin_table.py LEF OUT_RST RUN [SAME_AS_LEF] [--same-as-table RST]
 #
 # Writes every pin of lsc_top's abstract, signal pins by edge and position and the supply taps, as an
 # reStructuredText table for the integration notes. With a second LEF, every pin's shapes must be the
-# same in both, or the table is not written.
+# same in both, or the table is not written. With --same-as-table, the table written must equal a
+# released pin table line for line, its first line (the run it came from) aside.
 
 import re
 import sys
@@ -52,15 +53,21 @@ def edge_of(shape, width, height):
 
 
 def main():
-    lef, out, run = sys.argv[1:4]
+    arguments = sys.argv[1:]
+    released_table = None
+    if "--same-as-table" in arguments:
+        index = arguments.index("--same-as-table")
+        released_table = arguments[index + 1]
+        del arguments[index:index + 2]
+    lef, out, run = arguments[0:3]
     pins, (width, height) = read_pins(lef)
-    if len(sys.argv) > 4:
-        other, _ = read_pins(sys.argv[4])
+    if len(arguments) > 3:
+        other, _ = read_pins(arguments[3])
         differ = sorted(name for name in set(pins) | set(other) if pins.get(name) != other.get(name))
         if differ:
-            raise SystemExit(f"pin_table: {len(differ)} pins differ from {sys.argv[4]}, "
+            raise SystemExit(f"pin_table: {len(differ)} pins differ from {arguments[3]}, "
                              f"first {', '.join(differ[:5])} FAIL")
-        print(f"pin_table: all {len(pins)} pins equal those of {sys.argv[4]}")
+        print(f"pin_table: all {len(pins)} pins equal those of {arguments[3]}")
 
     # Signal pins by edge, then position; supplies after
     order = {"north": 0, "east": 1, "south": 2, "west": 3, "inside": 4}
@@ -105,6 +112,20 @@ def main():
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"pin_table: {len(table)} signal pins and {len(supplies)} supplies written to {out}")
+
+    # Against the released table: every line after the first
+    if released_table:
+        released = open(released_table).read().splitlines()[1:]
+        written = lines[1:]
+        differ = [index for index in range(max(len(released), len(written)))
+                  if index >= len(released) or index >= len(written) or released[index] != written[index]]
+        if differ:
+            first = differ[0]
+            raise SystemExit(f"pin_table: {len(differ)} lines differ from {released_table}, first line {first + 2}: "
+                             f"{written[first] if first < len(written) else '(none)'!r} against "
+                             f"{released[first] if first < len(released) else '(none)'!r} FAIL")
+        print(f"pin_table: all {len(table)} signal pins and {len(supplies)} supplies equal the released table "
+              f"{released_table} PASS")
 
 
 main()
