@@ -319,9 +319,11 @@ foreach bterm [$block getBTerms] {
                     }
                 }
             }
+            # The last flop can also drive a functional output: the chain ends at its own scan_out if
+            # that is among the outputs reached
             if {$next eq ""} {
                 foreach out [$net getBTerms] {
-                    if {[$out getIoType] eq "OUTPUT"} {
+                    if {[$out getIoType] eq "OUTPUT" && $end ne "scan_out\[$index\]"} {
                         set end [$out getName]
                     }
                 }
