@@ -222,6 +222,7 @@ SHIFT_VIEW_CORNERS := slow fast
 RELEASE_SOURCES := $(GRADE_SRC)
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
 	MACRO_CLOCKS=12
+NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
 else
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
@@ -339,7 +340,7 @@ release-checks:
 	status=0; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k own-checks || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(LAYOUT_ROOT) NETSIM_DIR=$(NETSIM_OUT) \
-	  NETSIM_TB=$(RELEASE_SOURCES)/tb NETSIM_CASES=$(RELEASE_SOURCES)/tests/cases -k netsim || status=1; \
+	  NETSIM_TB=$(RELEASE_SOURCES)/tb NETSIM_CASES=$(RELEASE_SOURCES)/tests/cases $(NETSIM_PERIOD_SETTING) -k netsim || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) top-views-compare || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \

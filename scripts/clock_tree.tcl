@@ -92,8 +92,9 @@ if {$limit eq ""} {
 }
 
 # SRAM clocks against their read-data registers, where MACRO_CLOCKS is set: at each macro its latest clock
-# pin less the earliest clock of the registers that its read data reaches through buffers. A macro clocked
-# later than those registers fails.
+# pin less the earliest clock of the registers that its read data reaches through buffers, both at the late
+# derate, so that the difference is the tree's and not the derates'. A macro clocked later than those
+# registers fails. The read's setup check adds the derates on top, less the common path's credit.
 if {[info exists ::env(MACRO_CLOCKS)]} {
     set macros 0
     foreach cell [get_cells -hierarchical *] {
@@ -118,7 +119,7 @@ if {[info exists ::env(MACRO_CLOCKS)]} {
                     set load_cell [get_cells -of_objects $load]
                     set clock_pin [get_pins -quiet [get_full_name $load_cell]/CLK]
                     if {[llength $clock_pin]} {
-                        lappend register_arrivals [get_property $clock_pin arrival_min_rise]
+                        lappend register_arrivals [get_property $clock_pin arrival_max_rise]
                     } elseif {[string match sg13g2_buf_* [get_property $load_cell ref_name]]} {
                         lappend pending [get_pins [get_full_name $load_cell]/X]
                     }

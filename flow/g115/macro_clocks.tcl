@@ -3,14 +3,18 @@
 # Sourced by the clock tree stage right after the tree is built, before timing repair. At the grade a
 # read leaves 0.46 to 0.78 ns for the wire, the data register's setup and any clock difference, and the
 # tree builder balances a macro's clock pins with the registers, which left every macro 0.15 to 0.32 ns
-# late in release 1.1. Where a macro's clock pin is later than the earliest of its data registers, the
-# clock buffer that drives the pin is moved up the tree, one level at a time and at most MAX_LEVELS, onto
-# the net that drives its present parent, if that net has room under the fanout limit of 8. The buffer and
-# its short wire to the pin stay as built. The difference at each macro is reported before and after.
+# late in release 1.1. Each macro clock pin that arrives later than MARGIN before the earliest of its
+# data registers is sped up in rounds: its leaf buffer is first sized up, to sg13g2_buf_8 at most, and
+# then moved up the tree onto the net that drives its present parent, if that net has room under the
+# fanout limit of 8. The routed clock comes out 0.02 to 0.03 ns later against its registers than this
+# estimate, hence the margin; a larger one moves macros further ahead of the registers than needed and
+# widens the tree's skew. The difference at each macro is reported before and after.
 
 namespace eval macro_clocks {
-    variable max_levels 2
+    variable rounds 4
+    variable margin 0.03
     variable fanout_limit 8
+    variable sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 }
 
 # Arrival of the rising clock edge at a pin, latest
@@ -141,30 +145,50 @@ proc macro_clocks::report {label} {
     return $rows
 }
 
+# Size up the buffer that drives one macro clock pin by one step; returns 1 if it changed
+proc macro_clocks::size_up {pin} {
+    variable sizes
+    set block [ord::get_db_block]
+    set buffer [driver [[$block findITerm [get_full_name $pin]] getNet]]
+    if {$buffer eq "NULL"} {
+        return 0
+    }
+    set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        return 0
+    }
+    set bigger [lindex $sizes [expr {$index + 1}]]
+    $buffer swapMaster [[ord::get_db] findMaster $bigger]
+    puts "macro_clocks: [$buffer getName] sized up to $bigger"
+    return 1
+}
+
 proc macro_clocks::run {} {
-    variable max_levels
+    variable rounds
+    variable margin
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    for {set level 0} {$level < $max_levels} {incr level} {
-        set moved 0
-        # A buffer that drives several macros moves once a level
+    for {set round 0} {$round < $rounds} {incr round} {
+        set changed 0
+        # A buffer that drives several macros changes once a round
         set buffers {}
-        foreach row [report [expr {$level == 0 ? "as built" : "after level $level"}]] {
+        foreach row [report [expr {$round == 0 ? "as built" : "after round $round"}]] {
             lassign $row cell macro_pins macro_late register_early
-            if {$macro_late <= $register_early} {
-                continue
-            }
-            # Pins on one leaf move together
             foreach pin $macro_pins {
-                set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
-                set buffer [driver $net]
-                if {$buffer ne "NULL" && [lsearch -exact $buffers $buffer] < 0} {
-                    lappend buffers $buffer
-                    incr moved [raise $pin]
+                if {[arrival $pin] <= $register_early - $margin} {
+                    continue
+                }
+                set buffer [driver [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]]
+                if {$buffer eq "NULL" || [lsearch -exact $buffers $buffer] >= 0} {
+                    continue
+                }
+                lappend buffers $buffer
+                if {[size_up $pin] || [raise $pin]} {
+                    incr changed
                 }
             }
         }
-        if {!$moved} {
+        if {!$changed} {
             break
         }
         estimate_parasitics -placement
