@@ -17,7 +17,7 @@ GRADE_SRC := build/g115_src
 ifeq ($(GRADE),g115)
 RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(sort $(wildcard rtl/lsc_*.sv)))
 CONFIG_ROOT := flow/g115
-GRADE_FLOW := $(wildcard flow/g115/*.tcl)
+GRADE_FLOW := $(wildcard flow/g115/*.tcl) doc/lsc_top_pins.rst
 CONFIG_SUFFIX := _g115
 else
 RTL_FILES ?= $(sort $(wildcard rtl/lsc_*.sv))
@@ -47,7 +47,7 @@ STAMP_rtl := $(RTL_FILES)
 STAMP_sdc := $(wildcard constraints/*.sdc)
 STAMP_common := flow/settings.mk flow/stage.mk flow/load.tcl flow/checks.tcl tools/tools.mk
 STAMP_synth := tools/synth.tcl
-STAMP_floorplan := flow/floorplan.tcl flow/scan_replace.tcl
+STAMP_floorplan := flow/floorplan.tcl flow/scan_replace.tcl $(GRADE_FLOW)
 STAMP_level_lsc_sw := $(wildcard flow/lsc_sw/*.tcl)
 STAMP_level_lsc_top := $(wildcard flow/lsc_top/*.tcl)
 STAMP_place := flow/place.tcl flow/scan_stitch.tcl $(GRADE_FLOW)

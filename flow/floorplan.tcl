@@ -22,8 +22,12 @@ check_macros
 # Scan flops in place of plain ones, before the grid
 source flow/scan_replace.tcl
 
-# Pins by interface
-source flow/$design/pins.tcl
+# Pins, by the level's script or, where a release's settings name one, by that
+if {[info exists ::env(PINS_TCL)]} {
+    source $::env(PINS_TCL)
+} else {
+    source flow/$design/pins.tcl
+}
 
 # Power grid
 source flow/$design/pdn.tcl

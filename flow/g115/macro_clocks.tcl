@@ -7,8 +7,9 @@
 # data registers is sped up in rounds: its leaf buffer is first sized up, to sg13g2_buf_8 at most, and
 # then moved up the tree onto the net that drives its present parent, if that net has room under the
 # fanout limit of 8. The routed clock comes out 0.02 to 0.03 ns later against its registers than this
-# estimate, hence the margin; a larger one moves macros further ahead of the registers than needed and
-# widens the tree's skew. The difference at each macro is reported before and after.
+# estimate, hence the margin. A move can leave a macro far ahead, which makes it the earliest sink and
+# widens the tree's skew, so its buffers are then sized back down while the macro stays MARGIN ahead. The
+# difference at each macro is reported before and after.
 
 namespace eval macro_clocks {
     variable rounds 4
@@ -145,6 +146,24 @@ proc macro_clocks::report {label} {
     return $rows
 }
 
+# Size a buffer down by one step; returns 1 if it changed
+proc macro_clocks::size_down {buffer} {
+    variable sizes
+    set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+    if {$index <= 0} {
+        return 0
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
+    return 1
+}
+
+# Macro minus register of one macro, at the present estimate
+proc macro_clocks::difference {cell} {
+    set macro_late [tcl::mathfunc::max {*}[lmap pin [clock_pins $cell] {arrival $pin}]]
+    set register_early [tcl::mathfunc::min {*}[lmap pin [register_clock_pins $cell] {arrival $pin}]]
+    return [expr {$macro_late - $register_early}]
+}
+
 # Size up the buffer that drives one macro clock pin by one step; returns 1 if it changed
 proc macro_clocks::size_up {pin} {
     variable sizes
@@ -193,7 +212,40 @@ proc macro_clocks::run {} {
         }
         estimate_parasitics -placement
     }
+
+    # Trim macros left well ahead: size their buffers down while they stay MARGIN ahead
+    foreach row [report "before trim"] {
+        lassign $row cell macro_pins macro_late register_early
+        if {$macro_late - $register_early > -$margin - 0.05} {
+            continue
+        }
+        set buffers {}
+        foreach pin $macro_pins {
+            set buffer [driver [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]]
+            if {$buffer ne "NULL" && [lsearch -exact $buffers $buffer] < 0} {
+                lappend buffers $buffer
+            }
+        }
+        foreach buffer $buffers {
+            while {[size_down $buffer]} {
+                estimate_parasitics -placement
+                if {[difference $cell] > -$margin} {
+                    size_up_buffer $buffer
+                    estimate_parasitics -placement
+                    break
+                }
+                puts "macro_clocks: [$buffer getName] sized down to [[$buffer getMaster] getName]"
+            }
+        }
+    }
     report "final"
+}
+
+# Size a buffer up by one step, back after a trim went too far
+proc macro_clocks::size_up_buffer {buffer} {
+    variable sizes
+    set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
 }
 
 macro_clocks::run
