@@ -60,8 +60,9 @@ coefficient inputs +0.209; crossings pclk to hclk +6.543, hclk to pclk +5.813; a
 What the trial says about the grade
 -----------------------------------
 
-- Every SRAM read has its macro's clock pin later than its data register's clock: 0.146 to 0.321 ns at the
-  12 macros. Tapping the macro clock no later than the register's, as the plan asks, and a data register
+- On every SRAM's worst read the launch clock at the macro arrives 0.146 to 0.321 ns after the capture clock
+  at the data register, derates included (late on the launch, early on the capture, less the common
+  path's credit). Tapping the macro clock no later than the register's, as the plan asks, and a data register
   beside its macro's output pins (no ``max_cap`` chain) give each read about 0.3 to 0.7 ns. That is work
   for the floorplan and the tree, not the RTL: a stage cannot be added to the lookup, and the read data is
   registered beside the macro already.
@@ -75,3 +76,12 @@ What the trial says about the grade
 The decision that follows is in the grade's closure records: first the floorplan and tree changes for the
 SRAM reads and a fresh implementation at the grade's period, then RTL changes where placed timing still
 shows a logic class short.
+
+Clock arrivals at one derate
+----------------------------
+
+Added after the trial, once the flat clock check of the grade reports each macro against its data registers
+at the late derate on both sides (``scripts/clock_tree.tcl`` with ``MACRO_CLOCKS=12``), read on the same
+layout (signoff-7's build), ``func`` at slow: the six tables are clocked 0.077 to 0.120 ns later than their
+earliest data register, so the check fails them, and the partition's six macros 0.017 to 0.039 ns earlier.
+The 0.15 to 0.32 ns above are mostly the derates on about 1.8 ns of insertion.

@@ -13,6 +13,20 @@ lsc_sw,setup_slack_ns,0.874926
 lsc_sw,synth_cells,25842
 lsc_sw,timed_endpoints,31467
 lsc_sw,wire_length_um,2.23453e+06
+lsc_sw_g115,bench_cycles,44403
+lsc_sw_g115,bench_line_cycles,524
+lsc_sw_g115,cell_area_um2,514023
+lsc_sw_g115,core_area_um2,1.78665e+06
+lsc_sw_g115,die_area_um2,2.31504e+06
+lsc_sw_g115,excepted_endpoints,0
+lsc_sw_g115,exceptions,6
+lsc_sw_g115,hold_slack_ns,0.075681
+lsc_sw_g115,period_ns,8.695
+lsc_sw_g115,power_mw,56.2091
+lsc_sw_g115,setup_slack_ns,0.340624
+lsc_sw_g115,synth_cells,25883
+lsc_sw_g115,timed_endpoints,31467
+lsc_sw_g115,wire_length_um,2.25873e+06
 lsc_top,bench_cycles,44393
 lsc_top,bench_line_cycles,524
 lsc_top,cell_area_um2,106356
@@ -43,3 +57,18 @@ lsc_top_eco,setup_slack_ns,0.954304
 lsc_top_eco,synth_cells,2656
 lsc_top_eco,timed_endpoints,13903
 lsc_top_eco,wire_length_um,1.02662e+06
+lsc_top_g115,bench_cycles,44403
+lsc_top_g115,bench_line_cycles,524
+lsc_top_g115,cell_area_um2,105897
+lsc_top_g115,core_area_um2,3.71879e+06
+lsc_top_g115,die_area_um2,3.969e+06
+lsc_top_g115,excepted_endpoints,2668
+lsc_top_g115,exceptions,15
+lsc_top_g115,hold_slack_ns,0.080182
+lsc_top_g115,max_delays_ns,8.695
+lsc_top_g115,period_ns,8.695
+lsc_top_g115,power_mw,75.0025
+lsc_top_g115,setup_slack_ns,0.463614
+lsc_top_g115,synth_cells,2658
+lsc_top_g115,timed_endpoints,13903
+lsc_top_g115,wire_length_um,1.04817e+06

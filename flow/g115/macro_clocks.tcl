@@ -2,8 +2,8 @@
 #
 # Sourced by the clock tree stage right after the tree is built, before timing repair. At the grade a
 # read leaves 0.46 to 0.78 ns for the wire, the data register's setup and any clock difference, and the
-# tree builder balances a macro's clock pins with the registers, which left every macro 0.15 to 0.32 ns
-# late in release 1.1. Each macro clock pin that arrives later than MARGIN before the earliest of its
+# tree builder balances a macro's clock pins with the registers, which left release 1.1's tables 0.08 to
+# 0.12 ns late at one derate. Each macro clock pin that arrives later than MARGIN before the earliest of its
 # data registers is sped up in rounds: its leaf buffer is first sized up, to sg13g2_buf_8 at most, and
 # then moved up the tree onto the net that drives its present parent, if that net has room under the
 # fanout limit of 8. The routed clock comes out 0.02 to 0.03 ns later against its registers than this
