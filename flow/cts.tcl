@@ -10,8 +10,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
 # A release's own changes to the tree as built, where its settings name them
-if {[info exists ::env(MACRO_CLOCK_TCL)]} {
-    source $::env(MACRO_CLOCK_TCL)
+if {[info exists ::env(TREE_HOOKS)]} {
+    foreach script $::env(TREE_HOOKS) {
+        source $script
+    }
 }
 
 # Tree as built

@@ -5,4 +5,4 @@
 include flow/lsc_sw/config.mk
 export SDC_FILE := constraints/lsc_sw_g115_func.sdc
 export DATA_REGISTER_TCL := flow/g115/data_registers.tcl
-export MACRO_CLOCK_TCL := flow/g115/macro_clocks.tcl
+export TREE_HOOKS := flow/g115/macro_clocks.tcl
