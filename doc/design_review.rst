@@ -270,3 +270,77 @@ its bench written.
        ``coef_double`` case)
      - closed
 
+Release 1.2 review
+------------------
+
+Rows G1 to G5 are the findings on the plan of release 1.2, the 115 MHz
+grade, each with the change it made and the check or run that covers it.
+Three of the five changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The grade adds flops and repair cells to a core that release 1.1
+       already fills to 53.14 %, and only about 13,400 um2 (about 210 scan
+       flops) is left below 53.5 %. One register stage cut at the partial
+       products (2 x 90 bits in the resampler, 207 bits in the calibration)
+       is 387 flops, about 24,600 um2, and reaches 53.6 %.
+     - medium
+     - The specification derives the area budget. Stages are cut where the
+       path is narrowest (after an adder tree), and cells off the critical
+       paths are downsized to pay for repairs. The partition's 12 chains have
+       684 free places, so no scan pin is added.
+     - trial synthesis and placement of the grade with the utilization
+       script; scan shift simulation through every chain at the grade
+       (signoff-8)
+     - closed
+   * - G2
+     - With the BIST, power-control and scan ports budgeted at half the
+       period, the test controller's budget falls from 4.854 to 4.348 ns, so
+       a 4.6 ns chip path that met release 1.1 fails at the grade.
+     - low
+     - The ports that have no budget in ns in the requirements keep release
+       1.1's delays in ns (4.854 ns for BIST, scan and test inputs outside
+       shift), and the integration notes say so.
+     - hand-off SDC check of the grade; Prowler-LSC integration notes,
+       section Release 1.2: the 115 MHz grade
+     - closed
+   * - G3
+     - A grade with more LEDs per line cannot be built, because the
+       coefficient banks and the error macro hold 512 words.
+     - low
+     - The grade's purpose is faster refresh (a 512-LED line in 4.59 us
+       instead of 5.13 us). Lines stay at most 512 LEDs.
+     - not applicable
+     - closed
+   * - G4
+     - A workload run at 9.708 ns would give the grade's power and static
+       drop 1.117 times too low.
+     - low
+     - None in the design, because the bench takes its period from the
+       design files, which give 8.695 ns for the grade. The run record gives
+       the workload power at both periods. Release 1.1's worst drop
+       (0.242 %) is under a third of the limit.
+     - sign-off ir of the grade; workload power at both periods in the
+       grade's sign-off record
+     - closed
+   * - G5
+     - ``coef_ready`` looks short of its 5.3 ns output budget. From the
+       ideal edge it has 8.695 - 5.3 - 0.3 = 3.095 ns, and 2.5 ns of launch
+       latency, then its clock to output and the clamp, leave -0.26 ns.
+     - none
+     - None. Port budgets count from the mean clock arrival at the port
+       registers, so the launch latency is not spent from the 3.095 ns. The
+       specification gives the budgets of both ready outputs.
+     - trial timing, run trial-g115-1 (``coef_ready`` +0.180 ns and
+       ``vid_ready`` +0.267 ns at 8.695 ns on release 1.1's layout); the
+       grade's sign-off port paths
+     - closed

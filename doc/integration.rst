@@ -14,6 +14,8 @@ These notes describe release 1.1, which changes only the top's status
 handshake (Prowler-LSC specification, section Status events) and keeps
 release 1.0's partition, pins and outline. Figures come from the run named in
 each table; run signoff-7 built both releases.
+Release 1.2, the 115 MHz grade, is a drop-in for release 1.1, and its own
+section near the end gives what differs for it.
 
 Outline and pins
 ----------------
@@ -315,8 +317,9 @@ Hand-off folder
 ---------------
 
 ``make signoff RUN=NAME`` fills one hand-off folder for each release from the
-same build, ``build/handoff/1.0/`` and ``build/handoff/1.1/``, after that
-release's checks. Release 1.1 is the one to integrate. You can fill a folder
+same run, ``build/handoff/1.0/``, ``build/handoff/1.1/`` and
+``build/handoff/1.2/``, after that release's checks. Release 1.1 is the one
+to integrate at 103 MHz and release 1.2 at 115 MHz. You can fill a folder
 again with ``make handoff RELEASE=1.1 HANDOFF_RUN=NAME``.
 
 ========================================================  ==========================================  ==============================
@@ -414,6 +417,154 @@ Estimates and unchecked points
   at each corner, every SDC gave the sign-off's worst slack within 2 % of the
   period. With ``lsc_sw.v`` linked under ``u_sw`` the files were read, but
   their slack was not compared.
+
+Release 1.2: the 115 MHz grade
+------------------------------
+
+Release 1.2 runs ``pclk`` at 115 MHz (8.695 ns) and is a drop-in for release
+1.1 (Prowler-LSC specification, section Release 1.2: the 115 MHz grade). You
+place it as you place release 1.1. The die, the pins and the pin table, the
+power intent and the standby sequence, the supply taps and the register map
+are unchanged, and ``ID`` still reads 0x4C530002. The rest of these notes
+applies to the grade as written, with 8.695 ns wherever they give the
+``pclk`` period in func, standby or capture.
+
+What changes for you is the timing:
+
+* The SDC of each mode gives ``pclk`` a period of 8.695 ns in func, standby
+  and capture, and 40 ns in shift as before.
+* Crossings between ``pclk`` and ``hclk``, the asynchronous inputs
+  (``prst_n``, ``pwr_iso_en``, ``pwr_sw_rst_n``) and ``pwr_sw_idle`` are
+  bounded by 8.695 ns inside the block.
+* The Liberty views are made at the grade, in func at the slow, typical and
+  fast corners and in shift at the slow and fast corners.
+
+The grade's hand-off folder, ``build/handoff/1.2/``, holds the same files as
+release 1.1's (see Hand-off folder), with the grade's SDCs and views; run
+signoff-8 filled it from commit 36c7e9081200 (55 files, manifest PASS).
+
+The port budgets count from the mean clock arrival at the port registers, as
+in release 1.1. The BIST, scan and test inputs keep release 1.1's 4.854 ns in
+func, standby and capture, so the budget of your test controller does not
+shrink with the period. In scan shift every budget is 20 ns, half of the
+40 ns period.
+
+======================================  =====  ==========  ===========  ================
+Ports                                   Clock  Input (ns)  Output (ns)  Run
+======================================  =====  ==========  ===========  ================
+Video (``vid_*``)                       pclk   4.4         4.4          signoff-8
+Coefficients (``coef_*``)               pclk   5.3         5.3          signoff-8
+Serializer (``ser_*``)                  pclk               3.9          signoff-8
+AHB-Lite (``ahb_*``, ``ahb_hresetn``)   hclk   10.0        9.0          signoff-8
+BIST (``bist_*``)                       pclk   4.854       4.854        signoff-8
+Scan chains 0 to 16                     pclk   4.854       4.854        signoff-8
+Scan chains 17 to 19                    hclk   10.0        10.0         signoff-8
+``scan_en``, ``scan_mode``              pclk   4.854                    signoff-8
+``scan_en``, ``scan_mode``              hclk   10.0                     signoff-8
+======================================  =====  ==========  ===========  ================
+
+As for release 1.1, the sign-off times the top with the partition's Liberty
+view, and the flat figures over both netlists are the ones to use for paths
+that cross into ``u_sw``.
+
+====================================  ================  ===========================  ==========================  ================
+Level                                 Modes, corner     Setup (ns)                   Hold (ns)                   Run
+====================================  ================  ===========================  ==========================  ================
+``lsc_sw``                            all, worst        +0.341                       +0.076                      signoff-8
+``lsc_top`` with the partition view   all, worst        +0.450                       +0.061                      signoff-8
+Both levels flat                      all, slow         +0.280 (shift +1.571)        +0.197                      signoff-8
+Both levels flat                      all, fast         +2.144 (shift +6.005)        +0.043                      signoff-8
+====================================  ================  ===========================  ==========================  ================
+
+The clock tree keeps release 1.1's limits: insertion at most 3.0 ns and skew
+at most 0.6 ns from the ``pclk`` pin to every ``pclk`` register and macro clock
+pin of both levels, measured flat, and a slew of at most 0.5 ns at every clock
+pin.
+
+=======  =====  ========================  ==========================  =====================  =====================  ================
+Corner   Modes  Sinks                     Insertion (ns)              Skew (ns)              Worst slew (ns)        Run
+=======  =====  ========================  ==========================  =====================  =====================  ================
+slow     all    4,870                     1.535 to 2.040              0.505                  0.262                  signoff-8
+fast     all    4,870                     0.695 to 0.952              0.258                  0.164                  signoff-8
+=======  =====  ========================  ==========================  =====================  =====================  ================
+
+At the grade each SRAM read has 0.46 to 0.78 ns left for its wire, its data
+register's setup and any clock difference, so each macro is clocked no later
+than its data registers. The table gives the macro's latest clock pin minus
+the earliest clock of its data registers, flat at the slow corner, both at the
+late derate. The 1.1 column is release 1.1's layout measured the same way
+(signoff-7's build); there the six tables were later than their registers.
+
+===================  ==========================  ===========  ===============================  ================
+Macro                Instance                    1.1 (ns)     1.2 (ns)                         Run
+===================  ==========================  ===========  ===============================  ================
+Line buffer 0        ``u_sw/u_linebuf.u_ram0``   -0.039       -0.044                           signoff-8
+Line buffer 1        ``u_sw/u_linebuf.u_ram1``   -0.037       -0.059                           signoff-8
+Line buffer 2        ``u_sw/u_linebuf.u_ram2``   -0.034       -0.068                           signoff-8
+Coefficient bank 0   ``u_sw/u_coef_in.u_ram0``   -0.017       -0.040                           signoff-8
+Coefficient bank 1   ``u_sw/u_coef_in.u_ram1``   -0.034       -0.070                           signoff-8
+Error macro          ``u_sw/u_dither.u_ram``     -0.021       -0.158                           signoff-8
+Degamma table R      ``u_tables.u_dg0``          +0.107       -0.058                           signoff-8
+Degamma table G      ``u_tables.u_dg1``          +0.120       -0.046                           signoff-8
+Degamma table B      ``u_tables.u_dg2``          +0.120       -0.024                           signoff-8
+PWM table R          ``u_tables.u_pwm0``         +0.077       -0.038                           signoff-8
+PWM table G          ``u_tables.u_pwm1``         +0.096       -0.033                           signoff-8
+PWM table B          ``u_tables.u_pwm2``         +0.079       -0.045                           signoff-8
+===================  ==========================  ===========  ===============================  ================
+
+The bench's workload run takes its period from the design files, so the
+grade's power and static drop are those of 115 MHz. The drop limit stays
+0.8 % per level at the workload's power, with ideal supplies at the taps, and
+the drop of your own grid up to the taps adds to it.
+
+=======  =============================  =============================  ================
+Net      ``lsc_top``                    ``lsc_sw``                     Run
+=======  =============================  =============================  ================
+VDD      0.179 %                                           signoff-8
+VDD_SW   0.203 %                        0.036 %                        signoff-8
+VSS      0.283 %                        0.030 %                        signoff-8
+=======  =============================  =============================  ================
+
+The power of the workload run at both periods, on the grade's layout at the
+typical corner (the 9.708 ns figures come from the same layout and workload
+with release 1.1's constraints):
+
+===================  ===================  ===================  ===================  ================
+``pclk`` period      ``lsc_sw`` (mW)      Top's own (mW)       Block (mW)           Run
+===================  ===================  ===================  ===================  ================
+8.695 ns (115 MHz)   56.2                 18.8                 75.0                 signoff-8
+9.708 ns (103 MHz)   50.4                 16.9                 67.2                 signoff-8
+===================  ===================  ===================  ===================  ================
+
+The grade keeps the outline and must stay at 53 % +- 0.5 utilization (cells
+and macros of both levels over the top's core, without fill). It adds no scan
+pin, so the chains keep their numbers, levels and clocks.
+
+==============  ==============  ============================  ================
+Figure          Release 1.1     Release 1.2                   Run
+==============  ==============  ============================  ================
+Utilization     53.14 %         52.95 %                       signoff-8
+==============  ==============  ============================  ================
+
+=================================  ============================  ================
+Chains                             Flops per chain               Run
+=================================  ============================  ================
+0 to 11, ``lsc_sw``, ``pclk``      343 each                      signoff-8
+12 to 16, ``lsc_top``, ``pclk``    145, 145, 145, 145, 143       signoff-8
+17 to 19, ``lsc_top``, ``hclk``    90, 90, 88                    signoff-8
+=================================  ============================  ================
+
+The grade's timing rests on the flow platform's copy of the cell Liberty
+(revision 0.1.3), as for release 1.1 (see Estimates and unchecked points). For
+information, the top's sign-off netlist and SPEF of the grade were timed once
+with each revision in func mode (run signoff-8).
+
+=======  =================  =================  ================  ================  ==========
+Corner   Setup, 0.1.3 (ns)  Setup, 0.1.4 (ns)  Hold, 0.1.3 (ns)  Hold, 0.1.4 (ns)  Run
+=======  =================  =================  ================  ================  ==========
+slow     +0.450             +0.432             +0.299            +0.285            signoff-8
+fast     +2.118             +2.101             +0.061            +0.043            signoff-8
+=======  =================  =================  ================  ================  ==========
 
 Pin table
 ---------

@@ -7,13 +7,19 @@ path behind the ports are in the specification (Prowler-LSC specification).
 Signal names are those of the RTL. All ports are active high unless the name
 ends in ``_n`` or is ``ahb_hresetn``.
 
+Release 1.2, the 115 MHz grade, has the same ports, pins, register map and
+port behavior as release 1.1, and ``ID`` reads 0x4C530002 in both. Only the
+period of ``pclk`` (8.695 ns) and the timing views differ (Prowler-LSC
+specification, section Release 1.2: the 115 MHz grade).
+
 Clocks and resets
 -----------------
 
 =================  =====  ==============================================================
 Port               Dir    Description
 =================  =====  ==============================================================
-``pclk``           in     Pixel clock, 103 MHz (9.708 ns). Enters at the southwest corner.
+``pclk``           in     Pixel clock, 103 MHz (9.708 ns), or 115 MHz (8.695 ns) in
+                          release 1.2. Enters at the southwest corner.
 ``hclk``           in     AHB clock, 50 MHz, asynchronous to ``pclk``.
 ``prst_n``         in     Pixel-domain reset. Asserted asynchronously, released through a
                           synchronizer. Minimum low time 8 ``pclk`` and 4 ``hclk`` cycles.

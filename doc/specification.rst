@@ -6,8 +6,9 @@ takes 30-bit RGB video and a per-LED coefficient stream, resamples each source
 line onto the LED lattice, linearizes each color through a degamma table,
 applies a per-LED 3x3 color matrix, dithers the result to 10 bits and maps it
 through a pulse-width table to the 16-bit PWM counts that the driver serializer
-sends to the LEDs. It runs at 103 MHz on ``pclk`` and is configured over a
-32-bit AHB-Lite port on ``hclk``. Ports and registers are listed in the
+sends to the LEDs. It runs at 103 MHz on ``pclk`` (115 MHz in release 1.2,
+see Release 1.2: the 115 MHz grade) and is configured over a 32-bit AHB-Lite
+port on ``hclk``. Ports and registers are listed in the
 Prowler-LSC interface document. This document says what the block computes and
 when.
 
@@ -559,3 +560,141 @@ Clock slew, from release 1.1                   0.5 ns at every clock pin, about 
 The ``pclk`` insertion delay from the southwest corner to the furthest
 register (about 3 mm of trunk) is estimated at 2.2 to 2.8 ns against the
 3.0 ns limit, so the trunk is built and measured from the first layout.
+
+Release 1.2: the 115 MHz grade
+------------------------------
+
+Release 1.2 is a faster speed grade of the same block. ``pclk`` runs at
+115 MHz (8.695 ns) at the slow corner (1.08 V, 125 C) with 5 % OCV and 0.3 ns
+of setup uncertainty, and hold is met at the slow and the fast corner. This
+holds in every mode, scan capture at speed included. A 512-LED line then
+takes 4.59 us instead of 5.13 us, so a wall can refresh faster. Lines stay at
+most 512 LEDs long, because the coefficient banks and the error macro hold 512
+words.
+
+The function and the register map are those of release 1.1, and ``ID`` still
+reads 0x4C530002. ``H_TAPS`` stays 4. The die (2520 x 1575 um), the pins
+(Prowler-LSC integration notes, section Pin table), the power intent, the
+supply taps and the grid do not change. ``hclk`` stays at 50 MHz and scan
+shift at 25 MHz, and every port budget given in ns keeps its value. The clock
+tree keeps its limits of 3.0 ns insertion, 0.6 ns skew and 0.5 ns slew at
+every clock pin. A line still takes at most 528 cycles, the static drop is
+still limited to 0.8 % per level, and scan chains still hold at most 400 flops,
+with no new scan pin.
+
+Latencies at the ports are counted in cycles and stay as specified above: BIST
+read data 5 cycles after the sampling edge, the status-event latencies, and
+528 cycles per line. Where this document gives such a latency in ns, the
+figure is an upper bound at the grade too (a table access now waits at most
+4.6 us).
+
+=============================================  ==========================================
+Figure                                         Derivation
+=============================================  ==========================================
+Line time                                      528 x 8.695 ns = 4.59 us
+                                               (528 x 9.708 ns = 5.13 us)
+SRAM clock to data out, kit slow Liberty       7.01 to 7.55 ns for the 1024-word macros,
+                                               6.31 to 6.86 ns for the 512-word ones
+1024 x 32 read                                 7.25 ns at a sharp clock and light load,
+                                               7.55 ns at the table's largest slew and
+                                               load
+1024 x 32 read in the period                   1.05 x (7.25 to 7.55) + 0.3
+                                               = 7.91 to 8.23 ns
+SRAM read margin                               8.695 - (7.91 to 8.23) = 0.46 to 0.78 ns
+                                               for wire, setup and clock difference
+SRAM read margin at 120 MHz                    8.333 - (7.91 to 8.23) = 0.10 to 0.42 ns,
+                                               about a register's setup alone
+Ready outputs (clock to output, clamp, wire)   ``coef_ready`` 8.695 - 5.3 - 0.3 = 3.095 ns,
+                                               ``vid_ready`` 8.695 - 4.4 - 0.3 = 3.995 ns
+BIST, scan and test inputs outside shift       9.708 / 2 = 4.854 ns, as in release 1.1
+Every port in scan shift                       40 / 2 = 20 ns
+Asynchronous inputs and crossings              one grade period, 8.695 ns
+Cell area left                                 (53.5 - 53.14) % x 3.719 mm2 = about
+                                               13,400 um2, about 210 scan flops
+Free places in the partition's chains          12 x (400 - 343) = 684 flops
+Clock ratio, 115 over 103 MHz                  9.708 / 8.695 = 1.117
+Static drop expected                           0.242 % (VSS, release 1.1) x 1.117 = about
+                                               0.27 % against 0.8 %
+Workload power at 8.695 ns                     75.0 mW for the block, 56.2 mW of it
+                                               in the partition (67.2 and 50.4 mW at
+                                               9.708 ns, run signoff-8)
+Worst static drop at 8.695 ns                  0.283 % (top, VSS) against 0.8 %,
+                                               run signoff-8
+=============================================  ==========================================
+
+The SRAM read sets the ceiling of the grade. At 8.695 ns a read of the
+slowest macro leaves 0.46 to 0.78 ns for the wire to its data register, the
+register's setup and any clock difference between macro and register. At
+120 MHz the register's setup alone would use nearly all of what is left, so the
+grade stops at 115 MHz. The floorplan therefore places each read-data
+register beside its macro's output pins, and the tree clocks each macro no
+later than its data registers. Where a macro's clock arrives late, the layout
+sizes up the clock buffer that drives it and, if that is not enough, moves
+the buffer one level up the tree. In release 1.1's layout timed at 8.695 ns
+(run trial-g115-1), the launch clock of each macro's worst read arrived 0.15
+to 0.32 ns after the capture clock of its data register, derates included.
+At one derate the six tables were clocked 0.08 to 0.12 ns later than their
+earliest data register, and line buffer 0 had three max-capacitance buffers
+on its read path.
+
+Two more layout rules keep the grade a drop-in. The top's signal pins are
+placed at the centres and layers of the released pin table rather than anew
+from the grade's placement, and a clock net whose driver lies more than
+1.6 mm from one of its sinks gets a repeater halfway, since the ``hclk`` root
+net (1.8 mm) routed to 0.56 ns of slew without one.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+launch latency of a ready output is not spent from its 3.095 or 3.995 ns.
+Video and coefficient ports keep 4.4 and 5.3 ns in and out, the AHB port 10 ns
+in and 9 ns out, and the serializer 3.9 ns. BIST, scan and test inputs keep
+release 1.1's 4.854 ns in func, standby and capture, so the test controller's
+budget does not shrink, and in shift every port has half of the 40 ns period
+as before. ``prst_n``, ``pwr_iso_en``, ``pwr_sw_rst_n`` and ``pwr_sw_idle`` are
+bounded by one grade period, as is every crossing between ``pclk`` and
+``hclk``.
+
+The partition's own budgets, outside the partition, follow the top's. Those
+behind a top port budget in ns keep release 1.1's values in ns, and those
+behind a top register keep their share of the grade's period.
+
+==========================  ===========  ====================================
+``lsc_sw`` ports            Budget (ns)  Basis
+==========================  ===========  ====================================
+Video inputs                4.854        50 % of 9.708 ns, as in release 1.1
+Coefficient inputs          5.825        60 % of 9.708 ns
+Ready outputs               6.310        65 % of 9.708 ns
+Scan inputs                 5.339        55 % of 9.708 ns
+BIST inputs                 4.854        50 % of 9.708 ns
+BIST outputs                5.825        60 % of 9.708 ns
+Inputs from top registers   4.348        50 % of 8.695 ns
+Other outputs               5.217        60 % of 8.695 ns
+==========================  ===========  ====================================
+
+The grade must keep the utilization at 53 % +- 0.5 of the same core, where
+release 1.1 fills 53.14 %. Where a register stage is needed it is cut where
+the path is narrowest (after an adder tree, not at the partial products), and
+cells off the critical paths are downsized to pay for repairs. The 684 free
+places in the partition's 12 chains take new partition flops without a new
+chain or scan pin.
+
+The bench takes its period from the design files, which give 8.695 ns for the
+grade, so the workload activity, its power and the static drop are those of
+115 MHz. Release 1.1's worst drop was 0.242 %, under a third of the limit, so
+the rise of about 12 % leaves a wide margin.
+
+RTL of the grade
+~~~~~~~~~~~~~~~~
+
+The RTL of release 1.2 is release 1.1's, with only the changes that a path
+report calls for. Each such change must keep the latencies at the ports, so a
+stage it adds stays inside the partition, a lookup keeps its 4 edges, and the
+dither's along-line error still closes in one cycle.
+
+No path report has called for a change, so the grade's RTL is release 1.1's
+unchanged. Release 1.1's layout timed at 8.695 ns failed 18 ends (run
+trial-g115-1): the SRAM reads of a line buffer and a degamma table, and three
+logic classes (the resampler and calibration products and the dither's loop),
+each short by at most 0.172 ns. Implemented again at the grade's period, with
+each read-data register beside its macro and each macro clocked ahead of its
+registers, the partition placed with +0.369 ns before the tree (run
+g115-layout-1), within 5 % of the period, and every class met once routed.
