@@ -20,3 +20,10 @@ signoff-7,2026-12-26,b68425b,flat func slow release 1.1 (sign-off parasitics),0.
 signoff-7,2026-12-26,b68425b,flat func fast release 1.1 (sign-off parasitics),2.952,0.000,0.043,,,,
 release-2,2026-12-26,f409663,lsc_top_eco signoff run --release on the signoff-7 build (PASS),0.954,0.000,0.077,0,0,2900311,5564
 trial-g115-1,2026-12-26,ff74bc4,flat func slow release 1.1 at 8.695 ns (signoff-7 parasitics; 18 failing ends),-0.172,,0.043,,,,
+signoff-8,2026-12-26,36c7e90,lsc_sw sign-off (PASS; release 1.0 rebuilt),0.875,0.000,0.061,0,0,1390817,31642
+signoff-8,2026-12-26,36c7e90,lsc_top sign-off (PASS; release 1.0 rebuilt),0.954,0.000,0.078,0,0,2899428,5521
+signoff-8,2026-12-26,36c7e90,lsc_top_eco sign-off (PASS; release 1.1 ECO rebuilt),0.954,0.000,0.077,0,0,2900311,5564
+signoff-8,2026-12-26,36c7e90,lsc_sw_g115 sign-off (PASS; release 1.2 at 8.695 ns),0.341,0.000,0.076,0,0,1385426,31139
+signoff-8,2026-12-26,36c7e90,lsc_top_g115 sign-off (PASS; release 1.2 at 8.695 ns),0.450,0.000,0.061,0,0,2898791,5416
+signoff-8,2026-12-26,36c7e90,flat func slow release 1.2 (sign-off parasitics),0.280,0.000,0.197,,,,
+signoff-8,2026-12-26,36c7e90,flat func fast release 1.2 (sign-off parasitics),2.144,0.000,0.043,,,,
