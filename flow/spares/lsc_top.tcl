@@ -1,0 +1,37 @@
+# lsc_top spare grid
+
+# Boxes of the L: the east leg beside the partition, and the south strip below it with the table row
+lassign [lsearch -index 0 -inline [macro_boxes] u_sw] name partition_llx partition_lly partition_urx partition_ury
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+set table_llx $core_urx
+set table_urx $core_llx
+set table_ury $core_lly
+foreach box [macro_boxes] {
+    lassign $box name llx lly urx ury
+    if {[string match u_tables.* $name]} {
+        set table_llx [expr {min($table_llx, $llx)}]
+        set table_urx [expr {max($table_urx, $urx)}]
+        set table_ury [expr {max($table_ury, $ury)}]
+    }
+}
+
+# Two columns of eight sets in the east leg, and two sets at each end of the table row
+set spare_sets [grid_points $partition_urx $core_lly $core_urx $core_ury 2 8]
+lappend spare_sets {*}[grid_points $core_llx $core_lly $table_llx $partition_lly 1 2]
+lappend spare_sets {*}[grid_points $table_urx $core_lly $partition_urx $partition_lly 1 2]
+
+# Parts of sets in the channel between the tables and the partition, every 165 um where sites are free
+set channel_y [expr {($table_ury + $partition_lly) / 2}]
+set spare_parts {}
+set parts [expr {int(($table_urx - $table_llx) / 165.0)}]
+foreach point [grid_points $table_llx $table_ury $table_urx $partition_lly $parts 1] {
+    lappend spare_parts $point
+}
+
+# Search window around a point; a part stays within the channel's height
+set window_x 40
+set set_window_y 20
+set part_window_y [expr {($partition_lly - $table_ury) / 2 - 4}]
