@@ -13,6 +13,7 @@ BUILD_DIR ?= build
 # own, as in make GRADE=g115 BUILD_DIR=build/g115 gds views after make g115-sources. Without GRADE the rules
 # build release 1.0.
 GRADE ?=
+RELEASE ?= 1.0
 GRADE_SRC := build/g115_src
 ifeq ($(GRADE),g115)
 RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(sort $(wildcard rtl/lsc_*.sv)))
@@ -116,9 +117,11 @@ VIEW_STAGE ?= 3_place
 endif
 VIEW_STAGE ?= 6_final
 SW_VIEWS := $(SW_DIR)/lsc_sw.lef $(SW_DIR)/lsc_sw_slow.lib $(SW_DIR)/lsc_sw_typ.lib $(SW_DIR)/lsc_sw_fast.lib
+ifneq ($(RELEASE),1.3)
 $(SW_VIEWS) &: $(SW_DIR)/$(VIEW_STAGE).odb $(call stamp,abstract)
 	$(call step,lsc_sw,abstract VIEW_STAGE=$(VIEW_STAGE))
 $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/4_cts.odb: $(SW_VIEWS)
+endif
 
 # Pictures of the placed levels
 images: runs/lsc_sw_placed.png runs/lsc_top_placed.png
@@ -158,16 +161,19 @@ model:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Function checks of both levels: the lock, the design files, every bench run and the mutants; and of
-# release 1.1's top on the patched sources
+# Function checks of both levels: the lock, the design files, every bench run and the mutants; the same of
+# release 1.1's top on the patched sources, and of releases 1.2 and 1.3, which share the grade's sources and
+# bench, so their mutants run once, on release 1.3's configurations
 CI_THREADS ?= 4
 .PHONY: function
 function: eco-sources g115-sources
 	signoff run signoff/lsc_sw.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw -j $(CI_THREADS)
 	signoff run signoff/lsc_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top -j $(CI_THREADS)
 	signoff run signoff/lsc_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_eco -j $(CI_THREADS)
-	signoff run signoff/lsc_sw_g115.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_g115 -j $(CI_THREADS)
-	signoff run signoff/lsc_top_g115.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_g115 -j $(CI_THREADS)
+	signoff run signoff/lsc_sw_g115.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_sw_g115 -j $(CI_THREADS)
+	signoff run signoff/lsc_top_g115.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_g115 -j $(CI_THREADS)
+	signoff run signoff/lsc_sw_spares.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_spares -j $(CI_THREADS)
+	signoff run signoff/lsc_top_spares.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_spares -j $(CI_THREADS)
 
 # Continuous integration: the model and function checks, both levels through placement, their floorplan
 # check, the partition's proof and both levels' constraints, for release 1.0 and for the grade
@@ -195,13 +201,31 @@ ECO_LAYOUT_FILES := $(addprefix $(ECO_DIR)/lsc_top/,1_synth.v 5_route.odb 6_fina
 $(ECO_LAYOUT_FILES):
 	@[ -e $@ ] || { echo "make: $@ is missing, run make eco first"; exit 1; }
 
+# Release 1.3: spare sets added to release 1.2's routed layouts of both levels, in their own makefile
+# (flow/spares/spares.mk), which holds no rule for release 1.2's files. The layout goes to
+# $(BUILD_DIR)/spares, and the own checks of the spares are in flow/spares/checks.mk.
+SPARES_MAKE = $(MAKE) --no-print-directory -f flow/spares/spares.mk BUILD_DIR=$(BUILD_DIR)
+
+.PHONY: spares
+spares:
+	$(SPARES_MAKE) $@
+
+# In release 1.3's own checks (BUILD_DIR=.../spares) the layout files only have to exist, so that no rule
+# of the flow applies to them
+ifeq ($(RELEASE),1.3)
+SPARE_LAYOUT_FILES := $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,5_route.odb 6_final.odb 6_final.def \
+	6_final.v 6_final.spef 6_final.gds scan_chains.txt)) $(SW_VIEWS)
+$(SPARE_LAYOUT_FILES):
+	@[ -e $@ ] || { echo "make: $@ is missing, run make spares first"; exit 1; }
+endif
+-include flow/spares/checks.mk
+
 # Sign-off: both levels from a clean build to GDS, the sign-off command on each, then the project's own
 # checks across both levels and the simulations of the final netlists. Every part runs, and the target
 # fails at the end if one failed.
 
 # The top that the own checks, views and hand-off read: release 1.0's by default, the ECO's with
 # RELEASE=1.1
-RELEASE ?= 1.0
 ifeq ($(RELEASE),1.1)
 LAYOUT_ROOT := $(BUILD_DIR)/eco
 TOP_SIGNOFF_NAME := lsc_top_eco
@@ -218,6 +242,17 @@ LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
 TOP_SDC := lsc_top_g115
 RUNS_SUFFIX := _1.2
+SHIFT_VIEW_CORNERS := slow fast
+RELEASE_SOURCES := $(GRADE_SRC)
+CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
+	MACRO_CLOCKS=12
+NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
+else ifeq ($(RELEASE),1.3)
+# Release 1.3 runs in the spare build (BUILD_DIR=.../spares, GRADE=g115) with release 1.2's checks
+LAYOUT_ROOT := $(BUILD_DIR)
+TOP_SIGNOFF_NAME := lsc_top
+TOP_SDC := lsc_top_g115
+RUNS_SUFFIX := _1.3
 SHIFT_VIEW_CORNERS := slow fast
 RELEASE_SOURCES := $(GRADE_SRC)
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
@@ -254,15 +289,21 @@ FLAT_RUN := $(PNR_EXE) -threads 4 -no_init -no_splash -exit
 RELEASE_1_0_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v)) \
 	$(SW_VIEWS)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
 
 # Releases that a sign-off run covers, and whether its sign-off commands rewrite runs/signoff.csv (RECORD=1,
 # while working; a release run leaves it alone and writes only under the build folder)
-RELEASES ?= 1.0 1.1 1.2
+RELEASES ?= 1.0 1.1 1.2 1.3
 RECORD ?=
 SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record)
 G115_DIR := $(BUILD_DIR)/g115
 G115_MAKE = $(MAKE) --no-print-directory GRADE=g115 BUILD_DIR=$(G115_DIR) REPORT_DIR=$(REPORT_DIR)
+SPARE_BUILD := $(BUILD_DIR)/spares
+SPARES_CHECK_MAKE = $(MAKE) --no-print-directory GRADE=g115 RELEASE=1.3 BUILD_DIR=$(SPARE_BUILD) REPORT_DIR=$(REPORT_DIR)
+
+# Release 1.2's layout as signed off, which release 1.3's spare steps only read
+RELEASE_1_2_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(G115_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v \
+	scan_chains.txt)) $(addprefix $(G115_DIR)/lsc_sw/,lsc_sw.lef lsc_sw_slow.lib lsc_sw_typ.lib lsc_sw_fast.lib)
 
 signoff:
 	@[ -n "$(RUN)" ] || { echo "signoff: name the run, as in make signoff RUN=signoff-8"; exit 1; }
@@ -311,6 +352,24 @@ signoff-1.2:
 	signoff run signoff/lsc_top_g115.toml -D build=$(G115_DIR) -D signoff_out=$(G115_DIR)/signoff --out $(G115_DIR)/signoff/lsc_top \
 	  $(SIGNOFF_FLAGS) || status=1; \
 	$(G115_MAKE) RELEASE=1.2 HANDOFF_DIR=$(BUILD_DIR)/handoff/1.2 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
+	sha256sum $(RELEASE_1_2_FILES) > $(G115_DIR)/signoff/release_1.2.sha; \
+	exit $$status
+
+# Release 1.3: spare sets on release 1.2's routed layouts, both netlists proved equal to release 1.1's RTL, the
+# sign-off command on each level, release 1.2's own checks and the spare checks; release 1.2's layout must be
+# the same afterwards
+signoff-1.3:
+	@[ -s $(G115_DIR)/signoff/release_1.2.sha ] || { echo "signoff-1.3: release 1.2 has no sign-off in $(G115_DIR), run signoff-1.2 first"; exit 1; }
+	rm -rf $(SPARE_BUILD) $(BUILD_DIR)/handoff/1.3
+	$(SPARES_MAKE) spares
+	status=0; \
+	$(SPARES_CHECK_MAKE) final-equiv || status=1; \
+	signoff run signoff/lsc_sw_spares.toml -D build=$(SPARE_BUILD) -D start=$(G115_DIR) --out $(SPARE_BUILD)/signoff/lsc_sw \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lsc_top_spares.toml -D build=$(SPARE_BUILD) -D start=$(G115_DIR) -D signoff_out=$(SPARE_BUILD)/signoff \
+	  --out $(SPARE_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
+	$(SPARES_CHECK_MAKE) HANDOFF_DIR=$(BUILD_DIR)/handoff/1.3 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
+	sha256sum --quiet -c $(G115_DIR)/signoff/release_1.2.sha || { echo "signoff: release 1.2's layout changed after its sign-off FAIL"; status=1; }; \
 	exit $$status
 
 # Copy a sign-off run's reports into runs/, and release 1.1's pin table into doc/, as in make publish
@@ -322,7 +381,7 @@ publish:
 	  [ "$$(basename $$report)" = commit.txt ] || cp $$report runs/; \
 	done
 	if [ -f $(REPORT_DIR)/lsc_top_pins.rst ]; then cp $(REPORT_DIR)/lsc_top_pins.rst doc/; fi
-	if [ -f $(REPORT_DIR)/lsc_top_pins_1.2.rst ]; then cp $(REPORT_DIR)/lsc_top_pins_1.2.rst runs/; fi
+	for table in $(REPORT_DIR)/lsc_top_pins_1.*.rst; do [ ! -f $$table ] || cp $$table runs/; done
 	echo "publish: reports of run $(RUN) at $$(cat $(REPORT_DIR)/commit.txt) copied"
 
 # Both netlists of the grade's final layout against its RTL, the partition and the SRAMs at their pins
@@ -345,7 +404,8 @@ release-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
-	$(if $(filter 1.1 1.2,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
+	$(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
+	$(if $(filter 1.3,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-checks || status=1;) \
 	exit $$status
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
@@ -443,7 +503,9 @@ handoff: $(TOP_LAYOUT)/6_final.gds $(SW_VIEWS) $(TOP_VIEWS)
 	for name in scan iso; do \
 	  { grep -E '^(SCAN|ISO) (PASS|FAIL)$$' $(HANDOFF_DIR)/sim/$$name.log || true; } | tail -n 1 > $(HANDOFF_DIR)/sim/$$name.verdict; \
 	done
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(if $(SHIFT_VIEW_CORNERS),--shift-views)
+	$(if $(filter 1.3,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-report && cp $(SPARE_REPORT) $(HANDOFF_DIR)/spares.txt)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(if $(SHIFT_VIEW_CORNERS),--shift-views) \
+	  $(if $(filter 1.3,$(RELEASE)),--spare-report)
 
 clean:
 	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR)
@@ -484,12 +546,12 @@ liberty-revision: $(TOP_SIGNOFF)/report.json scripts/liberty_revision.tcl
 # Pin table of the hand-off LEF for the integration notes, which make publish copies into doc/. From
 # release 1.0 on the pins are fixed, so the table of release 1.1 also holds every pin to release 1.0's LEF,
 # and release 1.2's table must equal the released one (doc/lsc_top_pins.rst) line for line.
-PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2,$(RELEASE)),_1.2).rst
+PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2 1.3,$(RELEASE)),_$(RELEASE)).rst
 .PHONY: pin-table
 pin-table: $(TOP_LAYOUT)/lsc_top.lef scripts/pin_table.py
 	mkdir -p $(REPORT_DIR)
 	python3 scripts/pin_table.py $(TOP_LAYOUT)/lsc_top.lef $(PIN_TABLE) $(HANDOFF_RUN) $(if $(filter 1.1,$(RELEASE)),$(TOP_DIR)/lsc_top.lef) \
-	  $(if $(filter 1.2,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)
+	  $(if $(filter 1.2 1.3,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)
 
 # Each hand-off SDC read alone into the same kind of session, in every mode at both corners. Its worst setup
 # and hold must lie within 2% of the shortest period of the sign-off's figures. A second reading with

@@ -14,16 +14,25 @@ proc pass {text} {
     puts "ok   $text"
 }
 
-# Read the placed level
+# Read the placed level, or the layout that DEF_FILE names
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-read_def $build/$level/3_place.def
+set def_file $build/$level/3_place.def
+if {[info exists ::env(DEF_FILE)] && $::env(DEF_FILE) ne ""} {
+    set def_file $::env(DEF_FILE)
+}
+if {![file readable $def_file]} {
+    puts "FAIL $def_file can't be read"
+    puts "check_floorplan: $level FAILED, 1 findings"
+    exit 1
+}
+read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts "check_floorplan: $level"
+puts "check_floorplan: $level, $def_file"
 
 # Macros: R0 or MX only
 set macros {}
@@ -61,7 +70,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] ne "CORE_SPACER"} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
     foreach keepout $keepouts {
         lassign $keepout x1 y1 x2 y2 name
         if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
@@ -348,14 +359,80 @@ foreach bterm [$block getBTerms] {
         pass $text
     }
 }
-set unchained 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-        incr unchained
+
+# Clock pin on a net that a tie-low cell drives
+proc clock_tied_low {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach pin [[$iterm getNet] getITerms] {
+        if {[[$pin getMTerm] getName] eq "L_LO" && [string match sg13g2_tielo* [[[$pin getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Probe: one spare flop clocked by the chained flop nearest to it, which the count below must catch
+if {[info exists ::env(SPARE_CLOCK_PROBE)] && $::env(SPARE_CLOCK_PROBE) eq "1"} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]] &&
+            ![dict exists $chained [$inst getName]] && [clock_tied_low $inst]} {
+            lappend candidates [$inst getName]
+        }
+    }
+    if {![llength $candidates]} {
+        fail "probe: no unused spare flop with its clock tied low"
+    } else {
+        set probe_spare [$block findInst [lindex [lsort $candidates] 0]]
+        lassign [$probe_spare getLocation] spare_x spare_y
+        set nearest ""
+        set nearest_distance 1e18
+        foreach name [dict keys $chained] {
+            set flop [$block findInst $name]
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $flop
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "probe: no chained flop to take a clock from"
+        }
+        set clock_net [[$nearest findITerm CLK] getNet]
+        set clock_pin [$probe_spare findITerm CLK]
+        set tie_net [[$clock_pin getNet] getName]
+        $clock_pin disconnect
+        $clock_pin connect $clock_net
+        puts [format "probe: %s CLK moved from %s to %s, the clock of %s %.1f um away" [$probe_spare getName] $tie_net \
+            [$clock_net getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
     }
 }
-if {$chains == 0 || $unchained} {
-    fail "$chains chains, $unchained scan flops on none"
+
+# Scan flops off the chains: unused spares, named spare_* with the clock tied low, stand apart
+set spares 0
+set unchained {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $chained [$inst getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]] && [clock_tied_low $inst]} {
+        incr spares
+    } else {
+        lappend unchained [$inst getName]
+    }
+}
+set text "$chains chains with [dict size $chained] flops, $spares unused spare flops with the clock tied low, [llength $unchained] scan flops on none"
+if {$chains == 0 || [llength $unchained]} {
+    fail $text
+    foreach name [lrange [lsort $unchained] 0 4] {
+        puts "     off the chains: $name"
+    }
+} else {
+    pass $text
 }
 set plain 0
 foreach inst [$block getInsts] {

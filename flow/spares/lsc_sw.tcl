@@ -23,4 +23,3 @@ set spare_parts {}
 # Search window around a point
 set window_x 40
 set set_window_y 20
-set part_window_y 0

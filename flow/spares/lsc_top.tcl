@@ -23,15 +23,20 @@ set spare_sets [grid_points $partition_urx $core_lly $core_urx $core_ury 2 8]
 lappend spare_sets {*}[grid_points $core_llx $core_lly $table_llx $partition_lly 1 2]
 lappend spare_sets {*}[grid_points $table_urx $core_lly $partition_urx $partition_lly 1 2]
 
-# Parts of sets in the channel between the tables and the partition, every 165 um where sites are free
-set channel_y [expr {($table_ury + $partition_lly) / 2}]
+# Parts of sets where sites are free: every 165 um in the channel between the tables and the partition,
+# and every 330 um in the strip above the partition, each kept inside its band
 set spare_parts {}
+set channel_window [expr {($partition_lly - $table_ury) / 2 - 4}]
 set parts [expr {int(($table_urx - $table_llx) / 165.0)}]
 foreach point [grid_points $table_llx $table_ury $table_urx $partition_lly $parts 1] {
-    lappend spare_parts $point
+    lappend spare_parts [list {*}$point $channel_window]
+}
+set north_window [expr {($core_ury - $partition_ury) / 2 - 2}]
+set parts [expr {int(($partition_urx - $core_llx) / 330.0)}]
+foreach point [grid_points $core_llx $partition_ury $partition_urx $core_ury $parts 1] {
+    lappend spare_parts [list {*}$point $north_window]
 }
 
-# Search window around a point; a part stays within the channel's height
+# Search window around a point
 set window_x 40
 set set_window_y 20
-set part_window_y [expr {($partition_lly - $table_ury) / 2 - 4}]

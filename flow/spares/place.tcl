@@ -56,7 +56,8 @@ proc macro_boxes {} {
     return $boxes
 }
 
-# Grid of this level: ::spare_sets and ::spare_parts, each a list of {x y} in um, and the search window
+# Grid of this level: spare_sets, a list of {x y} in um, spare_parts, a list of {x y window_y} for bands
+# with few free sites, and the search window
 source flow/spares/$design.tcl
 
 # Free sites: the gaps between placed cells in every row segment
@@ -196,10 +197,12 @@ set placed_cells 0
 set index 0
 foreach kind {set part} points [list $spare_sets $spare_parts] {
     foreach point $points {
-        lassign $point x y
+        lassign $point x y window_y
         set prefix [format "spare_%02d" $index]
         set cells [expr {$kind eq "set" ? [set_cells $index] : [part_cells $index]}]
-        set window_y [expr {$kind eq "set" ? $set_window_y : $part_window_y}]
+        if {$kind eq "set"} {
+            set window_y $set_window_y
+        }
         set names {}
         foreach cell $cells {
             lassign $cell suffix master tie

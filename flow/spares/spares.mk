@@ -16,7 +16,8 @@ START_DIR := $(BUILD_DIR)/g115
 SPARES_DIR := $(BUILD_DIR)/spares
 LEVELS := lsc_sw lsc_top
 
-# Content stamps, as in the Makefile: a stage runs again when the hash of its inputs changes
+# Content stamps: a stage runs again when the hash of its inputs changes. The stamps are brought up to date
+# while this file is read, so that every rule sees each one's final date.
 STAMP_DIR := $(SPARES_DIR)/stamps
 stamp = $(STAMP_DIR)/$(1).sum
 STAMP_start_lsc_sw := $(START_DIR)/lsc_sw/6_final.odb $(START_DIR)/lsc_sw/scan_chains.txt
@@ -29,14 +30,16 @@ STAMP_fill := flow/spares/fill.tcl
 STAMP_finish := flow/finish.tcl flow/stage.mk
 STAMP_gds := flow/gds.py
 STAMP_abstract := flow/abstract.tcl
+STAMPS := start_lsc_sw start_lsc_top common place route fill finish gds abstract
+update_stamp = $(shell mkdir -p $(STAMP_DIR) && sha256sum $(STAMP_$(1)) > $(call stamp,$(1)).new 2>/dev/null \
+	&& { cmp -s $(call stamp,$(1)).new $(call stamp,$(1)) && rm $(call stamp,$(1)).new || mv $(call stamp,$(1)).new $(call stamp,$(1)); } \
+	|| { rm -f $(call stamp,$(1)) $(call stamp,$(1)).new; echo $(1); })
+MISSING_INPUTS := $(strip $(foreach name,$(STAMPS),$(call update_stamp,$(name))))
+ifneq ($(MISSING_INPUTS),)
+$(error spares: inputs of $(MISSING_INPUTS) are missing; release 1.2 must be built in $(START_DIR) first)
+endif
 
-.PHONY: FORCE spares
-$(STAMP_DIR)/%.sum: FORCE
-	@mkdir -p $(@D)
-	@for file in $(STAMP_$*); do [ -e $$file ] || { echo "spares: $$file is missing, build release 1.2 first"; exit 1; }; done
-	@sha256sum $(STAMP_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
+.PHONY: spares
 spares: $(SPARES_DIR)/lsc_top/6_final.gds $(SPARES_DIR)/lsc_sw/lsc_sw.lef \
 	$(foreach level,$(LEVELS),$(SPARES_DIR)/$(level)/scan_chains.txt)
 
