@@ -344,3 +344,84 @@ Three of the five changed the plan.
        ``vid_ready`` +0.267 ns at 8.695 ns on release 1.1's layout); the
        grade's sign-off port paths
      - closed
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, spare cells for metal-only changes, was reviewed in
+the same way, with the released scripts and bench, by working the spares
+through the own checks, the frozen checks and the first planned metal-only
+change. Spares with tied clocks, the tie nets against the fanout limit, fill,
+equivalence, the partition's LEF, the chain lengths and the error fix of
+release 1.3.1 were found sound. Five faults were shown, and each changed the
+plan. To keep them apart from the second review's rows of the same names,
+cite them as release 1.3 rows S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Spare scan flops on no chain. The chain-length record of the scan
+       shift simulation counts every scan flop in both netlists and fails
+       when the count exceeds the stitched flops, and the floorplan check
+       fails any scan flop off a chain.
+     - high
+     - Spares stay scan flops, so that a used spare can be stitched and the
+       block stays full scan. Both checks count unused spares apart (named
+       ``spare_*``, clock tied low) and still fail on any other scan flop off
+       a chain.
+     - the scan shift simulation's chain-length record and the floorplan
+       check on release 1.3, each seen to fail once on a spare with its
+       clock connected (run signoff-9)
+     - closed
+   * - S2
+     - A spare flop with its clock tied low and its reset inactive stays
+       unknown in the four-state isolation run, which fails on any unknown
+       top flop before isolation.
+     - high
+     - The spare flop's reset is tied low (asserted), so its output is a
+       known 0. A metal change that uses the flop reties it.
+     - isolation simulation with 32-line frames on release 1.3's final
+       netlists (run signoff-9)
+     - closed
+   * - S3
+     - A set within 160 um of every cell is not possible in the top. The
+       channel of clamps and lookup registers above the tables is full, so
+       its cells are up to about 700 um from the nearest top set, and 14
+       sets over about 0.75 mm2 of the L give a pitch of about 230 um.
+     - medium
+     - 20 top sets, two columns in the east leg and two at each end of the
+       table row, and parts of sets where sites are free in the channel and
+       above the partition. The spare report gives each cell's distance to
+       its nearest spare.
+     - the spare report (run signoff-9)
+     - closed
+   * - S4
+     - The set arithmetic was short. A set is 15 cells and 201.4 um2, not 14
+       cells and 190 um2, so 62 sets are 12,487 um2 and give 53.29 %.
+     - low
+     - Figures corrected to 68 sets, 1,020 cells and 13,695 um2 (0.37 % of
+       the core), plus the parts of sets (Prowler-LSC specification, section
+       Release 1.3: spare cells for metal-only changes).
+     - utilization script on release 1.3 (run signoff-9)
+     - closed
+   * - S5
+     - The ``ID`` change of release 1.3.1 ORs a bare decode of index 0 into
+       the read-data register's input, so a table read that completes while
+       the bus shows index 0 would return bit 0 set.
+     - low
+     - The decode carries the whole register-read condition (state, accept,
+       register region, no error, read, index 0). The mapping on release
+       1.3's final netlists uses an existing register-read decode net and
+       two spare cells.
+     - the mapping in the Prowler-LSC release 1.3.1 metal-only change
+       document, to be tested by release 1.3.1's bench (``ID`` read, table
+       reads at index 0)
+     - open

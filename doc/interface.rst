@@ -12,6 +12,10 @@ port behavior as release 1.1, and ``ID`` reads 0x4C530002 in both. Only the
 period of ``pclk`` (8.695 ns) and the timing views differ (Prowler-LSC
 specification, section Release 1.2: the 115 MHz grade).
 
+Release 1.3 has the ports, pins, register map and ``ID`` (0x4C530002) of
+release 1.2, and adds only spare cells that drive nothing (Prowler-LSC
+specification, section Release 1.3: spare cells for metal-only changes).
+
 Clocks and resets
 -----------------
 

@@ -698,3 +698,117 @@ each short by at most 0.172 ns. Implemented again at the grade's period, with
 each read-data register beside its macro and each macro clocked ahead of its
 registers, the partition placed with +0.369 ns before the tree (run
 g115-layout-1), within 5 % of the period, and every class met once routed.
+
+Release 1.3: spare cells for metal-only changes
+-----------------------------------------------
+
+Release 1.3 is release 1.2 with spare cells in the base layers, so that a later
+fix can be made by changing the metal and via masks alone. It keeps the
+grade's period of 8.695 ns and is a drop-in for release 1.2. The function, the register map,
+``ID`` (0x4C530002), the die, the pins, the UPF, the supply taps and the grid
+are release 1.2's, and every cell of release 1.2 keeps its place. The spares
+drive nothing, so the final netlists of both levels are proved equal to
+release 1.1's RTL.
+
+The spares are added by an ECO on release 1.2's routed layouts of both levels.
+Each set is placed in the free sites nearest a point of an even grid, with
+every existing cell held, and its tie nets are then routed incrementally before
+fill and an antenna check. The router may move wires of neighbouring nets, so
+timing, hold and the own checks are run again on the final layouts. The
+partition's LEF blocks every layer that the partition uses, so it stays release
+1.2's byte for byte. No scan pin or chain changes.
+
+A spare set holds 15 cells (201.4 um2). Its cells are named
+``spare_NN_<cell>``, where NN numbers the sets of a level, and its tie cells
+drive the nets ``spare_NN_hi`` and ``spare_NN_lo``.
+
+==========================  ==================================  ===========================
+Cells                       Master                              Inputs tied to
+==========================  ==================================  ===========================
+``inv_0``, ``inv_1``        ``sg13g2_inv_2``                    low
+``nand2_0``, ``nand2_1``    ``sg13g2_nand2_1``                  high
+``nor2_0``, ``nor2_1``      ``sg13g2_nor2_1``                   low
+``nand3`` (even NN)         ``sg13g2_nand3_1``                  high
+``nor3`` (odd NN)           ``sg13g2_nor3_1``                   low
+``a21oi``                   ``sg13g2_a21oi_1``                  high
+``o21ai``                   ``sg13g2_o21ai_1``                  low
+``mux2``                    ``sg13g2_mux2_1``                   low
+``xor2``                    ``sg13g2_xor2_1``                   low
+``buf``                     ``sg13g2_buf_4``                    low
+``flop``                    ``sg13g2_sdfrbp_1``                 low (CLK, D, SCD, SCE and
+                                                                RESET_B)
+``tielo``                   ``sg13g2_tielo``                    drives ``spare_NN_lo``
+``tiehi``                   ``sg13g2_tiehi``                    drives ``spare_NN_hi``
+==========================  ==================================  ===========================
+
+The inputs of NAND-type cells (``nand2``, ``nand3``, ``a21oi``) are tied high
+and all other inputs low. Every output is left open. The spare flop is the
+flow's scan flop, so that a fix which uses it can stitch it into the chain
+beside it and the block stays full scan. Its reset is tied low, that is held
+asserted, so its output is a known 0 in every simulation, the four-state
+isolation run included. A metal change that uses the flop reties its reset.
+Spare flops are on no chain and on no clock tree.
+
+Sets stand on an even grid over each level's standard-cell area, inside the
+level's own region and supply:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Level
+     - Spares
+     - Placement
+   * - ``lsc_sw``
+     - 48 sets, ``spare_00`` to ``spare_47``
+     - A 13 x 6 grid over the core at a pitch of 162 x 180 um. A grid point on
+       an SRAM or within 10 um of one has no set. Every partition cell has a
+       set within about 120 um.
+   * - ``lsc_top``
+     - 20 sets, ``spare_00`` to ``spare_19``
+     - Two columns of eight in the east leg (``spare_00`` to ``spare_15``),
+       and two at each end of the table row in the south strip, west
+       (``spare_16``, ``spare_17``) and east (``spare_18``, ``spare_19``).
+   * - ``lsc_top``
+     - 14 parts of sets, ``spare_20`` to ``spare_33``
+     - One for every full 165 um of the table row in the channel between the
+       tables and the partition (``spare_20`` to ``spare_27``, about 184 um
+       apart), and one for every full 330 um of the partition's width in the
+       strip above it (``spare_28`` to ``spare_33``, about 353 um apart),
+       each kept inside its band.
+
+The channel holds the clamps and the lookup and table registers and has few
+free sites, so it takes parts of sets only. A part holds ``tielo``, ``tiehi``,
+``nand2_0``, ``nor2_0``, ``inv_0``, ``a21oi``, ``o21ai``, ``mux2`` and
+``flop``, in that order, up to the first cell that finds no free site, and a
+part of fewer than three cells is left out. How far each cell of the top is
+from its nearest spare is given in the Prowler-LSC integration notes.
+
+=============================================  ==========================================
+Figure                                         Derivation
+=============================================  ==========================================
+Sets                                           48 + 20 = 68 sets, 68 x 15 = 1,020 cells,
+                                               68 x 201.4 = 13,695 um2
+Parts                                          at most 14 x 141.5 = 1,981 um2 (72.6 um2
+                                               for a part without its flop)
+Spares over the core                           13,695 + 1,981 = 15,676 um2 at most,
+                                               0.42 % of the 3.719 mm2 core
+Utilization                                    52.95 % (release 1.2) + 0.42 % = about
+                                               53.4 %, within 53 % +- 0.5
+=============================================  ==========================================
+
+The measured utilization and cell counts of the final layouts are given in the
+Prowler-LSC integration notes.
+
+The project's own scan checks count unused spares apart. The chain-length
+record of the scan shift simulation and the floorplan check's count of scan
+flops off the chains take a flop as an unused spare only when its name begins
+with ``spare_`` and its clock pin is on a net driven by a tie-low cell. Any
+other scan flop off a chain fails both checks. Each check is also run once
+with one spare flop's clock moved to a real clock, and must then fail on that
+flop alone.
+
+The first metal-only change planned on this base is release 1.3.1 (one
+``coef_err_event`` per coefficient word, and ``ID`` 0x4C530003). Its mapping
+onto release 1.3's final netlists is given in the Prowler-LSC release 1.3.1
+metal-only change document.
