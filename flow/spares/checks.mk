@@ -43,3 +43,10 @@ spare-report: scripts/spare_report.py
 	mkdir -p $(REPORT_DIR)
 	LEF_FILES="$(SPARES_LEFS)" python3 scripts/spare_report.py $(SPARE_REPORT) $(SPARES_DIR)/lsc_sw/6_final.def \
 	  $(SPARES_DIR)/lsc_top/6_final.def
+
+# Maps of both levels with the spare cells marked, for runs/
+.PHONY: spare-pictures
+spare-pictures: scripts/spare_picture.py scripts/spare_report.py
+	$(call spares_inputs,spare-pictures)
+	$(foreach level,lsc_sw lsc_top,LEF_FILES="$(SPARES_LEFS)" python3 scripts/spare_picture.py \
+	  $(SPARES_DIR)/$(level)/6_final.def runs/$(level)_spares.png;)
