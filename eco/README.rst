@@ -12,8 +12,10 @@ Patch             Contents
 ``rtl.patch``     The status-event handshake between ``pclk`` and ``hclk`` in ``lsc_top`` and ``lsc_ahb``,
                   the end-of-reset flag of the AHB side, and ``ID`` 0x4C530002. ``lsc_sw`` is not touched.
 ``bench.patch``   The bench's status bursts at eight ``hclk`` phases, the single-reset, standby and W1C cases,
-                  the two-error words of both streams, the port checks of ``pwr_sw_idle``, the table
-                  read-back order, and the model and cases that follow the specification's event rules.
+                  the two-error words of both streams, the table read-back order, a status event taken
+                  while ``scan_mode`` rises under the AHB reset, and the model and cases that follow the
+                  specification's event rules. The port checks of ``pwr_sw_idle`` are in the bench of
+                  every release.
 ================  ==========================================================================================
 
 The specification, interface and design review in ``doc/`` describe release 1.1 and say where release

@@ -1491,6 +1491,31 @@ module lsc_tb;
     end
   endtask
 
+  // Count the pclk edges from each rise of prst_n to the first line start after it
+  longint prst_rise_edge;
+  bit prst_line_due;
+  int prst_blank_checks;
+
+  always @(posedge prst_n) begin
+    prst_rise_edge = pcycle;
+    prst_line_due = 1;
+  end
+
+  // The synchronizer releases the reset on the second edge after prst_n rises, and the first blank line starts
+  // LINE_PERIOD cycles later. Lines that a live frame may start, or that a changed LINE_PERIOD may move, are not timed.
+  task automatic check_first_line(input logic [47:0] data);
+    longint edges;
+    prst_line_due = 0;
+    if (data == 48'h0 && monitor_done() && reg_shadow[7] == 32'h210) begin
+      edges = pcycle - prst_rise_edge;
+      prst_blank_checks++;
+      if (edges != 2 + 528) begin
+        fail($sformatf("first blank line after prst_n starts on pclk edge %0d after the rise, expected 2 + 528",
+                       edges));
+      end
+    end
+  endtask
+
   always @(posedge pclk) begin
     longint interval;
     if (monitor_on) begin
@@ -1499,6 +1524,9 @@ module lsc_tb;
         if (ser_line_start === 1'b1) begin
           if (trace_lines) begin
             note($sformatf("line start %012h ss %0d after %0d cycles", ser_data, ser_subframe_start, interval));
+          end
+          if (prst_line_due) begin
+            check_first_line(ser_data);
           end
           monitor_line_start(ser_data, ser_subframe_start, interval);
         end else begin
@@ -1522,6 +1550,11 @@ module lsc_tb;
 
   int sw_reset_edges;
   int iso_edges;
+  int quiet_edges;
+  logic [2:0] ready_history;
+  bit idle_fault_seen;
+  bit reset_set_watch;
+  bit reset_set_fault;
   bit check_idle_ready;
   longint idle_rise_pending;
   bit idle_rise_seen;
@@ -1547,6 +1580,30 @@ module lsc_tb;
       // The isolation passes two synchronizing edges and pwr_sw_idle is registered, so it is high from the fourth edge
       if (iso_edges > 3 && pwr_sw_idle !== 1'b1) begin
         fail("pwr_sw_idle low while isolated");
+      end
+
+      // No input takes words while the pixel side holds the reset set
+      if (reset_set_watch && (vid_ready !== 1'b0 || coef_ready !== 1'b0)) begin
+        if (!reset_set_fault) begin
+          fail($sformatf("vid_ready %0d, coef_ready %0d with IN_EN low since prst_n", vid_ready, coef_ready));
+        end
+        reset_set_fault = 1;
+      end
+
+      // Out of reset and isolation, a high ready output makes pwr_sw_idle low two edges later
+      ready_history = {ready_history[1:0], vid_ready === 1'b1 || coef_ready === 1'b1};
+      if (prst_n === 1'b1 && pwr_sw_rst_n === 1'b1 && pwr_iso_en === 1'b0) begin
+        quiet_edges++;
+      end else begin
+        quiet_edges = 0;
+      end
+      if (quiet_edges > 4 && ready_history[2] && pwr_sw_idle !== 1'b0) begin
+        if (!idle_fault_seen) begin
+          fail($sformatf("pwr_sw_idle %0d two edges after a ready output was high", pwr_sw_idle));
+        end
+        idle_fault_seen = 1;
+      end else begin
+        idle_fault_seen = 0;
       end
 
       // Idle may rise only with both ready outputs low and the pipeline empty
@@ -2546,6 +2603,40 @@ module lsc_tb;
     note("pwr_sw_rst_n alone with a table access first: passed");
   endtask
 
+  // Both resets, prst_n released first. prst_n returns the staging set to its reset values, with IN_EN low, and the
+  // AHB side in reset sends no set, then sends its own reset values. So neither input may take a word until IN_EN is
+  // written again, and the output stays blank, its first line LINE_PERIOD cycles after the release.
+  task automatic episode_both_resets();
+    logic [31:0] saved [0:7];
+    int checks_before;
+    saved = reg_shadow;
+    checks_before = prst_blank_checks;
+    wait_output_line(2, "both resets");
+    traffic_on = 0;
+    pclk_align();
+    assert_hresetn();
+    assert_prst(1'b1);
+    wait_prst_length();
+    prst_n = 1'b1;
+    reset_set_fault = 0;
+    reset_set_watch = 1;
+    pclk_wait(40);
+    hold_hresetn();
+
+    // Registers read their reset values in the first cycle after the release
+    ahb_check(REG_CTRL, 32'h0, "CTRL right after both resets");
+    wait_pclk_ready(1'b1);
+    wait_line_start();
+    if (prst_blank_checks == checks_before) begin
+      fail("the first line after both resets was not a blank line at the reset LINE_PERIOD");
+    end
+    reset_set_watch = 0;
+    restore_registers(saved);
+    start_traffic();
+    wait_frames(2, 20000, "frames after both resets");
+    note("both resets with prst_n released first: no word taken before IN_EN, first blank line timed: passed");
+  endtask
+
   // Assert pwr_sw_rst_n a given number of cycles into a live line
   task automatic episode_sw_reset_in_line(input int offset);
     wait_output_line(1, "pwr_sw_rst_n within a line");
@@ -2783,6 +2874,7 @@ module lsc_tb;
     episode_hresetn(1'b0);
     episode_hresetn(1'b1);
     episode_sw_reset();
+    episode_both_resets();
 
     // Partition reset at points spread over an output line
     for (int offset = 8; offset < 64 + zero; offset += 16) begin
@@ -2926,6 +3018,17 @@ module lsc_tb;
     longint iso_cycle;
     start_small_case();
     ctrl = reg_shadow[1];
+
+    // With IN_EN set the inputs wait for a frame, so the partition is not idle
+    pclk_wait(4);
+    if (vid_ready !== 1'b1 || coef_ready !== 1'b1 || pwr_sw_idle !== 1'b0) begin
+      fail($sformatf("inputs waiting for a frame: vid_ready %0d, coef_ready %0d, pwr_sw_idle %0d", vid_ready,
+                     coef_ready, pwr_sw_idle));
+    end
+    read_status(status);
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h shows SW_IDLE while the inputs wait for a frame", status));
+    end
 
     // Two frames, then IN_EN cleared after the complete frame
     push_small_frame(0);
@@ -3408,6 +3511,14 @@ module lsc_tb;
     blank_first_exact = 0;
     sw_reset_edges = 0;
     iso_edges = 0;
+    quiet_edges = 0;
+    ready_history = 3'b000;
+    idle_fault_seen = 0;
+    reset_set_watch = 0;
+    reset_set_fault = 0;
+    prst_rise_edge = 0;
+    prst_line_due = 0;
+    prst_blank_checks = 0;
     check_idle_ready = 0;
     idle_watch = 0;
     idle_watch_high = 0;
