@@ -17,3 +17,10 @@ layout = $(PNR_EXE) -threads $(NUM_CORES) -no_init -no_splash -exit $(1) 2>&1 | 
 
 # Equivalence of a placed netlist with the RTL: $(call equiv,TOP,NETLIST,WORK_DIR,LIB_FILES,CLOCKS)
 equiv = tools/equiv.sh $(1) $(2) $(3) "$(4)" "$(5)"
+
+# Equivalence proofs of the surviving mutants that no port can show, with the verdicts kept in
+# tools/mutant_proofs.log
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tools/mutant_proofs.py $(BUILD_DIR)/mutant_proofs rtl
+	cp $(BUILD_DIR)/mutant_proofs/summary.txt tools/mutant_proofs.log
