@@ -27,6 +27,20 @@ lsc_sw_g115,setup_slack_ns,0.340624
 lsc_sw_g115,synth_cells,25883
 lsc_sw_g115,timed_endpoints,31467
 lsc_sw_g115,wire_length_um,2.25873e+06
+lsc_sw_spares,bench_cycles,44403
+lsc_sw_spares,bench_line_cycles,524
+lsc_sw_spares,cell_area_um2,523690
+lsc_sw_spares,core_area_um2,1.78665e+06
+lsc_sw_spares,die_area_um2,2.31504e+06
+lsc_sw_spares,excepted_endpoints,0
+lsc_sw_spares,exceptions,6
+lsc_sw_spares,hold_slack_ns,0.075681
+lsc_sw_spares,period_ns,8.695
+lsc_sw_spares,power_mw,56.2125
+lsc_sw_spares,setup_slack_ns,0.340624
+lsc_sw_spares,synth_cells,25883
+lsc_sw_spares,timed_endpoints,31467
+lsc_sw_spares,wire_length_um,2.26369e+06
 lsc_top,bench_cycles,44393
 lsc_top,bench_line_cycles,524
 lsc_top,cell_area_um2,106356
@@ -72,3 +86,18 @@ lsc_top_g115,setup_slack_ns,0.463614
 lsc_top_g115,synth_cells,2658
 lsc_top_g115,timed_endpoints,13903
 lsc_top_g115,wire_length_um,1.04817e+06
+lsc_top_spares,bench_cycles,44403
+lsc_top_spares,bench_line_cycles,524
+lsc_top_spares,cell_area_um2,111511
+lsc_top_spares,core_area_um2,3.71879e+06
+lsc_top_spares,die_area_um2,3.969e+06
+lsc_top_spares,excepted_endpoints,2668
+lsc_top_spares,exceptions,15
+lsc_top_spares,hold_slack_ns,0.060963
+lsc_top_spares,max_delays_ns,8.695
+lsc_top_spares,period_ns,8.695
+lsc_top_spares,power_mw,75.0091
+lsc_top_spares,setup_slack_ns,0.449934
+lsc_top_spares,synth_cells,2658
+lsc_top_spares,timed_endpoints,13903
+lsc_top_spares,wire_length_um,1.03473e+06
