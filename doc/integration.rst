@@ -14,8 +14,9 @@ These notes describe release 1.1, which changes only the top's status
 handshake (Prowler-LSC specification, section Status events) and keeps
 release 1.0's partition, pins and outline. Figures come from the run named in
 each table; run signoff-7 built both releases.
-Release 1.2, the 115 MHz grade, is a drop-in for release 1.1, and its own
-section near the end gives what differs for it.
+Release 1.2, the 115 MHz grade, is a drop-in for release 1.1, and release
+1.3, which adds spare cells, is a drop-in for release 1.2. Their own sections
+near the end give what differs for each.
 
 Outline and pins
 ----------------
@@ -525,15 +526,13 @@ VDD_SW   0.203 %                        0.036 %                        signoff-8
 VSS      0.283 %                        0.030 %                        signoff-8
 =======  =============================  =============================  ================
 
-The power of the workload run at both periods, on the grade's layout at the
-typical corner (the 9.708 ns figures come from the same layout and workload
-with release 1.1's constraints):
+The power of the workload run at 8.695 ns, on the grade's layout at the
+typical corner:
 
 ===================  ===================  ===================  ===================  ================
 ``pclk`` period      ``lsc_sw`` (mW)      Top's own (mW)       Block (mW)           Run
 ===================  ===================  ===================  ===================  ================
 8.695 ns (115 MHz)   56.2                 18.8                 75.0                 signoff-8
-9.708 ns (103 MHz)   50.4                 16.9                 67.2                 signoff-8
 ===================  ===================  ===================  ===================  ================
 
 The grade keeps the outline and must stay at 53 % +- 0.5 utilization (cells
@@ -565,6 +564,90 @@ Corner   Setup, 0.1.3 (ns)  Setup, 0.1.4 (ns)  Hold, 0.1.3 (ns)  Hold, 0.1.4 (ns
 slow     +0.450             +0.432             +0.299            +0.285            signoff-8
 fast     +2.118             +2.101             +0.061            +0.043            signoff-8
 =======  =================  =================  ================  ================  ==========
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.2 with spare cells in the base layers of both
+levels, so that a later fix can be made in the metal and via masks alone
+(Prowler-LSC specification, section Release 1.3: spare cells for metal-only
+changes). It is a drop-in for release 1.2. The die, pins and pin table, power
+intent, taps, register map and ``ID`` (0x4C530002) are unchanged, every cell of
+release 1.2 keeps its place, and the timing is release 1.2's. Its hand-off
+folder, ``build/handoff/1.3/``, holds release 1.2's files and ``spares.txt``,
+the spare report with each set's place and cells.
+
+A spare set holds 15 cells, about 201 um2:
+
+==========================  =====  ====================================================
+Cell                        Count  Inputs tied to
+==========================  =====  ====================================================
+``sg13g2_inv_2``            2      ``spare_NN_lo``
+``sg13g2_nand2_1``          2      ``spare_NN_hi``
+``sg13g2_nor2_1``           2      ``spare_NN_lo``
+``sg13g2_nand3_1``          1      ``spare_NN_hi`` (even sets)
+``sg13g2_nor3_1``           1      ``spare_NN_lo`` (odd sets, in place of the NAND3)
+``sg13g2_a21oi_1``          1      ``spare_NN_hi``
+``sg13g2_o21ai_1``          1      ``spare_NN_lo``
+``sg13g2_mux2_1``           1      ``spare_NN_lo``
+``sg13g2_xor2_1``           1      ``spare_NN_lo``
+``sg13g2_buf_4``            1      ``spare_NN_lo``
+``sg13g2_sdfrbp_1``         1      ``spare_NN_lo`` on CLK, D, SCD, SCE and RESET_B
+``sg13g2_tielo``            1      drives ``spare_NN_lo``
+``sg13g2_tiehi``            1      drives ``spare_NN_hi``
+==========================  =====  ====================================================
+
+Instances are named ``spare_NN_`` and the cell's role (``spare_07_nand2_1``,
+``spare_07_flop``), and set NN has the tie nets ``spare_NN_lo`` and
+``spare_NN_hi``. Outputs are open. The spare flop is held in reset, so its
+output is a known 0 in every simulation, and it is on no clock tree and in no
+scan chain.
+
+==========================================  ===========  ==========  =====  ================
+Where                                       Level        Sets        Cells  Run
+==========================================  ===========  ==========  =====  ================
+13 x 6 grid over the core (162 x 180 um),   ``lsc_sw``   48          720    signoff-9
+none on an SRAM
+Two columns of eight in the east leg        ``lsc_top``  16          240    signoff-9
+Two at each end of the table row            ``lsc_top``  4           60     signoff-9
+Channel between the tables and the          ``lsc_top``  8 parts     69     signoff-9
+partition, every 183 um
+Strip above the partition, every 353 um     ``lsc_top``  6 parts     54     signoff-9
+==========================================  ===========  ==========  =====  ================
+
+A part of a set holds the ties, one NAND2, one NOR2, one inverter, the A21OI,
+the O21AI, the MUX2 and, where it fits, the flop (8 or 9 cells). The channel
+and the strip above the partition have few free sites, so only parts stand
+there. The spare cells raise the utilization from 52.95 % to 53.37 %
+(signoff-9).
+
+The reach of a level is the distance from a cell's center to the center of
+the nearest set. ``spares.txt`` gives it for every cell and lists the
+farthest.
+
+===================================  =========  ==================  ===============  ================
+Cells                                Count      Straight, max (um)  Straight, mean   Run
+===================================  =========  ==================  ===============  ================
+``lsc_sw``                           30,367     121.7               65.2             signoff-9
+``lsc_top``                          4,709      205.2               75.1             signoff-9
+``lsc_top`` channel                  1,851      101.2               47.1             signoff-9
+``lsc_top`` strip above partition    104        176.1               114.6            signoff-9
+===================================  =========  ==================  ===============  ================
+
+To use a spare in a metal-only change, you disconnect the inputs you need
+from the set's tie net and connect them to the signal nets, connect the
+output, and leave every unused input tied. A used spare flop takes the clock
+leaf of the flops beside it (a leaf drives at most eight flops, so pick one
+with room), gets the reset net of those flops on RESET_B, and is stitched into
+their chain: its SCD takes the Q of one chained flop on that leaf, the next
+flop's SCD takes its Q, and SCE joins ``scan_en``. The chain then grows by one
+(the longest holds 343 flops, against 400), and the change must update the
+stitch record that the scan simulation reads. An unused spare flop stays off
+the chains. The project's scan census and floorplan check count it apart, by
+its name and its tied clock, and fail on any other scan flop off a chain.
+
+The first change planned on this base, release 1.3.1, is mapped in the
+Prowler-LSC release 1.3.1 metal-only change document.
 
 Pin table
 ---------
