@@ -616,8 +616,7 @@ Clock ratio, 115 over 103 MHz                  9.708 / 8.695 = 1.117
 Static drop expected                           0.242 % (VSS, release 1.1) x 1.117 = about
                                                0.27 % against 0.8 %
 Workload power at 8.695 ns                     75.0 mW for the block, 56.2 mW of it
-                                               in the partition (67.2 and 50.4 mW at
-                                               9.708 ns, run signoff-8)
+                                               in the partition (run signoff-8)
 Worst static drop at 8.695 ns                  0.283 % (top, VSS) against 0.8 %,
                                                run signoff-8
 =============================================  ==========================================
