@@ -27,3 +27,18 @@ signoff-8,2026-12-26,36c7e90,lsc_sw_g115 sign-off (PASS; release 1.2 at 8.695 ns
 signoff-8,2026-12-26,36c7e90,lsc_top_g115 sign-off (PASS; release 1.2 at 8.695 ns),0.450,0.000,0.061,0,0,2898791,5416
 signoff-8,2026-12-26,36c7e90,flat func slow release 1.2 (sign-off parasitics),0.280,0.000,0.197,,,,
 signoff-8,2026-12-26,36c7e90,flat func fast release 1.2 (sign-off parasitics),2.144,0.000,0.043,,,,
+release-3,2026-12-26,3a9f81c,lsc_sw_g115 signoff run --release on the signoff-8 build (PASS),0.341,0.000,0.076,0,0,1385426,31139
+release-3,2026-12-26,3a9f81c,lsc_top_g115 signoff run --release on the signoff-8 build (PASS),0.450,0.000,0.061,0,0,2898791,5416
+spares-1,2026-12-26,453d286,lsc_sw spare ECO on signoff-8's release 1.2 (48 sets; 720 cells added; final stage slow wns and fast hold),0.335,0.000,0.081,0,0,1395093,31859
+spares-1,2026-12-26,453d286,lsc_top spare ECO on signoff-8's release 1.2 (20 sets and 14 parts; 423 cells added; final stage),0.452,0.000,0.087,0,0,2904593,5839
+record-13,2026-12-26,3fcc1b8,lsc_sw_spares signoff run --record on the spares-1 build (PASS),0.341,0.000,0.076,0,0,1395093,31859
+record-13,2026-12-26,3fcc1b8,lsc_top_spares signoff run --record on the spares-1 build (PASS),0.450,0.000,0.061,0,0,2904593,5839
+signoff-9,2026-12-26,feb52b8,lsc_sw sign-off (PASS; release 1.0 rebuilt),0.875,0.000,0.061,0,0,1390820,31642
+signoff-9,2026-12-26,feb52b8,lsc_top sign-off (PASS; release 1.0 rebuilt),0.954,0.000,0.078,0,0,2899439,5521
+signoff-9,2026-12-26,feb52b8,lsc_top_eco sign-off (PASS; release 1.1 ECO rebuilt),0.954,0.000,0.077,0,0,2900312,5564
+signoff-9,2026-12-26,feb52b8,lsc_sw_g115 sign-off (PASS; release 1.2 rebuilt),0.341,0.000,0.076,0,0,1385426,31139
+signoff-9,2026-12-26,feb52b8,lsc_top_g115 sign-off (PASS; release 1.2 rebuilt),0.450,0.000,0.061,0,0,2898791,5416
+signoff-9,2026-12-26,feb52b8,lsc_sw_spares sign-off (PASS; release 1.3 spares at 8.695 ns),0.341,0.000,0.076,0,0,1395093,31859
+signoff-9,2026-12-26,feb52b8,lsc_top_spares sign-off (PASS; release 1.3 spares at 8.695 ns),0.450,0.000,0.061,0,0,2904594,5839
+signoff-9,2026-12-26,feb52b8,flat func slow release 1.3 (sign-off parasitics),0.278,0.000,0.198,,,,
+signoff-9,2026-12-26,feb52b8,flat func fast release 1.3 (sign-off parasitics),2.141,0.000,0.043,,,,

@@ -93,6 +93,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # What the spare sets keep of release 1.2's routed partition
+# (its routed DEF, since the sign-off's reader takes no database of the router's newer schema)
 [frozen]
 start = "$start/lsc_sw/6_final.def"
 keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]

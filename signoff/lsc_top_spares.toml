@@ -114,6 +114,7 @@ from = ["u_tables.table_rdata"]
 reason = "table read data, held in pclk from the acknowledge on and taken in hclk only after the synchronized acknowledge"
 
 # What the spare sets keep of release 1.2's routed top
+# (its routed DEF, since the sign-off's reader takes no database of the router's newer schema)
 [frozen]
 start = "$start/lsc_top/6_final.def"
 keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
