@@ -348,14 +348,10 @@ Three of the five changed the plan.
 Release 1.3 review
 ------------------
 
-The plan of release 1.3, spare cells for metal-only changes, was reviewed in
-the same way, with the released scripts and bench, by working the spares
-through the own checks, the frozen checks and the first planned metal-only
-change. Spares with tied clocks, the tie nets against the fanout limit, fill,
-equivalence, the partition's LEF, the chain lengths and the error fix of
-release 1.3.1 were found sound. Five faults were shown, and each changed the
-plan. To keep them apart from the second review's rows of the same names,
-cite them as release 1.3 rows S1 to S5.
+Rows S1 to S5 are the findings on the plan of release 1.3, spare cells for
+metal-only changes, each with the change it made and the check or run that
+covers it. To keep them apart from the second review's rows of the same
+names, cite them as release 1.3 rows S1 to S5.
 
 .. list-table::
    :header-rows: 1

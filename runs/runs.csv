@@ -42,3 +42,5 @@ signoff-9,2026-12-26,feb52b8,lsc_sw_spares sign-off (PASS; release 1.3 spares at
 signoff-9,2026-12-26,feb52b8,lsc_top_spares sign-off (PASS; release 1.3 spares at 8.695 ns),0.450,0.000,0.061,0,0,2904594,5839
 signoff-9,2026-12-26,feb52b8,flat func slow release 1.3 (sign-off parasitics),0.278,0.000,0.198,,,,
 signoff-9,2026-12-26,feb52b8,flat func fast release 1.3 (sign-off parasitics),2.141,0.000,0.043,,,,
+release-4,2026-12-26,feb52b8,lsc_sw_spares signoff run --release on the signoff-9 build (PASS),0.341,0.000,0.076,0,0,1395093,31859
+release-4,2026-12-26,feb52b8,lsc_top_spares signoff run --release on the signoff-9 build (PASS),0.450,0.000,0.061,0,0,2904594,5839
