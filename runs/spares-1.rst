@@ -2,10 +2,10 @@ Spare ECO of release 1.3 (run spares-1)
 =======================================
 
 Run spares-1 is ``make spares`` on the build of run signoff-8, whose release 1.2 layouts were signed
-off at commit 36c7e90, with the scripts of commit e17d2fd (``flow/spares/``). It took 26 seconds for
-both levels on eight threads. The netlist simulations and own checks that follow were run on the same
-build from the working tree of that afternoon, as a trial of ``make signoff-1.3``; the figures of the
-release are those of run signoff-9, which rebuilt the same layouts from a clean tree.
+off at commit 36c7e90, run by ``make signoff-1.3`` at commit 453d286, whose ``flow/spares/`` scripts are
+those of commit e17d2fd. The spare steps took under half a minute for both levels on eight threads. The
+bench files of that working tree were not yet committed, so the sign-off figures of release 1.3 are
+those of run signoff-9, which rebuilt the same layouts (equal DEFs) from a clean tree.
 
 What was placed
 ---------------
