@@ -15,6 +15,9 @@ synthesize = mkdir -p $(2) && \
 # One layout stage: $(call layout,SCRIPT,LOG)
 layout = $(PNR_EXE) -threads $(NUM_CORES) -no_init -no_splash -exit $(1) 2>&1 | tee $(2)
 
+# Router commands of the metal-only change, which the layout scripts call by name
+export METAL_ECO_HOOKS := tools/metal_eco_route.tcl
+
 # Equivalence of a placed netlist with the RTL: $(call equiv,TOP,NETLIST,WORK_DIR,LIB_FILES,CLOCKS)
 equiv = tools/equiv.sh $(1) $(2) $(3) "$(4)" "$(5)"
 
