@@ -117,7 +117,7 @@ VIEW_STAGE ?= 3_place
 endif
 VIEW_STAGE ?= 6_final
 SW_VIEWS := $(SW_DIR)/lsc_sw.lef $(SW_DIR)/lsc_sw_slow.lib $(SW_DIR)/lsc_sw_typ.lib $(SW_DIR)/lsc_sw_fast.lib
-ifneq ($(RELEASE),1.3)
+ifeq ($(filter 1.3 1.3.1,$(RELEASE)),)
 $(SW_VIEWS) &: $(SW_DIR)/$(VIEW_STAGE).odb $(call stamp,abstract)
 	$(call step,lsc_sw,abstract VIEW_STAGE=$(VIEW_STAGE))
 $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/4_cts.odb: $(SW_VIEWS)
@@ -210,6 +210,20 @@ SPARES_MAKE = $(MAKE) --no-print-directory -f flow/spares/spares.mk BUILD_DIR=$(
 spares:
 	$(SPARES_MAKE) $@
 
+# Release 1.3.1: the metal-only change on release 1.3's routed layouts of both levels, in its own makefile
+# (flow/metal_eco/metal_eco.mk), which holds no rule for release 1.3's files. The patches in eco/metal_eco
+# apply to a copy of release 1.3's sources in build/metal_eco_src, and the layout goes to
+# $(BUILD_DIR)/metal_eco.
+METAL_ECO_MAKE = $(MAKE) --no-print-directory -f flow/metal_eco/metal_eco.mk BUILD_DIR=$(BUILD_DIR)
+
+.PHONY: metal-eco-sources metal-eco-bench-on-1.3 metal-eco
+metal-eco-sources: g115-sources
+	$(METAL_ECO_MAKE) $@
+metal-eco: metal-eco-sources
+	$(METAL_ECO_MAKE) $@
+metal-eco-bench-on-1.3: g115-sources
+	$(METAL_ECO_MAKE) $@
+
 # In release 1.3's own checks (BUILD_DIR=.../spares) the layout files only have to exist, so that no rule
 # of the flow applies to them
 ifeq ($(RELEASE),1.3)
@@ -217,6 +231,14 @@ SPARE_LAYOUT_FILES := $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(
 	6_final.v 6_final.spef 6_final.gds scan_chains.txt)) $(SW_VIEWS)
 $(SPARE_LAYOUT_FILES):
 	@[ -e $@ ] || { echo "make: $@ is missing, run make spares first"; exit 1; }
+endif
+
+# The same in release 1.3.1's own checks (BUILD_DIR=.../metal_eco)
+ifeq ($(RELEASE),1.3.1)
+METAL_ECO_LAYOUT_FILES := $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,5_route.odb 6_final.odb 6_final.def \
+	6_final.v 6_final.spef 6_final.gds scan_chains.txt)) $(SW_VIEWS)
+$(METAL_ECO_LAYOUT_FILES):
+	@[ -e $@ ] || { echo "make: $@ is missing, run make metal-eco first"; exit 1; }
 endif
 -include flow/spares/checks.mk
 
@@ -258,6 +280,18 @@ RELEASE_SOURCES := $(GRADE_SRC)
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
 	MACRO_CLOCKS=12
 NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
+else ifeq ($(RELEASE),1.3.1)
+# Release 1.3.1 runs in the metal change's build (BUILD_DIR=.../metal_eco, GRADE=g115) with release 1.3's checks, on its own
+# patched sources
+LAYOUT_ROOT := $(BUILD_DIR)
+TOP_SIGNOFF_NAME := lsc_top
+TOP_SDC := lsc_top_g115
+RUNS_SUFFIX := _1.3.1
+SHIFT_VIEW_CORNERS := slow fast
+RELEASE_SOURCES := build/metal_eco_src
+CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
+	MACRO_CLOCKS=12
+NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
 else
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
@@ -289,17 +323,25 @@ FLAT_RUN := $(PNR_EXE) -threads 4 -no_init -no_splash -exit
 RELEASE_1_0_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v)) \
 	$(SW_VIEWS)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
 
 # Releases that a sign-off run covers, and whether its sign-off commands rewrite runs/signoff.csv (RECORD=1,
 # while working; a release run leaves it alone and writes only under the build folder)
-RELEASES ?= 1.0 1.1 1.2 1.3
+RELEASES ?= 1.0 1.1 1.2 1.3 1.3.1
 RECORD ?=
 SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record)
 G115_DIR := $(BUILD_DIR)/g115
 G115_MAKE = $(MAKE) --no-print-directory GRADE=g115 BUILD_DIR=$(G115_DIR) REPORT_DIR=$(REPORT_DIR)
 SPARE_BUILD := $(BUILD_DIR)/spares
 SPARES_CHECK_MAKE = $(MAKE) --no-print-directory GRADE=g115 RELEASE=1.3 BUILD_DIR=$(SPARE_BUILD) REPORT_DIR=$(REPORT_DIR)
+METAL_ECO_BUILD := $(BUILD_DIR)/metal_eco
+METAL_ECO_RTL_FILES := $(patsubst rtl/%,build/metal_eco_src/rtl/%,$(sort $(wildcard rtl/lsc_*.sv)))
+METAL_ECO_CHECK_MAKE = $(MAKE) --no-print-directory GRADE=g115 RELEASE=1.3.1 BUILD_DIR=$(METAL_ECO_BUILD) REPORT_DIR=$(REPORT_DIR) \
+	RTL_FILES="$(METAL_ECO_RTL_FILES)"
+
+# Release 1.3's layout as signed off, which release 1.3.1's metal change only reads
+RELEASE_1_3_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(SPARE_BUILD)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v \
+	scan_chains.txt)) $(addprefix $(SPARE_BUILD)/lsc_sw/,lsc_sw.lef lsc_sw_slow.lib lsc_sw_typ.lib lsc_sw_fast.lib)
 
 # Release 1.2's layout as signed off, which release 1.3's spare steps only read
 RELEASE_1_2_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(G115_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v \
@@ -370,6 +412,24 @@ signoff-1.3:
 	  --out $(SPARE_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
 	$(SPARES_CHECK_MAKE) HANDOFF_DIR=$(BUILD_DIR)/handoff/1.3 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
 	sha256sum --quiet -c $(G115_DIR)/signoff/release_1.2.sha || { echo "signoff: release 1.2's layout changed after its sign-off FAIL"; status=1; }; \
+	sha256sum $(RELEASE_1_3_FILES) > $(SPARE_BUILD)/signoff/release_1.3.sha; \
+	exit $$status
+
+# Release 1.3.1: the metal-only change on release 1.3's routed layouts, both netlists proved equal to release
+# 1.3.1's RTL, the sign-off command on each level, release 1.3's own checks with the mask list and the spare
+# report of the change; release 1.3's layout must be the same afterwards
+signoff-1.3.1:
+	@[ -s $(SPARE_BUILD)/signoff/release_1.3.sha ] || { echo "signoff-1.3.1: release 1.3 has no sign-off in $(SPARE_BUILD), run signoff-1.3 first"; exit 1; }
+	rm -rf $(METAL_ECO_BUILD) $(BUILD_DIR)/handoff/1.3.1
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) metal-eco
+	status=0; \
+	$(METAL_ECO_CHECK_MAKE) final-equiv || status=1; \
+	signoff run signoff/lsc_sw_metal_eco.toml -D build=$(METAL_ECO_BUILD) -D start=$(SPARE_BUILD) --out $(METAL_ECO_BUILD)/signoff/lsc_sw \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lsc_top_metal_eco.toml -D build=$(METAL_ECO_BUILD) -D start=$(SPARE_BUILD) -D signoff_out=$(METAL_ECO_BUILD)/signoff \
+	  --out $(METAL_ECO_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
+	$(METAL_ECO_CHECK_MAKE) HANDOFF_DIR=$(BUILD_DIR)/handoff/1.3.1 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
+	sha256sum --quiet -c $(SPARE_BUILD)/signoff/release_1.3.sha || { echo "signoff: release 1.3's layout changed after its sign-off FAIL"; status=1; }; \
 	exit $$status
 
 # Copy a sign-off run's reports into runs/, and release 1.1's pin table into doc/, as in make publish
@@ -404,8 +464,9 @@ release-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
-	$(if $(filter 1.1 1.2 1.3,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
-	$(if $(filter 1.3,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-checks || status=1;) \
+	$(if $(filter 1.1 1.2 1.3 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
+	$(if $(filter 1.3 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-checks || status=1;) \
+	$(if $(filter 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) masks || status=1;) \
 	exit $$status
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
@@ -546,12 +607,12 @@ liberty-revision: $(TOP_SIGNOFF)/report.json scripts/liberty_revision.tcl
 # Pin table of the hand-off LEF for the integration notes, which make publish copies into doc/. From
 # release 1.0 on the pins are fixed, so the table of release 1.1 also holds every pin to release 1.0's LEF,
 # and release 1.2's table must equal the released one (doc/lsc_top_pins.rst) line for line.
-PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2 1.3,$(RELEASE)),_$(RELEASE)).rst
+PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2 1.3 1.3.1,$(RELEASE)),_$(RELEASE)).rst
 .PHONY: pin-table
 pin-table: $(TOP_LAYOUT)/lsc_top.lef scripts/pin_table.py
 	mkdir -p $(REPORT_DIR)
 	python3 scripts/pin_table.py $(TOP_LAYOUT)/lsc_top.lef $(PIN_TABLE) $(HANDOFF_RUN) $(if $(filter 1.1,$(RELEASE)),$(TOP_DIR)/lsc_top.lef) \
-	  $(if $(filter 1.2 1.3,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)
+	  $(if $(filter 1.2 1.3 1.3.1,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)
 
 # Each hand-off SDC read alone into the same kind of session, in every mode at both corners. Its worst setup
 # and hold must lie within 2% of the shortest period of the sign-off's figures. A second reading with
