@@ -187,6 +187,35 @@ PROOFS = [
         "scan_en": True,
         "expect": 1,
     },
+
+    # Release 1.3.1 changes lsc_coef_in, so the proofs on the whole partition are made again on its sources
+    # (make metal-eco-sources)
+    {
+        "name": "resample_bank_take_1.3.1",
+        "mutants": "lsc_sw_metal_eco 30",
+        "claim": "lsc_sw of release 1.3.1 with coef_bank_take never reset equals it as written, at all of its ports",
+        "rtl": "build/metal_eco_src/rtl",
+        "top": "lsc_sw",
+        "files": SW_FILES,
+        "macros": SW_MACROS,
+        "mutation": RESAMPLE_BANK_TAKE,
+        "reset": {"sw_rst_n": 0},
+        "scan_en": True,
+        "expect": 0,
+    },
+    {
+        "name": "dither_line_start_partition_1.3.1",
+        "mutants": "lsc_sw_metal_eco 4, at the partition's own ports (control)",
+        "claim": "lsc_sw of release 1.3.1 with the mutated dither differs from it as written at its pwm_line_start",
+        "rtl": "build/metal_eco_src/rtl",
+        "top": "lsc_sw",
+        "files": SW_FILES,
+        "macros": SW_MACROS,
+        "mutation": DITHER_LINE_START,
+        "reset": {"sw_rst_n": 0},
+        "scan_en": True,
+        "expect": 1,
+    },
 ]
 
 
@@ -316,9 +345,14 @@ def main():
     failed = 0
     for proof in PROOFS:
         print(f"mutant_proofs: {proof['name']}: {proof['claim']}", flush=True)
-        results = prove(proof, rtl, work)
+        sources = os.path.realpath(os.path.join(ROOT, proof["rtl"])) if "rtl" in proof else rtl
+        if not os.path.isdir(sources):
+            sys.exit(f"mutant_proofs: {proof['name']}: no sources in {sources}; run make metal-eco-sources first")
+        results = prove(proof, sources, work)
         summary.append(f"{proof['name']} ({proof['mutants']})")
         summary.append(f"  claim: {proof['claim']}")
+        if "rtl" in proof:
+            summary.append(f"  sources: {proof['rtl']}")
         for check in ("synthesis", "claim"):
             status, expect, seconds, text = results[check]
             mark = "as expected" if status == expect else "UNEXPECTED"
