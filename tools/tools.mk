@@ -24,6 +24,6 @@ equiv = tools/equiv.sh $(1) $(2) $(3) "$(4)" "$(5)"
 # Equivalence proofs of the surviving mutants that no port can show, with the verdicts kept in
 # tools/mutant_proofs.log
 .PHONY: mutant-proofs
-mutant-proofs:
+mutant-proofs: metal-eco-sources
 	python3 tools/mutant_proofs.py $(BUILD_DIR)/mutant_proofs rtl
 	cp $(BUILD_DIR)/mutant_proofs/summary.txt tools/mutant_proofs.log
