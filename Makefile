@@ -163,10 +163,11 @@ model:
 
 # Function checks of both levels: the lock, the design files, every bench run and the mutants; the same of
 # release 1.1's top on the patched sources, and of releases 1.2 and 1.3, which share the grade's sources and
-# bench, so their mutants run once, on release 1.3's configurations
+# bench, so their mutants run once, on release 1.3's configurations; and of release 1.3.1 on its own patched
+# sources
 CI_THREADS ?= 4
 .PHONY: function
-function: eco-sources g115-sources
+function: eco-sources g115-sources metal-eco-sources
 	signoff run signoff/lsc_sw.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw -j $(CI_THREADS)
 	signoff run signoff/lsc_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top -j $(CI_THREADS)
 	signoff run signoff/lsc_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_eco -j $(CI_THREADS)
@@ -174,6 +175,8 @@ function: eco-sources g115-sources
 	signoff run signoff/lsc_top_g115.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_g115 -j $(CI_THREADS)
 	signoff run signoff/lsc_sw_spares.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_spares -j $(CI_THREADS)
 	signoff run signoff/lsc_top_spares.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_spares -j $(CI_THREADS)
+	signoff run signoff/lsc_sw_metal_eco.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_metal_eco -j $(CI_THREADS)
+	signoff run signoff/lsc_top_metal_eco.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_metal_eco -j $(CI_THREADS)
 
 # Continuous integration: the model and function checks, both levels through placement, their floorplan
 # check, the partition's proof and both levels' constraints, for release 1.0 and for the grade
