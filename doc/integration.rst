@@ -15,8 +15,9 @@ handshake (Prowler-LSC specification, section Status events) and keeps
 release 1.0's partition, pins and outline. Figures come from the run named in
 each table; run signoff-7 built both releases.
 Release 1.2, the 115 MHz grade, is a drop-in for release 1.1, and release
-1.3, which adds spare cells, is a drop-in for release 1.2. Their own sections
-near the end give what differs for each.
+1.3, which adds spare cells, is a drop-in for release 1.2. Release 1.3.1, a
+metal-only change on release 1.3, is a drop-in for release 1.3. Their own
+sections near the end give what differs for each.
 
 Outline and pins
 ----------------
@@ -646,8 +647,59 @@ stitch record that the scan simulation reads. An unused spare flop stays off
 the chains. The project's scan census and floorplan check count it apart, by
 its name and its tied clock, and fail on any other scan flop off a chain.
 
-The first change planned on this base, release 1.3.1, is mapped in the
-Prowler-LSC release 1.3.1 metal-only change document.
+The first change on this base is release 1.3.1 (see Release 1.3.1).
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with two fixes made in the metal and via masks
+alone (Prowler-LSC specification, section Release 1.3.1: metal-only change on
+release 1.3). It is a drop-in for release 1.3, and you place it as you place
+release 1.3. The die, pins, pin order and pin table, power intent, taps,
+register map and clock tree are unchanged, and every cell keeps its master and
+its place. The partition's LEF is release 1.3's byte for byte.
+
+What changes for you:
+
+* ``ID`` reads 0x4C530003, where releases 1.1 to 1.3 read 0x4C530002.
+* A coefficient word raises one ``COEF_ERR`` event however many errors it
+  carries, so a clear after that event has set ``COEF_ERR`` leaves the bit
+  clear. Words with errors in consecutive cycles still raise one event each
+  (Prowler-LSC interface, section Register map).
+* The masks of Metal1, Via1, Metal2, Via2 and Metal3 change at both levels.
+  The base layers, Via3, Metal4 and every layer above them are release
+  1.3's. The mask list in the hand-off gives the layers and shape counts.
+* The timing views are made again from the changed layouts. Their pins and
+  arcs are release 1.3's.
+
+Only the nets of the fixes are routed again, 4 in the partition and 7 in the
+top, and every other net keeps release 1.3's wires. At the worst path, setup
+and hold at 8.695 ns are release 1.3's to the picosecond:
+
+===========================================  ================  ==========  =========
+Level                                        Modes, corner     Setup (ns)  Hold (ns)
+===========================================  ================  ==========  =========
+``lsc_sw``                                   all, worst        +0.341      +0.076
+``lsc_top`` with the partition view          all, worst        +0.450      +0.061
+===========================================  ================  ==========  =========
+
+The fixes use these spares:
+
+========================  ===========  ========================================================
+Spare                     Level        Use
+========================  ===========  ========================================================
+``spare_19_a21oi``        ``lsc_top``  ORs the decode of an ``ID`` read into the next value
+                                       of read-data bit 0, inverted (``eco_hrdata0_n``).
+``spare_19_inv_1``        ``lsc_top``  Drives the D pin of ``u_ahb.ahb_hrdata[0]``
+                                       (``eco_hrdata0``).
+``spare_41_lo``           ``lsc_sw``   Tie-low net that now also holds the D pins of
+                                       ``u_coef_in.error_pending[0]`` to ``[2]`` low.
+========================  ===========  ========================================================
+
+Every other spare is still free for a later change: the 48 sets of the
+partition and the 20 sets and 14 parts of the top. Set ``spare_19`` has lost
+its ``a21oi`` and one inverter (``inv_1``). No spare flop is used, so the scan
+chains are release 1.3's.
 
 Pin table
 ---------

@@ -16,6 +16,11 @@ Release 1.3 has the ports, pins, register map and ``ID`` (0x4C530002) of
 release 1.2, and adds only spare cells that drive nothing (Prowler-LSC
 specification, section Release 1.3: spare cells for metal-only changes).
 
+Release 1.3.1 has the ports, pins and register map of release 1.3. ``ID``
+reads 0x4C530003, and a coefficient word raises one ``coef_err_event``
+however many errors it carries (Prowler-LSC specification, section Release
+1.3.1: metal-only change on release 1.3).
+
 Clocks and resets
 -----------------
 
@@ -186,7 +191,9 @@ with an OKAY response.
 =========  ===============  ======  ==========  ==============================================
 Offset     Name             Access  Reset       Fields
 =========  ===============  ======  ==========  ==============================================
-0x0000     ``ID``           RO      0x4C530002   Block identifier (0x4C530001 in release 1.0).
+0x0000     ``ID``           RO      0x4C530003   Block identifier of release 1.3.1. Releases
+                                                  1.1 to 1.3 read 0x4C530002, and release 1.0
+                                                  reads 0x4C530001.
 0x0004     ``CTRL``         RW      0x0          0 ``IN_EN``, 1 ``OUT_EN``, 2 ``CAL_EN``, 3 ``DITHER_EN``.
 0x0008     ``STATUS``       mixed   0x0          0 ``SRC_ERR`` (W1C), 1 ``COEF_ERR`` (W1C),
                                                   2 ``SW_IDLE`` (RO), 3 ``PCLK_READY`` (RO).
@@ -206,9 +213,12 @@ Writing 1 to a W1C bit clears it. A status event and a clearing write in
 the same ``hclk`` cycle leave the bit set. ``SRC_ERR`` and ``COEF_ERR`` are
 set by every burst of errors, however close its words are, within the
 latency that the specification gives under Status events. A video word with
-two errors raises one event. A coefficient word with two errors raises two,
-one cycle apart, so ``COEF_ERR`` can be set again by that word after a clear
-that lands within the latency.
+two errors raises one event. From release 1.3.1 a coefficient word also
+raises one event however many errors it carries, and a clear after that event
+has set ``COEF_ERR`` leaves the bit clear. Words with errors in consecutive
+cycles raise one event each. In releases before 1.3.1 a coefficient word with
+two errors raises two events one cycle apart, and ``COEF_ERR`` can then be set
+again by that word after a clear that lands within the latency.
 
 ``SW_IDLE`` reads the value of ``pwr_sw_idle``, and ``PCLK_READY`` is high
 when the pixel side is out of reset. Both pass a two-flop synchronizer, so they
@@ -339,7 +349,9 @@ Port                                   Dir   Width  Description
 ``pwm_addr_r``, ``_g``, ``_b``         out   10     PWM table addresses (dithered colors).
 ``pwm_line_start``                     out   1      With the first pixel of each output line.
 ``pwm_frame_start``                    out   1      With the first pixel of line 0 of each frame.
-``src_err_event``, ``coef_err_event``  out   1      One-cycle pulse on each error.
+``src_err_event``, ``coef_err_event``  out   1      One-cycle pulse for each word with an error.
+                                                    Before release 1.3.1, ``coef_err_event``
+                                                    pulses once for each error.
 ``sw_idle``                            out   1      Partition idle (see ``pwr_sw_idle``).
 ``bist_*`` inputs                      in           The top's registered BIST port.
 ``bist_dout``                          out   64     Read data of the partition's macros.

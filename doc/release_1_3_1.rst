@@ -13,11 +13,12 @@ One ``coef_err_event`` per word (row E6)       ``lsc_sw``   none, a spare tie ne
 ``ID`` reads 0x4C530003                        ``lsc_top``  ``spare_19_a21oi``, ``spare_19_inv_1``
 =============================================  ===========  ==========================================
 
-Nothing of release 1.3.1 is built yet. This document is the mapping that its
-ECO will apply. Instance and net names are those of release 1.3's final
-netlists, and locations are cell origins in um in the level's own layout, taken
-from release 1.3's final placement. Distances are Manhattan distances between
-cell origins, with the straight distance in parentheses.
+Release 1.3.1 is built by an ECO that applies the mapping below to release
+1.3's routed layouts (see What was built). Instance and net names are those of
+release 1.3's final netlists, and locations are cell origins in um in the
+level's own layout, taken from release 1.3's final placement. Distances are
+Manhattan distances between cell origins, with the straight distance in
+parentheses.
 
 Coefficient word with two errors
 --------------------------------
@@ -151,8 +152,9 @@ Read-data register          (1938.72, 309.96)      81.0 um (73.8 um)
 
 The next sets, ``spare_18`` and the channel part ``spare_27``, are about
 250 um from the register. Every ``hclk`` path of release 1.3's layout has over
-4 ns of setup slack in func mode at the slow corner, and two gates with about 330 um of new wire add well
-under 1 ns.
+4 ns of setup slack in func mode at the slow corner, which leaves ample room for
+two gates and their wire. As built, the five nets of the new logic take about
+400 um of new wire in all, and the slack at the worst path is unchanged.
 
 Check against the RTL
 ~~~~~~~~~~~~~~~~~~~~~
@@ -233,29 +235,96 @@ The mapping rests on these points:
 - ``spare_19_a21oi`` and ``spare_19_inv_1`` are unused in release 1.3 and the
   metal change frees their tie pins.
 
+What was built
+--------------
+
+The ECO applied the mapping above to release 1.3's routed layouts of both
+levels. No cell was added, removed, resized or moved, and the fill, the clock
+tree, the ports, the pins and their order and the outline are release 1.3's.
+Only the nets of the mapping were routed again:
+
+===========  ====  ===================================================================
+Level        Nets  Nets routed again
+===========  ====  ===================================================================
+``lsc_sw``   4     ``spare_41_lo``, ``_20786_``, ``_20789_``, ``_20791_``
+``lsc_top``  7     ``_0434_``, ``_0565_``, ``_0594_``, ``eco_hrdata0_n``, ``eco_hrdata0``,
+                   ``spare_19_hi``, ``spare_19_lo``
+===========  ====  ===================================================================
+
+``spare_41_lo`` is routed anew to its 27 pins (the tie cell and 26 loads), with
+199 um of Metal2 and Metal3 wire against 76 um in release 1.3. The three old D
+nets keep only their drivers and have lost their wires. In the top, the five
+nets of the new logic take about 400 um of new wire in all, and the tie nets of
+``spare_19`` lose the pins that the change frees.
+
+Every changed net is routed on Metal2 and Metal3 with Via1 and Via2, and uses
+Metal1 only at pin access. Every other net keeps its release 1.3 wires, and the
+nets section of each level's DEF differs from release 1.3's only in the nets
+above. Metal4, Via3 and every layer above them are unchanged at both levels.
+The masks that change are therefore Metal1, Via1, Metal2, Via2 and Metal3 at
+both levels, and the mask list in the hand-off gives the layers and shape
+counts. The partition's LEF is release 1.3's byte for byte.
+
+Both final netlists are proved equivalent to release 1.3.1's RTL. Release 1.3's
+final netlists are not equivalent to it and differ at ``coef_err_event`` and
+``ahb_hrdata[0]``. Setup and hold at the worst path of each level, in the
+sign-off's checks at 8.695 ns, are release 1.3's to the picosecond:
+
+===========  =================  ==========  =========
+Level        Modes, corner      Setup (ns)  Hold (ns)
+===========  =================  ==========  =========
+``lsc_sw``   all, worst         +0.341      +0.076
+``lsc_top``  all, worst         +0.450      +0.061
+===========  =================  ==========  =========
+
 Testing and sign-off
 --------------------
 
 The RTL of release 1.3.1 is release 1.1's with ``BLOCK_ID`` set to 0x4C530003
 in ``lsc_ahb_regs`` and the next value of ``error_pending`` set to 0 in
-``lsc_coef_in``, kept as a patch like release 1.1's. From release 1.3.1 the
-interface and the specification give one ``coef_err_event`` per coefficient
-word. Release 1.3.1's bench must test:
+``lsc_coef_in``. It is kept as a patch like release 1.1's, and a second patch
+holds the changes of the bench. From release 1.3.1 the interface and the
+specification give one ``coef_err_event`` per coefficient word. Release
+1.3.1's bench tests the following:
 
-- An ``ID`` read returns 0x4C530003, also in the first cycle after
-  ``ahb_hresetn`` rises and right after a register write.
-- Table reads at index 0: a read of a table entry whose bit 0 is 0 and whose
-  address has ``ahb_haddr[4:2]`` zero (0x4000, for example) completes while an
-  ``ID`` read of 0x0000 waits in its address phase. The table read must return
-  the entry and the ``ID`` read 0x4C530003. A byte read of 0x0000 still ends
-  with ERROR, and a write to 0x0000 is still ignored.
-- A coefficient word with two errors (a frame start on the word at which a long
-  line is cut, for example) raises exactly one ``coef_err_event``, and a
-  ``COEF_ERR`` clear right after that event leaves the bit clear. Two
-  consecutive words with one error each raise two events. The bench cases that
-  expect two events for one word change to one.
+- An ``ID`` read returns 0x4C530003 before ``ahb_hresetn`` rises and in the
+  first cycle after it, next to and right after register writes, and after
+  byte and halfword reads of ``ID``, which still end with ERROR. Writes to
+  ``ID`` are still ignored.
+- A table read at 0x4000 (``ahb_haddr[4:2]`` zero) of an entry whose bit 0 is
+  0 completes while an ``ID`` read of 0x0000 waits in its address phase. The
+  table read must return the entry and the ``ID`` read 0x4C530003.
+- Every pair of errors that one coefficient word can carry, alone and on
+  consecutive words. Each word must raise exactly one ``coef_err_event`` and
+  set ``COEF_ERR``, so a clear right after that event leaves the bit clear.
+  Two consecutive words with one error each must raise two events. The bench
+  case that cuts a long line with a frame start now expects one event.
 
-The ECO then reruns timing of both levels in every mode at both corners on the
-changed layouts, equivalence of both final netlists against the changed RTL, and
-the sign-off of both levels with every own check. The partition's LEF must stay
-as released, since it blocks every layer that the partition uses.
+A wrapper of the partition counts the ``coef_err_event`` pulses themselves,
+because ``STATUS`` joins the events that arrive while a toggle is in flight.
+The bench must fail on release 1.3 and pass on release 1.3.1. These runs of
+the simulator show that it does:
+
+==============  ============================  =================
+Test            Sources                       Result
+==============  ============================  =================
+``errors``      Release 1.3's RTL             Fails
+``errors``      Release 1.3.1's RTL           Passes
+``ahb``         Release 1.3's RTL             Fails
+``ahb``         Release 1.3.1's RTL           Passes
+``coef_pairs``  Release 1.3's RTL             Fails
+``coef_pairs``  Release 1.3.1's RTL           Passes
+``coef_pairs``  Release 1.3's final netlists  Fails
+``id``          Release 1.3's RTL             Fails
+``id``          Release 1.3.1's RTL           Passes
+``id``          Release 1.3's final netlists  Fails
+==============  ============================  =================
+
+On release 1.3 a coefficient word with two errors gives two pulses where one
+is expected, and ``ID`` reads 0x4C530002 where 0x4C530003 is expected.
+
+The sign-off of release 1.3.1 runs the bench on the RTL and the final
+netlists, timing of both levels in every mode at both corners on the changed
+layouts, equivalence of both final netlists against release 1.3.1's RTL, and
+every own check of both levels. The partition's LEF must stay as released,
+since it blocks every layer that the partition uses.

@@ -238,12 +238,17 @@ zero words (those LEDs show black). A coefficient line count runs from 0 at
 each ``coef_frame_start`` to ``DST_HEIGHT`` - 1. ``coef_frame_start`` on a line
 whose count is not 0, or its absence on a line whose count is 0, raises
 ``coef_err_event``, and the count restarts at the marker. Banks are still
-paired with output lines in arrival order. Unlike the video input, the
-coefficient input raises ``coef_err_event`` once for each error, so a word
-with two errors (a frame start on the word at which a long line is cut, for
-example) raises two events one cycle apart. ``COEF_ERR`` shows both as one
-until software clears it; a clear that lands before the second event reaches
-``STATUS`` (see Status events) sees the bit set again.
+paired with output lines in arrival order.
+
+From release 1.3.1 the coefficient input raises ``coef_err_event`` once for
+each word that has an error, as the video input does. A word carries at most
+two errors (a frame start on the word at which a long line is cut, for
+example) and raises exactly one event. Words with errors in consecutive
+cycles still raise one event each. Releases before 1.3.1 raise
+``coef_err_event`` once for each error, so a word with two errors raises two
+events one cycle apart. ``COEF_ERR`` then shows both as one until software
+clears it, and a clear that lands before the second event reaches ``STATUS``
+(see Status events) sees the bit set again.
 
 Color matrix
 ------------
@@ -427,7 +432,8 @@ Reset alone                  Effect on the status path
 Release 1.0 toggled on every event and had no return path. Two events one
 ``pclk`` cycle apart made a toggle pulse of 9.708 ns, which ``hclk`` misses in
 about half of its phases, so ``STATUS`` could stay clear after two errors.
-Release 1.0 reads ``ID`` as 0x4C530001, and release 1.1 as 0x4C530002.
+Release 1.0 reads ``ID`` as 0x4C530001, releases 1.1 to 1.3 as 0x4C530002,
+and release 1.3.1 as 0x4C530003.
 
 Resets
 ------
@@ -807,7 +813,84 @@ other scan flop off a chain fails both checks. Each check is also run once
 with one spare flop's clock moved to a real clock, and must then fail on that
 flop alone.
 
-The first metal-only change planned on this base is release 1.3.1 (one
-``coef_err_event`` per coefficient word, and ``ID`` 0x4C530003). Its mapping
-onto release 1.3's final netlists is given in the Prowler-LSC release 1.3.1
-metal-only change document.
+The first metal-only change on this base is release 1.3.1 (see Release
+1.3.1: metal-only change on release 1.3).
+
+Release 1.3.1: metal-only change on release 1.3
+-----------------------------------------------
+
+Release 1.3.1 is release 1.3 with two fixes made in the metal and via masks
+alone. It keeps the grade's period of 8.695 ns and is a drop-in for release
+1.3. The die, the pins, the UPF, the supply taps, the grid and the register map
+are release 1.3's, and every cell keeps its master and its place. You can tell
+the releases apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Fix
+     - Level
+     - Review row
+     - Change
+   * - One ``coef_err_event`` per coefficient word
+     - ``lsc_sw``
+     - E6
+     - The D pins of ``u_coef_in.error_pending[0]`` to ``[2]`` move onto the
+       spare tie-low net ``spare_41_lo``.
+   * - ``ID`` reads 0x4C530003
+     - ``lsc_top``
+     - Release 1.3 row S5
+     - ``spare_19_a21oi`` and ``spare_19_inv_1`` drive the D pin of
+       ``u_ahb.ahb_hrdata[0]``.
+
+The counter that adds up the errors of a coefficient word (``error_pending``)
+keeps its logic in the base layers, but its flops now load 0, and it stays
+cleared after the partition reset. A word then raises exactly one
+``coef_err_event`` however many errors it carries. It carries at most two, one
+about its frame start (misplaced, missing or inside a line) and one about the
+line length (short or long). Words with errors in consecutive cycles still
+raise one event each (see Coefficient input).
+
+Bit 0 of the AHB read-data register now takes its old next value OR a decode
+of an accepted register read at index 0. The decode is the whole read
+condition of the register port (state IDLE, transfer accepted without error,
+register region, read, index 0), which the netlist already forms on two nets.
+``ID`` then reads 0x4C530003. A table read that completes while the bus shows
+index 0 still returns the table's data, because the decode is low outside
+state IDLE.
+
+The change is an ECO on release 1.3's routed layouts of both levels. No cell is
+added, removed, resized or moved, and the fill, the clock tree, the ports, the
+pins and their order and the outline stay as they are. Only the nets of the
+mapping are routed again, 4 in the partition and 7 in the top. They use Metal2
+and Metal3 with Via1 and Via2, and Metal1 only at pin access. Every other net
+keeps its wires. The masks of Metal1, Via1, Metal2, Via2 and Metal3 therefore
+change at both levels, while the base layers, Via3, Metal4 and every layer
+above them stay as released in release 1.3. The partition's LEF is release
+1.3's byte for byte. No scan pin or chain changes.
+
+The fixes use two spare cells of the top (``spare_19_a21oi`` and
+``spare_19_inv_1``) and the partition's tie net ``spare_41_lo``. The other
+spares stay free for later changes. These are the 48 sets of the partition and
+the 20 sets and 14 parts of the top, where set ``spare_19`` has lost its
+``a21oi`` and one inverter. No spare flop is used.
+
+Both final netlists are proved equivalent to release 1.3.1's RTL. That RTL is
+release 1.1's with ``BLOCK_ID`` set to 0x4C530003 in ``lsc_ahb_regs`` and the
+next value of ``error_pending`` set to 0 in ``lsc_coef_in``. Release 1.3's
+final netlists are not equivalent to it and differ at ``coef_err_event`` and
+``ahb_hrdata[0]``, which shows that the proof sees both fixes. At the worst
+path of each level, setup and hold at 8.695 ns are release 1.3's to the
+picosecond.
+
+===========  =================  ==========  =========
+Level        Modes, corner      Setup (ns)  Hold (ns)
+===========  =================  ==========  =========
+``lsc_sw``   all, worst         +0.341      +0.076
+``lsc_top``  all, worst         +0.450      +0.061
+===========  =================  ==========  =========
+
+The mapping onto release 1.3's final netlists, with every pin, net and
+distance, is given in the Prowler-LSC release 1.3.1 metal-only change
+document.
