@@ -236,8 +236,16 @@ $(SPARE_LAYOUT_FILES):
 	@[ -e $@ ] || { echo "make: $@ is missing, run make spares first"; exit 1; }
 endif
 
-# The same in release 1.3.1's own checks (BUILD_DIR=.../metal_eco)
+# The same in release 1.3.1's own checks (BUILD_DIR=.../metal_eco), which also run the checks of the change
+# (flow/metal_eco/checks.mk) against release 1.3's layouts in the spare build beside it: the mask list, the
+# spare report and the census of spares used
 ifeq ($(RELEASE),1.3.1)
+METAL_ECO_CHECKS := masks metal-eco-spare-report metal-eco-census
+.PHONY: $(METAL_ECO_CHECKS)
+$(METAL_ECO_CHECKS):
+	$(MAKE) --no-print-directory -f flow/metal_eco/metal_eco.mk BUILD_DIR=$(patsubst %/metal_eco,%,$(BUILD_DIR)) \
+	  METAL_ECO_DIR=$(BUILD_DIR) START_DIR=$(patsubst %/metal_eco,%/spares,$(BUILD_DIR)) REPORT_DIR=$(REPORT_DIR) \
+	  METAL_ECO_CHECK_DIR=$(BUILD_DIR)/checks $@
 METAL_ECO_LAYOUT_FILES := $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,5_route.odb 6_final.odb 6_final.def \
 	6_final.v 6_final.spef 6_final.gds scan_chains.txt)) $(SW_VIEWS)
 $(METAL_ECO_LAYOUT_FILES):
@@ -464,12 +472,12 @@ release-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(LAYOUT_ROOT) NETSIM_DIR=$(NETSIM_OUT) \
 	  NETSIM_TB=$(RELEASE_SOURCES)/tb NETSIM_CASES=$(RELEASE_SOURCES)/tests/cases $(NETSIM_PERIOD_SETTING) -k netsim || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) top-views-compare || status=1; \
+	$(if $(filter 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k $(METAL_ECO_CHECKS) || status=1;) \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
 	$(if $(filter 1.1 1.2 1.3 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
 	$(if $(filter 1.3 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-checks || status=1;) \
-	$(if $(filter 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) masks || status=1;) \
 	exit $$status
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
@@ -568,8 +576,10 @@ handoff: $(TOP_LAYOUT)/6_final.gds $(SW_VIEWS) $(TOP_VIEWS)
 	  { grep -E '^(SCAN|ISO) (PASS|FAIL)$$' $(HANDOFF_DIR)/sim/$$name.log || true; } | tail -n 1 > $(HANDOFF_DIR)/sim/$$name.verdict; \
 	done
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-report && cp $(SPARE_REPORT) $(HANDOFF_DIR)/spares.txt)
+	$(if $(filter 1.3.1,$(RELEASE)),cp $(REPORT_DIR)/spare_report_1.3.1.txt $(HANDOFF_DIR)/spares.txt && \
+	  cp $(REPORT_DIR)/masks_1.3.1.txt $(HANDOFF_DIR)/masks.txt)
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(if $(SHIFT_VIEW_CORNERS),--shift-views) \
-	  $(if $(filter 1.3,$(RELEASE)),--spare-report)
+	  $(if $(filter 1.3 1.3.1,$(RELEASE)),--spare-report) $(if $(filter 1.3.1,$(RELEASE)),--masks)
 
 clean:
 	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR)

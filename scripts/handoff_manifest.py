@@ -34,6 +34,7 @@ RULES = [
     (r"sim/(scan|iso|xreset)_(\w+)\.log", "simulation log, bad input (fails)", "lsc_top with lsc_sw", r"\1, \2",
      "review"),
     (r"spares\.txt", "spare cell report", "lsc_top and lsc_sw", "all", "metal-only changes"),
+    (r"masks\.txt", "mask list against the previous release", "lsc_top and lsc_sw", "all", "mask order"),
 ]
 
 
@@ -45,10 +46,12 @@ def classify(path):
     return "other", "", "", "not known"
 
 
-def expected_files(shift_views, spare_report):
+def expected_files(shift_views, spare_report, masks):
     files = ["lsc_top.gds", "lsc_top.upf"]
     if spare_report:
         files.append("spares.txt")
+    if masks:
+        files.append("masks.txt")
     if shift_views:
         files += [f"lsc_top_shift_{corner}.lib" for corner in ("slow", "fast")]
     for level in LEVELS:
@@ -97,6 +100,7 @@ parser.add_argument("run", help="run that made the files, such as signoff-4")
 parser.add_argument("commit", help="commit that the run was built from")
 parser.add_argument("--shift-views", action="store_true", help="the top's shift-mode views are part of the folder")
 parser.add_argument("--spare-report", action="store_true", help="the spare cell report is part of the folder")
+parser.add_argument("--masks", action="store_true", help="the mask list of a metal-only change is part of the folder")
 args = parser.parse_args()
 
 handoff_dir = args.handoff_dir
@@ -110,7 +114,7 @@ if not os.path.isdir(handoff_dir):
 
 # Check the expected files
 problems = []
-expected = expected_files(args.shift_views, args.spare_report)
+expected = expected_files(args.shift_views, args.spare_report, args.masks)
 print(f"handoff_manifest: checking {len(expected)} expected files in {handoff_dir}", flush=True)
 for name in expected:
     path = os.path.join(handoff_dir, name)

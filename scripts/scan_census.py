@@ -6,6 +6,8 @@ import sys
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp[a-z]*_\d+$")
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bodhBODH][\w]+|\d+)|(.)", re.S)
 SHOWN = 5
+SPARE_CELL = re.compile(r"spare_(\d+)_(\w+)$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N"}
 
 
 def unescape(token):
@@ -120,6 +122,26 @@ def census(level, netlist, chains):
     return len(stitched), len(spares), len(off_chain), failures
 
 
+def spare_use(level, netlist):
+    """Spare gates and flops with a pin on a net other than their own set's tie nets, or an output connected."""
+    gates = []
+    flops = []
+    for master, name, pins, written in instances(netlist):
+        match = SPARE_CELL.match(name)
+        if not match or match.group(2) in ("tielo", "tiehi"):
+            continue
+        own = {f"spare_{match.group(1)}_lo", f"spare_{match.group(1)}_hi"}
+        foreign = sorted((pin, net) for pin, net in pins.items()
+                         if net and (net not in own or pin in OUTPUT_PINS))
+        (flops if SCAN_FLOP.match(master) else gates).append((name, foreign))
+    for kind, cells in (("gates", gates), ("flops", flops)):
+        used = [(name, foreign) for name, foreign in cells if foreign]
+        print(f"scan_census: {level}: spare {kind}: {len(cells)}, {len(used)} used, {len(cells) - len(used)} unused")
+        for name, foreign in used:
+            print(f"scan_census: {level}: used spare: {name} ({', '.join(f'{pin} {net}' for pin, net in foreign)})")
+    return {f"{level}:{name}" for name, foreign in gates + flops if foreign}
+
+
 def spare_clock_probe(netlist, chains, copy):
     """Write a copy of the netlist with one unused spare flop clocked by the nearest stitched flop's clock."""
     cells = instances(netlist)
@@ -161,6 +183,10 @@ def spare_clock_probe(netlist, chains, copy):
 def main():
     parser = argparse.ArgumentParser(description="Sort scan flops into stitched, unused spares and off the chains")
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "NETLIST", "CHAINS"))
+    parser.add_argument("--spare-use", action="store_true",
+                        help="also count the spare gates and flops that a metal change has used")
+    parser.add_argument("--expect-used", metavar="LEVEL:CELL,...",
+                        help="fail unless exactly these spare cells are used (implies --spare-use)")
     parser.add_argument("--spare-clock-probe", metavar="COPY",
                         help="write a copy of the first level's netlist with one spare flop on a real clock, and stop")
     args = parser.parse_args()
@@ -171,10 +197,24 @@ def main():
         return
 
     totals = [0, 0, 0, 0]
+    used = set()
     for name, netlist, chains in args.level:
         totals = [total + count for total, count in zip(totals, census(name, netlist, chains))]
+        if args.spare_use or args.expect_used is not None:
+            used |= spare_use(name, netlist)
     stitched, spares, off_chain, failures = totals
     print(f"scan_census: all levels: {stitched} stitched, {spares} unused spares, {off_chain} off the chains")
+
+    # Spare cells used against the expected list
+    if args.expect_used is not None:
+        expected = {word.strip() for word in args.expect_used.split(",") if word.strip()}
+        for name in sorted(expected - used):
+            print(f"scan_census: {name} is expected to be used but is not")
+        for name in sorted(used - expected):
+            print(f"scan_census: {name} is used but not expected")
+        print(f"scan_census: all levels: {len(used)} spare cells used, {len(expected)} expected")
+        if used != expected:
+            failures += 1
     if failures:
         print("scan_census: FAIL")
         sys.exit(1)
