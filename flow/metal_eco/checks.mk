@@ -21,7 +21,7 @@ metal_eco_inputs = for file in $(2); do \
 	done
 python_exe_set = [ -n "$(PYTHON_EXE)" ] || { echo "$(1): PYTHON_EXE names no Python with the klayout module"; exit 1; }
 
-.PHONY: masks masks-probe metal-eco-spare-report metal-eco-census
+.PHONY: masks masks-probe metal-eco-spare-report metal-eco-census metal-eco-pictures
 
 # Mask list of each level, release 1.3 against release 1.3.1, after the probe. Both levels run before the
 # target fails, so that each list shows what differs.
@@ -120,3 +120,38 @@ metal-eco-census: scripts/scan_census.py
 	if [ $$status = 0 ] || [ $$(grep -c 'is expected to be used but is not' $(METAL_ECO_CENSUS_LOG)) != 2 ]; then \
 	  echo "metal-eco-census: the unused spares of release 1.3 were not caught (exit $$status)"; exit 1; fi
 	@echo "metal-eco-census: PASS"
+
+# Pictures of the area of each level's changed nets, for runs/. Colour key: dim grey outlines are placed
+# cells, amber the spare cells, magenta the cells with a pin on another net, light grey outlines the other
+# cells on a changed net and dark blue fill the macros. Dim red is release 1.3's wire of the changed nets.
+# Release 1.3.1's wire is blue on Metal1, green on Metal2 and yellow on Metal3, with its vias as white squares.
+METAL_ECO_PICTURE_PROBE_DIR := $(METAL_ECO_CHECK_DIR)/picture_probe
+metal_eco_picture = LEF_FILES="$(METAL_ECO_LEFS)" python3 scripts/metal_eco_picture.py
+
+metal-eco-pictures: scripts/metal_eco_picture.py scripts/spare_picture.py scripts/spare_report.py
+	$(call metal_eco_inputs,metal-eco-pictures,$(START_DIR)/lsc_sw/lsc_sw.lef $(foreach level,lsc_sw lsc_top,\
+	  $(START_DIR)/$(level)/6_final.def $(METAL_ECO_DIR)/$(level)/6_final.def $(METAL_ECO_DIR)/$(level)/changed_nets.txt))
+	mkdir -p runs $(METAL_ECO_PICTURE_PROBE_DIR)
+	$(foreach level,lsc_sw lsc_top,$(metal_eco_picture) $(START_DIR)/$(level)/6_final.def $(METAL_ECO_DIR)/$(level)/6_final.def \
+	  $(METAL_ECO_DIR)/$(level)/changed_nets.txt runs/$(level)_metal_eco.png;)
+	@echo "metal-eco-pictures: a net in neither layout, which must fail"
+	{ cat $(METAL_ECO_DIR)/lsc_top/changed_nets.txt; echo eco_no_such_net; } > $(METAL_ECO_PICTURE_PROBE_DIR)/unknown_nets.txt
+	status=0; $(metal_eco_picture) $(START_DIR)/lsc_top/6_final.def $(METAL_ECO_DIR)/lsc_top/6_final.def \
+	  $(METAL_ECO_PICTURE_PROBE_DIR)/unknown_nets.txt $(METAL_ECO_PICTURE_PROBE_DIR)/unknown.png \
+	  > $(METAL_ECO_PICTURE_PROBE_DIR)/unknown.log 2>&1 || status=$$?; \
+	grep 'FAIL' $(METAL_ECO_PICTURE_PROBE_DIR)/unknown.log || true; \
+	if [ $$status != 1 ] || ! grep -q 'FAIL: net eco_no_such_net is in neither DEF' $(METAL_ECO_PICTURE_PROBE_DIR)/unknown.log; then \
+	  echo "metal-eco-pictures: the unknown net was not caught (exit $$status)"; exit 1; fi
+	@echo "metal-eco-pictures: release 1.3.1's top with the wire of eco_hrdata0 removed, which must fail"
+	awk '$$1 == "-" && $$2 == "eco_hrdata0" { net = 1 } net && /\+ ROUTED/ { cut = 1 } \
+	  cut && /;[[:space:]]*$$/ { print "      ;"; net = 0; cut = 0; next } !cut { print }' \
+	  $(METAL_ECO_DIR)/lsc_top/6_final.def > $(METAL_ECO_PICTURE_PROBE_DIR)/unrouted.def
+	status=0; $(metal_eco_picture) $(START_DIR)/lsc_top/6_final.def $(METAL_ECO_PICTURE_PROBE_DIR)/unrouted.def \
+	  $(METAL_ECO_DIR)/lsc_top/changed_nets.txt $(METAL_ECO_PICTURE_PROBE_DIR)/unrouted.png \
+	  > $(METAL_ECO_PICTURE_PROBE_DIR)/unrouted.log 2>&1 || status=$$?; \
+	grep 'FAIL' $(METAL_ECO_PICTURE_PROBE_DIR)/unrouted.log || true; \
+	if [ $$status != 1 ] || ! grep -q 'FAIL: net eco_hrdata0 has 2 pins but no wire in the new DEF' \
+	    $(METAL_ECO_PICTURE_PROBE_DIR)/unrouted.log; then \
+	  echo "metal-eco-pictures: the unrouted net was not caught (exit $$status)"; exit 1; fi
+	rm -f $(METAL_ECO_PICTURE_PROBE_DIR)/unrouted.def
+	@echo "metal-eco-pictures: PASS"
