@@ -27,6 +27,20 @@ lsc_sw_g115,setup_slack_ns,0.340624
 lsc_sw_g115,synth_cells,25883
 lsc_sw_g115,timed_endpoints,31467
 lsc_sw_g115,wire_length_um,2.25873e+06
+lsc_sw_metal_eco,bench_cycles,44403
+lsc_sw_metal_eco,bench_line_cycles,524
+lsc_sw_metal_eco,cell_area_um2,523690
+lsc_sw_metal_eco,core_area_um2,1.78665e+06
+lsc_sw_metal_eco,die_area_um2,2.31504e+06
+lsc_sw_metal_eco,excepted_endpoints,0
+lsc_sw_metal_eco,exceptions,6
+lsc_sw_metal_eco,hold_slack_ns,0.075681
+lsc_sw_metal_eco,period_ns,8.695
+lsc_sw_metal_eco,power_mw,56.2127
+lsc_sw_metal_eco,setup_slack_ns,0.340624
+lsc_sw_metal_eco,synth_cells,25855
+lsc_sw_metal_eco,timed_endpoints,31458
+lsc_sw_metal_eco,wire_length_um,2.26379e+06
 lsc_sw_spares,bench_cycles,44403
 lsc_sw_spares,bench_line_cycles,524
 lsc_sw_spares,cell_area_um2,523690
@@ -86,6 +100,21 @@ lsc_top_g115,setup_slack_ns,0.463614
 lsc_top_g115,synth_cells,2658
 lsc_top_g115,timed_endpoints,13903
 lsc_top_g115,wire_length_um,1.04817e+06
+lsc_top_metal_eco,bench_cycles,44403
+lsc_top_metal_eco,bench_line_cycles,524
+lsc_top_metal_eco,cell_area_um2,111511
+lsc_top_metal_eco,core_area_um2,3.71879e+06
+lsc_top_metal_eco,die_area_um2,3.969e+06
+lsc_top_metal_eco,excepted_endpoints,2668
+lsc_top_metal_eco,exceptions,15
+lsc_top_metal_eco,hold_slack_ns,0.060963
+lsc_top_metal_eco,max_delays_ns,8.695
+lsc_top_metal_eco,period_ns,8.695
+lsc_top_metal_eco,power_mw,75.0093
+lsc_top_metal_eco,setup_slack_ns,0.449934
+lsc_top_metal_eco,synth_cells,2645
+lsc_top_metal_eco,timed_endpoints,13903
+lsc_top_metal_eco,wire_length_um,1.03502e+06
 lsc_top_spares,bench_cycles,44403
 lsc_top_spares,bench_line_cycles,524
 lsc_top_spares,cell_area_um2,111511

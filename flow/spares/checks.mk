@@ -1,7 +1,8 @@
 # Spare cell checks of release 1.3
 
-# Release 1.3's own checks run in the spare build itself (RELEASE=1.3); from elsewhere it is the build's spares/
-SPARES_DIR ?= $(if $(filter 1.3,$(RELEASE)),$(BUILD_DIR),$(BUILD_DIR)/spares)
+# Release 1.3's own checks run in the spare build itself (RELEASE=1.3), and release 1.3.1's in the metal change's
+# build (RELEASE=1.3.1); from elsewhere it is the build's spares/
+SPARES_DIR ?= $(if $(filter 1.3 1.3.1,$(RELEASE)),$(BUILD_DIR),$(BUILD_DIR)/spares)
 SPARES_CHECK_DIR ?= $(BUILD_DIR)/spare_checks
 SPARE_REPORT = $(REPORT_DIR)/spare_report_1.3.txt
 
