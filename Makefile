@@ -162,9 +162,9 @@ model:
 	git diff --exit-code --stat -- tests/cases
 
 # Function checks of both levels: the lock, the design files, every bench run and the mutants; the same of
-# release 1.1's top on the patched sources, and of releases 1.2 and 1.3, which share the grade's sources and
-# bench, so their mutants run once, on release 1.3's configurations; and of release 1.3.1 on its own patched
-# sources
+# release 1.1's top on the patched sources, of releases 1.2 and 1.3, which share the grade's sources and
+# bench, and of release 1.3.1 on its own patched sources. The grade's mutants run once, on release 1.3.1,
+# whose RTL differs from release 1.3's in two statements; make signoff runs those of every release.
 CI_THREADS ?= 4
 .PHONY: function
 function: eco-sources g115-sources metal-eco-sources
@@ -173,8 +173,8 @@ function: eco-sources g115-sources metal-eco-sources
 	signoff run signoff/lsc_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_eco -j $(CI_THREADS)
 	signoff run signoff/lsc_sw_g115.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_sw_g115 -j $(CI_THREADS)
 	signoff run signoff/lsc_top_g115.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_g115 -j $(CI_THREADS)
-	signoff run signoff/lsc_sw_spares.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_spares -j $(CI_THREADS)
-	signoff run signoff/lsc_top_spares.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_spares -j $(CI_THREADS)
+	signoff run signoff/lsc_sw_spares.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_sw_spares -j $(CI_THREADS)
+	signoff run signoff/lsc_top_spares.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_spares -j $(CI_THREADS)
 	signoff run signoff/lsc_sw_metal_eco.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_metal_eco -j $(CI_THREADS)
 	signoff run signoff/lsc_top_metal_eco.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_metal_eco -j $(CI_THREADS)
 
