@@ -44,3 +44,10 @@ signoff-9,2026-12-26,feb52b8,flat func slow release 1.3 (sign-off parasitics),0.
 signoff-9,2026-12-26,feb52b8,flat func fast release 1.3 (sign-off parasitics),2.141,0.000,0.043,,,,
 release-4,2026-12-26,feb52b8,lsc_sw_spares signoff run --release on the signoff-9 build (PASS),0.341,0.000,0.076,0,0,1395093,31859
 release-4,2026-12-26,feb52b8,lsc_top_spares signoff run --release on the signoff-9 build (PASS),0.450,0.000,0.061,0,0,2904594,5839
+metal-eco-1,2026-12-26,135ec8f,lsc_sw metal change on a release 1.3 build of b6ffd09 (4 nets rerouted; final stage slow wns and fast hold),0.335,0.000,0.081,0,0,1395093,31859
+metal-eco-1,2026-12-26,135ec8f,lsc_top metal change on a release 1.3 build of b6ffd09 (7 nets rerouted; final stage),0.452,0.000,0.087,0,0,2904593,5839
+record-14,2026-12-26,bf27550,lsc_sw_metal_eco signoff run --record on the metal-eco-1 build (PASS),0.341,0.000,0.076,0,0,1395093,31859
+record-14,2026-12-26,bf27550,lsc_top_metal_eco signoff run --record on the metal-eco-1 build (PASS),0.450,0.000,0.061,0,0,2904593,5839
+signoff-10,2026-12-26,b6ffd09,lsc_sw sign-off (PASS; release 1.0 on a new machine; run stopped in release 1.2),0.875,0.000,0.061,0,0,1390820,31642
+signoff-10,2026-12-26,b6ffd09,lsc_top sign-off (PASS; release 1.0 on a new machine; run stopped in release 1.2),0.954,0.000,0.078,0,0,2899439,5521
+signoff-10,2026-12-26,b6ffd09,lsc_top_eco sign-off (PASS; release 1.1 on a new machine; run stopped in release 1.2),0.954,0.000,0.077,0,0,2900312,5564
