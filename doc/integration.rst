@@ -666,9 +666,10 @@ What changes for you:
   carries, so a clear after that event has set ``COEF_ERR`` leaves the bit
   clear. Words with errors in consecutive cycles still raise one event each
   (Prowler-LSC interface, section Register map).
-* The masks of Metal1, Via1, Metal2, Via2 and Metal3 change at both levels.
-  The base layers, Via3, Metal4 and every layer above them are release
-  1.3's. The mask list in the hand-off gives the layers and shape counts.
+* The masks of Via1, Metal2, Via2 and Metal3 change at both levels. Metal1,
+  the base layers, Via3, Metal4 and every layer above them are release
+  1.3's, since the new vias land on the cells' own pin shapes. The mask list
+  in the hand-off gives the layers and shape counts.
 * The timing views are made again from the changed layouts. Their pins and
   arcs are release 1.3's.
 

@@ -257,13 +257,13 @@ nets keep only their drivers and have lost their wires. In the top, the five
 nets of the new logic take about 400 um of new wire in all, and the tie nets of
 ``spare_19`` lose the pins that the change frees.
 
-Every changed net is routed on Metal2 and Metal3 with Via1 and Via2, and uses
-Metal1 only at pin access. Every other net keeps its release 1.3 wires, and the
-nets section of each level's DEF differs from release 1.3's only in the nets
-above. Metal4, Via3 and every layer above them are unchanged at both levels.
-The masks that change are therefore Metal1, Via1, Metal2, Via2 and Metal3 at
-both levels, and the mask list in the hand-off gives the layers and shape
-counts. The partition's LEF is release 1.3's byte for byte.
+Every changed net is routed on Metal2 and Metal3 with Via1 and Via2, and
+enters its pins through Via1 onto the cells' own Metal1 shapes. Every other
+net keeps its release 1.3 wires, and the nets section of each level's DEF
+differs from release 1.3's only in the nets above. The masks that change are
+Via1, Metal2, Via2 and Metal3 at both levels. Metal1, Via3, Metal4 and every
+layer above them are unchanged, and the mask list in the hand-off gives the
+layers and shape counts. The partition's LEF is release 1.3's byte for byte.
 
 Both final netlists are proved equivalent to release 1.3.1's RTL. Release 1.3's
 final netlists are not equivalent to it and differ at ``coef_err_event`` and

@@ -864,10 +864,11 @@ The change is an ECO on release 1.3's routed layouts of both levels. No cell is
 added, removed, resized or moved, and the fill, the clock tree, the ports, the
 pins and their order and the outline stay as they are. Only the nets of the
 mapping are routed again, 4 in the partition and 7 in the top. They use Metal2
-and Metal3 with Via1 and Via2, and Metal1 only at pin access. Every other net
-keeps its wires. The masks of Metal1, Via1, Metal2, Via2 and Metal3 therefore
-change at both levels, while the base layers, Via3, Metal4 and every layer
-above them stay as released in release 1.3. The partition's LEF is release
+and Metal3 with Via1 and Via2, and enter their pins through Via1 onto the
+cells' own Metal1 shapes. Every other net keeps its wires. The masks of Via1,
+Metal2, Via2 and Metal3 therefore change at both levels, while the base layers,
+Metal1, Via3, Metal4 and every layer above them stay as released in release
+1.3. The partition's LEF is release
 1.3's byte for byte. No scan pin or chain changes.
 
 The fixes use two spare cells of the top (``spare_19_a21oi`` and
