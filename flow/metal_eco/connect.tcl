@@ -4,7 +4,13 @@ set ::env(ODB_FILE) $::env(START_ODB)
 source flow/load.tcl
 set block [ord::get_db_block]
 set design $::env(DESIGN_NAME)
-source flow/metal_eco/$design.tcl
+
+# The level's mapping; the mapping probe gives a wrong copy in METAL_ECO_MAPPING
+if {[info exists ::env(METAL_ECO_MAPPING)]} {
+    source $::env(METAL_ECO_MAPPING)
+} else {
+    source flow/metal_eco/$design.tcl
+}
 
 # Find every instance, pin and net of the mapping, and stop at the first that is not as mapped
 proc mapped_iterm {block inst_name pin_name} {

@@ -113,5 +113,37 @@ $(METAL_SW_VIEWS) &: $(METAL_ECO_DIR)/lsc_sw/6_final.odb $(call stamp,abstract)
 # The top's steps read the partition's new views
 $(METAL_ECO_DIR)/lsc_top/5_1_connect.odb: $(METAL_SW_VIEWS)
 
+# The mapping check, seen to fail: the connect step on a copy of each level's mapping with the first pin on a
+# net it is not on, and on one with an instance that the layout lacks, must stop before it saves anything.
+# The top's probe reads the partition's views of the metal change's build.
+MAPPING_PROBE_DIR := $(METAL_ECO_DIR)/mapping_probe
+.PHONY: metal-eco-mapping-probe
+metal-eco-mapping-probe:
+	for file in $(METAL_SW_VIEWS) $(foreach level,$(LEVELS),$(START_DIR)/$(level)/6_final.odb); do \
+	  [ -s $$file ] || { echo "metal-eco-mapping-probe: $$file is missing, run make metal-eco first"; exit 1; }; \
+	done
+	rm -rf $(MAPPING_PROBE_DIR)
+	status=0; \
+	for level in $(LEVELS); do \
+	  for fault in net instance; do \
+	    probe=$(MAPPING_PROBE_DIR)/$${level}_$$fault; \
+	    mkdir -p $$probe/$$level; \
+	    [ $$level = lsc_sw ] || ln -s $(abspath $(METAL_ECO_DIR))/lsc_sw $$probe/lsc_sw; \
+	    python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	      first = re.search(r"^    \{(\S+) (\S+) (\S*|\{\}) (\S+)\}$$", text, re.M); \
+	      fields = list(first.groups()); fields[2 if sys.argv[2] == "net" else 0] = "metal_eco_probe_" + sys.argv[2]; \
+	      print(text.replace(first.group(0), "    {" + " ".join(fields) + "}", 1), end="")' \
+	      flow/metal_eco/$$level.tcl $$fault > $$probe/mapping.tcl; \
+	    result=0; $(MAKE) --no-print-directory -f flow/metal_eco/stage.mk BUILD_DIR=$$probe START_DIR=$(START_DIR)/$$level \
+	      DESIGN_CONFIG=flow/g115/$$level/config.mk METAL_ECO_MAPPING=$$probe/mapping.tcl connect > $$probe/connect.out 2>&1 || result=$$?; \
+	    if [ $$result = 0 ] || [ -e $$probe/$$level/5_1_connect.odb ] || \
+	      ! grep -q "metal_eco: .*metal_eco_probe_$$fault\|metal_eco: instance metal_eco_probe_$$fault is missing" $$probe/connect.out; then \
+	      echo "metal-eco-mapping-probe: $$level with a wrong $$fault was not stopped (exit $$result) FAIL"; status=1; \
+	    else \
+	      echo "metal-eco-mapping-probe: $$level with a wrong $$fault stops as it must: $$(grep -m1 -o 'metal_eco: [^\"]*' $$probe/connect.out)"; \
+	    fi; \
+	  done; \
+	done; exit $$status
+
 -include tools/metal_eco_bench.mk
 -include flow/metal_eco/checks.mk
