@@ -5,8 +5,9 @@ Run metal-eco-1 is ``make metal-eco`` on a build of release 1.3 made from commit
 g115-sources``, the grade's levels with ``make GRADE=g115 BUILD_DIR=build/g115 gds views``, then ``make
 spares``, on eight threads), with the metal change's scripts of commit 135ec8f and the router hooks of
 commit e6b878e. Both levels took 30 seconds from release 1.3's routed databases to release 1.3.1's GDS
-and partition views. Run record-14 then signed off both levels of this build at commit bf27550. Release
-1.3's DEFs of this build equal those of the release runs (see run signoff-11).
+and partition views. Run record-14 then signed off both levels of this build at commit bf27550. The DEFs
+of releases 1.2, 1.3 and 1.3.1 in this build are byte for byte those of run signoff-11, which signed off
+all releases from a clean tree.
 
 What changed
 ------------
@@ -18,6 +19,13 @@ the driver it names, and stops at the first that is not. It then moves the pins,
 of the top and takes the wire off each changed net. ``route.tcl`` routes the changed nets on Metal2 and
 Metal3 with every cell and every other net held, and ``fill.tcl`` checks the fill and the antennas. The
 flow's final steps then extract, time and write the DEF, netlist and GDS, and the partition's views.
+The mapping check was seen to stop the step on a wrong net and on a missing instance at each level
+(``metal-eco-mapping-probe``, added at commit 0235d55 after this run, on this build)::
+
+    metal_eco: u_coef_in.error_pending[0]$_DFFE_PN0P_/D is on '_20786_', the mapping names 'metal_eco_probe_net'
+    metal_eco: instance metal_eco_probe_instance is missing
+    metal_eco: spare_19_a21oi/A1 is on 'spare_19_hi', the mapping names 'metal_eco_probe_net'
+    metal_eco: instance metal_eco_probe_instance is missing
 
 =========  ==================================================  ===============================================
 Level      Pins moved                                          Nets routed again
@@ -57,6 +65,26 @@ partition's LEF came out byte for byte as release 1.3's. No fill cell went in (t
 every free site), check_antennas found 0 violations at both levels, and the router's rule check of the
 final wiring found none. The pictures ``runs/lsc_sw_metal_eco.png`` and ``runs/lsc_top_metal_eco.png``
 show the cells whose pins moved, the spare sets and the changed wires before (dim) and after.
+
+The mask list of the same layouts in run signoff-11 (``runs/masks_1.3.1.txt``) finds Via1, Metal2, Via2
+and Metal3 different at both levels, and Metal1, every base layer, Via3 and every layer above the same.
+The new vias land on the cells' own Metal1 pin shapes, so Metal1's merged shapes do not change.
+
+=========  ==============  ================================  ================================
+Level      Layer           Shapes, release 1.3 / 1.3.1       Polygons only in 1.3 / only in 1.3.1
+=========  ==============  ================================  ================================
+lsc_sw     Metal2          2,628,277 / 2,628,282             50 / 69
+lsc_sw     Via1            2,124,461 / 2,124,458             6 / 2
+lsc_sw     Via2            1,059,156 / 1,059,158             14 / 16
+lsc_sw     Metal3          1,048,439 / 1,048,443             25 / 29
+lsc_top    Metal2          3,863,679 / 3,863,721             97 / 195
+lsc_top    Via1            3,223,696 / 3,223,695             12 / 10
+lsc_top    Via2            1,599,472 / 1,599,496             26 / 194
+lsc_top    Metal3          1,555,909 / 1,555,958             46 / 93
+=========  ==============  ================================  ================================
+
+The top's counts are of its GDS flattened with the partition in it, so they hold the partition's changes
+too.
 
 Timing and hold before and after
 --------------------------------

@@ -51,3 +51,16 @@ record-14,2026-12-26,bf27550,lsc_top_metal_eco signoff run --record on the metal
 signoff-10,2026-12-26,b6ffd09,lsc_sw sign-off (PASS; release 1.0 on a new machine; run stopped in release 1.2),0.875,0.000,0.061,0,0,1390820,31642
 signoff-10,2026-12-26,b6ffd09,lsc_top sign-off (PASS; release 1.0 on a new machine; run stopped in release 1.2),0.954,0.000,0.078,0,0,2899439,5521
 signoff-10,2026-12-26,b6ffd09,lsc_top_eco sign-off (PASS; release 1.1 on a new machine; run stopped in release 1.2),0.954,0.000,0.077,0,0,2900312,5564
+signoff-11,2026-12-26,62a929c,lsc_sw sign-off (PASS; release 1.0 rebuilt),0.875,0.000,0.061,0,0,1390820,31642
+signoff-11,2026-12-26,62a929c,lsc_top sign-off (PASS; release 1.0 rebuilt),0.954,0.000,0.078,0,0,2899439,5521
+signoff-11,2026-12-26,62a929c,lsc_top_eco sign-off (PASS; release 1.1 ECO rebuilt),0.954,0.000,0.077,0,0,2900312,5564
+signoff-11,2026-12-26,62a929c,lsc_sw_g115 sign-off (PASS; release 1.2 rebuilt),0.341,0.000,0.076,0,0,1385426,31139
+signoff-11,2026-12-26,62a929c,lsc_top_g115 sign-off (PASS; release 1.2 rebuilt),0.450,0.000,0.061,0,0,2898791,5416
+signoff-11,2026-12-26,62a929c,lsc_sw_spares sign-off (PASS; release 1.3 rebuilt),0.341,0.000,0.076,0,0,1395093,31859
+signoff-11,2026-12-26,62a929c,lsc_top_spares sign-off (PASS; release 1.3 rebuilt),0.450,0.000,0.061,0,0,2904594,5839
+signoff-11,2026-12-26,62a929c,lsc_sw_metal_eco sign-off (PASS; release 1.3.1 metal change at 8.695 ns),0.341,0.000,0.076,0,0,1395093,31859
+signoff-11,2026-12-26,62a929c,lsc_top_metal_eco sign-off (PASS; release 1.3.1 metal change at 8.695 ns),0.450,0.000,0.061,0,0,2904594,5839
+signoff-11,2026-12-26,62a929c,flat func slow release 1.3.1 (sign-off parasitics),0.278,0.000,0.198,,,,
+signoff-11,2026-12-26,62a929c,flat func fast release 1.3.1 (sign-off parasitics),2.141,0.000,0.043,,,,
+release-5,2026-12-26,62a929c,lsc_sw_metal_eco signoff run --release on the signoff-11 build (PASS),0.341,0.000,0.076,0,0,1395093,31859
+release-5,2026-12-26,62a929c,lsc_top_metal_eco signoff run --release on the signoff-11 build (PASS),0.450,0.000,0.061,0,0,2904594,5839
