@@ -263,11 +263,15 @@ its bench written.
        delivers the second after the first's round trip, so a clear in
        between sees ``COEF_ERR`` set again.
      - low
-     - None in the design, since the partition is frozen for this ECO. The
-       specification and interface say one event per error for
-       coefficients, and one per word for video.
+     - None in releases 1.1 to 1.3, since the partition was frozen for
+       release 1.1's ECO; their specification and interface say one event
+       per error for coefficients, and one per word for video. Release
+       1.3.1 fixes it in metal: the D pins of the pending-error counter move
+       onto a spare tie-low net, so each word raises one event.
      - ``errors`` (the two-error coefficient word cleared early, and the
-       ``coef_double`` case)
+       ``coef_double`` case); from release 1.3.1 the ``errors`` and
+       ``coef_pairs`` runs (every pair of errors, alone and on consecutive
+       words) and release 1.3.1's sign-off (run signoff-11)
      - closed
 
 Release 1.2 review
@@ -417,7 +421,9 @@ names, cite them as release 1.3 rows S1 to S5.
        register region, no error, read, index 0). The mapping on release
        1.3's final netlists uses an existing register-read decode net and
        two spare cells.
-     - the mapping in the Prowler-LSC release 1.3.1 metal-only change
-       document, to be tested by release 1.3.1's bench (``ID`` read, table
-       reads at index 0)
-     - open
+     - release 1.3.1's bench: ``ID`` reads after reset, beside writes and
+       behind a table read at 0x4000 that completes while the ``ID`` read
+       waits (``ahb`` and ``id`` runs), failing on release 1.3
+       (``runs/metal_eco_bench_on_1.3.txt``); release 1.3.1's sign-off (run
+       signoff-11)
+     - closed

@@ -675,7 +675,7 @@ What changes for you:
 
 Only the nets of the fixes are routed again, 4 in the partition and 7 in the
 top, and every other net keeps release 1.3's wires. At the worst path, setup
-and hold at 8.695 ns are release 1.3's to the picosecond:
+and hold at 8.695 ns are release 1.3's to the picosecond (run signoff-11):
 
 ===========================================  ================  ==========  =========
 Level                                        Modes, corner     Setup (ns)  Hold (ns)

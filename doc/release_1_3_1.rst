@@ -239,7 +239,7 @@ What was built
 --------------
 
 The ECO applied the mapping above to release 1.3's routed layouts of both
-levels. No cell was added, removed, resized or moved, and the fill, the clock
+levels (run record metal-eco-1; signed off in run signoff-11). No cell was added, removed, resized or moved, and the fill, the clock
 tree, the ports, the pins and their order and the outline are release 1.3's.
 Only the nets of the mapping were routed again:
 
@@ -268,7 +268,8 @@ layers and shape counts. The partition's LEF is release 1.3's byte for byte.
 Both final netlists are proved equivalent to release 1.3.1's RTL. Release 1.3's
 final netlists are not equivalent to it and differ at ``coef_err_event`` and
 ``ahb_hrdata[0]``. Setup and hold at the worst path of each level, in the
-sign-off's checks at 8.695 ns, are release 1.3's to the picosecond:
+sign-off's checks at 8.695 ns, are release 1.3's to the picosecond (run
+signoff-11):
 
 ===========  =================  ==========  =========
 Level        Modes, corner      Setup (ns)  Hold (ns)

@@ -883,7 +883,7 @@ next value of ``error_pending`` set to 0 in ``lsc_coef_in``. Release 1.3's
 final netlists are not equivalent to it and differ at ``coef_err_event`` and
 ``ahb_hrdata[0]``, which shows that the proof sees both fixes. At the worst
 path of each level, setup and hold at 8.695 ns are release 1.3's to the
-picosecond.
+picosecond (run signoff-11).
 
 ===========  =================  ==========  =========
 Level        Modes, corner      Setup (ns)  Hold (ns)
