@@ -20,6 +20,16 @@ RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(sort $(wildcard rtl/lsc_*.sv)
 CONFIG_ROOT := flow/g115
 GRADE_FLOW := $(wildcard flow/g115/*.tcl) doc/lsc_top_pins.rst
 CONFIG_SUFFIX := _g115
+else ifeq ($(GRADE),low_power)
+# Release 1.4 builds both levels with the same rules from its own sources (make low-power-sources first) and
+# the grade's settings with its own clock tree and sizing steps in flow/low_power, as in make GRADE=low_power
+# BUILD_DIR=build/low_power gds views
+RTL_FILES := $(sort $(wildcard build/low_power_src/rtl/lsc_*.sv))
+CONFIG_ROOT := flow/low_power
+GRADE_FLOW := $(wildcard flow/g115/*.tcl flow/low_power/*.tcl) doc/lsc_top_pins.rst
+CONFIG_SUFFIX := _low_power
+CONFIG_INCLUDES_lsc_sw := flow/g115/lsc_sw/config.mk
+CONFIG_INCLUDES_lsc_top := flow/g115/lsc_top/config.mk
 else
 RTL_FILES ?= $(sort $(wildcard rtl/lsc_*.sv))
 CONFIG_ROOT := flow
@@ -57,8 +67,8 @@ STAMP_route := flow/route.tcl
 STAMP_finish := flow/finish.tcl
 STAMP_gds := flow/gds.py
 STAMP_abstract := flow/abstract.tcl
-STAMP_config_lsc_sw := $(sort flow/lsc_sw/config.mk $(CONFIG_ROOT)/lsc_sw/config.mk)
-STAMP_config_lsc_top := $(sort flow/lsc_top/config.mk $(CONFIG_ROOT)/lsc_top/config.mk)
+STAMP_config_lsc_sw := $(sort flow/lsc_sw/config.mk $(CONFIG_ROOT)/lsc_sw/config.mk $(CONFIG_INCLUDES_lsc_sw))
+STAMP_config_lsc_top := $(sort flow/lsc_top/config.mk $(CONFIG_ROOT)/lsc_top/config.mk $(CONFIG_INCLUDES_lsc_top))
 
 .PHONY: FORCE
 $(STAMP_DIR)/%.sum: FORCE
@@ -117,7 +127,7 @@ VIEW_STAGE ?= 3_place
 endif
 VIEW_STAGE ?= 6_final
 SW_VIEWS := $(SW_DIR)/lsc_sw.lef $(SW_DIR)/lsc_sw_slow.lib $(SW_DIR)/lsc_sw_typ.lib $(SW_DIR)/lsc_sw_fast.lib
-ifeq ($(filter 1.3 1.3.1,$(RELEASE)),)
+ifeq ($(filter 1.3 1.3.1 1.4,$(RELEASE)),)
 $(SW_VIEWS) &: $(SW_DIR)/$(VIEW_STAGE).odb $(call stamp,abstract)
 	$(call step,lsc_sw,abstract VIEW_STAGE=$(VIEW_STAGE))
 $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/4_cts.odb: $(SW_VIEWS)
@@ -251,7 +261,20 @@ METAL_ECO_LAYOUT_FILES := $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR
 $(METAL_ECO_LAYOUT_FILES):
 	@[ -e $@ ] || { echo "make: $@ is missing, run make metal-eco first"; exit 1; }
 endif
+
+# The same in release 1.4's own checks (BUILD_DIR=.../low_power), whose layout is the spare step's on release
+# 1.4's layout from RTL in its base/ folder
+ifeq ($(RELEASE),1.4)
+LOW_POWER_LAYOUT_FILES := $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,5_route.odb 6_final.odb 6_final.def \
+	6_final.v 6_final.spef 6_final.gds scan_chains.txt)) $(SW_VIEWS)
+$(LOW_POWER_LAYOUT_FILES):
+	@[ -e $@ ] || { echo "make: $@ is missing, run make low-power first"; exit 1; }
+endif
 -include flow/spares/checks.mk
+
+# Workload power: the breakdown of a signed-off release, and the power of placed levels
+include flow/power.mk
+-include tools/placed_power.mk
 
 # Sign-off: both levels from a clean build to GDS, the sign-off command on each, then the project's own
 # checks across both levels and the simulations of the final netlists. Every part runs, and the target
@@ -303,6 +326,18 @@ RELEASE_SOURCES := build/metal_eco_src
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
 	MACRO_CLOCKS=12
 NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
+else ifeq ($(RELEASE),1.4)
+# Release 1.4 runs in its own build (BUILD_DIR=.../low_power, GRADE=low_power) with release 1.3.1's checks;
+# its bench and the netlist simulations are release 1.3.1's
+LAYOUT_ROOT := $(BUILD_DIR)
+TOP_SIGNOFF_NAME := lsc_top
+TOP_SDC := lsc_top_g115
+RUNS_SUFFIX := _1.4
+SHIFT_VIEW_CORNERS := slow fast
+RELEASE_SOURCES := build/metal_eco_src
+CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
+	MACRO_CLOCKS=12
+NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
 else
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
@@ -334,7 +369,7 @@ FLAT_RUN := $(PNR_EXE) -threads 4 -no_init -no_splash -exit
 RELEASE_1_0_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v)) \
 	$(SW_VIEWS)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
 
 # Releases that a sign-off run covers, and whether its sign-off commands rewrite runs/signoff.csv (RECORD=1,
 # while working; a release run leaves it alone and writes only under the build folder)
@@ -349,6 +384,15 @@ METAL_ECO_BUILD := $(BUILD_DIR)/metal_eco
 METAL_ECO_RTL_FILES := $(patsubst rtl/%,build/metal_eco_src/rtl/%,$(sort $(wildcard rtl/lsc_*.sv)))
 METAL_ECO_CHECK_MAKE = $(MAKE) --no-print-directory GRADE=g115 RELEASE=1.3.1 BUILD_DIR=$(METAL_ECO_BUILD) REPORT_DIR=$(REPORT_DIR) \
 	RTL_FILES="$(METAL_ECO_RTL_FILES)"
+
+LOW_POWER_BUILD := $(BUILD_DIR)/low_power
+LOW_POWER_BASE := $(LOW_POWER_BUILD)/base
+LOW_POWER_RTL_FILES = $(sort $(wildcard build/low_power_src/rtl/lsc_*.sv))
+LOW_POWER_CHECK_MAKE = $(MAKE) --no-print-directory GRADE=low_power RELEASE=1.4 BUILD_DIR=$(LOW_POWER_BUILD) REPORT_DIR=$(REPORT_DIR)
+
+# Release 1.3.1's layout as signed off, which release 1.4's frozen check reads
+RELEASE_1_3_1_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(METAL_ECO_BUILD)/$(level)/,6_final.odb 6_final.def 6_final.gds \
+	6_final.v scan_chains.txt)) $(addprefix $(METAL_ECO_BUILD)/lsc_sw/,lsc_sw.lef lsc_sw_slow.lib lsc_sw_typ.lib lsc_sw_fast.lib)
 
 # Release 1.3's layout as signed off, which release 1.3.1's metal change only reads
 RELEASE_1_3_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(SPARE_BUILD)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v \
@@ -441,6 +485,25 @@ signoff-1.3.1:
 	  --out $(METAL_ECO_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
 	$(METAL_ECO_CHECK_MAKE) HANDOFF_DIR=$(BUILD_DIR)/handoff/1.3.1 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
 	sha256sum --quiet -c $(SPARE_BUILD)/signoff/release_1.3.sha || { echo "signoff: release 1.3's layout changed after its sign-off FAIL"; status=1; }; \
+	sha256sum $(RELEASE_1_3_1_FILES) > $(METAL_ECO_BUILD)/signoff/release_1.3.1.sha; \
+	exit $$status
+
+# Release 1.4: both levels from release 1.4's RTL with the grade's floorplan and release 1.4's clock tree and
+# sizing steps, spare sets as release 1.3's, both netlists proved equal to release 1.4's RTL, the sign-off
+# command on each level, release 1.3.1's own checks and release 1.4's power and port comparison; release
+# 1.3.1's layout, which release 1.4's frozen check reads, must be the same afterwards
+signoff-1.4:
+	@[ -s $(METAL_ECO_BUILD)/signoff/release_1.3.1.sha ] || { echo "signoff-1.4: release 1.3.1 has no sign-off in $(METAL_ECO_BUILD), run signoff-1.3.1 first"; exit 1; }
+	rm -rf $(LOW_POWER_BUILD) $(BUILD_DIR)/handoff/1.4
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) low-power
+	status=0; \
+	$(LOW_POWER_CHECK_MAKE) final-equiv || status=1; \
+	signoff run signoff/lsc_sw_low_power.toml -D build=$(LOW_POWER_BUILD) -D base=$(LOW_POWER_BASE) -D start=$(METAL_ECO_BUILD) \
+	  --out $(LOW_POWER_BUILD)/signoff/lsc_sw $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lsc_top_low_power.toml -D build=$(LOW_POWER_BUILD) -D base=$(LOW_POWER_BASE) -D start=$(METAL_ECO_BUILD) \
+	  -D signoff_out=$(LOW_POWER_BUILD)/signoff --out $(LOW_POWER_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
+	$(LOW_POWER_CHECK_MAKE) HANDOFF_DIR=$(BUILD_DIR)/handoff/1.4 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
+	sha256sum --quiet -c $(METAL_ECO_BUILD)/signoff/release_1.3.1.sha || { echo "signoff: release 1.3.1's layout changed after its sign-off FAIL"; status=1; }; \
 	exit $$status
 
 # Copy a sign-off run's reports into runs/, and release 1.1's pin table into doc/, as in make publish
@@ -476,8 +539,8 @@ release-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) handoff || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) sdc-check || status=1; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
-	$(if $(filter 1.1 1.2 1.3 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
-	$(if $(filter 1.3 1.3.1,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-checks || status=1;) \
+	$(if $(filter 1.1 1.2 1.3 1.3.1 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
+	$(if $(filter 1.3 1.3.1 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-checks || status=1;) \
 	exit $$status
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
@@ -575,11 +638,11 @@ handoff: $(TOP_LAYOUT)/6_final.gds $(SW_VIEWS) $(TOP_VIEWS)
 	for name in scan iso; do \
 	  { grep -E '^(SCAN|ISO) (PASS|FAIL)$$' $(HANDOFF_DIR)/sim/$$name.log || true; } | tail -n 1 > $(HANDOFF_DIR)/sim/$$name.verdict; \
 	done
-	$(if $(filter 1.3,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-report && cp $(SPARE_REPORT) $(HANDOFF_DIR)/spares.txt)
+	$(if $(filter 1.3 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-report && cp $(SPARE_REPORT) $(HANDOFF_DIR)/spares.txt)
 	$(if $(filter 1.3.1,$(RELEASE)),cp $(REPORT_DIR)/spare_report_1.3.1.txt $(HANDOFF_DIR)/spares.txt && \
 	  cp $(REPORT_DIR)/masks_1.3.1.txt $(HANDOFF_DIR)/masks.txt)
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(if $(SHIFT_VIEW_CORNERS),--shift-views) \
-	  $(if $(filter 1.3 1.3.1,$(RELEASE)),--spare-report) $(if $(filter 1.3.1,$(RELEASE)),--masks)
+	  $(if $(filter 1.3 1.3.1 1.4,$(RELEASE)),--spare-report) $(if $(filter 1.3.1,$(RELEASE)),--masks)
 
 clean:
 	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR)
@@ -620,12 +683,12 @@ liberty-revision: $(TOP_SIGNOFF)/report.json scripts/liberty_revision.tcl
 # Pin table of the hand-off LEF for the integration notes, which make publish copies into doc/. From
 # release 1.0 on the pins are fixed, so the table of release 1.1 also holds every pin to release 1.0's LEF,
 # and release 1.2's table must equal the released one (doc/lsc_top_pins.rst) line for line.
-PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2 1.3 1.3.1,$(RELEASE)),_$(RELEASE)).rst
+PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2 1.3 1.3.1 1.4,$(RELEASE)),_$(RELEASE)).rst
 .PHONY: pin-table
 pin-table: $(TOP_LAYOUT)/lsc_top.lef scripts/pin_table.py
 	mkdir -p $(REPORT_DIR)
 	python3 scripts/pin_table.py $(TOP_LAYOUT)/lsc_top.lef $(PIN_TABLE) $(HANDOFF_RUN) $(if $(filter 1.1,$(RELEASE)),$(TOP_DIR)/lsc_top.lef) \
-	  $(if $(filter 1.2 1.3 1.3.1,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)
+	  $(if $(filter 1.2 1.3 1.3.1 1.4,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)
 
 # Each hand-off SDC read alone into the same kind of session, in every mode at both corners. Its worst setup
 # and hold must lie within 2% of the shortest period of the sign-off's figures. A second reading with
@@ -667,3 +730,18 @@ $(GRADE_SRC)/applied: $(GRADE_PATCHES) $(GRADE_INPUTS)
 	cp -r rtl tb model tests $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
 	touch $@
+
+# Release 1.4: release 1.3.1's RTL with the power changes, built from RTL in build/low_power by the grade's
+# rules (GRADE=low_power), in its own makefile for the sources (flow/low_power/low_power.mk)
+LOW_POWER_MAKE = $(MAKE) --no-print-directory -f flow/low_power/low_power.mk BUILD_DIR=$(BUILD_DIR)
+
+.PHONY: low-power-sources
+low-power-sources: metal-eco-sources
+	$(LOW_POWER_MAKE) $@
+
+# Both levels from RTL in build/low_power/base, then release 1.3's spare step on them into build/low_power
+.PHONY: low-power
+low-power: low-power-sources
+	$(MAKE) --no-print-directory GRADE=low_power BUILD_DIR=$(BUILD_DIR)/low_power/base gds views
+	$(MAKE) --no-print-directory -f flow/spares/spares.mk BUILD_DIR=$(BUILD_DIR) START_DIR=$(BUILD_DIR)/low_power/base \
+	  SPARES_DIR=$(BUILD_DIR)/low_power spares

@@ -5,9 +5,20 @@ source flow/load.tcl
 set design $::env(DESIGN_NAME)
 set corners $::env(CORNERS)
 
+# A release's own steps ahead of the tree, where its settings name them
+if {[info exists ::env(PRE_TREE_HOOKS)]} {
+    foreach script $::env(PRE_TREE_HOOKS) {
+        source $script
+    }
+}
+
 # Clock trees. Liberty's fanout limit of 8 binds clock nets too, so a leaf cluster holds 8 sinks at most.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+set tree_options {}
+if {[info exists ::env(CTS_OPTIONS)]} {
+    set tree_options $::env(CTS_OPTIONS)
+}
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) {*}$tree_options
 
 # A release's own changes to the tree as built, where its settings name them
 if {[info exists ::env(TREE_HOOKS)]} {

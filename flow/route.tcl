@@ -56,6 +56,13 @@ set antennas [check_antennas]
 puts "route: $design, $antennas antenna violations after detailed route"
 check_wiring
 
+# A release's own steps on the routed design, where its settings name them
+if {[info exists ::env(ROUTE_HOOKS)]} {
+    foreach script $::env(ROUTE_HOOKS) {
+        source $script
+    }
+}
+
 # Save
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def

@@ -1,10 +1,10 @@
 # Spare cell checks of release 1.3
 
-# Release 1.3's own checks run in the spare build itself (RELEASE=1.3), and release 1.3.1's in the metal change's
-# build (RELEASE=1.3.1); from elsewhere it is the build's spares/
-SPARES_DIR ?= $(if $(filter 1.3 1.3.1,$(RELEASE)),$(BUILD_DIR),$(BUILD_DIR)/spares)
+# Release 1.3's own checks run in the spare build itself (RELEASE=1.3), release 1.3.1's in the metal change's
+# build (RELEASE=1.3.1) and release 1.4's in its own (RELEASE=1.4); from elsewhere it is the build's spares/
+SPARES_DIR ?= $(if $(filter 1.3 1.3.1 1.4,$(RELEASE)),$(BUILD_DIR),$(BUILD_DIR)/spares)
 SPARES_CHECK_DIR ?= $(BUILD_DIR)/spare_checks
-SPARE_REPORT = $(REPORT_DIR)/spare_report_1.3.txt
+SPARE_REPORT = $(REPORT_DIR)/spare_report_$(if $(filter 1.4,$(RELEASE)),1.4,1.3).txt
 
 # The partition's LEF of the spare layout stands in for the one of the build folder
 SPARES_LEFS = $(filter-out %/lsc_sw.lef,$(CHECK_LEFS)) $(SPARES_DIR)/lsc_sw/lsc_sw.lef

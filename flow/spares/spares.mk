@@ -12,8 +12,8 @@ BUILD_DIR ?= build
 include flow/settings.mk
 include tools/tools.mk
 
-START_DIR := $(BUILD_DIR)/g115
-SPARES_DIR := $(BUILD_DIR)/spares
+START_DIR ?= $(BUILD_DIR)/g115
+SPARES_DIR ?= $(BUILD_DIR)/spares
 LEVELS := lsc_sw lsc_top
 
 # Content stamps: a stage runs again when the hash of its inputs changes. The stamps are brought up to date
@@ -36,7 +36,7 @@ update_stamp = $(shell mkdir -p $(STAMP_DIR) && sha256sum $(STAMP_$(1)) > $(call
 	|| { rm -f $(call stamp,$(1)) $(call stamp,$(1)).new; echo $(1); })
 MISSING_INPUTS := $(strip $(foreach name,$(STAMPS),$(call update_stamp,$(name))))
 ifneq ($(MISSING_INPUTS),)
-$(error spares: inputs of $(MISSING_INPUTS) are missing; release 1.2 must be built in $(START_DIR) first)
+$(error spares: inputs of $(MISSING_INPUTS) are missing; the layout to start from must be built in $(START_DIR) first)
 endif
 
 .PHONY: spares
