@@ -274,7 +274,16 @@ endif
 
 # Workload power: the breakdown of a signed-off release, and the power of placed levels
 include flow/power.mk
--include tools/placed_power.mk
+include tools/placed_power.mk
+
+# Release 1.4's port comparison with release 1.3.1, the SRAM access count of the workload run and the standby
+# power of the VDD domain, each with its probe, in makefiles of their own
+.PHONY: low-power-compare low-power-compare-self low-power-compare-probe macro-access macro-access-probe standby-power \
+	standby-power-probe
+low-power-compare low-power-compare-self low-power-compare-probe:
+	$(MAKE) --no-print-directory -f tools/port_compare.mk BUILD_DIR=$(BUILD_DIR) $@
+macro-access macro-access-probe standby-power standby-power-probe:
+	$(MAKE) --no-print-directory -f tools/power_sim.mk BUILD_DIR=$(BUILD_DIR) $@
 
 # Sign-off: both levels from a clean build to GDS, the sign-off command on each, then the project's own
 # checks across both levels and the simulations of the final netlists. Every part runs, and the target

@@ -1,0 +1,412 @@
+# Port comparison of two RTL releases through the bench runs
+import argparse
+import gzip
+import json
+import os
+import re
+import shlex
+import sys
+
+LEVELS = {"top": "lsc_top", "sw": "lsc_sw"}
+DIRECTION = re.compile(r"^\s*(input|output|inout)\b\s*(?:wire|logic|reg|var)?\s*(?:signed\s*)?(\[[^\]]*\])?\s*(\w+)\s*$")
+NAME_ONLY = re.compile(r"^\s*(\w+)\s*$")
+RANGE = re.compile(r"^\[\s*(\d+)\s*:\s*(\d+)\s*\]$")
+DIFFERENCES_SHOWN = 6
+
+
+def run_list(design_path):
+    """Name, test, seed and plusargs of every bench run of the design file."""
+    design = json.load(open(design_path))
+    runs = []
+    for plusargs in design["bench"]["plusargs"]:
+        words = shlex.split(plusargs)
+        options = dict(word[1:].split("=", 1) for word in words if word.startswith("+") and "=" in word)
+        if "test" not in options:
+            sys.exit(f"port_compare: run without +test in {design_path}: {plusargs}")
+        seed = int(options.get("seed", "1"))
+        name = options["test"] if "seed" not in options else f"{options['test']}_seed{seed}"
+        if any(run["name"] == name for run in runs):
+            sys.exit(f"port_compare: two runs named {name} in {design_path}")
+        runs.append({"name": name, "test": options["test"], "seed": seed, "plusargs": plusargs})
+    return design, runs
+
+
+def write_runs(args):
+    """Make include with the runs, the bench files and the clock period of the design file."""
+    design, runs = run_list(args.design)
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "pclk"]
+    if len(periods) != 1:
+        sys.exit(f"port_compare: no single pclk period in {args.design}")
+    lines = [f"# Bench runs of {args.design}",
+             f"PORT_COMPARE_RUNS := {' '.join(run['name'] for run in runs)}",
+             f"PORT_COMPARE_BENCH := {' '.join(design['bench']['files'])}",
+             f"PORT_COMPARE_BENCH_TOP := {design['bench']['top']}",
+             f"PORT_COMPARE_PCLK_NS := {periods[0]}"]
+    for run in runs:
+        lines.append(f"PORT_COMPARE_TEST_{run['name']} := {run['test']}")
+        lines.append(f"PORT_COMPARE_SEED_{run['name']} := {run['seed']}")
+        lines.append(f"PORT_COMPARE_ARGS_{run['name']} := {run['plusargs']}")
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"port_compare: {len(runs)} runs from {args.design}")
+
+
+def module_ports(rtl_dir, module):
+    """Direction and range of every port of a module, from its header in the RTL folder."""
+    path = os.path.join(rtl_dir, f"{module}.sv")
+    if not os.path.isfile(path):
+        raise ValueError(f"{path} is missing")
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    start = re.search(rf"\bmodule\s+{module}\b", text)
+    if not start:
+        raise ValueError(f"no module {module} in {path}")
+    header = text[start.end():]
+
+    # Skip the parameter list
+    if header.lstrip().startswith("#"):
+        depth = 0
+        for index, char in enumerate(header):
+            if char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+                if depth == 0:
+                    header = header[index + 1:]
+                    break
+    opening = header.index("(")
+    closing = re.search(r"\)\s*;", header)
+    ports = {}
+    direction = None
+    width = None
+    for part in header[opening + 1:closing.start()].split(","):
+        match = DIRECTION.match(part)
+        if match:
+            direction, width, name = match.group(1), match.group(2), match.group(3)
+        else:
+            match = NAME_ONLY.match(part)
+            if not match or direction is None:
+                raise ValueError(f"unparsed port declaration '{part.strip()}' in {path}")
+            name = match.group(1)
+        ports[name] = (direction, re.sub(r"\s+", "", width or ""))
+    return ports
+
+
+def range_bits(text):
+    """Width of a numeric range, 1 for none."""
+    if not text:
+        return 1
+    match = RANGE.match(text)
+    if not match:
+        return None
+    return abs(int(match.group(1)) - int(match.group(2))) + 1
+
+
+def open_trace(path):
+    """Text of a trace, compressed or not."""
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+class Trace:
+    """Settled port values of one trace, a time step at a time."""
+
+    def __init__(self, path):
+        self.path = path
+        self.widths = {}
+        self.end = None
+        self.changes = 0
+        self.lines = open_trace(path)
+        self.pending = None
+
+    def value(self, name, token):
+        """Hex for a known value, binary with x and z otherwise."""
+        if token.startswith("b"):
+            bits = token[1:].lower()
+            if set(bits) <= {"0", "1"}:
+                width = self.widths.get(name, len(bits))
+                return format(int(bits, 2), f"0{(width + 3) // 4}x")
+            return "b" + bits
+        if token.startswith("h"):
+            return token[1:].lower()
+        raise ValueError(f"{self.path}: unparsed value '{token}' of {name}")
+
+    def steps(self):
+        """Time in ps and the last value of each port that changed in that time step."""
+        time = None
+        step = {}
+        for line in self.lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "port":
+                self.widths[words[1]] = int(words[2])
+                continue
+            if words[0] == "end":
+                self.end = int(words[1])
+                continue
+            if len(words) != 3:
+                raise ValueError(f"{self.path}: unparsed line '{line.strip()}'")
+            stamp = int(words[0])
+            if stamp != time:
+                if time is not None:
+                    if stamp < time:
+                        raise ValueError(f"{self.path}: time {stamp} after {time}")
+                    yield time, step
+                time = stamp
+                step = {}
+            step[words[1]] = self.value(words[1], words[2])
+            self.changes += 1
+        if time is not None:
+            yield time, step
+
+
+def log_verdict(path):
+    """Last line of a bench log that is not a simulator line."""
+    if not os.path.isfile(path):
+        return "no log"
+    lines = [line.strip() for line in open(path, errors="replace") if line.strip() and not line.startswith("- ")]
+    return lines[-1] if lines else "empty log"
+
+
+def nanoseconds(stamp):
+    return f"{stamp / 1000.0:.3f} ns"
+
+
+def compare_traces(reference_path, candidate_path):
+    """First time step at which the settled ports differ, with the cycles compared before it."""
+    reference = Trace(reference_path)
+    candidate = Trace(candidate_path)
+    reference_steps = reference.steps()
+    candidate_steps = candidate.steps()
+    reference_state = {}
+    candidate_state = {}
+    result = {"pclk_cycles": 0, "hclk_cycles": 0, "difference": None, "time_steps": 0}
+    reference_next = next(reference_steps, None)
+    candidate_next = next(candidate_steps, None)
+    while reference_next or candidate_next:
+        times = [step[0] for step in (reference_next, candidate_next) if step]
+        time = min(times)
+        changed = set()
+        previous_pclk = reference_state.get("top.pclk")
+        previous_hclk = reference_state.get("top.hclk")
+        if reference_next and reference_next[0] == time:
+            reference_state.update(reference_next[1])
+            changed.update(reference_next[1])
+            reference_next = next(reference_steps, None)
+        if candidate_next and candidate_next[0] == time:
+            candidate_state.update(candidate_next[1])
+            changed.update(candidate_next[1])
+            candidate_next = next(candidate_steps, None)
+        result["time_steps"] += 1
+
+        # Check every port that moved in either trace
+        differing = sorted(name for name in changed if reference_state.get(name) != candidate_state.get(name))
+        if differing:
+            result["difference"] = {
+                "time": time,
+                "ports": [(name, reference_state.get(name, "none"), candidate_state.get(name, "none")) for name in differing],
+            }
+            break
+        if previous_pclk == "0" and reference_state.get("top.pclk") == "1":
+            result["pclk_cycles"] += 1
+        if previous_hclk == "0" and reference_state.get("top.hclk") == "1":
+            result["hclk_cycles"] += 1
+
+    # Read both traces to their ends, for the end marks
+    for _ in reference_steps:
+        pass
+    for _ in candidate_steps:
+        pass
+    result["reference"] = reference
+    result["candidate"] = candidate
+    return result
+
+
+def check_ports(reference_rtl, candidate_rtl, widths):
+    """Problems with the port lists of both levels: differences between the releases and untraced ports."""
+    problems = []
+    for level, module in LEVELS.items():
+        reference_ports = module_ports(reference_rtl, module)
+        candidate_ports = module_ports(candidate_rtl, module)
+        for name in sorted(set(reference_ports) | set(candidate_ports)):
+            if reference_ports.get(name) != candidate_ports.get(name):
+                problems.append(f"port {name} of {module}: {reference_ports.get(name, 'none')} in the reference, "
+                                f"{candidate_ports.get(name, 'none')} in the candidate")
+        traced = {name.split(".", 1)[1]: width for name, width in widths.items() if name.startswith(level + ".")}
+        for name in sorted(set(candidate_ports) | set(traced)):
+            if name not in traced:
+                problems.append(f"port {name} of {module} is not traced")
+            elif name not in candidate_ports:
+                problems.append(f"traced port {level}.{name} is no port of {module}")
+            elif range_bits(candidate_ports[name][1]) != traced[name]:
+                problems.append(f"port {name} of {module} is {candidate_ports[name][1]} in the RTL and "
+                                f"{traced[name]} bits in the trace")
+    return problems
+
+
+def compare(args):
+    """Compare one run's traces and write its result."""
+    print(f"port_compare: {args.run}: comparing {args.reference} with {args.candidate}", flush=True)
+    problems = []
+    lines = [f"run: {args.run}", f"plusargs: {args.plusargs}"]
+    reference_verdict = log_verdict(args.reference_log)
+    candidate_verdict = log_verdict(args.candidate_log)
+    lines.append(f"reference bench: {reference_verdict}")
+    lines.append(f"candidate bench: {candidate_verdict}")
+    if reference_verdict != "BENCH PASS":
+        problems.append(f"the reference run ended with '{reference_verdict}', not BENCH PASS")
+
+    result = None
+    try:
+        for path in (args.reference, args.candidate):
+            if not os.path.isfile(path):
+                raise ValueError(f"{path} is missing")
+        result = compare_traces(args.reference, args.candidate)
+    except (ValueError, OSError, EOFError) as error:
+        problems.append(f"trace unreadable: {error}")
+
+    if result:
+        reference = result["reference"]
+        candidate = result["candidate"]
+        for trace, side in ((reference, "reference"), (candidate, "candidate")):
+            if trace.end is None:
+                problems.append(f"the {side} trace has no end mark, so its run did not end by the bench's $finish")
+            if not trace.widths:
+                problems.append(f"the {side} trace declares no port")
+        if reference.widths != candidate.widths:
+            problems.append("the two traces declare different ports")
+        try:
+            problems.extend(check_ports(args.reference_rtl, args.candidate_rtl, reference.widths))
+        except ValueError as error:
+            problems.append(f"port list unreadable: {error}")
+        lines.append(f"ports: {len(reference.widths)}")
+        lines.append(f"value changes: {reference.changes} reference, {candidate.changes} candidate")
+        lines.append(f"pclk cycles: {result['pclk_cycles']}")
+        lines.append(f"hclk cycles: {result['hclk_cycles']}")
+        lines.append(f"time steps: {result['time_steps']}")
+        difference = result["difference"]
+        if difference:
+            first = difference["ports"][0]
+            lines.append(f"first difference: {nanoseconds(difference['time'])} {first[0]} reference {first[1]} "
+                         f"candidate {first[2]}")
+            for name, reference_value, candidate_value in difference["ports"][1:DIFFERENCES_SHOWN]:
+                lines.append(f"also: {name} reference {reference_value} candidate {candidate_value}")
+            if len(difference["ports"]) > DIFFERENCES_SHOWN:
+                lines.append(f"also: {len(difference['ports']) - DIFFERENCES_SHOWN} more ports")
+            problems.append(f"ports differ from {nanoseconds(difference['time'])}")
+        else:
+            lines.append("first difference: none")
+            if reference.end is not None and reference.end != candidate.end:
+                problems.append(f"runs end at {nanoseconds(reference.end)} and {nanoseconds(candidate.end or 0)}")
+            lines.append(f"end: {nanoseconds(reference.end or 0)}")
+        if result["pclk_cycles"] == 0:
+            problems.append("no pclk cycle was compared")
+
+    for problem in problems:
+        lines.append(f"problem: {problem}")
+    lines.append(f"verdict: {'FAIL' if problems else 'PASS'}")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"port_compare: {args.run}: {'FAIL' if problems else 'PASS'}"
+          + (f" ({problems[0]})" if problems else f" ({result['pclk_cycles']} pclk cycles)"), flush=True)
+
+
+def read_result(path):
+    """Keys of a result file, repeated keys as lists."""
+    result = {"also": [], "problem": []}
+    for line in open(path):
+        key, _, value = line.rstrip("\n").partition(": ")
+        if key in ("also", "problem"):
+            result[key].append(value)
+        else:
+            result[key] = value
+    return result
+
+
+def report(args):
+    """Table of every run and the overall verdict."""
+    _, runs = run_list(args.design)
+    rows = []
+    failed = []
+    for run in runs:
+        path = os.path.join(args.results, f"{run['name']}.result")
+        if not os.path.isfile(path):
+            rows.append((run["name"], "-", "-", "no result", "-", "FAIL"))
+            failed.append(run["name"])
+            continue
+        result = read_result(path)
+        verdict = result.get("verdict", "FAIL")
+        if verdict != "PASS":
+            failed.append(run["name"])
+        rows.append((run["name"], result.get("pclk cycles", "-"), result.get("hclk cycles", "-"),
+                     result.get("first difference", "-"), result.get("candidate bench", "-"), verdict))
+
+    lines = [f"Port comparison of {args.candidate} against {args.reference}",
+             f"Runs: the bench runs of {args.design}, both levels (lsc_top and dut.u_sw), settled values in every "
+             "time step",
+             ""]
+    headings = ("run", "pclk cycles", "hclk cycles", "first difference", "candidate bench", "verdict")
+    widths = [max(len(str(row[column])) for row in rows + [headings]) for column in range(len(headings))]
+    lines.append("  ".join(heading.ljust(width) for heading, width in zip(headings, widths)))
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+    lines.append("")
+    for run in runs:
+        path = os.path.join(args.results, f"{run['name']}.result")
+        if os.path.isfile(path):
+            result = read_result(path)
+            for item in result["also"]:
+                lines.append(f"{run['name']}: also {item}")
+            for problem in result["problem"]:
+                lines.append(f"{run['name']}: {problem}")
+    for note in args.note or []:
+        lines.append(note)
+    lines.append(f"PORT COMPARE {'FAIL' if failed else 'PASS'}: {len(runs) - len(failed)} of {len(runs)} runs equal")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="port comparison of two RTL releases")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    runs = commands.add_parser("runs")
+    runs.add_argument("design")
+    runs.add_argument("out")
+
+    one = commands.add_parser("compare")
+    one.add_argument("--run", required=True)
+    one.add_argument("--plusargs", default="")
+    one.add_argument("--reference", required=True)
+    one.add_argument("--candidate", required=True)
+    one.add_argument("--reference-log", required=True)
+    one.add_argument("--candidate-log", required=True)
+    one.add_argument("--reference-rtl", required=True)
+    one.add_argument("--candidate-rtl", required=True)
+    one.add_argument("--out", required=True)
+
+    summary = commands.add_parser("report")
+    summary.add_argument("--design", required=True)
+    summary.add_argument("--reference", required=True)
+    summary.add_argument("--candidate", required=True)
+    summary.add_argument("--results", required=True)
+    summary.add_argument("--note", action="append")
+    summary.add_argument("--out", required=True)
+
+    args = parser.parse_args()
+    if args.command == "runs":
+        write_runs(args)
+    elif args.command == "compare":
+        compare(args)
+    else:
+        sys.exit(report(args))
+
+
+if __name__ == "__main__":
+    main()
