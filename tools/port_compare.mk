@@ -1,0 +1,135 @@
+# Port comparison of two RTL releases in Poppy
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD_DIR ?= build
+PORT_COMPARE_DIR ?= $(BUILD_DIR)/port_compare
+PORT_COMPARE_DESIGN ?= designs/lsc_top_low_power.json
+PORT_COMPARE_REFERENCE ?= build/metal_eco_src/rtl
+PORT_COMPARE_CANDIDATE ?= build/low_power_src/rtl
+PORT_COMPARE_JOBS ?= 4
+PORT_COMPARE_TIMEOUT ?= 900
+PORT_COMPARE_MAKE = $(MAKE) --no-print-directory -f tools/port_compare.mk
+PORT_COMPARE_PROBE_PATCH := scripts/port_compare_probe.patch
+
+.PHONY: low-power-compare low-power-compare-self low-power-compare-probe port-compare
+
+# Release 1.4's RTL against release 1.3.1's. The candidate folder is rebuilt from its patch only when it is
+# the default one, so that any other folder can be compared as it stands.
+low-power-compare:
+	$(MAKE) --no-print-directory -f Makefile metal-eco-sources
+	$(if $(filter build/low_power_src/rtl,$(PORT_COMPARE_CANDIDATE)),$(MAKE) --no-print-directory -f flow/low_power/low_power.mk low-power-sources)
+	rm -rf $(PORT_COMPARE_DIR)/low_power $(PORT_COMPARE_DIR)/port_compare.txt
+	$(PORT_COMPARE_MAKE) -j $(PORT_COMPARE_JOBS) port-compare PORT_COMPARE_OUT=$(PORT_COMPARE_DIR)/low_power \
+	  PORT_COMPARE_CANDIDATE=$(PORT_COMPARE_CANDIDATE) PORT_COMPARE_REPORT=$(PORT_COMPARE_DIR)/port_compare.txt
+
+# Release 1.3.1's RTL against a copy of itself, which must pass on every run
+low-power-compare-self:
+	$(MAKE) --no-print-directory -f Makefile metal-eco-sources
+	rm -rf $(PORT_COMPARE_DIR)/self_rtl
+	mkdir -p $(PORT_COMPARE_DIR)
+	cp -r $(PORT_COMPARE_REFERENCE) $(PORT_COMPARE_DIR)/self_rtl
+	rm -rf $(PORT_COMPARE_DIR)/self $(PORT_COMPARE_DIR)/port_compare_self.txt
+	$(PORT_COMPARE_MAKE) -j $(PORT_COMPARE_JOBS) port-compare PORT_COMPARE_OUT=$(PORT_COMPARE_DIR)/self \
+	  PORT_COMPARE_CANDIDATE=$(PORT_COMPARE_DIR)/self_rtl PORT_COMPARE_REPORT=$(PORT_COMPARE_DIR)/port_compare_self.txt
+
+# Release 1.3.1's RTL with vid_ready rising one cycle late after every cycle it is low, against release
+# 1.3.1's. The comparison must fail, and each failing run must first differ at vid_ready.
+PORT_COMPARE_PROBE_RTL := $(PORT_COMPARE_DIR)/probe_rtl
+PORT_COMPARE_PROBE_REPORT := $(PORT_COMPARE_DIR)/port_compare_probe.txt
+
+low-power-compare-probe:
+	$(MAKE) --no-print-directory -f Makefile metal-eco-sources
+	rm -rf $(PORT_COMPARE_PROBE_RTL)
+	mkdir -p $(PORT_COMPARE_DIR)
+	cp -r $(PORT_COMPARE_REFERENCE) $(PORT_COMPARE_PROBE_RTL)
+	patch -d $(PORT_COMPARE_PROBE_RTL) -p1 -s --no-backup-if-mismatch < $(PORT_COMPARE_PROBE_PATCH)
+	rm -rf $(PORT_COMPARE_DIR)/probe $(PORT_COMPARE_PROBE_REPORT)
+	if $(PORT_COMPARE_MAKE) -j $(PORT_COMPARE_JOBS) -k port-compare PORT_COMPARE_OUT=$(PORT_COMPARE_DIR)/probe \
+	  PORT_COMPARE_CANDIDATE=$(PORT_COMPARE_PROBE_RTL) PORT_COMPARE_REPORT=$(PORT_COMPARE_PROBE_REPORT); then \
+	  echo "low-power-compare-probe: the comparison passed on the mutant, FAIL"; exit 1; fi
+	tail -n 1 $(PORT_COMPARE_PROBE_REPORT) | grep -q '^PORT COMPARE FAIL' || \
+	  { echo "low-power-compare-probe: no verdict in $(PORT_COMPARE_PROBE_REPORT), FAIL"; exit 1; }
+	failing=$$(grep -l '^verdict: FAIL' $(PORT_COMPARE_DIR)/probe/results/*.result | wc -l); \
+	at_ready=$$(grep -l '^first difference: [0-9.]* ns [a-z]*\.vid_ready ' $(PORT_COMPARE_DIR)/probe/results/*.result | wc -l); \
+	other=$$(grep -h '^problem: ' $(PORT_COMPARE_DIR)/probe/results/*.result | grep -vc 'ports differ from' || true); \
+	echo "low-power-compare-probe: $$failing runs differ, $$at_ready of them first at vid_ready, $$other other problems" \
+	  | tee -a $(PORT_COMPARE_PROBE_REPORT); \
+	[ $$failing -gt 0 ] && [ $$at_ready = $$failing ] && [ $$other = 0 ] || \
+	  { echo "low-power-compare-probe: the comparison did not fail on vid_ready alone, FAIL"; exit 1; }
+
+# Run the locked bench alone on the mutant's stalls run
+	$(PORT_COMPARE_MAKE) port-compare-bench-stalls PORT_COMPARE_OUT=$(PORT_COMPARE_DIR)/probe \
+	  PORT_COMPARE_CANDIDATE=$(PORT_COMPARE_PROBE_RTL) | grep '^port-compare: the bench alone' | tee -a $(PORT_COMPARE_PROBE_REPORT)
+	echo "low-power-compare-probe: PASS, the comparison fails on the mutant at vid_ready" | tee -a $(PORT_COMPARE_PROBE_REPORT)
+
+# One comparison, with PORT_COMPARE_OUT, PORT_COMPARE_CANDIDATE and PORT_COMPARE_REPORT set by the targets above
+ifdef PORT_COMPARE_OUT
+include $(PORT_COMPARE_OUT)/runs.mk
+
+$(PORT_COMPARE_OUT)/runs.mk: $(PORT_COMPARE_DESIGN) scripts/port_compare.py
+	mkdir -p $(PORT_COMPARE_OUT)/results
+	python3 scripts/port_compare.py runs $(PORT_COMPARE_DESIGN) $@
+
+# Kit models of the macros and of the cells that the RTL instantiates
+PORT_COMPARE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PORT_COMPARE_MODELS := \
+  $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+  $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v \
+  $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PORT_COMPARE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PORT_COMPARE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+PORT_COMPARE_RTL_reference := $(PORT_COMPARE_REFERENCE)
+PORT_COMPARE_RTL_candidate := $(PORT_COMPARE_CANDIDATE)
+
+# File list of one side: the models, that side's RTL, the locked bench and the trace wrapper
+$(PORT_COMPARE_OUT)/%/sim.f: $(PORT_COMPARE_OUT)/runs.mk
+	[ -s $(PORT_COMPARE_RTL_$*)/lsc_top.sv ] || { echo "port-compare: no RTL in $(PORT_COMPARE_RTL_$*), FAIL"; exit 1; }
+	mkdir -p $(@D)
+	{ echo "+define+FUNCTIONAL"; \
+	  for file in $(PORT_COMPARE_MODELS); do echo "-v $$file"; done; \
+	  for file in $(sort $(wildcard $(PORT_COMPARE_RTL_$*)/lsc_*.sv)) $(PORT_COMPARE_BENCH) scripts/port_trace.sv; do \
+	    echo "$(CURDIR)/$$file"; done; } > $@
+
+# One run of one side. The resets sweep starts from a random state drawn from the run's seed, as the bench
+# targets run it. The simulator draws each register's start value from the seed and the register's
+# hierarchical name, so both sides start alike wherever their names agree.
+port_compare_start = $(if $(filter resets_sweep,$(PORT_COMPARE_TEST_$(1))),--two-state=random:$(PORT_COMPARE_SEED_$(1)) --two-state-module lsc_top)
+
+PORT_COMPARE_TRACES := $(foreach side,reference candidate,$(foreach run,$(PORT_COMPARE_RUNS),$(PORT_COMPARE_OUT)/$(side)/$(run).trace.gz))
+
+$(PORT_COMPARE_TRACES): $(PORT_COMPARE_OUT)/%.trace.gz: $(PORT_COMPARE_OUT)/reference/sim.f $(PORT_COMPARE_OUT)/candidate/sim.f
+	echo "port-compare: $(*F) on the $(*D)"
+	status=0; \
+	timeout $(PORT_COMPARE_TIMEOUT) poppy sim -f $(@D)/sim.f --top port_trace --threads 1 --build-threads 1 --seed $(PORT_COMPARE_SEED_$(*F)) \
+	  $(call port_compare_start,$(*F)) $(PORT_COMPARE_ARGS_$(*F)) +period_ns=$(PORT_COMPARE_PCLK_NS) \
+	  +port_trace=$(@D)/$(*F).trace > $(@D)/$(*F).log 2>&1 || status=$$?; \
+	echo "- simulator exit $$status" >> $(@D)/$(*F).log
+	gzip -1 -f $(@D)/$(*F).trace
+
+$(PORT_COMPARE_OUT)/results/%.result: $(PORT_COMPARE_OUT)/reference/%.trace.gz $(PORT_COMPARE_OUT)/candidate/%.trace.gz
+	python3 scripts/port_compare.py compare --run $* --plusargs "$(PORT_COMPARE_ARGS_$*)" \
+	  --reference $(PORT_COMPARE_OUT)/reference/$*.trace.gz --candidate $(PORT_COMPARE_OUT)/candidate/$*.trace.gz \
+	  --reference-log $(PORT_COMPARE_OUT)/reference/$*.log --candidate-log $(PORT_COMPARE_OUT)/candidate/$*.log \
+	  --reference-rtl $(PORT_COMPARE_REFERENCE) --candidate-rtl $(PORT_COMPARE_CANDIDATE) --out $@
+
+# Locked bench alone on the candidate, for its own verdict on a run
+port-compare-bench-%: $(PORT_COMPARE_OUT)/candidate/sim.f
+	timeout $(PORT_COMPARE_TIMEOUT) poppy sim -f $< --top $(PORT_COMPARE_BENCH_TOP) --threads 1 --build-threads 1 \
+	  --seed $(PORT_COMPARE_SEED_$*) $(call port_compare_start,$*) $(PORT_COMPARE_ARGS_$*) +period_ns=$(PORT_COMPARE_PCLK_NS) \
+	  > $(PORT_COMPARE_OUT)/candidate/$*.bench.log 2>&1 || true
+	@echo "port-compare: the bench alone on $(PORT_COMPARE_CANDIDATE), run $*: $$(grep -v '^- ' $(PORT_COMPARE_OUT)/candidate/$*.bench.log | tail -n 1)"
+
+port-compare: $(foreach run,$(PORT_COMPARE_RUNS),$(PORT_COMPARE_OUT)/results/$(run).result)
+	python3 scripts/port_compare.py report --design $(PORT_COMPARE_DESIGN) --reference $(PORT_COMPARE_REFERENCE) \
+	  --candidate $(PORT_COMPARE_CANDIDATE) --results $(PORT_COMPARE_OUT)/results --out $(PORT_COMPARE_REPORT) \
+	  --note "Simulator: Poppy, one thread a run, pclk $(PORT_COMPARE_PCLK_NS) ns." \
+	  --note "Start state: the resets_sweep runs start from Poppy's random two-state state of lsc_top, drawn from the run's seed and each register's hierarchical name, the same seed on both sides. A register that the candidate adds or renames starts from another value, and where such a value reaches a port before a reset or a load clears it, the ports differ and the run fails; such a difference is examined, never masked."
+endif
