@@ -1,0 +1,82 @@
+# Cells sized down where routed slack allows
+#
+# Sourced by the routing stage on the detailed routes. Setup repair sized cells up against estimated wires,
+# so with extracted wires many have slack left. Power recovery takes each such cell down a size while the
+# slack stays above the margin below, at both corners. Only the nets of changed or moved cells are routed
+# again.
+
+set block [ord::get_db_block]
+set design $::env(DESIGN_NAME)
+set margin 0.15
+
+# Extracted timing before
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $::env(CORNERS) {
+    puts [format "downsize: %s %s before, wns %.3f ns, hold %.3f ns" $design $corner \
+        [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+# Each cell's size and place before
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Smaller cells where slack allows, then legal places
+remove_fillers
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $margin
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# Wires of the changed cells' nets go, and those nets are routed again
+set nets [dict create]
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        set changed 1
+    } else {
+        lassign [dict get $before $name] master location
+        set changed 0
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+            set changed 1
+        } elseif {$location ne [$inst getLocation]} {
+            incr moved
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "downsize: $design, $resized cells resized, $moved moved, [dict size $nets] nets to route again"
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_downsize_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+puts "downsize: $design, [check_antennas] antenna violations after routing again"
+check_wiring
+
+# Extracted timing after
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $::env(CORNERS) {
+    puts [format "downsize: %s %s after, wns %.3f ns, hold %.3f ns" $design $corner \
+        [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
