@@ -108,14 +108,10 @@ release 1.3. The flat figures of every mode and corner are in the record of run 
 Equivalence
 -----------
 
-Both final netlists are EQUIVALENT to release 1.3.1's patched RTL (``make final-equiv`` with
-``RELEASE=1.3.1``, 23 seconds). As a probe, release 1.3's final netlists against the same RTL are
-NOT-EQUIVALENT, at ``coef_err_event`` (partition) and at ``ahb_hrdata[0]`` (top)::
-
-    [eqcheck] Found difference for PO: coef_err_event (index 0)
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-    [eqcheck] Found difference for PO: ahb_hrdata[0] (index 0)
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+The equivalence check proves both final netlists equal to release 1.3.1's patched RTL (``make
+final-equiv`` with ``RELEASE=1.3.1``, 23 seconds). As a probe, release 1.3's final netlists against the
+same RTL fail it, with a difference at ``coef_err_event`` (partition) and at ``ahb_hrdata[0]`` (top). The
+checker's own lines of both runs are kept in ``tools/equiv_excerpts.txt``.
 
 What failed on the way
 ----------------------
