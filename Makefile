@@ -173,11 +173,13 @@ model:
 
 # Function checks of both levels: the lock, the design files, every bench run and the mutants; the same of
 # release 1.1's top on the patched sources, of releases 1.2 and 1.3, which share the grade's sources and
-# bench, and of release 1.3.1 on its own patched sources. The grade's mutants run once, on release 1.3.1,
-# whose RTL differs from release 1.3's in two statements; make signoff runs those of every release.
+# bench, of release 1.3.1 on its own patched sources, and of release 1.4 on its own RTL with release 1.3.1's
+# bench, followed by release 1.4's port comparison with release 1.3.1 and its probe. The grade's mutants run
+# once, on release 1.3.1, whose RTL differs from release 1.3's in two statements; make signoff runs those of
+# every release.
 CI_THREADS ?= 4
 .PHONY: function
-function: eco-sources g115-sources metal-eco-sources
+function: eco-sources g115-sources metal-eco-sources low-power-sources
 	signoff run signoff/lsc_sw.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw -j $(CI_THREADS)
 	signoff run signoff/lsc_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top -j $(CI_THREADS)
 	signoff run signoff/lsc_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_eco -j $(CI_THREADS)
@@ -187,16 +189,25 @@ function: eco-sources g115-sources metal-eco-sources
 	signoff run signoff/lsc_top_spares.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_spares -j $(CI_THREADS)
 	signoff run signoff/lsc_sw_metal_eco.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_metal_eco -j $(CI_THREADS)
 	signoff run signoff/lsc_top_metal_eco.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_metal_eco -j $(CI_THREADS)
+	signoff run signoff/lsc_sw_low_power.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_low_power -j $(CI_THREADS)
+	signoff run signoff/lsc_top_low_power.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_low_power -j $(CI_THREADS)
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) low-power-compare low-power-compare-probe
 
 # Continuous integration: the model and function checks, both levels through placement, their floorplan
-# check, the partition's proof and both levels' constraints, for release 1.0 and for the grade
-ci: model function $(SW_DIR)/3_place.odb checks equiv early g115-ci
+# check, the partition's proof and both levels' constraints, for release 1.0, for the grade and for release 1.4
+ci: model function $(SW_DIR)/3_place.odb checks equiv early g115-ci low-power-ci
 
 # The grade's levels through placement, with the partition's views of its placement, and the same checks
 .PHONY: g115-ci
 g115-ci: g115-sources
 	$(MAKE) --no-print-directory GRADE=g115 BUILD_DIR=$(BUILD_DIR)/g115 VIEW_STAGE=3_place \
 	  $(BUILD_DIR)/g115/lsc_sw/3_place.odb checks equiv early
+
+# Release 1.4's levels through placement, with the partition's views of its placement, and the same checks
+.PHONY: low-power-ci
+low-power-ci: low-power-sources
+	$(MAKE) --no-print-directory GRADE=low_power BUILD_DIR=$(BUILD_DIR)/low_power/base VIEW_STAGE=3_place \
+	  $(BUILD_DIR)/low_power/base/lsc_sw/3_place.odb checks equiv early
 
 # Release 1.1: the status-event fix as a functional ECO on release 1.0's routed top, in its own
 # makefile (flow/eco/eco.mk), which holds no rule for release 1.0's files. The patches in eco/ apply to a
