@@ -64,3 +64,4 @@ signoff-11,2026-12-26,62a929c,flat func slow release 1.3.1 (sign-off parasitics)
 signoff-11,2026-12-26,62a929c,flat func fast release 1.3.1 (sign-off parasitics),2.141,0.000,0.043,,,,
 release-5,2026-12-26,62a929c,lsc_sw_metal_eco signoff run --release on the signoff-11 build (PASS),0.341,0.000,0.076,0,0,1395093,31859
 release-5,2026-12-26,62a929c,lsc_top_metal_eco signoff run --release on the signoff-11 build (PASS),0.450,0.000,0.061,0,0,2904594,5839
+power-1,2026-12-26,62a929c,workload power breakdown of release 1.3.1 from the signoff-11 folders (75.01 mW block; 56.21 partition),,,,,,,
