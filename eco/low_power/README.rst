@@ -1,0 +1,36 @@
+Release 1.4 RTL patch
+=====================
+
+Release 1.4 is release 1.3.1's function with less workload power. Its RTL is release 1.3.1's patched RTL
+with ``rtl.patch`` applied. ``make low-power-sources`` copies ``build/metal_eco_src/rtl`` to
+``build/low_power_src/rtl`` and applies the patch there with ``patch -p1``. The bench, model and cases
+stay release 1.3.1's, in ``build/metal_eco_src``.
+
+The patch adds clock gates through the ``lsc_clock_gate`` wrapper and holds operands that a zero weight
+cancels. Every new gate takes its enable from registers, one cycle ahead, and opens for scan shift on
+``scan_en``. Every SRAM clock pin stays on ``pclk``. The ports of both levels behave exactly as in
+release 1.3.1, which ``make low-power-compare`` checks on every run of the bench.
+
+=======================  ==================================================================================
+File                     Change
+=======================  ==================================================================================
+``lsc_video_in.sv``      Input buffer entries gated per entry, frame snapshot, sizes and pad pixel gated
+                         while they hold
+``lsc_coef_in.sv``       Coefficient buffer entries gated per entry, frame sizes while no marker waits,
+                         each bank's write data while that bank can take no word
+``lsc_linebuf.sv``       Each buffer's write data and address gated per buffer, the second row loaded only
+                         when it names another buffer
+``lsc_resample.sv``      Column FIFO gated per entry with a one-hot write select, side taps and their
+                         products held at phase 0, output side and line settings gated between lines, the
+                         vertical filter and the stages gated while empty; a clamped row pair is weighed
+                         (16, 0)
+``lsc_dither.sv``        Side band and pixel flags, the last x, the error write and its history, and both
+                         read-data registers gated while they hold
+``lsc_sw.sv``            Side band fields gated while no pixel is in flight, ``scan_en`` to the units
+``lsc_sw_bist.sv``       Read source delay gated outside BIST reads
+``lsc_ram_*.sv``         Read data captured on the edge after a read (not the tables' ``lsc_ram_1024x16``)
+``lsc_tables.sv``        Request state gated while idle, macro pins gated outside lookups and requests
+``lsc_timing.sv``        Blank-line counters gated during live output
+``lsc_output.sv``        Serial data gated outside pixels
+``lsc_top.sv``           BIST read select gated outside BIST reads
+=======================  ==================================================================================
