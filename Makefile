@@ -561,6 +561,7 @@ release-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
 	$(if $(filter 1.1 1.2 1.3 1.3.1 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
 	$(if $(filter 1.3 1.3.1 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-checks || status=1;) \
+	$(if $(filter 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k low-power-reports || status=1;) \
 	exit $$status
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
@@ -758,6 +759,31 @@ LOW_POWER_MAKE = $(MAKE) --no-print-directory -f flow/low_power/low_power.mk BUI
 .PHONY: low-power-sources
 low-power-sources: metal-eco-sources
 	$(LOW_POWER_MAKE) $@
+
+# Release 1.4's own reports, for it and for release 1.3.1 beside it: the port comparison with its probe, the
+# breakdown of the sign-off's power figure, the SRAM access count and the standby power of the VDD domain,
+# each with its probe. They read the sign-off folders of both releases in the run's build.
+LOW_POWER_ROOT = $(patsubst %/low_power,%,$(BUILD_DIR))
+power_sim_release = $(MAKE) --no-print-directory -f tools/power_sim.mk POWER_SIM_DIR=$(BUILD_DIR)/power_sim POWER_SIM_RELEASE=$(1) \
+	POWER_SIM_RTL=$(2) POWER_SIM_SIGNOFF=$(3)/signoff POWER_SIM_LAYOUT=$(3)
+.PHONY: low-power-reports
+low-power-reports:
+	mkdir -p $(REPORT_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory -f tools/port_compare.mk BUILD_DIR=$(BUILD_DIR) low-power-compare low-power-compare-probe || status=1; \
+	cp $(BUILD_DIR)/port_compare/port_compare.txt $(REPORT_DIR)/port_compare_1.4.txt || status=1; \
+	$(MAKE) --no-print-directory power-breakdown RELEASE_DIR=$(LOW_POWER_ROOT)/metal_eco/signoff POWER_RELEASE=1.3.1 \
+	  POWER_SOURCE="run $(HANDOFF_RUN) at $(HANDOFF_COMMIT)" OUT=$(REPORT_DIR)/power_breakdown_1.3.1.txt || status=1; \
+	$(MAKE) --no-print-directory power-breakdown RELEASE_DIR=$(BUILD_DIR)/signoff POWER_RELEASE=1.4 \
+	  POWER_SOURCE="run $(HANDOFF_RUN) at $(HANDOFF_COMMIT)" OUT=$(REPORT_DIR)/power_breakdown_1.4.txt || status=1; \
+	$(MAKE) --no-print-directory power-breakdown-probe RELEASE_DIR=$(BUILD_DIR)/signoff || status=1; \
+	$(call power_sim_release,1.3.1,build/metal_eco_src/rtl,$(LOW_POWER_ROOT)/metal_eco) macro-access standby-power || status=1; \
+	$(call power_sim_release,1.4,build/low_power_src/rtl,$(BUILD_DIR)) macro-access macro-access-probe standby-power \
+	  standby-power-probe || status=1; \
+	for name in macro_access_1.3.1 macro_access_1.4 standby_1.3.1 standby_1.4; do \
+	  cp $(BUILD_DIR)/power_sim/$$name.txt $(REPORT_DIR)/ || status=1; \
+	done; \
+	exit $$status
 
 # Both levels from RTL in build/low_power/base, then release 1.3's spare step on them into build/low_power
 .PHONY: low-power
