@@ -10,7 +10,7 @@ POWER_SIM_THREADS ?= 3
 # POWER_SIM_SIGNOFF=build/low_power/signoff POWER_SIM_LAYOUT=build/low_power, and an empty POWER_SIM_SIGNOFF
 # leaves out the comparison with a sign-off that has not run yet.
 POWER_SIM_RTL ?= build/metal_eco_src/rtl
-POWER_SIM_SIGNOFF ?= /var/cache/lsc-s11/metal_eco/signoff
+POWER_SIM_SIGNOFF ?= build/metal_eco/signoff
 POWER_SIM_LAYOUT ?= build/metal_eco
 POWER_SIM_RTL_FILES = $(sort $(wildcard $(POWER_SIM_RTL)/lsc_*.sv))
 
