@@ -26,7 +26,7 @@ else ifeq ($(GRADE),low_power)
 # BUILD_DIR=build/low_power gds views
 RTL_FILES := $(sort $(wildcard build/low_power_src/rtl/lsc_*.sv))
 CONFIG_ROOT := flow/low_power
-GRADE_FLOW := $(wildcard flow/g115/*.tcl flow/low_power/*.tcl) doc/lsc_top_pins.rst
+GRADE_FLOW := $(wildcard flow/g115/*.tcl flow/low_power/*.tcl) doc/lsc_top_pins.rst doc/lsc_sw_pins.rst
 CONFIG_SUFFIX := _low_power
 CONFIG_INCLUDES_lsc_sw := flow/g115/lsc_sw/config.mk
 CONFIG_INCLUDES_lsc_top := flow/g115/lsc_top/config.mk
