@@ -9,6 +9,13 @@ if {[info exists ::env(DATA_REGISTER_TCL)]} {
     source $::env(DATA_REGISTER_TCL)
 }
 
+# A release's own steps ahead of global placement, where its settings name them
+if {[info exists ::env(PRE_PLACE_HOOKS)]} {
+    foreach script $::env(PRE_PLACE_HOOKS) {
+        source $script
+    }
+}
+
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 if {[info exists ::env(DATA_REGISTER_TCL)]} {

@@ -1,6 +1,8 @@
 # lsc_top layout settings of release 1.4: the grade's, with clock gates placed at the middle of their
-# registers ahead of the tree, and cells sized down on the routed design where slack allows
+# registers ahead of the tree, cells sized down on the routed design where slack allows, and the spare grid's
+# boxes held free until routing ends
 
 include flow/g115/lsc_top/config.mk
+export PRE_PLACE_HOOKS := flow/low_power/spare_room.tcl
 export PRE_TREE_HOOKS := flow/low_power/clock_gates.tcl
-export ROUTE_HOOKS := flow/low_power/downsize.tcl
+export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/spare_room_release.tcl
