@@ -22,12 +22,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Smaller cells where slack allows, then legal places. Electrical repair follows with a margin, because
-# the sign-off's extraction gave long nets into the tables' BIST pins more slew than the flow's did.
+# Smaller cells where slack allows, then legal places. Electrical repair follows with the level's slew
+# margin, because the sign-off's extraction gave long nets into the tables' BIST pins more slew than the
+# flow's did.
 remove_fillers
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $margin
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin $::env(DOWNSIZE_SLEW_MARGIN) -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

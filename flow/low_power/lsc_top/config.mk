@@ -6,3 +6,7 @@ include flow/g115/lsc_top/config.mk
 export PRE_PLACE_HOOKS := flow/low_power/spare_room.tcl
 export PRE_TREE_HOOKS := flow/low_power/clock_gates.tcl
 export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/spare_room_release.tcl
+# The BIST nets run 500 um and more to the tables, and a 25 % margin left one table pin 7 % over its
+# fast-corner limit in the sign-off's extraction
+export DOWNSIZE_SLEW_MARGIN := 40
+
