@@ -29,6 +29,44 @@ remove_fillers
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $margin
 repair_design -slew_margin $::env(DOWNSIZE_SLEW_MARGIN) -cap_margin 10
+
+# A buffer beside each SRAM input whose driver lies farther than the level's reach, since the flow's fast
+# corner did not see the slew that the sign-off's extraction gives such a pin
+if {[info exists ::env(MACRO_INPUT_REACH)]} {
+    set reach [expr {$::env(MACRO_INPUT_REACH) * [$block getDbUnitsPerMicron]}]
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK* $pin_name]} {
+                continue
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > $reach} {
+                set dbu [$block getDbUnitsPerMicron]
+                insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
+                    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+                    -buffer_name macro_input -net_name macro_input
+                incr buffered
+            }
+        }
+    }
+    puts "downsize: $design, $buffered SRAM inputs given a buffer of their own"
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

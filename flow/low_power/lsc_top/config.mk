@@ -6,7 +6,9 @@ include flow/g115/lsc_top/config.mk
 export PRE_PLACE_HOOKS := flow/low_power/spare_room.tcl
 export PRE_TREE_HOOKS := flow/low_power/clock_gates.tcl
 export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/spare_room_release.tcl
-# The BIST nets run 500 um and more to the tables, and a 25 % margin left one table pin 7 % over its
-# fast-corner limit in the sign-off's extraction
-export DOWNSIZE_SLEW_MARGIN := 40
+export DOWNSIZE_SLEW_MARGIN := 25
 
+# The BIST nets run 500 um and more to the tables. One left a table's mask pin 7 % over its fast-corner
+# slew limit in the sign-off's extraction, where the flow saw none, so an SRAM input whose driver lies
+# farther than this reach gets a buffer beside the macro.
+export MACRO_INPUT_REACH := 300
