@@ -427,3 +427,72 @@ names, cite them as release 1.3 rows S1 to S5.
        (``runs/metal_eco_bench_on_1.3.txt``); release 1.3.1's sign-off (run
        signoff-11)
      - closed
+
+Release 1.4 review
+------------------
+
+Rows P1 to P4 are the findings on the plan of release 1.4, power recovery on
+the 115 MHz grade, each with the change it made and the check or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The largest lever of the first plan was already in release 1.3.1. At
+       a vertical phase of 0 both line selects name one buffer, so one macro
+       is read per pixel, and tables, error reads and coefficient reads are
+       enabled only when used. The macros come to about 492 pJ per pixel
+       (47.5 mW), all needed but the error write on a frame's last line, so
+       the 7.5 mW must come from the logic and the clock (about 41 mW in the
+       sign-off's figure).
+     - high
+     - The breakdown of release 1.3.1 was measured first, with the SRAM
+       accesses counted. The levers are clock gates on registers that hold,
+       operand holding in the four-tap filter at phase 0 and in cycles
+       without valid data, the clock tree, and sizing.
+     - run record power-1 (``runs/power_breakdown_1.3.1.txt``,
+       ``runs/macro_access_1.3.1.txt``)
+     - closed
+   * - P2
+     - Gating the SRAM clocks lowers the sign-off's figure by about 7.2 mW
+       with no real saving. The figure books a macro's energy as the enable
+       state's probability times the clock pin's toggle rate, and a disabled
+       edge already costs almost nothing.
+     - high
+     - Every SRAM clock pin (``A_CLK``, ``B_CLK`` and the BIST clocks) stays
+       on the ungated tree. The macro figure of release 1.4 is set beside
+       the access count priced at the Liberty's state energies.
+     - own clock tree check (12 macro clock pins on the ungated tree, no
+       later than their data registers); access counts of both releases
+     - open until release 1.4's sign-off run
+   * - P3
+     - The locked bench checks the ready outputs only in reset, isolation,
+       idle and after a frame start, so a gated register that delays
+       ``vid_ready`` by one cycle in a stall passes it.
+     - medium
+     - The ports of release 1.3.1's and release 1.4's RTL are compared on
+       every cycle through every run of the locked bench, at both levels,
+       X included (``make low-power-compare``).
+     - the port comparison, which fails on a one-cycle delay of
+       ``vid_ready`` (``make low-power-compare-probe``) while the bench
+       passes it
+     - open until release 1.4's sign-off run
+   * - P4
+     - A standby power report from the sign-off would add the partition's
+       own workload power (56.2 mW) at the top and read only the workload
+       run.
+     - low
+     - The standby power of the VDD domain comes from the project's own
+       script, with VDD_SW counted as 0 and the standby test's activity in
+       its first VDD_SW-off window.
+     - standby power reports of releases 1.3.1 and 1.4
+       (``make standby-power``)
+     - open until release 1.4's sign-off run
