@@ -9,6 +9,45 @@ set block [ord::get_db_block]
 set design $::env(DESIGN_NAME)
 set margin 0.15
 
+# A macro's clock pins, and its clock less the earliest clock of the registers that its read data reaches
+# through buffers
+proc macro_clock_pins {cell} {
+    set pins {}
+    foreach pin [get_pins -quiet [get_full_name $cell]/*CLK] {
+        if {[sta::is_clock $pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc macro_register_clock_pins {cell} {
+    set registers {}
+    set pending [get_pins -quiet [get_full_name $cell]/*DOUT*]
+    while {[llength $pending]} {
+        set pin [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach net [get_nets -quiet -of_objects $pin] {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set load_cell [get_cells -of_objects $load]
+                set clock_pin [get_pins -quiet [get_full_name $load_cell]/CLK]
+                if {[llength $clock_pin]} {
+                    lappend registers $clock_pin
+                } elseif {[string match sg13g2_buf_* [get_property $load_cell ref_name]]} {
+                    lappend pending [get_pins [get_full_name $load_cell]/X]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc macro_lead {cell} {
+    set clocks [lmap pin [macro_clock_pins $cell] {get_property $pin arrival_max_rise}]
+    set registers [lmap pin [macro_register_clock_pins $cell] {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathfunc::max {*}$clocks] - [tcl::mathfunc::min {*}$registers]}]
+}
+
 # Extracted timing before
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner $::env(CORNERS) {
@@ -68,6 +107,56 @@ if {[info exists ::env(MACRO_INPUT_REACH)]} {
     puts "downsize: $design, $buffered SRAM inputs given a buffer of their own"
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Each SRAM clock ahead of its read-data registers on the extracted wires. The tree's own step judged this
+# on estimated wires, and a table came out a few ps late at the fast corner in the flat sign-off timing, so
+# the leaf buffers of a macro whose clock leads by less than the margin are sized up, up to three steps.
+if {[info exists ::env(MACRO_CLOCK_LEAD)]} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    foreach cell [get_cells -hierarchical *] {
+        if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+            continue
+        }
+        for {set round 0} {$round < 4} {incr round} {
+            set lead [macro_lead $cell]
+            puts [format "downsize: %s clock minus earliest read-data register %+.3f ns" [get_full_name $cell] $lead]
+            if {$lead <= -$::env(MACRO_CLOCK_LEAD) || $round == 3} {
+                break
+            }
+            set grown 0
+            foreach pin [macro_clock_pins $cell] {
+                set net [[$block findITerm [get_full_name $pin]] getNet]
+                foreach iterm [$net getITerms] {
+                    set index [lsearch -exact $sizes [[[$iterm getInst] getMaster] getName]]
+                    if {[$iterm isOutputSignal] && $index >= 0 && $index < [llength $sizes] - 1} {
+                        [$iterm getInst] swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+                        incr grown
+                    }
+                }
+            }
+            if {!$grown} {
+                break
+            }
+        }
+
+        # Where sizing cannot reach the lead, the macro's read-data registers that come too early get a
+        # clock buffer of their own, one for each leaf net that drives them
+        if {[macro_lead $cell] > -$::env(MACRO_CLOCK_LEAD)} {
+            set clock_late [tcl::mathfunc::max {*}[lmap pin [macro_clock_pins $cell] {get_property $pin arrival_max_rise}]]
+            set leaves [dict create]
+            foreach pin [macro_register_clock_pins $cell] {
+                if {[get_property $pin arrival_max_rise] < $clock_late + $::env(MACRO_CLOCK_LEAD)} {
+                    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+                }
+            }
+            dict for {leaf pins} $leaves {
+                insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins -buffer_name macro_data_clock -net_name macro_data_clock
+            }
+            puts [format "downsize: %s clock minus earliest read-data register %+.3f ns after %d leaf buffers" \
+                [get_full_name $cell] [macro_lead $cell] [dict size $leaves]]
+        }
+    }
+}
 detailed_placement
 check_placement
 

@@ -9,4 +9,5 @@ export PRE_PLACE_HOOKS := flow/low_power/spare_room.tcl
 export PRE_TREE_HOOKS := flow/low_power/clock_gates.tcl
 export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/spare_room_release.tcl
 export DOWNSIZE_SLEW_MARGIN := 25
+export MACRO_CLOCK_LEAD := 0.05
 

@@ -5,8 +5,11 @@
 include flow/g115/lsc_top/config.mk
 export PRE_PLACE_HOOKS := flow/low_power/spare_room.tcl
 export PRE_TREE_HOOKS := flow/low_power/clock_gates.tcl
+export TREE_HOOKS += flow/low_power/macro_clock_margin.tcl
+export MACRO_CLOCK_MARGIN := 0.06
 export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/spare_room_release.tcl
 export DOWNSIZE_SLEW_MARGIN := 25
+export MACRO_CLOCK_LEAD := 0.09
 
 # The BIST nets run 500 um and more to the tables. One left a table's mask pin 7 % over its fast-corner
 # slew limit in the sign-off's extraction, where the flow saw none, so an SRAM input whose driver lies
