@@ -895,3 +895,67 @@ Level        Modes, corner      Setup (ns)  Hold (ns)
 The mapping onto release 1.3's final netlists, with every pin, net and
 distance, is given in the Prowler-LSC release 1.3.1 metal-only change
 document.
+
+Release 1.4: power recovery on the 115 MHz grade
+------------------------------------------------
+
+Release 1.4 is release 1.3.1's function implemented again from RTL at the
+grade's period of 8.695 ns, with less workload power. It is a drop-in for
+release 1.3.1: the same function at every port on every cycle, the same die,
+pins and pin order, power intent, supply taps, grid, register map and ``ID``
+(0x4C530003), the grade's constraints, 20 scan chains in their domains, and
+spare sets as in release 1.3. The SRAMs, their sizes and the lookup's four
+cycles are unchanged. Its workload power must be at most 67.5 mW, 10 % under
+release 1.3.1's 75.0 mW, in the sign-off's figure (typical corner, the
+bench's workload run).
+
+The SRAMs take 47.5 mW when their accesses are counted and priced at the
+Liberty's state energies, and every access serves an output, so the saving
+comes from the logic and the clock. Release 1.3.1's partition spends 21.2 mW
+in its 4,164 flip-flops, 16.7 mW of it on their clock pins, which are paid on
+every edge whether the data changes or not. Release 1.4 therefore gates the
+clocks of registers that hold:
+
+* the entries of the input buffer, the coefficient buffer and the column
+  FIFO, each on its own write, and the frame and line settings between
+  frames and lines,
+* the stages of the resampler, the calibration inputs, the side bands and the
+  dither's write path while no pixel is in them,
+* the coefficient banks' write data and the read data of the coefficient
+  banks and line buffers, which are captured on the edge after a read,
+* at the top, the tables' request state and macro pins between lookups and
+  requests, the blank-line counters during live output, the serial data
+  outside pixels and the BIST read select.
+
+At a horizontal phase of 0 the four taps weigh (0, 256, 0, 0), so the three
+side taps skip their load and their products hold 0, and where both line
+selects name one buffer the second row holds and the row pair is weighed
+(16, 0). Both give exactly release 1.3.1's sums.
+
+Every new gate takes its enable from registers a cycle ahead, so no path
+gets longer, and opens for scan shift on ``scan_en``. Every SRAM clock pin
+(``A_CLK``, ``B_CLK`` and the BIST clocks) stays on the ungated tree, since
+gating it would only lower the sign-off's figure: a disabled edge already
+costs almost nothing. The error macro's read data stays on the ungated tree
+too, because a gated read-data register there came out later than its
+macro's clock. A table lookup still takes four cycles from the partition's
+address register to its data register, the dither's along-line error closes
+in one cycle, every macro pin is driven from a register, each SRAM's read
+data is registered beside it, and the BIST read latency is five cycles.
+
+The bench of release 1.3.1 checks the ready outputs only in reset, isolation,
+idle and after a frame start, so it cannot tell a ``vid_ready`` that rises one
+cycle late. The ports of both levels of release 1.3.1's and release 1.4's RTL
+are therefore compared on every cycle through every run of the bench, X
+included (``make low-power-compare``). A copy of release 1.3.1 with
+``vid_ready`` rising one cycle late fails that comparison and passes the
+bench.
+
+The layout keeps the grade's floorplan, pins and grid. The partition's pins
+now also come from their released table (Prowler-LSC integration notes, Pin
+table, for the top). Ahead of the tree each clock gate is placed at the
+middle of its registers. After routing, cells with setup slack to spare are
+sized down, an SRAM input whose driver lies more than 300 um away gets a
+buffer beside the macro, and each SRAM clock is checked against its
+read-data registers on the extracted wires. The spare sets are release 1.3's,
+placed by the same step into room that placement keeps free for them.

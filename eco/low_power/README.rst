@@ -7,7 +7,8 @@ with ``rtl.patch`` applied. ``make low-power-sources`` copies ``build/metal_eco_
 stay release 1.3.1's, in ``build/metal_eco_src``.
 
 The patch adds clock gates through the ``lsc_clock_gate`` wrapper and holds operands that a zero weight
-cancels. Every new gate takes its enable from registers, one cycle ahead, and opens for scan shift on
+cancels. Entries that sit behind gates of their own are registers of their own in generate blocks, so that
+no array is written on two clocks. Every new gate takes its enable from registers, one cycle ahead, and opens for scan shift on
 ``scan_en``. Every SRAM clock pin stays on ``pclk``. The ports of both levels behave exactly as in
 release 1.3.1, which ``make low-power-compare`` checks on every run of the bench.
 
@@ -24,11 +25,13 @@ File                     Change
                          products held at phase 0, output side and line settings gated between lines, the
                          vertical filter and the stages gated while empty; a clamped row pair is weighed
                          (16, 0)
-``lsc_dither.sv``        Side band and pixel flags, the last x, the error write and its history, and both
-                         read-data registers gated while they hold
-``lsc_sw.sv``            Side band fields gated while no pixel is in flight, ``scan_en`` to the units
+``lsc_dither.sv``        Side band and pixel flags, the last x, and the error write and its history gated
+                         while they hold
+``lsc_sw.sv``            Side band fields gated while no pixel is in flight, ``scan_en`` and ``sw_rst_n`` to
+                         the units that gained gates
 ``lsc_sw_bist.sv``       Read source delay gated outside BIST reads
-``lsc_ram_*.sv``         Read data captured on the edge after a read (not the tables' ``lsc_ram_1024x16``)
+``lsc_ram_1024x32.sv``,  Read data captured on the edge after a read
+``lsc_ram_512x64.sv``
 ``lsc_tables.sv``        Request state gated while idle, macro pins gated outside lookups and requests
 ``lsc_timing.sv``        Blank-line counters gated during live output
 ``lsc_output.sv``        Serial data gated outside pixels

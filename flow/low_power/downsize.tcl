@@ -150,7 +150,7 @@ if {[info exists ::env(MACRO_CLOCK_LEAD)]} {
                 }
             }
             dict for {leaf pins} $leaves {
-                insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins -buffer_name macro_data_clock -net_name macro_data_clock
+                insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name macro_data_clock -net_name macro_data_clock
             }
             puts [format "downsize: %s clock minus earliest read-data register %+.3f ns after %d leaf buffers" \
                 [get_full_name $cell] [macro_lead $cell] [dict size $leaves]]
