@@ -470,9 +470,11 @@ covers it.
      - Every SRAM clock pin (``A_CLK``, ``B_CLK`` and the BIST clocks) stays
        on the ungated tree. The macro figure of release 1.4 is set beside
        the access count priced at the Liberty's state energies.
-     - own clock tree check (12 macro clock pins on the ungated tree, no
-       later than their data registers); access counts of both releases
-     - open until release 1.4's sign-off run
+     - own clock tree check (12 macro clock pins no later than their data
+       registers; table ``dg2`` 5 ps late at the fast corner in run
+       checks-2); access counts of both releases, equal at 47.5 mW, against
+       macro figures of 36.07 and 36.08 mW
+     - open
    * - P3
      - The locked bench checks the ready outputs only in reset, isolation,
        idle and after a frame start, so a gated register that delays
@@ -483,8 +485,8 @@ covers it.
        X included (``make low-power-compare``).
      - the port comparison, which fails on a one-cycle delay of
        ``vid_ready`` (``make low-power-compare-probe``) while the bench
-       passes it
-     - open until release 1.4's sign-off run
+       passes it; 12 of 12 runs equal at both levels (run checks-2)
+     - closed
    * - P4
      - A standby power report from the sign-off would add the partition's
        own workload power (56.2 mW) at the top and read only the workload
@@ -494,5 +496,5 @@ covers it.
        script, with VDD_SW counted as 0 and the standby test's activity in
        its first VDD_SW-off window.
      - standby power reports of releases 1.3.1 and 1.4
-       (``make standby-power``)
-     - open until release 1.4's sign-off run
+       (``make standby-power``; 2.12 and 1.72 mW, run checks-2)
+     - closed

@@ -16,8 +16,9 @@ release 1.0's partition, pins and outline. Figures come from the run named in
 each table; run signoff-7 built both releases.
 Release 1.2, the 115 MHz grade, is a drop-in for release 1.1, and release
 1.3, which adds spare cells, is a drop-in for release 1.2. Release 1.3.1, a
-metal-only change on release 1.3, is a drop-in for release 1.3. Their own
-sections near the end give what differs for each.
+metal-only change on release 1.3, is a drop-in for release 1.3, and release
+1.4, which recovers power, is a drop-in for release 1.3.1. Their own sections
+near the end give what differs for each.
 
 Outline and pins
 ----------------
@@ -701,6 +702,83 @@ Every other spare is still free for a later change: the 48 sets of the
 partition and the 20 sets and 14 parts of the top. Set ``spare_19`` has lost
 its ``a21oi`` and one inverter (``inv_1``). No spare flop is used, so the scan
 chains are release 1.3's.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3.1's function implemented again from RTL with less
+workload power (Prowler-LSC specification, section Release 1.4: power
+recovery on the 115 MHz grade). It is a drop-in for release 1.3.1, and you
+place it as you place release 1.3.1. The die, pins, pin order and pin table,
+power intent, taps, register map, ``ID`` (0x4C530003), scan ports and the
+grade's constraints are unchanged, and every port behaves as in release 1.3.1
+on every cycle. Cells, clock tree and wires are new. The figures below come
+from the development build of commit 7ea1e42, signed off in run record-15 and
+checked in run checks-2. Release 1.4 is not yet signed off in a release run
+(see the README).
+
+What changes for you:
+
+* The block's workload power at 8.695 ns falls from 75.0 to 66.2 mW.
+* The standby power of the VDD domain falls from 2.12 to 1.72 mW.
+* The timing views are new. Setup and hold at the worst path change as the
+  table below gives.
+* The partition's LEF is new in its obstructions and antenna figures, with
+  the same pins.
+
+Workload power in the sign-off's figure (typical corner, the bench's
+workload run), by group:
+
+==============  ==================  ==================  ===========  ===========
+mW              1.3.1, ``lsc_sw``   1.4, ``lsc_sw``     1.3.1 block  1.4 block
+==============  ==================  ==================  ===========  ===========
+Clock           5.268               3.985               6.488        5.354
+Registers       21.203              14.819              24.040       17.338
+Combinational   6.871               5.906               8.412        7.478
+Macros          22.871              22.879              36.068       36.076
+Total           56.213              47.589              75.009       66.246
+==============  ==================  ==================  ===========  ===========
+
+By unit, the resampler fell from 7.72 to 4.08 mW, the video input from 2.36
+to 1.24 mW, the coefficient input from 14.01 to 13.28 mW and the line buffers
+from 7.40 to 6.83 mW (macros included), and the partition's clock tree from
+5.23 to 3.81 mW. The top's own units are within 0.2 mW of release 1.3.1's.
+The full tables are ``runs/power_breakdown_1.3.1.txt`` and
+``runs/power_breakdown_1.4.txt``.
+
+The SRAMs take the same accesses in both releases: 497.6 pJ per pixel, or
+47.5 mW when the accesses are counted and priced at the Liberty's state
+energies, against 36.1 mW in the sign-off's figure, which takes the enables
+as independent (``runs/macro_access_1.4.txt``). Every SRAM clock pin stays on
+the ungated tree.
+
+The standby power of the VDD domain was computed from the standby test's
+activity in its first VDD_SW-off window, with VDD_SW counted as 0:
+
+==========  ==========  ==========  =============  ==========
+mW          Clock       Registers   Logic, macros  Total
+==========  ==========  ==========  =============  ==========
+1.3.1       1.156       0.957       0.009          2.121
+1.4         1.116       0.597       0.009          1.722
+==========  ==========  ==========  =============  ==========
+
+Timing at 8.695 ns, worst path of every mode:
+
+=================================  ================  ==========  =========
+Level                              Corner            Setup (ns)  Hold (ns)
+=================================  ================  ==========  =========
+``lsc_sw``                         all               +0.346      +0.060
+``lsc_top`` with the partition     all               +0.495      +0.090
+Both levels flat                   slow              +0.187      +0.216
+Both levels flat                   fast              +2.084      +0.042
+=================================  ================  ==========  =========
+
+The tree's insertion is 1.833 to 2.400 ns at the slow corner, with 0.567 ns
+of skew against the 0.6 ns limit, and its clock slew is at most 0.362 ns.
+Eleven of the twelve SRAM clocks lead their earliest read-data register at
+both corners. Table ``dg2`` is 5 ps late at the fast corner, which the
+project lists as open. Utilization is 53.11 % and the worst static drop
+0.264 % (top, run checks-2).
 
 Pin table
 ---------

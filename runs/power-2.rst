@@ -26,6 +26,7 @@ release 1.3.1 as signed off (run signoff-11)                56.213      18.797  
 first merge of the RTL changes                              48.287      18.432     66.719
 changes made exact at both levels' ports                    47.587      18.437     66.024
 second row held while both selects name one buffer          47.277      18.715     65.992
+release 1.4 as signed off in runs record-15 (commit 7ea1e42) 47.589      18.657     66.246
 ==========================================================  ==========  =========  =======
 
 The tree settings moved the partition by under 0.3 mW either way. With the fanout limit of 8 on clock
@@ -95,6 +96,16 @@ memories written on several clocks, which it could not map, so its RTL check and
 stopped. Each such entry is now a register of its own in a generate block, under the same clock as
 before, and the comparison passed again.
 
+The last layout is release 1.4 as built by ``make low-power``, spare sets included, after the error
+macro's read data went back to the ungated tree and the clock steps below were added (0.3 mW of the
+difference to the row above).
+
+At placement, the power of the placed design (``make placed-power``, laypnr's analysis with placement
+parasitics and an estimated tree, ``runs/placed_power_1.3.1.txt`` and ``runs/placed_power_1.4.txt``) went
+from 69.27 mW with release 1.3.1's RTL to 61.41 mW with release 1.4's, 50.03 to 43.44 mW in the partition.
+That analysis books the flip-flops' clock pins at half the sign-off's energy, so its absolute figures sit
+below the sign-off's, and the saving it shows (7.9 mW) is close to the routed one (8.8 mW).
+
 What failed on the way
 ----------------------
 
@@ -107,3 +118,16 @@ What failed on the way
 * After the pins moved to their released places, release 1.3's spare step found no free site for one
   set's flop within its 40 x 20 um window in the partition. The spare grid's boxes are now held free by
   placement blockages from placement to the end of routing.
+* Gating the error macro's read-data registers left the macro's clock 16 ps (slow) and 37 ps (fast)
+  later than its earliest data register in the flat timing of both levels. Those registers are back on
+  the ungated tree, as in release 1.3.1, for 0.2 mW.
+* Three tables came out 3 to 7 ps late at the fast corner. The tree's own macro step judges this on
+  estimated wires with a margin of 0.03 ns, and the routed clocks moved 0.03 to 0.05 ns against it, more
+  at the fast corner than at the slow one. Release 1.4 runs that step again at 0.06 ns at the top, and
+  after routing checks each macro on the extracted wires: its leaf buffers are sized up and, where that
+  falls short of 0.09 ns, its early read-data registers get a leaf buffer of their own. Moving the
+  macros' leaf buffers up the tree overshot by 0.2 to 0.4 ns and pushed the flat skew to 0.771 ns, and a
+  margin of 0.12 ns pushed it to 0.671 ns, so neither stayed. Table ``dg2`` is still 5 ps late at the
+  fast corner (open).
+* A ``sg13g2_buf_1`` as the read-data registers' own leaf buffer gave their clock pins 172 ps of slew at
+  the typical corner, against the sign-off's 150 ps; ``sg13g2_buf_2`` passes.

@@ -65,3 +65,8 @@ signoff-11,2026-12-26,62a929c,flat func fast release 1.3.1 (sign-off parasitics)
 release-5,2026-12-26,62a929c,lsc_sw_metal_eco signoff run --release on the signoff-11 build (PASS),0.341,0.000,0.076,0,0,1395093,31859
 release-5,2026-12-26,62a929c,lsc_top_metal_eco signoff run --release on the signoff-11 build (PASS),0.450,0.000,0.061,0,0,2904594,5839
 power-1,2026-12-26,62a929c,workload power breakdown of release 1.3.1 from the signoff-11 folders (75.01 mW block; 56.21 partition),,,,,,,
+power-2,2026-12-26,7ea1e42,release 1.4 layouts judged by the sign-off's power check (block 66.25 mW; 75.00 with release 1.3.1's RTL),,,,,,,
+record-15,2026-12-27,7ea1e42,lsc_sw_low_power signoff run --record on the development build (PASS; 47.59 mW),0.346,0.000,0.060,0,0,1383971,30142
+record-15,2026-12-27,7ea1e42,lsc_top_low_power signoff run --record on the development build (PASS; block 66.25 mW),0.495,0.000,0.090,0,0,2905940,6003
+checks-2,2026-12-27,7ea1e42,flat func slow release 1.4 (sign-off parasitics),0.187,0.000,0.216,,,,
+checks-2,2026-12-27,7ea1e42,flat func fast release 1.4 (sign-off parasitics),2.084,0.000,0.042,,,,

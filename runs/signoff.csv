@@ -29,18 +29,18 @@ lsc_sw_g115,timed_endpoints,31467
 lsc_sw_g115,wire_length_um,2.25873e+06
 lsc_sw_low_power,bench_cycles,44403
 lsc_sw_low_power,bench_line_cycles,524
-lsc_sw_low_power,cell_area_um2,514607
+lsc_sw_low_power,cell_area_um2,512568
 lsc_sw_low_power,core_area_um2,1.78665e+06
 lsc_sw_low_power,die_area_um2,2.31504e+06
 lsc_sw_low_power,excepted_endpoints,0
 lsc_sw_low_power,exceptions,6
-lsc_sw_low_power,hold_slack_ns,0.053194
+lsc_sw_low_power,hold_slack_ns,0.059627
 lsc_sw_low_power,period_ns,8.695
-lsc_sw_low_power,power_mw,47.3814
-lsc_sw_low_power,setup_slack_ns,0.294662
-lsc_sw_low_power,synth_cells,23844
-lsc_sw_low_power,timed_endpoints,32469
-lsc_sw_low_power,wire_length_um,2.2969e+06
+lsc_sw_low_power,power_mw,47.5891
+lsc_sw_low_power,setup_slack_ns,0.346192
+lsc_sw_low_power,synth_cells,23839
+lsc_sw_low_power,timed_endpoints,32463
+lsc_sw_low_power,wire_length_um,2.25891e+06
 lsc_sw_metal_eco,bench_cycles,44403
 lsc_sw_metal_eco,bench_line_cycles,524
 lsc_sw_metal_eco,cell_area_um2,523690
@@ -116,19 +116,19 @@ lsc_top_g115,timed_endpoints,13903
 lsc_top_g115,wire_length_um,1.04817e+06
 lsc_top_low_power,bench_cycles,44403
 lsc_top_low_power,bench_line_cycles,524
-lsc_top_low_power,cell_area_um2,112794
+lsc_top_low_power,cell_area_um2,112857
 lsc_top_low_power,core_area_um2,3.71879e+06
 lsc_top_low_power,die_area_um2,3.969e+06
 lsc_top_low_power,excepted_endpoints,2688
 lsc_top_low_power,exceptions,15
-lsc_top_low_power,hold_slack_ns,0.077463
+lsc_top_low_power,hold_slack_ns,0.089689
 lsc_top_low_power,max_delays_ns,8.695
 lsc_top_low_power,period_ns,8.695
-lsc_top_low_power,power_mw,65.919
-lsc_top_low_power,setup_slack_ns,0.480289
+lsc_top_low_power,power_mw,66.2456
+lsc_top_low_power,setup_slack_ns,0.494729
 lsc_top_low_power,synth_cells,2670
 lsc_top_low_power,timed_endpoints,13923
-lsc_top_low_power,wire_length_um,1.0316e+06
+lsc_top_low_power,wire_length_um,1.03697e+06
 lsc_top_metal_eco,bench_cycles,44403
 lsc_top_metal_eco,bench_line_cycles,524
 lsc_top_metal_eco,cell_area_um2,111511
