@@ -393,7 +393,7 @@ RELEASE_1_0_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(le
 
 # Releases that a sign-off run covers, and whether its sign-off commands rewrite runs/signoff.csv (RECORD=1,
 # while working; a release run leaves it alone and writes only under the build folder)
-RELEASES ?= 1.0 1.1 1.2 1.3 1.3.1
+RELEASES ?= 1.0 1.1 1.2 1.3 1.3.1 1.4
 RECORD ?=
 SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record)
 G115_DIR := $(BUILD_DIR)/g115

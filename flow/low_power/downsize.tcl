@@ -42,10 +42,19 @@ proc macro_register_clock_pins {cell} {
     return $registers
 }
 
-proc macro_lead {cell} {
-    set clocks [lmap pin [macro_clock_pins $cell] {get_property $pin arrival_max_rise}]
-    set registers [lmap pin [macro_register_clock_pins $cell] {get_property $pin arrival_max_rise}]
+# With both corners loaded, a pin's late arrival is the slow corner's and its early arrival the fast
+# corner's. The lead is judged on each: the slow corner's late arrivals, and the fast corner's early ones.
+# Both sides of a difference carry the same derate, so the difference is the tree's.
+proc macro_lead {cell {arrival arrival_max_rise}} {
+    set clocks [lmap pin [macro_clock_pins $cell] {get_property $pin $arrival}]
+    set registers [lmap pin [macro_register_clock_pins $cell] {get_property $pin $arrival}]
     return [expr {[tcl::mathfunc::max {*}$clocks] - [tcl::mathfunc::min {*}$registers]}]
+}
+
+# True where a macro's clock leads its read-data registers by the level's margin at both corners
+proc macro_leads {cell} {
+    return [expr {[macro_lead $cell] <= -$::env(MACRO_CLOCK_LEAD) &&
+                  [macro_lead $cell arrival_min_rise] <= -$::env(MACRO_CLOCK_LEAD_FAST)}]
 }
 
 # Extracted timing before
@@ -108,19 +117,25 @@ if {[info exists ::env(MACRO_INPUT_REACH)]} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Each SRAM clock ahead of its read-data registers on the extracted wires. The tree's own step judged this
-# on estimated wires, and a table came out a few ps late at the fast corner in the flat sign-off timing, so
-# the leaf buffers of a macro whose clock leads by less than the margin are sized up, up to three steps.
+# Each SRAM clock ahead of its read-data registers on the extracted wires, at both corners. The tree's own
+# step judged this on estimated wires, and a table came out a few ps late at the fast corner in the flat
+# sign-off timing, so the leaf buffers of a macro whose clock leads by less than the margin at either corner
+# are sized up, up to three steps. The fast corner's margin is the level's own: wire delay, which the corners
+# share, is a larger part of its arrivals, and the sign-off's extraction put one table's clock 24 ps later
+# against its registers than the flow's did.
 if {[info exists ::env(MACRO_CLOCK_LEAD)]} {
+    if {![info exists ::env(MACRO_CLOCK_LEAD_FAST)]} {
+        set ::env(MACRO_CLOCK_LEAD_FAST) 0.0
+    }
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     foreach cell [get_cells -hierarchical *] {
         if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
             continue
         }
         for {set round 0} {$round < 4} {incr round} {
-            set lead [macro_lead $cell]
-            puts [format "downsize: %s clock minus earliest read-data register %+.3f ns" [get_full_name $cell] $lead]
-            if {$lead <= -$::env(MACRO_CLOCK_LEAD) || $round == 3} {
+            puts [format "downsize: %s clock minus earliest read-data register %+.3f ns slow, %+.3f ns fast" \
+                [get_full_name $cell] [macro_lead $cell] [macro_lead $cell arrival_min_rise]]
+            if {[macro_leads $cell] || $round == 3} {
                 break
             }
             set grown 0
@@ -140,20 +155,23 @@ if {[info exists ::env(MACRO_CLOCK_LEAD)]} {
         }
 
         # Where sizing cannot reach the lead, the macro's read-data registers that come too early get a
-        # clock buffer of their own, one for each leaf net that drives them
-        if {[macro_lead $cell] > -$::env(MACRO_CLOCK_LEAD)} {
+        # clock buffer of their own, one for each leaf net that drives them. One buffer gives about 40 ps at
+        # the fast corner, so a second pass may add another.
+        for {set pass 0} {$pass < 2 && ![macro_leads $cell]} {incr pass} {
             set clock_late [tcl::mathfunc::max {*}[lmap pin [macro_clock_pins $cell] {get_property $pin arrival_max_rise}]]
+            set clock_fast [tcl::mathfunc::max {*}[lmap pin [macro_clock_pins $cell] {get_property $pin arrival_min_rise}]]
             set leaves [dict create]
             foreach pin [macro_register_clock_pins $cell] {
-                if {[get_property $pin arrival_max_rise] < $clock_late + $::env(MACRO_CLOCK_LEAD)} {
+                if {[get_property $pin arrival_max_rise] < $clock_late + $::env(MACRO_CLOCK_LEAD) ||
+                    [get_property $pin arrival_min_rise] < $clock_fast + $::env(MACRO_CLOCK_LEAD_FAST)} {
                     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
                 }
             }
             dict for {leaf pins} $leaves {
                 insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name macro_data_clock -net_name macro_data_clock
             }
-            puts [format "downsize: %s clock minus earliest read-data register %+.3f ns after %d leaf buffers" \
-                [get_full_name $cell] [macro_lead $cell] [dict size $leaves]]
+            puts [format "downsize: %s clock minus earliest read-data register %+.3f ns slow, %+.3f ns fast after %d leaf buffers" \
+                [get_full_name $cell] [macro_lead $cell] [macro_lead $cell arrival_min_rise] [dict size $leaves]]
         }
     }
 }

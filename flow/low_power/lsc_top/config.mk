@@ -10,6 +10,9 @@ export MACRO_CLOCK_MARGIN := 0.06
 export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/spare_room_release.tcl
 export DOWNSIZE_SLEW_MARGIN := 25
 export MACRO_CLOCK_LEAD := 0.09
+# At the fast corner the sign-off's extraction put table dg2's clock 24 ps later against its read-data
+# registers than the flow's extraction did, so the fast corner's lead keeps that much and 21 ps more
+export MACRO_CLOCK_LEAD_FAST := 0.045
 
 # The BIST nets run 500 um and more to the tables. One left a table's mask pin 7 % over its fast-corner
 # slew limit in the sign-off's extraction, where the flow saw none, so an SRAM input whose driver lies
