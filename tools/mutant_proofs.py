@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Equivalence proofs of surviving mutants
 
+import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -11,6 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
 THREADS = int(os.environ.get("EQUIV_THREADS", "4"))
+WALL_SECONDS = 900
 
 SW_FILES = ["lsc_clock_gate", "lsc_ram_1024x32", "lsc_ram_512x64", "lsc_ram_2p_512x32", "lsc_resample_weights",
             "lsc_video_in", "lsc_linebuf", "lsc_resample", "lsc_coef_in", "lsc_calib", "lsc_dither", "lsc_sw_bist",
@@ -219,14 +222,277 @@ PROOFS = [
 ]
 
 
-def run(command, log, cwd=None, env=None):
+# Release 1.4 (make low-power-sources) gates clocks across the partition, and its survivors sit in that gating
+LOW_POWER_RTL = "build/low_power_src/rtl"
+
+
+# One register moved out of its shared conditional load into a block of its own that always loads
+def own_load(module, clock, register, reset_line, load_line, reset_value, value, anchor):
+    block = (f"  always_ff @(posedge {clock} or negedge sw_rst_n) begin\n"
+             "    if (!sw_rst_n) begin\n"
+             f"      {register} <= {reset_value};\n"
+             "    end else begin\n"
+             f"      {register} <= {value};\n"
+             "    end\n"
+             "  end\n\n")
+    return (module, [(reset_line, ""), (load_line, ""), (anchor, block + anchor)])
+
+
+# Each load condition stuck at 1 for one register alone, and stuck at 0 as its control
+RESAMPLE_CUR_WM1 = own_load("lsc_resample", "load_clk", "cur_wm1", "      cur_wm1       <= 9'd0;\n",
+                            "      cur_wm1       <= pend_wm1;\n", "9'd0", "pend_wm1",
+                            "  // Step through the output pixels\n")
+RESAMPLE_CUR_WM1_HELD = own_load("lsc_resample", "load_clk", "cur_wm1", "      cur_wm1       <= 9'd0;\n",
+                                 "      cur_wm1       <= pend_wm1;\n", "9'd0", "cur_wm1",
+                                 "  // Step through the output pixels\n")
+RESAMPLE_PEND_FIRST = own_load("lsc_resample", "start_clk", "pend_first", "      pend_first     <= 1'b0;\n",
+                               "      pend_first     <= nd_first;\n", "1'b0", "nd_first",
+                               "  // Release rows that no pending line needs\n")
+RESAMPLE_PEND_FIRST_HELD = own_load("lsc_resample", "start_clk", "pend_first", "      pend_first     <= 1'b0;\n",
+                                    "      pend_first     <= nd_first;\n", "1'b0", "pend_first",
+                                    "  // Release rows that no pending line needs\n")
+RESAMPLE_RD_WM1 = own_load("lsc_resample", "start_clk", "rd_wm1", "      rd_wm1         <= 10'd0;\n",
+                           "      rd_wm1         <= sf_src_wm1;\n", "10'd0", "sf_src_wm1",
+                           "  // Release rows that no pending line needs\n")
+RESAMPLE_RD_WM1_HELD = own_load("lsc_resample", "start_clk", "rd_wm1", "      rd_wm1         <= 10'd0;\n",
+                                "      rd_wm1         <= sf_src_wm1;\n", "10'd0", "rd_wm1",
+                                "  // Release rows that no pending line needs\n")
+
+# The frame height taken in every waiting cycle, and its control with the height never taken
+VIDEO_HEIGHT_WAITING = ("lsc_video_in", [(
+    "      WAITING: begin\n"
+    "        if (accept && head_frame_start) begin\n",
+    "      WAITING: begin\n"
+    "        height_use = head_src_height;\n"
+    "        if (accept && head_frame_start) begin\n")])
+
+VIDEO_HEIGHT_LOST = ("lsc_video_in", [("          height_use = head_src_height;\n", "")])
+
+# The second row of the line buffer loaded every cycle, and never
+LINEBUF_SPLIT_OPEN = ("lsc_linebuf", [("    .en      (split | ~sw_rst_n),\n", "    .en      (1'b1),\n")])
+
+LINEBUF_SPLIT_SHUT = ("lsc_linebuf", [("    .en      (split | ~sw_rst_n),\n", "    .en      (1'b0),\n")])
+
+# The BIST read flag of the partition without its enable
+BIST_READ_OPEN = ("lsc_sw_bist", [("    read              <= bist_en & bist_men & bist_ren;\n",
+                                   "    read              <= bist_men & bist_ren;\n")])
+
+
+# The kit's macro model changes A_DOUT only at an edge with MEN and REN (BIST_MEN and BIST_REN under
+# BIST_EN), so a box whose output may change in any cycle would show differences that no macro makes.
+# This model takes a free value at each such edge and holds it otherwise. The bank wrappers and the
+# coefficient input pass that value in through ports of their own, in both designs.
+MACRO_512X64 = """module lsc_macro_512x64 (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM,
+  input  logic [63:0] A_READ_VALUE
+);
+  always_ff @(posedge A_CLK) begin
+    if (A_BIST_EN ? (A_BIST_MEN & A_BIST_REN) : (A_MEN & A_REN)) begin
+      A_DOUT <= A_READ_VALUE;
+    end
+  end
+endmodule
+"""
+
+BANK_MODEL = [
+    ("lsc_ram_512x64", [
+        ("  input  logic        scan_en\n);\n",
+         "  input  logic        scan_en,\n  input  logic [63:0] read_value\n);\n"),
+        ("  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (\n",
+         "  lsc_macro_512x64 u_macro (\n    .A_READ_VALUE (read_value),\n")]),
+    ("lsc_coef_in", [
+        ("  input  logic        scan_en\n);\n",
+         "  input  logic        scan_en,\n  input  logic [63:0] read_value0,\n  input  logic [63:0] read_value1\n);\n"),
+        ("    .rdata     (ram_rdata0),\n", "    .rdata     (ram_rdata0),\n    .read_value (read_value0),\n"),
+        ("    .rdata     (ram_rdata1),\n", "    .rdata     (ram_rdata1),\n    .read_value (read_value1),\n")])]
+
+
+# Bank 1 alone in a wrapper of its own, with its read flag stuck at 1, and at 0
+def bank_read(value):
+    return [("lsc_coef_in", [("  lsc_ram_512x64 u_ram1 (\n", "  lsc_ram_512x64_bank1 u_ram1 (\n")]),
+            ("lsc_ram_512x64", "lsc_ram_512x64_bank1", [
+                ("module lsc_ram_512x64 (\n", "module lsc_ram_512x64_bank1 (\n"),
+                ("    read_done <= bist_en | (men & ren);\n", f"    read_done <= {value};\n")])]
+
+
+BANK_READ_OPEN = bank_read("1'b1")
+BANK_READ_SHUT = bank_read("1'b0")
+
+
+# Release 1.4's output stage, with its line marker input masked as given
+def output_masked(name, mask):
+    return f"""module {name} (
+  input  logic        pclk,
+  input  logic        rst_n,
+  input  logic        cfg_out_en,
+  input  logic        isolated,
+  input  logic        pwm_valid,
+  input  logic        pwm_line_start,
+  input  logic        pwm_frame_start,
+  input  logic [15:0] pwm_rdata_r,
+  input  logic [15:0] pwm_rdata_g,
+  input  logic [15:0] pwm_rdata_b,
+  input  logic        period_due,
+  input  logic        blank_more,
+  input  logic        blank_line_zero,
+  output logic        line_sent,
+  output logic        blank_enter,
+  output logic        blank_start,
+  output logic        blank_abort,
+  output logic        blank_possible,
+  output logic        ser_valid,
+  output logic [47:0] ser_data,
+  output logic        ser_line_start,
+  output logic        ser_subframe_start,
+  input  logic        scan_en
+);
+  lsc_output u_output (
+    .pclk (pclk), .rst_n (rst_n), .cfg_out_en (cfg_out_en), .isolated (isolated), .pwm_valid (pwm_valid),
+    .pwm_line_start (pwm_line_start & {mask}), .pwm_frame_start (pwm_frame_start), .pwm_rdata_r (pwm_rdata_r),
+    .pwm_rdata_g (pwm_rdata_g), .pwm_rdata_b (pwm_rdata_b), .period_due (period_due), .blank_more (blank_more),
+    .blank_line_zero (blank_line_zero), .line_sent (line_sent), .blank_enter (blank_enter),
+    .blank_start (blank_start), .blank_abort (blank_abort), .blank_possible (blank_possible),
+    .ser_valid (ser_valid), .ser_data (ser_data), .ser_line_start (ser_line_start),
+    .ser_subframe_start (ser_subframe_start), .scan_en (scan_en));
+endmodule
+"""
+
+
+SW_14 = {"top": "lsc_sw", "files": SW_FILES, "macros": SW_MACROS, "reset": {"sw_rst_n": 0}, "scan_en": True,
+         "rtl": LOW_POWER_RTL, "release": "1.4"}
+DITHER_14 = {"top": "lsc_dither", "files": ["lsc_clock_gate", "lsc_ram_2p_512x32", "lsc_dither"],
+             "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"], "reset": {"sw_rst_n": 0}, "scan_en": True,
+             "rtl": LOW_POWER_RTL, "release": "1.4"}
+OUTPUT_14 = {"top": "lsc_output", "files": ["lsc_clock_gate", "lsc_output"], "macros": [], "reset": {"rst_n": 0},
+             "scan_en": True, "mutation": None, "rtl": LOW_POWER_RTL, "release": "1.4"}
+TOP_14 = {"top": "lsc_top", "files": ["lsc_sync", "lsc_reset_sync"] + SW_FILES[:-1] + [
+              "lsc_ram_1024x16", "lsc_sw", "lsc_ahb_regs", "lsc_cfg_cdc", "lsc_ahb", "lsc_tables", "lsc_timing",
+              "lsc_output", "lsc_clamp", "lsc_top"],
+          "macros": SW_MACROS + ["RM_IHPSG13_1P_1024x16_c2_bm_bist"], "clocks": ["pclk", "hclk"],
+          "reset": {"prst_n": 0, "ahb_hresetn": 0, "pwr_sw_rst_n": 0}, "scan_en": True,
+          "constants": {"scan_mode": 0}, "rtl": LOW_POWER_RTL, "release": "1.4"}
+BANK_14 = {"top": "lsc_coef_in", "files": ["lsc_clock_gate", "lsc_ram_512x64", "lsc_coef_in"], "macros": [],
+           "model": BANK_MODEL, "extra": [("lsc_macro_512x64", MACRO_512X64)], "reset": {"sw_rst_n": 0},
+           "scan_en": True,
+           "rtl": LOW_POWER_RTL, "release": "1.4"}
+VIDEO_14 = {"top": "lsc_video_in", "files": ["lsc_clock_gate", "lsc_video_in"], "macros": [],
+            "reset": {"sw_rst_n": 0}, "scan_en": True, "rtl": LOW_POWER_RTL, "release": "1.4"}
+
+# Each claim is followed by its control, a like mutant that a port shows
+PROOFS += [
+    dict(DITHER_14, name="dither_line_start_1.4", mutants="lsc_sw_low_power 24, first half",
+         claim="the mutated dither's pwm_line_start AND pwm_valid, and its other outputs, equal the dither",
+         candidate_top="lsc_dither_masked", wrapper=DITHER_MASKED, mutation=DITHER_LINE_START, expect=0),
+    dict(DITHER_14, name="dither_line_start_unmasked_1.4", mutants="lsc_sw_low_power 24, control",
+         claim="the mutated dither differs from the dither at pwm_line_start",
+         mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
+    dict(OUTPUT_14, name="output_line_start_1.4", mutants="lsc_sw_low_power 24, second half",
+         claim="the output stage with pwm_line_start masked by pwm_valid equals the output stage as written",
+         candidate_top="lsc_output_masked", wrapper=output_masked("lsc_output_masked", "pwm_valid"), expect=0),
+    dict(OUTPUT_14, name="output_line_start_frame_1.4", mutants="lsc_sw_low_power 24, control",
+         claim="the output stage with pwm_line_start masked by pwm_frame_start differs from it as written",
+         candidate_top="lsc_output_framed", wrapper=output_masked("lsc_output_framed", "pwm_frame_start"),
+         expect=1),
+    dict(SW_14, name="dither_line_start_partition_1.4", mutants="lsc_sw_low_power 24, at the partition's ports",
+         claim="lsc_sw with the mutated dither differs from lsc_sw as written at the partition's pwm_line_start",
+         mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
+
+    dict(SW_14, name="resample_cur_wm1_1.4", mutants="lsc_sw_low_power 90",
+         claim="lsc_sw with cur_wm1 loaded at every edge of load_clk equals lsc_sw as written, at all ports",
+         mutation=RESAMPLE_CUR_WM1, expect=0,
+         open=("no answer in 900 s on lsc_sw. On the resampler alone (H_TAPS 4, its inputs free) a difference "
+               "shows at rd_en after 1104 cycles, which the partition's inputs may not reach")),
+    dict(SW_14, name="resample_cur_wm1_held_1.4", mutants="lsc_sw_low_power 90, control",
+         claim="lsc_sw with cur_wm1 never loaded after the reset differs from lsc_sw as written",
+         mutation=RESAMPLE_CUR_WM1_HELD, expect=1, open="the control of a claim that is open"),
+
+    dict(VIDEO_14, name="video_height_1.4", mutants="lsc_sw_low_power 91",
+         claim="the video input taking the frame height in every waiting cycle equals it as written, at all ports",
+         mutation=VIDEO_HEIGHT_WAITING, expect=0),
+    dict(VIDEO_14, name="video_height_lost_1.4", mutants="lsc_sw_low_power 91, control",
+         claim="the video input that never takes the frame height differs from it as written",
+         mutation=VIDEO_HEIGHT_LOST, expect=1),
+
+    dict(BANK_14, name="bank_read_1.4", mutants="lsc_top_low_power 22",
+         claim="the coefficient input with bank 1's read data register loaded every cycle equals it as written, at "
+               "all ports, with each macro's read data held between reads",
+         mutation=BANK_READ_OPEN, expect=0,
+         open=("the coefficient input differs at ram_rdata1 in a run in which bank 1 is not read before the "
+               "difference, so the golden shows its register's power-up value and the mutant the macro's, both "
+              "unknown in a four-state simulation. Whether a port of lsc_top can show it is not checked")),
+    dict(BANK_14, name="bank_read_shut_1.4", mutants="lsc_top_low_power 22, control",
+         claim="the coefficient input with bank 1's read data register never loaded differs from it as written",
+         mutation=BANK_READ_SHUT, expect=1, open="the control of a claim that is open"),
+
+    dict(SW_14, name="resample_pend_first_1.4", mutants="lsc_top_low_power 90",
+         claim="lsc_sw with pend_first loaded at every edge of start_clk equals lsc_sw as written, at all ports",
+         mutation=RESAMPLE_PEND_FIRST, expect=0,
+         open=("not run to its end on lsc_sw. On the resampler alone (H_TAPS 4, its inputs free) a difference "
+               "shows at rs_frame_start after 550 cycles, which the partition's inputs may not reach")),
+    dict(SW_14, name="resample_pend_first_held_1.4", mutants="lsc_top_low_power 90, control",
+         claim="lsc_sw with pend_first never loaded after the reset differs from lsc_sw as written",
+         mutation=RESAMPLE_PEND_FIRST_HELD, expect=1, open="the control of a claim that is open"),
+
+    dict(SW_14, name="resample_rd_wm1_1.4", mutants="lsc_top_low_power 92",
+         claim="lsc_sw with rd_wm1 loaded at every edge of start_clk equals lsc_sw as written, at all ports",
+         mutation=RESAMPLE_RD_WM1, expect=0,
+         open="not run on lsc_sw, and not ended on the resampler alone"),
+    dict(SW_14, name="resample_rd_wm1_held_1.4", mutants="lsc_top_low_power 92, control",
+         claim="lsc_sw with rd_wm1 never loaded after the reset differs from lsc_sw as written",
+         mutation=RESAMPLE_RD_WM1_HELD, expect=1, open="the control of a claim that is open"),
+
+    dict(SW_14, name="bist_read_1.4", mutants="lsc_top_low_power 96, at the partition's ports",
+         claim="lsc_sw with its BIST read flag set without bist_en differs from lsc_sw as written at bist_dout",
+         mutation=BIST_READ_OPEN, expect=1, port="bist_dout"),
+    dict(TOP_14, name="bist_read_top_1.4", mutants="lsc_top_low_power 96, at the top's ports",
+         claim="lsc_top with the partition's BIST read flag set without bist_en differs from lsc_top as written at "
+               "bist_dout", mutation=BIST_READ_OPEN, expect=1, port="bist_dout"),
+    dict(TOP_14, name="bist_read_powered_1.4", mutants="lsc_top_low_power 96, at the top's ports, no isolation",
+         claim="lsc_top with the partition's BIST read flag set without bist_en differs from lsc_top as written at "
+               "bist_dout, with pwr_iso_en held at 0", mutation=BIST_READ_OPEN, expect=1, port="bist_dout",
+         constants={"scan_mode": 0, "pwr_iso_en": 0}),
+
+    dict(SW_14, name="linebuf_split_1.4", mutants="lsc_top_low_power 97",
+         claim="lsc_sw with the second row loaded every cycle equals lsc_sw as written, at all of its ports",
+         mutation=LINEBUF_SPLIT_OPEN, expect=0,
+         open="no answer in 900 s on lsc_sw"),
+    dict(SW_14, name="linebuf_split_shut_1.4", mutants="lsc_top_low_power 97, control",
+         claim="lsc_sw with the second row never loaded after the reset differs from lsc_sw as written",
+         mutation=LINEBUF_SPLIT_SHUT, expect=1, open="the control of a claim that is open"),
+]
+
+
+def run(command, log, cwd=None, env=None, timeout=None):
     with open(log, "w") as handle:
-        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, env=env).returncode
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, env=env,
+                              timeout=timeout).returncode
 
 
-def verdict(log):
+def verdict(log, report=None):
     lines = [line.split("] ", 3)[-1].strip() for line in open(log) if "Verdict:" in line or "difference for PO" in line]
-    return " ".join(lines) if lines else "no verdict in " + log
+    if not lines:
+        return "no verdict in " + log
+
+    # Add where and when the counterexample shows
+    if report and os.path.exists(report) and any("NOT-EQUIVALENT" in line for line in lines):
+        lines.append("(" + json.load(open(report)).get("why", "") + ")")
+    return " ".join(lines)
 
 
 def library_list(proof):
@@ -248,42 +514,65 @@ def write_job(path, golden, candidate, top, candidate_top, proof, name):
         f"reset: {{{reset}}}",
         "reset_cycles: 2",
     ]
-    if proof["scan_en"]:
-        lines.append("constants: {scan_en: 0}")
+    constants = dict({"scan_en": 0} if proof["scan_en"] else {}, **proof.get("constants", {}))
+    if constants:
+        lines.append("constants: {" + ", ".join(f"{port}: {level}" for port, level in constants.items()) + "}")
+    clocks = proof.get("clocks", ["pclk"])
+    if len(clocks) > 1:
+        lines.append("control_rule: off")
     lines += [
-        "golden_x: free",
+        f"golden_x: {proof.get('golden_x', 'free')}",
         "coarse_cells: true",
-        "clock: ['pclk']",
+        "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
         f"threads: {THREADS}",
-        "budget_wall_s: 900",
+        f"budget_wall_s: {WALL_SECONDS}",
         f"report_json: '{name}.json'",
+        f"trace_vcd: '{name}.vcd'",
         f"log_file: '{name}.log'",
     ]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
-def prove(proof, rtl, work):
-    folder = os.path.join(work, proof["name"])
-    shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(os.path.join(folder, "in"))
-    os.makedirs(os.path.join(folder, "src"))
-    golden_files = [os.path.join(rtl, name + ".sv") for name in proof["files"]]
-
-    # Write the mutated copy of one RTL file
-    candidate_files = list(golden_files)
-    if proof["mutation"]:
-        module, changes = proof["mutation"]
-        source = os.path.join(rtl, module + ".sv")
+def edit(proof, files, mutations, folder):
+    files = list(files)
+    if isinstance(mutations, tuple):
+        mutations = [mutations]
+    for mutation in mutations or []:
+        module, changes = mutation[0], mutation[-1]
+        renamed = mutation[1] if len(mutation) == 3 else module
+        source = next(name for name in files if os.path.basename(name) == module + ".sv")
+        target = os.path.join(folder, renamed + ".sv")
         text = open(source).read()
         for old, new in changes:
             if text.count(old) != 1:
                 sys.exit(f"mutant_proofs: {proof['name']}: the text to change occurs {text.count(old)} times "
                          f"in {source}")
             text = text.replace(old, new)
-        target = os.path.join(folder, "src", module + ".sv")
         open(target, "w").write(text)
-        candidate_files[candidate_files.index(source)] = target
+        if renamed == module:
+            files[files.index(source)] = target
+        else:
+            files.append(target)
+    return files
+
+
+def prove(proof, rtl, work):
+    folder = os.path.join(work, proof["name"])
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(os.path.join(folder, "in"))
+    os.makedirs(os.path.join(folder, "golden"))
+    os.makedirs(os.path.join(folder, "src"))
+    golden_files = [os.path.join(rtl, name + ".sv") for name in proof["files"]]
+
+    # Change both designs alike where a model stands in for a macro
+    golden_files = edit(proof, golden_files, proof.get("model"), os.path.join(folder, "golden"))
+    for module, text in proof.get("extra", []):
+        open(os.path.join(folder, "golden", module + ".sv"), "w").write(text)
+        golden_files.append(os.path.join(folder, "golden", module + ".sv"))
+
+    # Write the mutated copies of RTL files, in place of the file or as a module of a new name beside it
+    candidate_files = edit(proof, golden_files, proof["mutation"], os.path.join(folder, "src"))
     candidate_top = proof.get("candidate_top", proof["top"])
     if "wrapper" in proof:
         wrapper = os.path.join(folder, "src", candidate_top + ".sv")
@@ -326,10 +615,20 @@ def prove(proof, rtl, work):
                                        ("claim", "in/golden.v", proof["top"], proof["expect"])]:
         write_job(os.path.join(folder, check + ".yaml"), golden, "in/candidate.v", top, candidate_top, proof, check)
         start = time.time()
-        status = run(["eqcheck", "--config", check + ".yaml"], os.path.join(folder, check + ".out"), cwd=folder)
+        try:
+            status = run(["eqcheck", "--config", check + ".yaml"], os.path.join(folder, check + ".out"), cwd=folder,
+                         timeout=WALL_SECONDS + 300)
+        except subprocess.TimeoutExpired:
+            status = "timeout"
         seconds = time.time() - start
-        text = verdict(os.path.join(folder, check + ".log")) if os.path.exists(os.path.join(folder, check + ".log")) \
-            else verdict(os.path.join(folder, check + ".out"))
+        log = os.path.join(folder, check + ".log")
+        text = verdict(log if os.path.exists(log) else os.path.join(folder, check + ".out"),
+                       os.path.join(folder, check + ".json"))
+
+        # A difference counts only at the port that the claim names
+        if check == "claim" and status == 1 and "port" in proof \
+                and not re.search(rf"difference for PO: {proof['port']}(\[\d+\])? ", text):
+            status = f"1 at another port than {proof['port']}"
         results[check] = (status, expect, seconds, text)
         print(f"mutant_proofs: {proof['name']} {check}: exit {status} (expected {expect}) in {seconds:.0f} s",
               flush=True)
@@ -338,16 +637,29 @@ def prove(proof, rtl, work):
 
 def main():
     work = os.path.realpath(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "mutant_proofs"))
-    rtl = os.path.realpath(sys.argv[2] if len(sys.argv) > 2 else os.path.join(ROOT, "rtl"))
+    rtl_name = sys.argv[2] if len(sys.argv) > 2 else "rtl"
+    rtl = os.path.realpath(os.path.join(ROOT, rtl_name))
+    release = sys.argv[3] if len(sys.argv) > 3 else ""
+    names = sys.argv[4:]
     os.makedirs(work, exist_ok=True)
-    summary = ["Written by tools/mutant_proofs.py: eqcheck verdicts of the mutant proofs, on "
-               + os.path.relpath(rtl, ROOT), ""]
+
+    # Pick the release's claims, or some of them by name. Open claims run only by name.
+    proofs = [proof for proof in PROOFS if proof.get("release", "") == release
+              and (proof["name"] in names if names else "open" not in proof)]
+    if not proofs or len(proofs) < len(names):
+        sys.exit(f"mutant_proofs: no claim or an unknown name for release '{release}': {' '.join(names)}")
+    skipped = [proof for proof in PROOFS if proof.get("release", "") == release and "open" in proof
+               and proof not in proofs]
+    title = f"release {release} " if release else ""
+    summary = [f"Written by tools/mutant_proofs.py: eqcheck verdicts of the {title}mutant proofs, on "
+               + rtl_name, ""]
     failed = 0
-    for proof in PROOFS:
+    for proof in proofs:
         print(f"mutant_proofs: {proof['name']}: {proof['claim']}", flush=True)
         sources = os.path.realpath(os.path.join(ROOT, proof["rtl"])) if "rtl" in proof else rtl
         if not os.path.isdir(sources):
-            sys.exit(f"mutant_proofs: {proof['name']}: no sources in {sources}; run make metal-eco-sources first")
+            sys.exit(f"mutant_proofs: {proof['name']}: no sources in {sources}; run make metal-eco-sources "
+                     "or make low-power-sources first")
         results = prove(proof, sources, work)
         summary.append(f"{proof['name']} ({proof['mutants']})")
         summary.append(f"  claim: {proof['claim']}")
@@ -359,7 +671,17 @@ def main():
             failed += status != expect
             summary.append(f"  {check}: exit {status}, {mark}, {seconds:.0f} s: {text}")
         summary.append("")
-    summary.append("RESULT " + ("PASS" if failed == 0 else f"FAIL ({failed} unexpected)"))
+
+    # List the open claims, which are not run
+    for proof in skipped:
+        summary.append(f"{proof['name']} ({proof['mutants']}), open and not run")
+        summary.append(f"  claim: {proof['claim']}")
+        summary.append(f"  seen: {proof['open']}")
+        summary.append("")
+    run = len(proofs)
+    verdict = f"every verdict of the {run} claims run as expected" if failed == 0 else f"FAIL ({failed} unexpected)"
+    opened = f"; {len(skipped)} claims open and not run, so their survivors stay unproved" if skipped else ""
+    summary.append("RESULT " + verdict + opened)
     open(os.path.join(work, "summary.txt"), "w").write("\n".join(summary) + "\n")
     print("\n".join(summary))
     return 1 if failed else 0

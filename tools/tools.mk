@@ -27,3 +27,12 @@ equiv = tools/equiv.sh $(1) $(2) $(3) "$(4)" "$(5)"
 mutant-proofs: metal-eco-sources
 	python3 tools/mutant_proofs.py $(BUILD_DIR)/mutant_proofs rtl
 	cp $(BUILD_DIR)/mutant_proofs/summary.txt tools/mutant_proofs.log
+
+# Release 1.4's claims on its own sources, with the verdicts kept in tools/mutant_proofs_1.4.log, a
+# failed run's too
+.PHONY: mutant-proofs-1.4
+mutant-proofs-1.4: low-power-sources
+	rm -f $(BUILD_DIR)/mutant_proofs_14/summary.txt
+	status=0; python3 tools/mutant_proofs.py $(BUILD_DIR)/mutant_proofs_14 build/low_power_src/rtl 1.4 || status=$$?; \
+	  if [ -f $(BUILD_DIR)/mutant_proofs_14/summary.txt ]; then cp $(BUILD_DIR)/mutant_proofs_14/summary.txt \
+	  tools/mutant_proofs_1.4.log; fi; exit $$status
