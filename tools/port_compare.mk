@@ -1,4 +1,4 @@
-# Port comparison of two RTL releases in Poppy
+# Port comparison of two RTL releases in the simulator
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -130,6 +130,6 @@ port-compare-bench-%: $(PORT_COMPARE_OUT)/candidate/sim.f
 port-compare: $(foreach run,$(PORT_COMPARE_RUNS),$(PORT_COMPARE_OUT)/results/$(run).result)
 	python3 scripts/port_compare.py report --design $(PORT_COMPARE_DESIGN) --reference $(PORT_COMPARE_REFERENCE) \
 	  --candidate $(PORT_COMPARE_CANDIDATE) --results $(PORT_COMPARE_OUT)/results --out $(PORT_COMPARE_REPORT) \
-	  --note "Simulator: Poppy, one thread a run, pclk $(PORT_COMPARE_PCLK_NS) ns." \
-	  --note "Start state: the resets_sweep runs start from Poppy's random two-state state of lsc_top, drawn from the run's seed and each register's hierarchical name, the same seed on both sides. A register that the candidate adds or renames starts from another value, and where such a value reaches a port before a reset or a load clears it, the ports differ and the run fails; such a difference is examined, never masked."
+	  --note "Simulator: one thread a run, pclk $(PORT_COMPARE_PCLK_NS) ns." \
+	  --note "Start state: the resets_sweep runs start from the simulator's random two-state state of lsc_top, drawn from the run's seed and each register's hierarchical name, the same seed on both sides. A register that the candidate adds or renames starts from another value, and where such a value reaches a port before a reset or a load clears it, the ports differ and the run fails; such a difference is examined, never masked."
 endif
