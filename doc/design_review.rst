@@ -470,11 +470,11 @@ covers it.
      - Every SRAM clock pin (``A_CLK``, ``B_CLK`` and the BIST clocks) stays
        on the ungated tree. The macro figure of release 1.4 is set beside
        the access count priced at the Liberty's state energies.
-     - own clock tree check (12 macro clock pins no later than their data
-       registers; table ``dg2`` 5 ps late at the fast corner in run
-       checks-2); access counts of both releases, equal at 47.5 mW, against
-       macro figures of 36.07 and 36.08 mW
-     - open
+     - own clock tree check (all 12 macro clocks ahead of their read-data
+       registers at both corners in run signoff-12, by 0.068 to 0.187 ns
+       slow and 0.022 to 0.080 ns fast); access counts of both releases,
+       equal at 47.5 mW, against macro figures of 36.07 and 36.08 mW
+     - closed
    * - P3
      - The locked bench checks the ready outputs only in reset, isolation,
        idle and after a frame start, so a gated register that delays
@@ -485,7 +485,7 @@ covers it.
        X included (``make low-power-compare``).
      - the port comparison, which fails on a one-cycle delay of
        ``vid_ready`` (``make low-power-compare-probe``) while the bench
-       passes it; 12 of 12 runs equal at both levels (run checks-2)
+       passes it; 12 of 12 runs equal at both levels (run signoff-12)
      - closed
    * - P4
      - A standby power report from the sign-off would add the partition's
@@ -496,5 +496,5 @@ covers it.
        script, with VDD_SW counted as 0 and the standby test's activity in
        its first VDD_SW-off window.
      - standby power reports of releases 1.3.1 and 1.4
-       (``make standby-power``; 2.12 and 1.72 mW, run checks-2)
+       (``make standby-power``; 2.12 and 1.74 mW, run signoff-12)
      - closed

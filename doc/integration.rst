@@ -713,14 +713,13 @@ place it as you place release 1.3.1. The die, pins, pin order and pin table,
 power intent, taps, register map, ``ID`` (0x4C530003), scan ports and the
 grade's constraints are unchanged, and every port behaves as in release 1.3.1
 on every cycle. Cells, clock tree and wires are new. The figures below come
-from the development build of commit 7ea1e42, signed off in run record-15 and
-checked in run checks-2. Release 1.4 is not yet signed off in a release run
-(see the README).
+from run signoff-12 at commit 41403f2, which signed off releases 1.0 to 1.4,
+and ``signoff run --release`` passed on both configurations (run release-6).
 
 What changes for you:
 
-* The block's workload power at 8.695 ns falls from 75.0 to 66.2 mW.
-* The standby power of the VDD domain falls from 2.12 to 1.72 mW.
+* The block's workload power at 8.695 ns falls from 75.0 to 66.3 mW.
+* The standby power of the VDD domain falls from 2.12 to 1.74 mW.
 * The timing views are new. Setup and hold at the worst path change as the
   table below gives.
 * The partition's LEF is new in its obstructions and antenna figures, with
@@ -732,11 +731,11 @@ workload run), by group:
 ==============  ==================  ==================  ===========  ===========
 mW              1.3.1, ``lsc_sw``   1.4, ``lsc_sw``     1.3.1 block  1.4 block
 ==============  ==================  ==================  ===========  ===========
-Clock           5.268               3.985               6.488        5.354
-Registers       21.203              14.819              24.040       17.338
-Combinational   6.871               5.906               8.412        7.478
+Clock           5.268               3.985               6.488        5.370
+Registers       21.203              14.819              24.040       17.339
+Combinational   6.871               5.906               8.412        7.476
 Macros          22.871              22.879              36.068       36.076
-Total           56.213              47.589              75.009       66.246
+Total           56.213              47.589              75.009       66.261
 ==============  ==================  ==================  ===========  ===========
 
 By unit, the resampler fell from 7.72 to 4.08 mW, the video input from 2.36
@@ -759,7 +758,7 @@ activity in its first VDD_SW-off window, with VDD_SW counted as 0:
 mW          Clock       Registers   Logic, macros  Total
 ==========  ==========  ==========  =============  ==========
 1.3.1       1.156       0.957       0.009          2.121
-1.4         1.116       0.597       0.009          1.722
+1.4         1.132       0.597       0.009          1.738
 ==========  ==========  ==========  =============  ==========
 
 Timing at 8.695 ns, worst path of every mode:
@@ -768,17 +767,16 @@ Timing at 8.695 ns, worst path of every mode:
 Level                              Corner            Setup (ns)  Hold (ns)
 =================================  ================  ==========  =========
 ``lsc_sw``                         all               +0.346      +0.060
-``lsc_top`` with the partition     all               +0.495      +0.090
+``lsc_top`` with the partition     all               +0.506      +0.087
 Both levels flat                   slow              +0.187      +0.216
-Both levels flat                   fast              +2.084      +0.042
+Both levels flat                   fast              +2.090      +0.042
 =================================  ================  ==========  =========
 
-The tree's insertion is 1.833 to 2.400 ns at the slow corner, with 0.567 ns
+The tree's insertion is 1.835 to 2.408 ns at the slow corner, with 0.573 ns
 of skew against the 0.6 ns limit, and its clock slew is at most 0.362 ns.
-Eleven of the twelve SRAM clocks lead their earliest read-data register at
-both corners. Table ``dg2`` is 5 ps late at the fast corner, which the
-project lists as open. Utilization is 53.11 % and the worst static drop
-0.264 % (top, run checks-2).
+All twelve SRAM clocks lead their earliest read-data register at both
+corners, by 0.068 to 0.187 ns slow and 0.022 to 0.080 ns fast. Utilization
+is 53.11 % and the worst static drop 0.264 % (top).
 
 Pin table
 ---------

@@ -957,5 +957,8 @@ table, for the top). Ahead of the tree each clock gate is placed at the
 middle of its registers. After routing, cells with setup slack to spare are
 sized down, an SRAM input whose driver lies more than 300 um away gets a
 buffer beside the macro, and each SRAM clock is checked against its
-read-data registers on the extracted wires. The spare sets are release 1.3's,
+read-data registers on the extracted wires, at the slow corner's late and
+the fast corner's early arrivals. Where it leads by less than the margin,
+its leaf buffers are sized up and, if that is not enough, its early
+read-data registers get a leaf buffer of their own, or two. The spare sets are release 1.3's,
 placed by the same step into room that placement keeps free for them.

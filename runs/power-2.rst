@@ -100,7 +100,7 @@ The last layout is release 1.4 as built by ``make low-power``, spare sets includ
 macro's read data went back to the ungated tree and the clock steps below were added (0.3 mW of the
 difference to the row above).
 
-At placement, the power of the placed design (``make placed-power``, laypnr's analysis with placement
+At placement, the power of the placed design (``make placed-power``, the router's power analysis with placement
 parasitics and an estimated tree, ``runs/placed_power_1.3.1.txt`` and ``runs/placed_power_1.4.txt``) went
 from 69.27 mW with release 1.3.1's RTL to 61.41 mW with release 1.4's, 50.03 to 43.44 mW in the partition.
 That analysis books the flip-flops' clock pins at half the sign-off's energy, so its absolute figures sit
@@ -127,7 +127,13 @@ What failed on the way
   after routing checks each macro on the extracted wires: its leaf buffers are sized up and, where that
   falls short of 0.09 ns, its early read-data registers get a leaf buffer of their own. Moving the
   macros' leaf buffers up the tree overshot by 0.2 to 0.4 ns and pushed the flat skew to 0.771 ns, and a
-  margin of 0.12 ns pushed it to 0.671 ns, so neither stayed. Table ``dg2`` is still 5 ps late at the
-  fast corner (open).
+  margin of 0.12 ns pushed it to 0.671 ns, so neither stayed. Table ``dg2`` was still 5 ps late at the
+  fast corner. The step after routing judged only late arrivals, which with both corners loaded are the
+  slow corner's, and wire delay, which both corners share, is a larger part of the fast arrivals. It now
+  also judges the fast corner's early arrivals, at a margin of 0.045 ns at the top (the sign-off's
+  extraction put ``dg2``'s clock 24 ps later against its registers than the flow's did), and may give the
+  early registers a second leaf buffer. On the development build ``dg2`` then led by 0.144 ns slow and
+  0.038 ns fast in the flat timing, with the skew at 0.573 ns (run signoff-12 gives the released
+  figures).
 * A ``sg13g2_buf_1`` as the read-data registers' own leaf buffer gave their clock pins 172 ps of slew at
   the typical corner, against the sign-off's 150 ps; ``sg13g2_buf_2`` passes.

@@ -70,3 +70,18 @@ record-15,2026-12-27,7ea1e42,lsc_sw_low_power signoff run --record on the develo
 record-15,2026-12-27,7ea1e42,lsc_top_low_power signoff run --record on the development build (PASS; block 66.25 mW),0.495,0.000,0.090,0,0,2905940,6003
 checks-2,2026-12-27,7ea1e42,flat func slow release 1.4 (sign-off parasitics),0.187,0.000,0.216,,,,
 checks-2,2026-12-27,7ea1e42,flat func fast release 1.4 (sign-off parasitics),2.084,0.000,0.042,,,,
+signoff-12,2026-12-27,41403f2,lsc_sw sign-off (PASS; release 1.0 rebuilt),0.875,0.000,0.061,0,0,1390820,31642
+signoff-12,2026-12-27,41403f2,lsc_top sign-off (PASS; release 1.0 rebuilt),0.954,0.000,0.078,0,0,2899439,5521
+signoff-12,2026-12-27,41403f2,lsc_top_eco sign-off (PASS; release 1.1 ECO rebuilt),0.954,0.000,0.077,0,0,2900312,5564
+signoff-12,2026-12-27,41403f2,lsc_sw_g115 sign-off (PASS; release 1.2 rebuilt),0.341,0.000,0.076,0,0,1385426,31139
+signoff-12,2026-12-27,41403f2,lsc_top_g115 sign-off (PASS; release 1.2 rebuilt),0.450,0.000,0.061,0,0,2898791,5416
+signoff-12,2026-12-27,41403f2,lsc_sw_spares sign-off (PASS; release 1.3 rebuilt),0.341,0.000,0.076,0,0,1395093,31859
+signoff-12,2026-12-27,41403f2,lsc_top_spares sign-off (PASS; release 1.3 rebuilt),0.450,0.000,0.061,0,0,2904594,5839
+signoff-12,2026-12-27,41403f2,lsc_sw_metal_eco sign-off (PASS; release 1.3.1 rebuilt),0.341,0.000,0.076,0,0,1395093,31859
+signoff-12,2026-12-27,41403f2,lsc_top_metal_eco sign-off (PASS; release 1.3.1 rebuilt),0.450,0.000,0.061,0,0,2904594,5839
+signoff-12,2026-12-27,41403f2,lsc_sw_low_power sign-off (PASS; release 1.4 at 8.695 ns; 47.59 mW),0.346,0.000,0.060,0,0,1383971,30142
+signoff-12,2026-12-27,41403f2,lsc_top_low_power sign-off (PASS; release 1.4 at 8.695 ns; block 66.26 mW),0.506,0.000,0.087,0,0,2905976,6007
+signoff-12,2026-12-27,41403f2,flat func slow release 1.4 (sign-off parasitics),0.187,0.000,0.216,,,,
+signoff-12,2026-12-27,41403f2,flat func fast release 1.4 (sign-off parasitics),2.090,0.000,0.042,,,,
+release-6,2026-12-27,41403f2,lsc_sw_low_power signoff run --release on the signoff-12 build (PASS),0.346,0.000,0.060,0,0,1383971,30142
+release-6,2026-12-27,41403f2,lsc_top_low_power signoff run --release on the signoff-12 build (PASS; block 66.26 mW),0.506,0.000,0.087,0,0,2905976,6007
