@@ -435,7 +435,9 @@ PROOFS += [
          mutation=BANK_READ_OPEN, expect=0,
          open=("the coefficient input differs at ram_rdata1 in a run in which bank 1 is not read before the "
                "difference, so the golden shows its register's power-up value and the mutant the macro's, both "
-              "unknown in a four-state simulation. Whether a port of lsc_top can show it is not checked")),
+              "unknown in a four-state simulation. The same difference shows with golden_x: dont_care, with "
+              "unset_registers: unseen and with unset_registers: coupled (7 to 14 s each). Whether a port of "
+              "lsc_top can show it is not checked")),
     dict(BANK_14, name="bank_read_shut_1.4", mutants="lsc_top_low_power 22, control",
          claim="the coefficient input with bank 1's read data register never loaded differs from it as written",
          mutation=BANK_READ_SHUT, expect=1, open="the control of a claim that is open"),
@@ -471,7 +473,9 @@ PROOFS += [
     dict(SW_14, name="linebuf_split_1.4", mutants="lsc_top_low_power 97",
          claim="lsc_sw with the second row loaded every cycle equals lsc_sw as written, at all of its ports",
          mutation=LINEBUF_SPLIT_OPEN, expect=0,
-         open="no answer in 900 s on lsc_sw"),
+         open=("no answer in 900 s on lsc_sw. On the line buffer and resampler alone, their other inputs free, "
+               "no answer in 816 s with 12 threads: no relation between the registers and no difference found. "
+               "The checker notes that it may hold with unset_registers: chosen_after_reset, which is not tried")),
     dict(SW_14, name="linebuf_split_shut_1.4", mutants="lsc_top_low_power 97, control",
          claim="lsc_sw with the second row never loaded after the reset differs from lsc_sw as written",
          mutation=LINEBUF_SPLIT_SHUT, expect=1, open="the control of a claim that is open"),
