@@ -30,6 +30,16 @@ GRADE_FLOW := $(wildcard flow/g115/*.tcl flow/low_power/*.tcl) doc/lsc_top_pins.
 CONFIG_SUFFIX := _low_power
 CONFIG_INCLUDES_lsc_sw := flow/g115/lsc_sw/config.mk
 CONFIG_INCLUDES_lsc_top := flow/g115/lsc_top/config.mk
+else ifeq ($(GRADE),1k)
+# Release 2.0, the 1,024-LED derivative, builds both levels with the same rules from its own sources (make
+# 1k-sources first), with its own outline and macros in flow/1k and release 1.4's steps, as in make GRADE=1k
+# BUILD_DIR=build/1k gds views
+RTL_FILES := $(sort $(wildcard build/1k_src/rtl/lsc_*.sv))
+CONFIG_ROOT := flow/1k
+GRADE_FLOW := $(wildcard flow/g115/*.tcl flow/low_power/*.tcl flow/1k/*/*.tcl)
+CONFIG_SUFFIX := _1k
+CONFIG_INCLUDES_lsc_sw := flow/low_power/lsc_sw/config.mk flow/g115/lsc_sw/config.mk
+CONFIG_INCLUDES_lsc_top := flow/low_power/lsc_top/config.mk flow/g115/lsc_top/config.mk
 else
 RTL_FILES ?= $(sort $(wildcard rtl/lsc_*.sv))
 CONFIG_ROOT := flow
@@ -39,6 +49,9 @@ endif
 export RTL_FILES
 
 include flow/settings.mk
+ifeq ($(GRADE),1k)
+SW_MACROS := $(DERIVATIVE_SW_MACROS)
+endif
 include tools/tools.mk
 -include tools/bench.mk
 -include tools/netsim.mk
@@ -358,6 +371,18 @@ RELEASE_SOURCES := build/metal_eco_src
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
 	MACRO_CLOCKS=12
 NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
+else ifeq ($(RELEASE),2.0)
+# Release 2.0 runs in its own build (BUILD_DIR=.../1k, GRADE=1k) with release 1.4's checks, on its own
+# sources, bench and gate-level benches
+LAYOUT_ROOT := $(BUILD_DIR)
+TOP_SIGNOFF_NAME := lsc_top
+TOP_SDC := lsc_top_1k
+RUNS_SUFFIX := _2.0
+SHIFT_VIEW_CORNERS := slow fast
+RELEASE_SOURCES := build/1k_src
+CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_1k.sdc) \
+	MACRO_CLOCKS=12
+NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
 else
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
@@ -389,7 +414,7 @@ FLAT_RUN := $(PNR_EXE) -threads 4 -no_init -no_splash -exit
 RELEASE_1_0_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v)) \
 	$(SW_VIEWS)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-2.0 first-pass-checks publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
 
 # Releases that a sign-off run covers, and whether its sign-off commands rewrite runs/signoff.csv (RECORD=1,
 # while working; a release run leaves it alone and writes only under the build folder)
@@ -524,6 +549,32 @@ signoff-1.4:
 	  -D signoff_out=$(LOW_POWER_BUILD)/signoff --out $(LOW_POWER_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
 	$(LOW_POWER_CHECK_MAKE) HANDOFF_DIR=$(BUILD_DIR)/handoff/1.4 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
 	sha256sum --quiet -c $(METAL_ECO_BUILD)/signoff/release_1.3.1.sha || { echo "signoff: release 1.3.1's layout changed after its sign-off FAIL"; status=1; }; \
+	exit $$status
+
+# Release 2.0, first full pass: both levels from the derivative's RTL to GDS in build/1k, both netlists
+# proved equal to its RTL, the sign-off command on each level in every mode, then flat timing, the clock
+# tree, utilization and the gate-level benches. Closure, spares, the other own checks and the hand-off
+# follow the RTL freeze.
+DERIVATIVE_BUILD := $(BUILD_DIR)/1k
+DERIVATIVE_LAYOUT_MAKE = $(MAKE) --no-print-directory GRADE=1k BUILD_DIR=$(DERIVATIVE_BUILD) REPORT_DIR=$(REPORT_DIR)
+signoff-2.0:
+	rm -rf $(DERIVATIVE_BUILD) $(BUILD_DIR)/handoff/2.0
+	$(MAKE) --no-print-directory 1k-sources
+	$(DERIVATIVE_LAYOUT_MAKE) gds views
+	status=0; \
+	$(DERIVATIVE_LAYOUT_MAKE) final-equiv || status=1; \
+	signoff run signoff/lsc_sw_1k.toml -D build=$(DERIVATIVE_BUILD) --out $(DERIVATIVE_BUILD)/signoff/lsc_sw $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lsc_top_1k.toml -D build=$(DERIVATIVE_BUILD) -D signoff_out=$(DERIVATIVE_BUILD)/signoff \
+	  --out $(DERIVATIVE_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
+	$(DERIVATIVE_LAYOUT_MAKE) RELEASE=2.0 first-pass-checks || status=1; \
+	exit $$status
+
+# The own checks of the first full pass, in the derivative's build (BUILD_DIR=.../1k, GRADE=1k, RELEASE=2.0)
+first-pass-checks:
+	status=0; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k clock-tree flat-timing utilization || status=1; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(LAYOUT_ROOT) NETSIM_DIR=$(NETSIM_OUT) \
+	  NETSIM_TB=$(RELEASE_SOURCES)/tb NETSIM_CASES=$(RELEASE_SOURCES)/tests/cases $(NETSIM_PERIOD_SETTING) -k netsim || status=1; \
 	exit $$status
 
 # Copy a sign-off run's reports into runs/, and release 1.1's pin table into doc/, as in make publish
@@ -759,6 +810,14 @@ LOW_POWER_MAKE = $(MAKE) --no-print-directory -f flow/low_power/low_power.mk BUI
 .PHONY: low-power-sources
 low-power-sources: metal-eco-sources
 	$(LOW_POWER_MAKE) $@
+
+# Release 2.0, the 1,024-LED derivative: release 1.4's sources with the patches in eco/1k, in their own
+# makefile (flow/1k/1k.mk)
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory -f flow/1k/1k.mk BUILD_DIR=$(BUILD_DIR)
+
+.PHONY: 1k-sources
+1k-sources: low-power-sources
+	$(DERIVATIVE_MAKE) $@
 
 # Release 1.4's own reports, for it and for release 1.3.1 beside it: the port comparison with its probe, the
 # breakdown of the sign-off's power figure, the SRAM access count and the standby power of the VDD domain,

@@ -12,6 +12,8 @@ SC_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # SRAM macros of each level
 SW_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_1024x16_c2_bm_bist
+# The partition of release 2.0, the 1,024-LED derivative
+DERIVATIVE_SW_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 macro_lefs = $(foreach m,$(1),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 macro_libs_slow = $(foreach m,$(1),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 

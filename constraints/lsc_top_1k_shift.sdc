@@ -1,0 +1,4 @@
+# lsc_top shift mode, release 2.0 (1,024-LED derivative)
+
+set mode shift
+source constraints/lsc_top_1k.sdc

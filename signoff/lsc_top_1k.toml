@@ -1,0 +1,119 @@
+# Prowler-LSC top level, release 2.0: sign-off configuration of the 1,024-LED derivative
+
+include = "signoff/lsc_top_1k.limits.toml"
+design = "designs/lsc_top_1k.json"
+
+# The derivative's build folder (make GRADE=1k BUILD_DIR=...) and its sign-off runs
+[vars]
+build = "build/1k"
+signoff_out = "build/1k/signoff"
+
+# The flow lays out with the kit's own technology and cell LEF, which hold its TopMetal2 spacing rule
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The derivative's layout from its RTL
+[files]
+synth = "$build/lsc_top/1_synth.v"
+def = "$build/lsc_top/6_final.def"
+gds = "$build/lsc_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsc_top_1k_func.sdc"]
+
+[[mode]]
+name = "standby"
+sdc = ["constraints/lsc_top_1k_standby.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsc_top_1k_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lsc_top_1k_capture.sdc"]
+
+# The switched partition, hardened apart and placed as a block
+[[macro]]
+name = "lsc_sw"
+lef = "$build/lsc_sw/lsc_sw.lef"
+gds = "$build/lsc_sw/6_final.gds"
+lib = { slow = "$build/lsc_sw/lsc_sw_slow.lib", typical = "$build/lsc_sw/lsc_sw_typ.lib", fast = "$build/lsc_sw/lsc_sw_fast.lib" }
+report = "$signoff_out/lsc_sw/report.json"
+
+# The SRAMs of both levels
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# AHB-Lite inputs that the slave takes and does not use, as the interface document lists them
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "burst type and protection are accepted and not used; a transfer is taken on htrans[1] alone, since SEQ and NONSEQ are served alike; no register holds write data above bit 26"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and are stitched after placement; the RTL ties the top's scan_out bits low"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.ahb_reset_done"]
+modes = ["func", "standby"]
+reason = "the end of the AHB reset, an hclk flag that falls with ahb_hresetn at once, clears the status handshake's pclk flops through their own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["prst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers, so prst_n resets the flops directly; the tester holds it steady through capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n"]
+modes = ["func", "standby"]
+reason = "pixel reset, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_iso_en", "pwr_sw_rst_n"]
+reason = "power controller outputs on no clock, each through a two-flop synchronizer"
+
+# Crossings between hclk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["coef_err_toggle", "src_err_toggle", "u_ahb.u_status_sync.stored", "pwr_sw_idle", "u_ahb.table_request", "u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_tables.table_ack", "u_tables.table_busy", "u_tables.ready_delay"]
+reason = "status toggles and their returned copies, the idle flag and the request and acknowledge of the table and configuration handshakes, and the pixel side's ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.table_select", "u_ahb.table_write", "u_ahb.table_address", "u_ahb.table_wdata"]
+reason = "table request fields, held by the AHB side from the request until the acknowledge and loaded in pclk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.copy_set"]
+reason = "configuration set, held in hclk while the request is up and loaded in pclk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tables.table_rdata"]
+reason = "table read data, held in pclk from the acknowledge on and taken in hclk only after the synchronized acknowledge"
+
+# The grade's period: pclk at 115 MHz; the included limits give the longest period allowed
+[[goal]]
+figure = "period_ns"
+max = 8.695
+
