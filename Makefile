@@ -164,9 +164,21 @@ g115-images: $(SW_DIR)/6_final.def $(TOP_DIR)/6_final.def flow/image.tcl
 
 # Floorplan and scan targets of the placed levels
 CHECK_LEFS := $(TECH_LEF) $(SC_LEF) $(call macro_lefs,$(SW_MACROS) $(TOP_MACROS)) $(SW_DIR)/lsc_sw.lef
+# The derivative's plan keeps an east leg of about 365 um beside the partition
+CHECK_ENV := $(if $(filter 1k,$(GRADE)),EAST_LEG_MIN=360)
 checks: $(SW_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	LEVEL=lsc_sw BUILD_DIR=$(BUILD_DIR) LEF_FILES="$(CHECK_LEFS)" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	LEVEL=lsc_top BUILD_DIR=$(BUILD_DIR) LEF_FILES="$(CHECK_LEFS)" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	LEVEL=lsc_top BUILD_DIR=$(BUILD_DIR) LEF_FILES="$(CHECK_LEFS)" $(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Probe of the channel check: a channel of 100 um, wider than any release's, must fail
+.PHONY: checks-probe
+checks-probe: $(TOP_DIR)/3_place.odb
+	if LEVEL=lsc_top BUILD_DIR=$(BUILD_DIR) LEF_FILES="$(CHECK_LEFS)" CHANNEL_MIN=100 openroad -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(TOP_DIR)/check_floorplan_probe.log 2>&1; then \
+	  echo "checks-probe: a 100 um channel passed FAIL"; exit 1; \
+	fi
+	grep -q "^FAIL channel of" $(TOP_DIR)/check_floorplan_probe.log
+	echo "checks-probe: a 100 um channel fails, as it must"
 
 # Placed partition netlist against the RTL
 equiv: $(SW_DIR)/3_place.odb
@@ -184,43 +196,29 @@ model:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Function checks of both levels: the lock, the design files, every bench run and the mutants; the same of
-# release 1.1's top on the patched sources, of releases 1.2 and 1.3, which share the grade's sources and
-# bench, of release 1.3.1 on its own patched sources, and of release 1.4 on its own RTL with release 1.3.1's
-# bench, followed by release 1.4's port comparison with release 1.3.1 and its probe. The grade's mutants run
-# once, on release 1.3.1, whose RTL differs from release 1.3's in two statements; make signoff runs those of
-# every release.
+# Function checks of both levels: the lock, the design files and every bench run of every release (release
+# 1.0 on rtl/, release 1.1's top, releases 1.2 and 1.3 on the grade's sources and bench, release 1.3.1 and
+# release 1.4 on their own patched sources), and of release 2.0 with its mutants. The RTL of releases 1.0 to
+# 1.4 no longer changes, so their mutants, layouts and port comparison run in make signoff alone.
 CI_THREADS ?= 4
+RELEASE_CONFIGS := lsc_sw lsc_top lsc_top_eco lsc_sw_g115 lsc_top_g115 lsc_sw_spares lsc_top_spares lsc_sw_metal_eco \
+	lsc_top_metal_eco lsc_sw_low_power lsc_top_low_power
 .PHONY: function
-function: eco-sources g115-sources metal-eco-sources low-power-sources
-	signoff run signoff/lsc_sw.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw -j $(CI_THREADS)
-	signoff run signoff/lsc_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top -j $(CI_THREADS)
-	signoff run signoff/lsc_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_eco -j $(CI_THREADS)
-	signoff run signoff/lsc_sw_g115.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_sw_g115 -j $(CI_THREADS)
-	signoff run signoff/lsc_top_g115.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_g115 -j $(CI_THREADS)
-	signoff run signoff/lsc_sw_spares.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_sw_spares -j $(CI_THREADS)
-	signoff run signoff/lsc_top_spares.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/function_lsc_top_spares -j $(CI_THREADS)
-	signoff run signoff/lsc_sw_metal_eco.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_metal_eco -j $(CI_THREADS)
-	signoff run signoff/lsc_top_metal_eco.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_metal_eco -j $(CI_THREADS)
-	signoff run signoff/lsc_sw_low_power.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_low_power -j $(CI_THREADS)
-	signoff run signoff/lsc_top_low_power.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_low_power -j $(CI_THREADS)
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) low-power-compare low-power-compare-probe
+function: eco-sources g115-sources metal-eco-sources low-power-sources 1k-sources
+	$(foreach config,$(RELEASE_CONFIGS),signoff run signoff/$(config).toml --only lock,design,bench \
+	  --out $(BUILD_DIR)/signoff/function_$(config) -j $(CI_THREADS);)
+	signoff run signoff/lsc_sw_1k.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_sw_1k -j $(CI_THREADS)
+	signoff run signoff/lsc_top_1k.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function_lsc_top_1k -j $(CI_THREADS)
 
-# Continuous integration: the model and function checks, both levels through placement, their floorplan
-# check, the partition's proof and both levels' constraints, for release 1.0, for the grade and for release 1.4
-ci: model function $(SW_DIR)/3_place.odb checks equiv early g115-ci low-power-ci
+# Continuous integration: the model and function checks, then release 2.0's levels through placement, with
+# the partition's views of its placement, their floorplan check, the partition's proof and both levels'
+# constraints
+ci: model function 1k-ci
 
-# The grade's levels through placement, with the partition's views of its placement, and the same checks
-.PHONY: g115-ci
-g115-ci: g115-sources
-	$(MAKE) --no-print-directory GRADE=g115 BUILD_DIR=$(BUILD_DIR)/g115 VIEW_STAGE=3_place \
-	  $(BUILD_DIR)/g115/lsc_sw/3_place.odb checks equiv early
-
-# Release 1.4's levels through placement, with the partition's views of its placement, and the same checks
-.PHONY: low-power-ci
-low-power-ci: low-power-sources
-	$(MAKE) --no-print-directory GRADE=low_power BUILD_DIR=$(BUILD_DIR)/low_power/base VIEW_STAGE=3_place \
-	  $(BUILD_DIR)/low_power/base/lsc_sw/3_place.odb checks equiv early
+.PHONY: 1k-ci
+1k-ci: 1k-sources
+	$(MAKE) --no-print-directory GRADE=1k BUILD_DIR=$(BUILD_DIR)/1k VIEW_STAGE=3_place \
+	  $(BUILD_DIR)/1k/lsc_sw/3_place.odb checks equiv early
 
 # Release 1.1: the status-event fix as a functional ECO on release 1.0's routed top, in its own
 # makefile (flow/eco/eco.mk), which holds no rule for release 1.0's files. The patches in eco/ apply to a

@@ -219,6 +219,43 @@ if {$level eq "lsc_sw"} {
     } else {
         pass "$text, within 52.0 to 53.5% when placed"
     }
+    # Channel between the tables and the partition, for the clamps and lookup registers, and the east leg
+    # beside the partition, for the output stage, timing and the ready clamps. Release 1.4's channel of
+    # 56.66 um is the least that any release keeps.
+    set channel_min 56.66
+    if {[info exists ::env(CHANNEL_MIN)]} {
+        set channel_min $::env(CHANNEL_MIN)
+    }
+    set east_leg_min 0.0
+    if {[info exists ::env(EAST_LEG_MIN)]} {
+        set east_leg_min $::env(EAST_LEG_MIN)
+    }
+    set partition_box ""
+    set tables_top -1e9
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq "lsc_sw"} {
+            set partition_box $box
+        } else {
+            set tables_top [expr {max($tables_top, [$box yMax] / double($dbu))}]
+        }
+    }
+    if {$partition_box eq "" || $tables_top < 0} {
+        fail "the partition or the tables are not placed"
+    } else {
+        set channel [expr {[$partition_box yMin] / double($dbu) - $tables_top}]
+        set east_leg [expr {([$core xMax] - [$partition_box xMax]) / double($dbu)}]
+        if {$channel < $channel_min} {
+            fail [format "channel of %.2f um between tables and partition, under %.2f um" $channel $channel_min]
+        } else {
+            pass [format "channel of %.2f um between tables and partition, at least %.2f um" $channel $channel_min]
+        }
+        if {$east_leg < $east_leg_min} {
+            fail [format "east leg of %.2f um beside the partition, under %.2f um" $east_leg $east_leg_min]
+        } else {
+            pass [format "east leg of %.2f um beside the partition, at least %.2f um" $east_leg $east_leg_min]
+        }
+    }
     set ratio [expr {double($die_width) / $die_height}]
     if {abs($ratio - 1.6) > 0.01} {
         fail [format "die ratio %.3f, not 1.6" $ratio]

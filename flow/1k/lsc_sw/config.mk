@@ -7,3 +7,9 @@ export SDC_FILE := constraints/lsc_sw_1k_func.sdc
 export OUTLINE_TCL := flow/1k/lsc_sw/outline.tcl
 export MACROS_TCL := flow/1k/lsc_sw/macros.tcl
 export PINS_TCL := flow/lsc_sw/pins.tcl
+
+# The error macro's read needs about 0.12 ns of clock lead at the slow corner, and a lead above 0.16 ns
+# widens the flat skew
+export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
+export MACRO_CLOCK_LEAD_MIN := 0.12
+export MACRO_CLOCK_LEAD_MAX := 0.16

@@ -5,3 +5,12 @@ include flow/low_power/lsc_top/config.mk
 export SDC_FILE := constraints/lsc_top_1k_func.sdc
 export OUTLINE_TCL := flow/1k/lsc_top/outline.tcl
 export PINS_TCL := flow/lsc_top/pins.tcl
+
+# Tables held 0.12 to 0.18 ns ahead of their read-data registers after the tree, so that routing leaves them
+# ahead without delaying their registers, which are then the latest sinks, and no further, since the
+# earliest macro clock sets the flat skew
+export MACRO_CLOCK_MARGIN := 0.12
+export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
+export MACRO_CLOCK_LEAD_MIN := 0.12
+export MACRO_CLOCK_LEAD_MAX := 0.18
+export MACRO_CLOCK_LEAD := 0.06
