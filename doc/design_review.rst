@@ -498,3 +498,86 @@ covers it.
      - standby power reports of releases 1.3.1 and 1.4
        (``make standby-power``; 2.12 and 1.74 mW, run signoff-12)
      - closed
+
+Release 2.0 review
+------------------
+
+Rows D1 to D4 are the findings on the plan of release 2.0, the 1,024-LED
+derivative, each with the change it made and the check or run that covers it.
+The review recomputed the derivative's budgets from the requirements, the
+plan, the locked limits, release 1.4's RTL and records and the kit's SRAM
+Liberty and LEF. The macro areas, the row widths, the outline at 53 %, the
+SRAM reads at 8.695 ns, the scan chains and the BIST widths held. Every row
+stays open until the run that covers it has passed on the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The 528-cycle limit of a 512-LED line was checked nowhere. The limits
+       held only the 1,024-LED goal of 1,040 cycles, and the bench measured
+       line time in the workload run alone, so 512-LED lines of 1,036 cycles
+       would pass.
+     - medium
+     - The 512-to-512 run prints ``FIGURE line_cycles_512 N``. The top's
+       derivative limits hold ``bench_line_cycles_512`` at most 528 beside
+       ``bench_line_cycles`` at most 1,040, and the bench has a limit for
+       each line size.
+     - both goals in the sign-off of ``lsc_top_1k``, and the bench's
+       512-to-512 run. Closes when that sign-off meets both goals (expected
+       1,036 and 524 cycles).
+     - open
+   * - D2
+     - Only the LED counters were widened, but the taps of a line reach
+       ``DST_WIDTH`` x ``H_STEP``. At 1,024 LEDs, ``H_STEP`` 0x1FFF and four
+       taps the last read is position 2,048, which wraps to -2,048 in release
+       1.4's 12-bit signed position and reads pixel 0 instead of the line's
+       last pixel (LED 1023 shows 532 instead of 512).
+     - medium
+     - Source positions (signed Q13.12), their accumulators and the
+       horizontal read counters are one bit wider, reads past the line
+       return its last pixel, and the specification gives the line time at
+       each ratio (2 x ``DST_WIDTH`` + 2 cycles for a full-width line binned
+       along its length, 3,077 cycles for one binned 2x2).
+     - the bench's run at 1,024 LEDs and ``H_STEP`` 0x1FFF against the model.
+       Closes when it passes on the derivative's RTL.
+     - open
+   * - D3
+     - The table wait of 453 ``hclk`` cycles left out the crossing. One line
+       plus the handshake is about 1,056 ``pclk`` cycles (about 459
+       ``hclk``), and a binned full-width line is about twice as long.
+     - low
+     - The specification derives the wait for each ratio from the longest
+       run of pixels plus the crossing, about 1,045 ``pclk`` cycles at ratio
+       1 and 1:2, about 22 for binned lines, which leave a table cycle free
+       on every other cycle. The bound is one line plus the crossing, 1,056
+       ``pclk`` cycles at 1,024 LEDs, and the integration notes give it.
+     - the bench's run of table access during video with its longest wait,
+       and the integration notes, section Release 2.0. Closes when that run
+       passes on the derivative with its longest wait recorded.
+     - open
+   * - D4
+     - The channel between the tables and the partition was given as 87 um,
+       measured from the die edge. Release 1.4's is 56.7 um from the core
+       edge, and 87 um does not fit a 1704 um die with a 1200 um partition.
+     - low
+     - The floorplan keeps at least release 1.4's 56.7 um, about 79 um at the
+       planned die, and an east leg of about 365 um (Prowler-LSC
+       specification, section Release 2.0: the 1,024-LED derivative).
+     - the floorplan check of the derivative. Closes when it passes on the
+       derivative's placed layout.
+     - open
+
+The review also pointed out that the read-data registers are scan flops with
+about 0.32 ns of setup at the slow corner, which leaves the two-port 1024 x 32
+read about 0.30 ns for its wire and clock difference at a sharp clock and
+none at the Liberty's largest slew and load. The specification therefore asks
+for a sharp, early clock at the error macro and names the fallback, the error
+line over two two-port 512 x 32 macros each read on every other cycle.

@@ -18,7 +18,8 @@ Release 1.2, the 115 MHz grade, is a drop-in for release 1.1, and release
 1.3, which adds spare cells, is a drop-in for release 1.2. Release 1.3.1, a
 metal-only change on release 1.3, is a drop-in for release 1.3, and release
 1.4, which recovers power, is a drop-in for release 1.3.1. Their own sections
-near the end give what differs for each.
+near the end give what differs for each. Release 2.0, the 1,024-LED
+derivative, is in progress and is not a drop-in (see Release 2.0).
 
 Outline and pins
 ----------------
@@ -751,6 +752,27 @@ energies, against 36.1 mW in the sign-off's figure, which takes the enables
 as independent (``runs/macro_access_1.4.txt``). Every SRAM clock pin stays on
 the ungated tree.
 
+With the SRAMs counted by access in place of the sign-off's macro figure, the
+block's workload power comes to the figures below. The macro figures are
+from ``runs/power_breakdown_1.3.1.txt`` and ``runs/power_breakdown_1.4.txt``,
+the counts from ``runs/macro_access_1.3.1.txt`` and
+``runs/macro_access_1.4.txt`` (run signoff-12).
+
+==============================================  ===========  ===========
+mW                                              1.3.1 block  1.4 block
+==============================================  ===========  ===========
+Sign-off's figure                               75.009       66.261
+Less the macros in the sign-off's figure        -36.068      -36.076
+Plus the macros by access count                 +47.508      +47.508
+Block with the macros by access                 86.449       77.693
+==============================================  ===========  ===========
+
+Release 1.4 saves 8.75 mW either way, 11.7 % of the sign-off's figure and
+10.1 % with the macros counted by access. The count leaves out the macros'
+address, data and mask pin energies and their leakage, which the sign-off's
+macro figure holds (0.985 and 0.992 mW above its own booking of the clock
+pins), so the block with the SRAMs by access is about 1 mW higher still.
+
 The standby power of the VDD domain was computed from the standby test's
 activity in its first VDD_SW-off window, with VDD_SW counted as 0:
 
@@ -777,6 +799,95 @@ of skew against the 0.6 ns limit, and its clock slew is at most 0.362 ns.
 All twelve SRAM clocks lead their earliest read-data register at both
 corners, by 0.068 to 0.187 ns slow and 0.022 to 0.080 ns fast. Utilization
 is 53.11 % and the worst static drop 0.264 % (top).
+
+Hand-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run signoff-12 filled ``build/handoff/1.4/`` (56 files, manifest PASS) with
+the same kinds of files as release 1.3's folder. Each hand-off SDC was read
+against the sign-off at every mode and corner, and the largest difference is
+0.069 ns, in the setup of func and capture at the slow corner
+(``runs/sdc_check_1.4.txt``), within 2 % of the period (0.174 ns). The
+development build of run record-15 differed by 0.017 ns. The check compares
+the worst slack of each timer, and in run signoff-12 the two lie on different
+paths.
+
+=================================  ===========================================  ==========
+Timer, func slow                   Worst setup path                             Slack (ns)
+=================================  ===========================================  ==========
+Sign-off                           ``coef_data[29]`` to the partition's pin     +0.506
+                                   ``u_sw/coef_data[29]``
+Sign-off                           ``u_iso_sync.stored`` to ``scan_out[6]``     +0.543
+                                   (its second path)
+Project's check (router's timer)   ``u_iso_sync.stored`` to ``scan_out[6]``     +0.437
+Project's check (router's timer)   ``coef_data[29]`` to ``u_sw/coef_data[29]``  +0.506
+=================================  ===========================================  ==========
+
+Both timers count every ``pclk`` port budget from the clock pin of
+``u_cfg_cdc.stage_set[63]``, and both read input paths alike. For an output,
+the sign-off takes that pin's late clock arrival, 2.231 ns, while the
+router's timer takes its early arrival, 2.018 ns, and credits 0.108 ns of
+clock reconvergence pessimism on this path. The required time of
+``scan_out[6]`` is therefore 0.105 ns earlier in the router's timer, and the
+path reads 0.106 ns less there than in the sign-off. Another output differs by
+the same 0.212 ns between the two arrivals, less its own reconvergence credit.
+In release 1.4's layout the
+``scan_out[6]`` output comes within 0.037 ns of the sign-off's worst path, so
+the difference shows as 0.069 ns. The figures of the development build name
+no path, so which paths gave its 0.017 ns is not known. If your timer reads
+an output budget against the reference pin's early arrival, as the router's
+does, expect the block's outputs to read tighter than the sign-off's figures,
+by 0.106 ns at ``scan_out[6]``.
+
+The sign-off's paths are in its setup report of func at the slow corner, and
+its worst path of each mode and corner in its report, run signoff-12. The
+check's own logs give only the worst slacks, so the router's timer was run
+once more on the hand-off netlist, SPEF and func SDC to name its paths.
+
+Release 2.0: the 1,024-LED derivative
+-------------------------------------
+
+Release 2.0 is in progress and has no hand-off yet. It is a derivative of
+release 1.4 for lines of up to 1,024 LEDs (Prowler-LSC specification, section
+Release 2.0: the 1,024-LED derivative) and is not a drop-in. The die grows to
+about 2726 x 1704 um, the pins keep their edges and their order but move
+along them, ``DST_WIDTH`` takes values up to 1024, and ``ID`` reads
+0x4C534B01 (Prowler-LSC interface, section Release 2.0 registers). The ports,
+the power intent and the standby sequence, the resets, the supply taps by
+edge, the grade's period of 8.695 ns and the port budgets in ns are release
+1.4's. The figures below are derived from release 1.4's RTL and the
+derivative's specification, and the derivative's own runs will replace them.
+
+A 1,024-LED line from 1,024 source pixels takes at most 1,040 ``pclk``
+cycles (9.04 us) between line starts, sustained, and a 512-LED line from 512
+pixels at most 528. At full width a line binned 2:1 along its length takes
+2,050 cycles, and a 2x2 binned line 3,077 cycles, since the three line
+buffers let the input write only one of its two new rows while the line
+before is read.
+
+A table access during video waits for the longest run of pixels that the
+pipeline sends in consecutive cycles, plus the crossing of 16 to 21 ``pclk``
+cycles. Design for one line plus the crossing, 1,056 ``pclk`` cycles (9.2 us,
+459 ``hclk`` cycles) at 1,024 LEDs.
+
+=================================  ==============  ====================  ===========================
+Case                               ``H_STEP``      Longest run (pixels)  Longest wait
+=================================  ==============  ====================  ===========================
+Ratio 1, 1,024 LEDs                0x1000          1,024                 about 1,045 ``pclk``, 9.1 us,
+                                                                         454 ``hclk``
+Upscaling 1:2, 1,024 LEDs          0x0800          1,024                 about 1,045 ``pclk``, 9.1 us,
+                                                                         454 ``hclk``
+Ratio 1, 512 LEDs                  0x1000          512                   about 533 ``pclk``, 4.6 us,
+                                                                         232 ``hclk``
+Scaling 3:2                        0x1800          2                     about 23 ``pclk``, 0.2 us,
+                                                                         10 ``hclk``
+Binning 2:1, any width             0x1FFF, 0x2000  1                     about 22 ``pclk``, 0.2 us,
+                                                                         10 ``hclk``
+=================================  ==============  ====================  ===========================
+
+Its hand-off will fill ``build/handoff/2.0/`` with the files of release 1.4's
+folder, from the derivative's own sign-off configurations, and this section
+will then give its outline, pins, timing, power and drop.
 
 Pin table
 ---------

@@ -21,6 +21,19 @@ reads 0x4C530003, and a coefficient word raises one ``coef_err_event``
 however many errors it carries (Prowler-LSC specification, section Release
 1.3.1: metal-only change on release 1.3).
 
+Release 1.4 has the ports, pins, register map and ``ID`` (0x4C530003) of
+release 1.3.1, and every port behaves as in release 1.3.1 on every cycle
+(Prowler-LSC specification, section Release 1.4: power recovery on the 115 MHz
+grade).
+
+Release 2.0, the 1,024-LED derivative, has the ports of release 1.4, with the
+same names, widths, directions, clocks and edges, and the same behavior at
+them. Output lines hold up to 1,024 LEDs, so ``DST_WIDTH`` is one bit wider,
+and ``ID`` reads 0x4C534B01 (section Release 2.0 registers). The pins stand on
+the same edges in the same order, at places that the derivative's own layout
+fixes (Prowler-LSC specification, section Release 2.0: the 1,024-LED
+derivative).
+
 Clocks and resets
 -----------------
 
@@ -223,6 +236,33 @@ again by that word after a clear that lands within the latency.
 ``SW_IDLE`` reads the value of ``pwr_sw_idle``, and ``PCLK_READY`` is high
 when the pixel side is out of reset. Both pass a two-flop synchronizer, so they
 are up to 3 ``hclk`` cycles late.
+
+Release 2.0 registers
+---------------------
+
+Release 2.0 changes two registers. Every other register, field, access and
+reset value is release 1.4's.
+
+=========  ===============  ======  ==========  ==============================================
+Offset     Name             Access  Reset       Fields
+=========  ===============  ======  ==========  ==============================================
+0x0000     ``ID``           RO      0x4C534B01   Block identifier of release 2.0.
+0x0010     ``DST_SIZE``     RW      0x01000100   10:0 ``DST_WIDTH`` (1 to 1024),
+                                                  25:16 ``DST_HEIGHT`` (1 to 1023).
+=========  ===============  ======  ==========  ==============================================
+
+A write of ``DST_WIDTH`` outside its range stores the nearest value inside
+it, so 0 becomes 1 and 1025 to 2047 become 1024. ``LINE_PERIOD`` values below
+``DST_WIDTH`` + 2 act as ``DST_WIDTH`` + 2, up to 1,026. A coefficient line is
+``DST_WIDTH`` words, up to 1,024. A table access waits at most one output line
+plus the crossing, which is 1,056 ``pclk`` cycles (9.2 us) at 1,024 LEDs and
+8.695 ns, and far less for binned lines (Prowler-LSC specification, section
+Release 2.0: the 1,024-LED derivative, Table access during video).
+
+The BIST port keeps its widths and select codes. Every macro decodes all ten
+bits of ``bist_addr``, the coefficient banks (``bist_sel`` 3 and 4) return 64
+bits on ``bist_dout``, and the error macro (``bist_sel`` 5, both ports) 32
+bits. At the partition's boundary ``cfg_dst_width`` is 11 bits wide.
 
 Tables
 ------

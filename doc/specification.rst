@@ -962,3 +962,326 @@ the fast corner's early arrivals. Where it leads by less than the margin,
 its leaf buffers are sized up and, if that is not enough, its early
 read-data registers get a leaf buffer of their own, or two. The spare sets are release 1.3's,
 placed by the same step into room that placement keeps free for them.
+
+Release 2.0: the 1,024-LED derivative
+-------------------------------------
+
+Release 2.0 is a derivative of release 1.4 for cabinets whose lines hold up
+to 1,024 LEDs. It keeps release 1.4's function, clocks, modes, ports, power
+intent and power features, and it runs at the grade's period of 8.695 ns, so
+a 1,024-LED line takes about 9.0 us. The memories that hold one word per LED,
+the widths that count LEDs and the outline change. The derivative is not a
+drop-in for release 1.4, because its die is larger and its pins stand at new
+places along the same edges. ``ID`` reads 0x4C534B01.
+
+Function of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``DST_WIDTH`` is bits 10:0 of ``DST_SIZE`` and runs from 1 to 1024
+(Prowler-LSC interface, section Release 2.0 registers). Source lines stay at
+most 1,024 pixels and the ratios stay 1/2 to 2 on each axis, so ratio 1 gives
+1,024 LEDs from 1,024 pixels and 2x upscaling gives 1,024 LEDs from 512.
+
+Every counter and address that counts LEDs is one bit wider than in release
+1.4. These are the resampler's output position, the coefficient line and its
+bank addresses, the color matrix's read address, the dither's position and
+its error address, and the timing generator's blank-line width. The
+configuration set that crosses to ``pclk`` carries the wider field too.
+
+Width and step are independent registers, so the taps of a line reach source
+position ``DST_WIDTH`` x ``H_STEP`` / 4096 and a little beyond.
+At 1,024 LEDs, ``H_STEP`` 0x1FFF and four taps the last tap is at position
+2,048, which a 12-bit signed position would wrap to -2,048. Positions are
+therefore signed Q13.12 (25 bits), and the resampler's position accumulators
+and horizontal read counters are one bit wider as well. A read past the
+source line still returns its last pixel, so the formulas of section
+Resampler hold as written.
+
+A coefficient line is ``DST_WIDTH`` words, written a line ahead into one of
+two 1024 x 64 banks. The next-line error ``S`` of 1,024 LEDs (three 10-bit
+colors, bits as in section Dither) is held in a two-port 1024 x 32 macro.
+The tables, the lookup's four edges, the BIST read latency of five cycles,
+the status events and the output format are those of release 1.4. The
+blank-line rule holds with the wider field, so a ``LINE_PERIOD`` below
+``DST_WIDTH`` + 2 acts as ``DST_WIDTH`` + 2, up to 1,026 cycles.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ====================================  ===========  ===============  ==========
+Instances                  Macro                                 Level        Size (um)        Area (mm2)
+=========================  ====================================  ===========  ===============  ==========
+3 line buffers             ``RM_IHPSG13_1P_1024x32_c2_bm_bist``  ``lsc_sw``   416.64 x 336.46  0.1402
+2 coefficient banks        ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  ``lsc_sw``   784.48 x 336.46  0.2639
+1 next-line error          ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  ``lsc_sw``   685.49 x 385.37  0.2642
+3 degamma, 3 PWM tables    ``RM_IHPSG13_1P_1024x16_c2_bm_bist``  ``lsc_top``  236.8 x 336.46   0.0797
+=========================  ====================================  ===========  ===============  ==========
+
+The sizes are those of the kit's LEF. The new macros sit behind the wrappers
+``lsc_ram_1024x64`` and ``lsc_ram_2p_1024x32``, built like the others, with
+``*_DLY`` tied to 1, the BIST pins connected, the BIST clocks on the macro's
+clock and the read data registered beside the macro with no logic between.
+``bist_addr`` (10 bits) and ``bist_din`` (64 bits) already span them, so the
+BIST port does not change, and every macro now decodes all ten address bits.
+
+Line time
+~~~~~~~~~
+
+The resampler reads one source position and sends at most one output pixel
+in each cycle. A line reads every position from the first tap of its first
+pixel to the last tap of its last pixel, and its first pixel waits for
+``H_TAPS`` reads, so the resampler spends this many cycles on a line of N =
+``DST_WIDTH`` LEDs:
+
+.. code-block:: text
+
+   reads  = (hpos(N - 1) >> 12) - (hpos(0) >> 12) + H_TAPS
+   cycles = max(reads, N + H_TAPS - 1)
+
+Positions past the end of the source line take their cycle like any other,
+so a short ``SRC_WIDTH`` does not shorten a line. With four taps a line takes
+N + 3 cycles for an ``H_STEP`` of 0x1000 or less, and 2 N + 2 cycles at
+0x1FFF and 0x2000.
+
+Two inputs can hold a line back further. The video input writes one pixel a
+cycle and needs ``V_STEP`` / 4096 new source rows per output line, so a 2x2
+binned line waits for two rows, a little over 2 x ``SRC_WIDTH`` cycles (2,053
+at 1,024 pixels). Of the three line buffers, two hold the rows that a 2x2
+binned line reads, so the input can write only one of the next line's rows
+while it is read, and the other after it. Such a line therefore also takes
+at least the resampler's cycles plus one row, 2,050 + 1,027 = 3,077 cycles
+at 1,024 LEDs from 1,024 pixels.
+
+With ``CAL_EN``, a coefficient bank is written again only after the line
+before last has left the color matrix, so two consecutive lines take at least
+2 N + 15 cycles, and at ratio 1 the lines alternate between N + 3 and N + 12
+cycles. The line time is the largest of these bounds. The figures below hold
+with four taps and both inputs at full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 20 16
+
+   * - Case
+     - Source pixels to LEDs, steps
+     - Resampler (cycles)
+     - Inputs (cycles)
+     - Line time (cycles)
+   * - Ratio 1
+     - 1,024 to 1,024, 0x1000
+     - 1,027
+     - 1,036 on every other line with ``CAL_EN``
+     - 1,036 (9.01 us)
+   * - Ratio 1, 512 LEDs
+     - 512 to 512, 0x1000
+     - 515
+     - 524 on every other line with ``CAL_EN``
+     - 524 (4.56 us)
+   * - Upscaling 1:2
+     - 512 to 1,024, 0x0800
+     - 1,027
+     - 1,036 on every other line with ``CAL_EN``
+     - 1,036 (9.01 us)
+   * - Binning 2:1 (2x2)
+     - 1,024 to 512, 0x2000
+     - 1,026
+     - 2,053 for two source rows
+     - 2,053 (17.9 us)
+   * - Binning 2:1 along the line, full width
+     - 1,024 to 1,024, ``H_STEP`` 0x1FFF or 0x2000, ``V_STEP`` 0x1000
+     - 2,050
+     - about 1,027 for one source row
+     - 2,050 (17.8 us)
+   * - Binning 2:1 (2x2), full width
+     - 1,024 to 1,024, 0x2000
+     - 2,050
+     - 3,077, one source row during the line and one after it
+     - 3,077 (26.8 us)
+
+Without ``CAL_EN`` the lines at ratio 1 and at 1:2 take 1,027 cycles. The
+limits hold 1,040 cycles for 1,024 LEDs from 1,024 pixels and 528 cycles for
+512 LEDs from 512 pixels, 4 cycles above the figures. The 512-LED figure is
+release 1.4's (the workload run of run signoff-12 gives 524 cycles). The
+figures at 1,024 LEDs follow from the resampler, whose structure the
+derivative keeps with the widths of this section, and the derivative's bench
+measures both line sizes.
+
+Table access during video
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AHB table access crosses to ``pclk``, waits for a cycle in which the
+pipeline does not read its table, is carried out in four edges and crosses
+back (section Tables). The pipeline reads each table once for every pixel that
+it sends, so the wait is set by the longest run of pixels sent in consecutive
+cycles. Runs never join across lines, because the first pixel of a line comes
+``H_TAPS`` - 1 cycles after the last pixel before it, so a run is at most
+``DST_WIDTH`` pixels. Above an ``H_STEP`` of 0x1000 every pixel that takes two
+reads leaves a cycle free, and one such pixel comes at least every
+4096 / (``H_STEP`` - 0x1000) pixels, rounded up. The runs are then short,
+two pixels at 0x1800 and one at 0x1FFF and 0x2000. The crossing adds 4 to 5
+``hclk`` cycles and up to 7 ``pclk`` cycles, which comes to 16 to 21 ``pclk``
+cycles at 8.695 ns, the upper end when another table access has just ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 20 20
+
+   * - Case
+     - ``H_STEP``
+     - Longest run (pixels)
+     - Longest wait (``pclk`` cycles)
+     - Longest wait (us, ``hclk`` cycles)
+   * - Ratio 1, 1,024 LEDs
+     - 0x1000
+     - 1,024
+     - about 1,045
+     - 9.1, 454
+   * - Upscaling 1:2, 1,024 LEDs
+     - 0x0800
+     - 1,024
+     - about 1,045
+     - 9.1, 454
+   * - Ratio 1, 512 LEDs
+     - 0x1000
+     - 512
+     - about 533
+     - 4.6, 232
+   * - Scaling 3:2
+     - 0x1800
+     - 2
+     - about 23
+     - 0.2, 10
+   * - Binning 2:1, any width
+     - 0x1FFF, 0x2000
+     - 1
+     - about 22
+     - 0.2, 10
+
+Release 1.4's bench holds every wait to one line limit plus 6 ``hclk`` and
+2 ``pclk`` cycles, 528 + 16 = 544 ``pclk`` cycles at 512 LEDs, and its
+upscale run in run signoff-12 waited at most 524 cycles over 47 reads. At
+1,024 LEDs the same rule gives 1,040 + 16 = 1,056 ``pclk`` cycles (9.2 us,
+459 ``hclk`` cycles), which is the bound to design for. A binned full-width
+line takes 2,050 to 3,077 cycles, so the one-line rule alone would allow two
+to three times as long a wait, but such a line leaves a table cycle free on
+every other cycle, and its accesses wait only for the crossing.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 1.4's, scaled to the new macros. The partition
+keeps its two rows of macros with their pins toward its middle. Along its
+north edge (R0) stand the three line buffers and coefficient bank 0, all
+336.46 um high, and along its south edge (MX) coefficient bank 1 in the west
+and the error macro in the east, with the clock and lookup pins in the gap at
+mid-south edge. The six tables stand mirrored in the south strip with their
+pins toward the partition, and the clamps and lookup registers fill the
+channel between. The VDD L, the pin edges by interface, ``pclk`` at the
+southwest corner, the grid and the TopMetal2 spacing rule are release 1.4's.
+
+=============================================  =============================================
+Figure                                         Derivation
+=============================================  =============================================
+Macro area, partition                          3 x 0.1402 + 2 x 0.2639 + 0.2642 = 1.213 mm2
+Macro area, top                                6 x 0.0797 = 0.478 mm2
+Macro area, both levels                        1.213 + 0.478 = 1.691 mm2, 0.341 mm2 more than
+                                               release 1.4's 1.349 mm2
+Cells, spares included                         53.11 % x 3.719 mm2 - 1.349 = 0.626 mm2 in
+                                               release 1.4, estimated at 0.632 mm2 with one
+                                               more bit in each LED counter
+Core at 53 %                                   (1.691 + 0.632) / 0.53 = 4.383 mm2
+Die at 1.6:1, 30 um core inset                 (1.6 h - 60) x (h - 60) = 4.383 mm2 gives
+                                               h = 1704 um, a die of 2726 x 1704 um
+Core with release 1.4's row inset              (2726 - 60.48) x (1704 - 63) = 2665.5 x 1641 um
+                                               = 4.374 mm2, 2.323 / 4.374 = 53.1 %
+Partition                                      about 2300 x 1200 um, flush with the core's west
+                                               edge, 25 um below its north edge
+Partition north row                            3 x 416.64 + 784.48 = 2034 of 2300 um
+Partition south row                            784.48 + 685.49 = 1470 um, 830 um gap
+Partition core between rows                    1200 - 336.46 - 385.37 = 478 um (release 1.4:
+                                               536 um)
+Table row                                      6 x 236.8 + 5 x 9.6 = 1469 um, 336.46 um high
+Channel, tables to partition                   1641 - 1200 - 25.2 - 336.46 = 79.3 um, at least
+                                               release 1.4's 1512 - 1092 - 26.9 - 336.46 =
+                                               56.7 um
+East leg                                       2665.5 - 2300 = 365.5 um (release 1.4:
+                                               2459.5 - 2120 = 339.5 um)
+=============================================  =============================================
+
+The north channel above the partition is 25 um plus whatever the row grid
+leaves (25.2 um here), and every channel width is counted from the core's
+edge. The cell area, and with it the outline, is an estimate until the
+derivative's netlist is frozen. The outline is then fixed from that netlist
+and added to the derivative's limits as a goal on ``die_area_um2``.
+
+The die grows by about 206 um east and 129 um north, so the ``pclk`` trunk
+from the southwest corner gets longer. Release 1.4's tree has 1.835 to 2.408
+ns of insertion and 0.573 ns of skew at the slow corner, most of the skew from
+the clock gates' stage. The derivative's tree balances gated and ungated
+leaves from the first layout and aims at 0.5 ns of skew, measured flat at both
+corners together with the 12 macro clock differences and the clock slew.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read sets the grade. The table gives each macro's clock to data out
+in the kit's slow Liberty, from a sharp clock and light load to the largest
+slew and load, and what remains of 8.695 ns after 5 % late derate and 0.3 ns
+of uncertainty for the wire to the read-data register, its setup and the
+clock difference.
+
+=================  =========================  ==========================  ===================
+Macro              Clock to data out (ns)     1.05 x t + 0.3 (ns)         Left (ns)
+=================  =========================  ==========================  ===================
+2P 1024 x 32       7.41 to 7.71               8.08 to 8.40                0.30 to 0.62
+1P 1024 x 64       7.27 to 7.58               7.94 to 8.26                0.44 to 0.76
+1P 1024 x 32       7.25 to 7.55               7.91 to 8.23                0.47 to 0.78
+=================  =========================  ==========================  ===================
+
+The read-data registers are scan flops with about 0.32 ns of setup at the
+slow corner, so the error macro keeps about 0.30 ns at a sharp clock and light
+load and nothing at the largest slew and load. Its read-data registers
+therefore stand beside its data pins with nothing else on those nets, and its
+clock pin is driven sharp from a leaf buffer of its own, tapped ahead of its
+registers like every other macro. The fast corner's clock to data out of over
+2.6 ns leaves room for hold. If the read cannot close this way, the error
+line is split over two two-port 512 x 32 macros, even and odd LEDs, each read
+on every other cycle, and the two-cycle read path that this allows is proved.
+Release 1.4's worst flat path (+0.187 ns) and every path within about 0.3 ns
+of the period are read again after the first placement, since wider counters
+and longer wires can lengthen them.
+
+Utilization stays at 53 % +- 0.5 of the top's core, cells and macros of both
+levels without fill. Scan chains stay within one level, domain and clock with
+at most 400 flops each, and the about 30 added flops fit the 20 chains. Spare
+sets follow release 1.3's grid and pitch (about 165 um in the partition), so
+their count follows the standard-cell area. The static drop is held to 0.8 %
+per level at the derivative's workload power, and the workload power is
+reported with no target, in the sign-off's figure and with the SRAMs counted
+by access beside it.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model and the bench take the line size as a parameter. The
+derivative's bench is release 1.4's at 1,024 LEDs. Its workload run is
+full-rate noise video at ratio 1, 1,024 to 1,024, with every table read each
+cycle, and prints ``FIGURE line_cycles N``. A 512-to-512 run prints
+``FIGURE line_cycles_512 N``, and each line size has its own limit. The other
+runs cover binning 1,024 to 512, upscaling 512 to 1,024, 1,024 LEDs at
+``H_STEP`` 0x1FFF against the model, stalls on both input ports, table access
+during video with its longest wait, each reset alone and together, standby
+entry and exit, source and coefficient errors, ``DST_WIDTH`` written out of
+range, and BIST over every word of each new macro. The isolation simulation
+runs 32-line frames of 1,024 LEDs on the final netlists. Mutants and coverage
+are judged on the derivative's RTL.
+
+The derivative's RTL is release 1.4's RTL with the patch ``eco/1k/rtl.patch``
+and its bench, model and case generator release 1.4's with
+``eco/1k/bench.patch``, both applied by ``make 1k-sources`` to a copy in
+``build/1k_src``, so release 1.4 keeps building from its own files. Its
+configurations are ``signoff/lsc_sw_1k.toml`` and ``signoff/lsc_top_1k.toml``,
+each with its own locked limits at the grade's period and port budgets. The
+top's limits hold the two line-time goals, ``bench_line_cycles`` at most
+1,040 and ``bench_line_cycles_512`` at most 528. The BIST, scan and test ports
+keep release 1.4's delays in ns (4.854 ns outside scan shift).
