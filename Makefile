@@ -54,6 +54,7 @@ SW_MACROS := $(DERIVATIVE_SW_MACROS)
 endif
 include tools/tools.mk
 -include tools/bench.mk
+-include tools/bench_1k.mk
 -include tools/netsim.mk
 
 SW_DIR := $(BUILD_DIR)/lsc_sw

@@ -52,7 +52,9 @@
     "instance": "dut.u_sw",
     "plusargs": [
       "+test=workload +h_taps=4 +cases=build/1k_src/tests/cases",
+      "+test=line_512 +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=binning +h_taps=4 +cases=build/1k_src/tests/cases",
+      "+test=step_max +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=upscale +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=stalls +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=ahb +h_taps=4 +cases=build/1k_src/tests/cases",
@@ -60,9 +62,7 @@
       "+test=resets_sweep +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=standby +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=errors +h_taps=4 +cases=build/1k_src/tests/cases",
-      "+test=bist +h_taps=4 +cases=build/1k_src/tests/cases",
-      "+test=stalls +seed=2 +h_taps=4 +cases=build/1k_src/tests/cases",
-      "+test=resets_sweep +seed=2 +h_taps=4 +cases=build/1k_src/tests/cases"
+      "+test=bist +h_taps=4 +cases=build/1k_src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,7 +68,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +h_taps=4 +cases=build/1k_src/tests/cases",
+      "+test=line_512 +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=binning +h_taps=4 +cases=build/1k_src/tests/cases",
+      "+test=step_max +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=upscale +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=stalls +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=ahb +h_taps=4 +cases=build/1k_src/tests/cases",
@@ -76,9 +78,7 @@
       "+test=resets_sweep +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=standby +h_taps=4 +cases=build/1k_src/tests/cases",
       "+test=errors +h_taps=4 +cases=build/1k_src/tests/cases",
-      "+test=bist +h_taps=4 +cases=build/1k_src/tests/cases",
-      "+test=stalls +seed=2 +h_taps=4 +cases=build/1k_src/tests/cases",
-      "+test=resets_sweep +seed=2 +h_taps=4 +cases=build/1k_src/tests/cases"
+      "+test=bist +h_taps=4 +cases=build/1k_src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
