@@ -5,9 +5,15 @@
 # make iso-sim      standby with the partition unpowered behind the clamps, then frames after power-up
 # make xreset-sim   control outputs known after reset, from an unknown start
 #
-# NETSIM_TB and NETSIM_CASES name the benches and cases of the release under test. Each target first
-# copies a consistent pair of final netlists from NETSIM_LAYOUT into NETSIM_DIR, and
-# each ends with a run on a bad input that must fail.
+# NETSIM_TB and NETSIM_CASES name the benches and cases of the release under test, NETSIM_SW_SRAMS the
+# partition's macros. Each target first copies a consistent pair of final netlists from NETSIM_LAYOUT into
+# NETSIM_DIR, and each ends with a run on a bad input that must fail.
+#
+# NETSIM_ISO_WIDTH, where a release sets it, replaces the bench's standby run in iso-sim by frames of that
+# many LEDs and NETSIM_ISO_LINES lines, written by the release's model/iso_case.py. Release 2.0 runs as
+#   make netsim NETSIM_LAYOUT=build/1k NETSIM_DIR=build/1k/netsim NETSIM_TB=build/1k_src/tb \
+#     NETSIM_CASES=build/1k_src/tests/cases NETSIM_PERIOD=8.695 NETSIM_ISO_WIDTH=1024 \
+#     NETSIM_SW_SRAMS="RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 NETSIM_DIR ?= build/netsim
 NETSIM_LAYOUT ?= build/layout
@@ -18,18 +24,20 @@ NETSIM_SCAN_PERIOD ?= 40.0
 NETSIM_H_TAPS ?= 4
 NETSIM_CASES ?= tests/cases
 NETSIM_TB ?= tb
+NETSIM_SW_SRAMS ?= RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+NETSIM_ISO_WIDTH ?=
+NETSIM_ISO_LINES ?= 32
 NETSIM_NETLISTS := $(NETSIM_DIR)/netlists
 
-# Kit models of the cells and macros
+# Kit models of the cells and macros, in the order of earlier releases' runs
 NETSIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 NETSIM_CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+NETSIM_SRAMS := $(filter RM_IHPSG13_1P_%,$(NETSIM_SW_SRAMS)) RM_IHPSG13_1P_1024x16_c2_bm_bist \
+  $(filter RM_IHPSG13_2P_%,$(NETSIM_SW_SRAMS))
 NETSIM_MODELS := \
   $(NETSIM_CELL_DIR)/sg13g2_stdcell.v \
   $(NETSIM_CELL_DIR)/sg13g2_udp.v \
-  $(NETSIM_SRAM_DIR)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
-  $(NETSIM_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $(NETSIM_SRAM_DIR)/RM_IHPSG13_1P_1024x16_c2_bm_bist.v \
-  $(NETSIM_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(foreach macro,$(NETSIM_SRAMS),$(NETSIM_SRAM_DIR)/$(macro).v) \
   $(NETSIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(NETSIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
@@ -146,11 +154,27 @@ $(NETSIM_DIR)/lsc_sw_powered.v: netsim-netlists
 	sed 's/^module lsc_sw (/module lsc_sw_powered (/' $(NETSIM_NETLISTS)/lsc_sw.v > $@
 	grep -q '^module lsc_sw_powered (' $@
 
+# The bench's own standby run, or frames of full lines from the release's model
+ifeq ($(NETSIM_ISO_WIDTH),)
+NETSIM_ISO_CASE_ARGS := +cases=$(NETSIM_CASES)
+NETSIM_ISO_CASE_FILE :=
+else
+NETSIM_ISO_CASE := isolation_$(NETSIM_ISO_WIDTH)x$(NETSIM_ISO_LINES)
+NETSIM_ISO_CASE_ARGS := +cases=$(NETSIM_DIR)/iso_cases +iso_case=$(NETSIM_ISO_CASE)
+NETSIM_ISO_CASE_FILE := $(NETSIM_DIR)/iso_cases/$(NETSIM_ISO_CASE)/counts.hex
+NETSIM_ISO_MODEL := $(NETSIM_TB)/../model
+
+$(NETSIM_ISO_CASE_FILE): $(wildcard $(NETSIM_ISO_MODEL)/*.py)
+	rm -rf $(dir $@)
+	python3 $(NETSIM_ISO_MODEL)/iso_case.py --width $(NETSIM_ISO_WIDTH) --lines $(NETSIM_ISO_LINES) \
+	  --h-taps $(NETSIM_H_TAPS) --out $(dir $@)
+endif
+
 NETSIM_ISO_FILES := $(NETSIM_DIR)/lsc_sw_powered.v $(NETSIM_TB)/lsc_sw_power.sv $(NETSIM_NETLISTS)/lsc_top.v $(NETSIM_TB)/lsc_tb.sv $(NETSIM_TB)/lsc_iso_tb.sv
-NETSIM_ISO_ARGS := --top lsc_iso_tb +incdir+$(NETSIM_DIR) +test=standby +h_taps=$(NETSIM_H_TAPS) +cases=$(NETSIM_CASES) \
+NETSIM_ISO_ARGS := --top lsc_iso_tb +incdir+$(NETSIM_DIR) +test=standby +h_taps=$(NETSIM_H_TAPS) $(NETSIM_ISO_CASE_ARGS) \
   +period_ns=$(NETSIM_PERIOD)
 
-iso-sim: $(NETSIM_DIR)/lsc_sw_powered.v $(NETSIM_DIR)/lsc_top_state.svh $(NETSIM_DIR)/lsc_sw_state.svh
+iso-sim: $(NETSIM_DIR)/lsc_sw_powered.v $(NETSIM_DIR)/lsc_top_state.svh $(NETSIM_DIR)/lsc_sw_state.svh $(NETSIM_ISO_CASE_FILE)
 	mkdir -p $(NETSIM_DIR)/logs
 	@echo "netsim: standby with the partition unpowered, then frames after power-up"
 	status=0; $(NETSIM_POPPY) $(NETSIM_ISO_FILES) $(NETSIM_ISO_ARGS) > $(NETSIM_DIR)/logs/iso.log 2>&1 || status=$$?; \
