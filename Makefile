@@ -163,6 +163,12 @@ g115-images: $(SW_DIR)/6_final.def $(TOP_DIR)/6_final.def flow/image.tcl
 	$(call step,lsc_sw,image IMAGE_FILE=runs/lsc_sw_g115_routed.png IMAGE_STAGE=6_final)
 	$(call step,lsc_top,image IMAGE_FILE=runs/lsc_top_g115_routed.png IMAGE_STAGE=6_final)
 
+# Pictures of the derivative's routed levels, as in make GRADE=1k BUILD_DIR=build/1k 1k-images
+.PHONY: 1k-images
+1k-images: $(SW_DIR)/6_final.def $(TOP_DIR)/6_final.def flow/image.tcl
+	$(call step,lsc_sw,image IMAGE_FILE=runs/lsc_sw_1k_routed.png IMAGE_STAGE=6_final)
+	$(call step,lsc_top,image IMAGE_FILE=runs/lsc_top_1k_routed.png IMAGE_STAGE=6_final)
+
 # Floorplan and scan targets of the placed levels
 CHECK_LEFS := $(TECH_LEF) $(SC_LEF) $(call macro_lefs,$(SW_MACROS) $(TOP_MACROS)) $(SW_DIR)/lsc_sw.lef
 # The derivative's plan keeps an east leg of about 365 um beside the partition
@@ -381,7 +387,7 @@ SHIFT_VIEW_CORNERS := slow fast
 RELEASE_SOURCES := build/1k_src
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_1k.sdc) \
 	MACRO_CLOCKS=12
-NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
+NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695 NETSIM_ISO_WIDTH=1024 NETSIM_SW_SRAMS="$(DERIVATIVE_SW_MACROS)"
 else
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
