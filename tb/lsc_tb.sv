@@ -3383,6 +3383,9 @@ module lsc_tb;
     end
     bist_off(7);
 
+    // Controls without bist_en, which make no read
+    bist_controls_alone();
+
     // bist_port_b does nothing on another macro, and no macro answers above 11
     bist_cycle(1'b1, 7, 1'b1, 1, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
     for (int select = 12; select < 16 + zero; select++) begin
@@ -3405,6 +3408,143 @@ module lsc_tb;
     end
     bist_off(8);
     bist_check_on = 0;
+
+    // Play frames of changing size back to back. They run here, as the sign-off takes no more runs.
+    run_size_changes();
+  endtask
+
+  // Raise bist_men and bist_ren with bist_en low, alone, next to reads and after an access that selects another
+  // macro without reading it. None of these cycles is a read, so bist_dout keeps the last read's data.
+  task automatic bist_controls_alone();
+    logic [63:0] held;
+    int selects [0:2];
+    int errors_before;
+    errors_before = error_count;
+    selects = '{5, 6, 12};
+    held = {test_random(), test_random()};
+
+    // Leave other data in the error macro's read register
+    bist_cycle(1'b1, 5, 1'b0, 77, ~held, 64'hFFFFFFFFFFFFFFFF, 1'b1, 1'b1, 1'b0);
+    bist_cycle(1'b1, 5, 1'b0, 77, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+    bist_off(6);
+
+    // Read line buffer 1, then select the error macro, a table and no macro, each without a read
+    bist_cycle(1'b1, 1, 1'b0, 300, held, 64'hFFFFFFFFFFFFFFFF, 1'b1, 1'b1, 1'b0);
+    bist_cycle(1'b1, 1, 1'b0, 300, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+    bist_off(6);
+    foreach (selects[k]) begin
+      bist_cycle(1'b1, selects[k], 1'b0, 77, 64'h0, 64'h0, 1'b0, 1'b0, 1'b0);
+      for (int i = 0; i < 6 + zero; i++) begin
+        bist_cycle(1'b0, selects[k], 1'b0, 77, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+      end
+    end
+    bist_off(6);
+
+    // Put the same cycles right before and after reads
+    for (int i = 0; i < 4 + zero; i++) begin
+      bist_cycle(1'b0, i, 1'b0, 300, 64'h0, 64'h0, 1'b1, i[0], 1'b1);
+      bist_cycle(1'b1, 1, 1'b0, 300, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+      bist_cycle(1'b0, 5, 1'b0, 77, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+      bist_cycle(1'b1, 5, 1'b0, 77, 64'h0, 64'h0, 1'b0, 1'b0, 1'b0);
+      bist_cycle(1'b0, 5, 1'b0, 77, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+      bist_cycle(1'b0, 5, 1'b0, 77, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+    end
+    bist_off(8);
+    if (error_count == errors_before) begin
+      note("bist_dout held its read through bist_men and bist_ren without bist_en");
+    end
+  endtask
+
+  // Play four frames of one color each through identity table entries at the colors' codes. Their sizes change
+  // from frame to frame, and the input takes a frame's first row while the frame before is still in the resampler,
+  // so each frame's first line starts while the frame before sends its last line. The last frame is so narrow that
+  // its first line is read whole before it can start to send.
+  task automatic run_size_changes();
+    int source_width [0:3];
+    int output_width [0:3];
+    logic [31:0] step [0:3];
+    logic [29:0] color [0:3];
+    logic [47:0] data;
+    logic [7:0] frame;
+    int height;
+    int code;
+    int frames_before;
+    source_width = '{64, 16, 24, 2};
+    output_width = '{64, 32, 24, 2};
+    step = '{32'h1000, 32'h0800, 32'h1000, 32'h1000};
+    color = '{{10'd3, 10'd1020, 10'd3}, {10'd512, 10'd512, 10'd512}, {10'd200, 10'd300, 10'd400},
+              {10'd700, 10'd800, 10'd900}};
+    height = 3;
+    case_name = "size_changes";
+
+    // Write the table entries of the colors
+    pclk_align();
+    for (int f = 0; f < 4 + zero; f++) begin
+      for (int c = 0; c < 3 + zero; c++) begin
+        code = int'(color[f] >> (20 - 10 * c)) & 1023;
+        bist_cycle(1'b1, 6 + c, 1'b0, code, 64'(code * 64), 64'hFFFF, 1'b1, 1'b1, 1'b0);
+        bist_cycle(1'b1, 9 + c, 1'b0, code, 64'(code), 64'hFFFF, 1'b1, 1'b1, 1'b0);
+      end
+    end
+    bist_off(4);
+
+    // Set the first frame before video, and each later frame right after the start of the one before
+    reg_count = 0;
+    for (int f = 0; f < 4 + zero; f++) begin
+      frame = (f == 0) ? 8'hFF : 8'(f - 1);
+      case_regs[reg_count] = {frame, REG_SRC_SIZE, 32'((height << 16) | source_width[f])};
+      case_regs[reg_count + 1] = {frame, REG_DST_SIZE, 32'((height << 16) | output_width[f])};
+      case_regs[reg_count + 2] = {frame, REG_H_STEP, step[f]};
+      reg_count += 3;
+    end
+    case_regs[reg_count] = {8'hFF, REG_V_STEP, 32'h1000};
+    case_regs[reg_count + 1] = {8'hFF, REG_LINE_PERIOD, 32'h0210};
+    case_regs[reg_count + 2] = {8'hFF, REG_CTRL, IN_EN | OUT_EN};
+    reg_count += 3;
+
+    // Build the streams, every output pixel in its frame's color
+    video_count = 0;
+    coef_count = 0;
+    expect_count = 0;
+    for (int f = 0; f < 4 + zero; f++) begin
+      video_frame_offset[f] = video_count;
+      coef_frame_offset[f] = 0;
+      expect_frame_offset[f] = expect_count;
+      data = {6'b0, color[f][29:20], 6'b0, color[f][19:10], 6'b0, color[f][9:0]};
+      for (int y = 0; y < height; y++) begin
+        for (int x = 0; x < source_width[f]; x++) begin
+          video_words[video_count] = {(x == 0 && y == 0), (x == source_width[f] - 1), color[f]};
+          video_count++;
+        end
+        for (int x = 0; x < output_width[f]; x++) begin
+          expect_words[expect_count] = {2'b00, (x == 0 && y == 0), (x == 0), data};
+          expect_count++;
+        end
+      end
+    end
+    video_frame_offset[4] = video_count;
+    coef_frame_offset[4] = 0;
+    expect_frame_offset[4] = expect_count;
+    video_frames = 4;
+    coef_frames = 0;
+    expect_frames = 4;
+    frame_count = 4;
+    dst_width = output_width[0];
+    dst_height = height;
+    first_index = pred_index % 4;
+    source_errors = 0;
+    coef_errors = 0;
+
+    // Play them and compare every pixel
+    setup_registers();
+    frames_before = frames_done;
+    play_case();
+    wait_done(20000, "size_changes");
+    pclk_wait(50);
+    if (frames_done - frames_before != 4) begin
+      fail($sformatf("size_changes: %0d of 4 frames matched", frames_done - frames_before));
+    end
+    report_frames("size_changes");
   endtask
 
   // Start, watchdog and result
