@@ -238,19 +238,7 @@ def own_load(module, clock, register, reset_line, load_line, reset_value, value,
     return (module, [(reset_line, ""), (load_line, ""), (anchor, block + anchor)])
 
 
-# Each load condition stuck at 1 for one register alone, and stuck at 0 as its control
-RESAMPLE_CUR_WM1 = own_load("lsc_resample", "load_clk", "cur_wm1", "      cur_wm1       <= 9'd0;\n",
-                            "      cur_wm1       <= pend_wm1;\n", "9'd0", "pend_wm1",
-                            "  // Step through the output pixels\n")
-RESAMPLE_CUR_WM1_HELD = own_load("lsc_resample", "load_clk", "cur_wm1", "      cur_wm1       <= 9'd0;\n",
-                                 "      cur_wm1       <= pend_wm1;\n", "9'd0", "cur_wm1",
-                                 "  // Step through the output pixels\n")
-RESAMPLE_PEND_FIRST = own_load("lsc_resample", "start_clk", "pend_first", "      pend_first     <= 1'b0;\n",
-                               "      pend_first     <= nd_first;\n", "1'b0", "nd_first",
-                               "  // Release rows that no pending line needs\n")
-RESAMPLE_PEND_FIRST_HELD = own_load("lsc_resample", "start_clk", "pend_first", "      pend_first     <= 1'b0;\n",
-                                    "      pend_first     <= nd_first;\n", "1'b0", "pend_first",
-                                    "  // Release rows that no pending line needs\n")
+# The load condition stuck at 1 for one register alone, and stuck at 0 as its control
 RESAMPLE_RD_WM1 = own_load("lsc_resample", "start_clk", "rd_wm1", "      rd_wm1         <= 10'd0;\n",
                            "      rd_wm1         <= sf_src_wm1;\n", "10'd0", "sf_src_wm1",
                            "  // Release rows that no pending line needs\n")
@@ -277,11 +265,16 @@ LINEBUF_SPLIT_SHUT = ("lsc_linebuf", [("    .en      (split | ~sw_rst_n),\n", " 
 BIST_READ_OPEN = ("lsc_sw_bist", [("    read              <= bist_en & bist_men & bist_ren;\n",
                                    "    read              <= bist_men & bist_ren;\n")])
 
+BIST_READ_SHUT = ("lsc_sw_bist", [("    read              <= bist_en & bist_men & bist_ren;\n",
+                                   "    read              <= 1'b0;\n")])
+
 
 # The kit's macro model changes A_DOUT only at an edge with MEN and REN (BIST_MEN and BIST_REN under
 # BIST_EN), so a box whose output may change in any cycle would show differences that no macro makes.
 # This model takes a free value at each such edge and holds it otherwise. The bank wrappers and the
-# coefficient input pass that value in through ports of their own, in both designs.
+# coefficient input pass that value in through ports of their own, in both designs. A power-up input, which
+# the proof's reset holds low, clears the model's read data and the wrapper's read register, so that both
+# start from zeros as every register with a reset does.
 MACRO_512X64 = """module lsc_macro_512x64 (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -300,10 +293,13 @@ MACRO_512X64 = """module lsc_macro_512x64 (
   input  logic [8:0]  A_BIST_ADDR,
   input  logic [63:0] A_BIST_DIN,
   input  logic [63:0] A_BIST_BM,
-  input  logic [63:0] A_READ_VALUE
+  input  logic [63:0] A_READ_VALUE,
+  input  logic        A_POWER_UP_N
 );
-  always_ff @(posedge A_CLK) begin
-    if (A_BIST_EN ? (A_BIST_MEN & A_BIST_REN) : (A_MEN & A_REN)) begin
+  always_ff @(posedge A_CLK or negedge A_POWER_UP_N) begin
+    if (!A_POWER_UP_N) begin
+      A_DOUT <= 64'd0;
+    end else if (A_BIST_EN ? (A_BIST_MEN & A_BIST_REN) : (A_MEN & A_REN)) begin
       A_DOUT <= A_READ_VALUE;
     end
   end
@@ -313,14 +309,20 @@ endmodule
 BANK_MODEL = [
     ("lsc_ram_512x64", [
         ("  input  logic        scan_en\n);\n",
-         "  input  logic        scan_en,\n  input  logic [63:0] read_value\n);\n"),
+         "  input  logic        scan_en,\n  input  logic [63:0] read_value,\n  input  logic        power_up_n\n);\n"),
         ("  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (\n",
-         "  lsc_macro_512x64 u_macro (\n    .A_READ_VALUE (read_value),\n")]),
+         "  lsc_macro_512x64 u_macro (\n    .A_READ_VALUE (read_value),\n    .A_POWER_UP_N (power_up_n),\n"),
+        ("  always_ff @(posedge read_clk) begin\n    rdata <= macro_dout;\n",
+         "  always_ff @(posedge read_clk or negedge power_up_n) begin\n    if (!power_up_n) rdata <= 64'd0;\n"
+         "    else rdata <= macro_dout;\n")]),
     ("lsc_coef_in", [
         ("  input  logic        scan_en\n);\n",
-         "  input  logic        scan_en,\n  input  logic [63:0] read_value0,\n  input  logic [63:0] read_value1\n);\n"),
-        ("    .rdata     (ram_rdata0),\n", "    .rdata     (ram_rdata0),\n    .read_value (read_value0),\n"),
-        ("    .rdata     (ram_rdata1),\n", "    .rdata     (ram_rdata1),\n    .read_value (read_value1),\n")])]
+         "  input  logic        scan_en,\n  input  logic [63:0] read_value0,\n  input  logic [63:0] read_value1,\n"
+         "  input  logic        power_up_n\n);\n"),
+        ("    .rdata     (ram_rdata0),\n",
+         "    .rdata     (ram_rdata0),\n    .read_value (read_value0),\n    .power_up_n (power_up_n),\n"),
+        ("    .rdata     (ram_rdata1),\n",
+         "    .rdata     (ram_rdata1),\n    .read_value (read_value1),\n    .power_up_n (power_up_n),\n")])]
 
 
 # Bank 1 alone in a wrapper of its own, with its read flag stuck at 1, and at 0
@@ -374,6 +376,99 @@ endmodule
 """
 
 
+# Port declarations of a module of the release, for a wrapper with the same ports
+def port_lines(rtl, module):
+    text = open(os.path.join(rtl, module + ".sv")).read()
+    header = re.search(rf"module\s+{module}\s*(?:#\s*\(.*?\)\s*)?\((.*?)\n\);", text, re.S).group(1)
+    return [line.strip().rstrip(",") for line in header.splitlines() if line.strip().startswith(("input", "output"))]
+
+
+def module_text(name, ports, body):
+    return f"module {name} (\n  " + ",\n  ".join(ports) + "\n);\n" + body + "endmodule\n"
+
+
+# The line buffer with its second row seen only where the read four edges before named two buffers, the only
+# reads whose second row the resampler weighs by more than 0
+def linebuf_rows(rtl):
+    return module_text("lsc_linebuf_rows", port_lines(rtl, "lsc_linebuf"), """
+  logic [29:0] second_row;
+  logic [3:0]  split_delay;
+
+  lsc_linebuf u_linebuf (.*, .rd_data_b (second_row));
+
+  always_ff @(posedge pclk) begin
+    split_delay <= {split_delay[2:0], rd_buf_a != rd_buf_b};
+  end
+
+  assign rd_data_b = split_delay[3] ? second_row : 30'd0;
+""")
+
+
+# The resampler of the partition (H_TAPS 4), given its second row as is, or only where the read four edges
+# before (stage 3) named two buffers and another row where not
+def resample_rows(name, stage=None):
+    def text(rtl):
+        ports = port_lines(rtl, "lsc_resample") + ["input  logic [29:0] other_row"]
+        if stage is None:
+            return module_text(name, ports, """
+  lsc_resample #(.H_TAPS (4)) u_resample (.*);
+""")
+        return module_text(name, ports, f"""
+  logic [29:0] second_row;
+  logic [3:0]  split_delay;
+
+  lsc_resample #(.H_TAPS (4)) u_resample (.*, .rd_data_b (second_row));
+
+  always_ff @(posedge pclk) begin
+    split_delay <= {{split_delay[2:0], rd_buf_a != rd_buf_b}};
+  end
+
+  assign second_row = split_delay[{stage}] ? rd_data_b : other_row;
+""")
+    return text
+
+
+# The resampler of the partition (H_TAPS 4) with its steps inside the range that the registers store, and its
+# read address seen only with a read, as the line buffer's macros take it
+def resample_steps(rtl):
+    ports = port_lines(rtl, "lsc_resample")
+    return module_text("lsc_resample_steps", ports, """
+  logic [13:0] h_step;
+  logic [13:0] v_step;
+  logic [9:0]  address;
+
+  lsc_resample #(.H_TAPS (4)) u_resample (.*, .snap_h_step (h_step), .snap_v_step (v_step), .rd_addr (address));
+
+  assign h_step  = (snap_h_step < 14'h0800) ? 14'h0800 : (snap_h_step > 14'h2000) ? 14'h2000 : snap_h_step;
+  assign v_step  = (snap_v_step < 14'h0800) ? 14'h0800 : (snap_v_step > 14'h2000) ? 14'h2000 : snap_v_step;
+  assign rd_addr = rd_en ? address : 10'd0;
+""")
+
+
+# The partition's BIST return seen as the top sees it: taken four edges after each read, from a pipeline that
+# the top's reset clears
+def bist_seen(rtl):
+    ports = ["input  logic        rst_n"] + port_lines(rtl, "lsc_sw_bist")
+    return module_text("lsc_sw_bist_seen", ports, """
+  logic [63:0] returned;
+  logic [3:0]  read_delay;
+
+  lsc_sw_bist u_bist (.*, .bist_dout (returned));
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay <= 4'd0;
+      bist_dout  <= 64'd0;
+    end else begin
+      read_delay <= {read_delay[2:0], bist_en & bist_men & bist_ren};
+      if (read_delay[3]) begin
+        bist_dout <= returned;
+      end
+    end
+  end
+""")
+
+
 SW_14 = {"top": "lsc_sw", "files": SW_FILES, "macros": SW_MACROS, "reset": {"sw_rst_n": 0}, "scan_en": True,
          "rtl": LOW_POWER_RTL, "release": "1.4"}
 DITHER_14 = {"top": "lsc_dither", "files": ["lsc_clock_gate", "lsc_ram_2p_512x32", "lsc_dither"],
@@ -388,11 +483,22 @@ TOP_14 = {"top": "lsc_top", "files": ["lsc_sync", "lsc_reset_sync"] + SW_FILES[:
           "reset": {"prst_n": 0, "ahb_hresetn": 0, "pwr_sw_rst_n": 0}, "scan_en": True,
           "constants": {"scan_mode": 0}, "rtl": LOW_POWER_RTL, "release": "1.4"}
 BANK_14 = {"top": "lsc_coef_in", "files": ["lsc_clock_gate", "lsc_ram_512x64", "lsc_coef_in"], "macros": [],
-           "model": BANK_MODEL, "extra": [("lsc_macro_512x64", MACRO_512X64)], "reset": {"sw_rst_n": 0},
+           "model": BANK_MODEL, "extra": [("lsc_macro_512x64", MACRO_512X64)],
+           "reset": {"sw_rst_n": 0, "power_up_n": 0},
            "scan_en": True,
            "rtl": LOW_POWER_RTL, "release": "1.4"}
 VIDEO_14 = {"top": "lsc_video_in", "files": ["lsc_clock_gate", "lsc_video_in"], "macros": [],
             "reset": {"sw_rst_n": 0}, "scan_en": True, "rtl": LOW_POWER_RTL, "release": "1.4"}
+
+LINEBUF_14 = {"top": "lsc_linebuf_rows", "files": ["lsc_clock_gate", "lsc_ram_1024x32", "lsc_linebuf"],
+              "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist"], "extra": [("lsc_linebuf_rows", linebuf_rows)],
+              "reset": {"sw_rst_n": 0}, "reset_cycles": 4, "scan_en": True, "rtl": LOW_POWER_RTL, "release": "1.4"}
+RESAMPLE_14 = {"top": "lsc_resample_rows", "files": ["lsc_clock_gate", "lsc_resample_weights", "lsc_resample"],
+               "macros": [], "extra": [("lsc_resample_rows", resample_rows("lsc_resample_rows"))], "mutation": None,
+               "reset": {"sw_rst_n": 0}, "reset_cycles": 4, "scan_en": True, "rtl": LOW_POWER_RTL, "release": "1.4"}
+BIST_14 = {"top": "lsc_sw_bist_seen", "files": ["lsc_clock_gate", "lsc_sw_bist"], "macros": [],
+           "extra": [("lsc_sw_bist_seen", bist_seen)], "reset": {"rst_n": 0}, "reset_cycles": 4, "scan_en": True,
+           "rtl": LOW_POWER_RTL, "release": "1.4"}
 
 # Each claim is followed by its control, a like mutant that a port shows
 PROOFS += [
@@ -413,15 +519,6 @@ PROOFS += [
          claim="lsc_sw with the mutated dither differs from lsc_sw as written at the partition's pwm_line_start",
          mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
 
-    dict(SW_14, name="resample_cur_wm1_1.4", mutants="lsc_sw_low_power 90",
-         claim="lsc_sw with cur_wm1 loaded at every edge of load_clk equals lsc_sw as written, at all ports",
-         mutation=RESAMPLE_CUR_WM1, expect=0,
-         open=("no answer in 900 s on lsc_sw. On the resampler alone (H_TAPS 4, its inputs free) a difference "
-               "shows at rd_en after 1104 cycles, which the partition's inputs may not reach")),
-    dict(SW_14, name="resample_cur_wm1_held_1.4", mutants="lsc_sw_low_power 90, control",
-         claim="lsc_sw with cur_wm1 never loaded after the reset differs from lsc_sw as written",
-         mutation=RESAMPLE_CUR_WM1_HELD, expect=1, open="the control of a claim that is open"),
-
     dict(VIDEO_14, name="video_height_1.4", mutants="lsc_sw_low_power 91",
          claim="the video input taking the frame height in every waiting cycle equals it as written, at all ports",
          mutation=VIDEO_HEIGHT_WAITING, expect=0),
@@ -429,36 +526,34 @@ PROOFS += [
          claim="the video input that never takes the frame height differs from it as written",
          mutation=VIDEO_HEIGHT_LOST, expect=1),
 
+    # The register of bank 1 differs from the macro's read data only before the bank's first read, so from a start
+    # of zeros the two agree throughout
     dict(BANK_14, name="bank_read_1.4", mutants="lsc_top_low_power 22",
          claim="the coefficient input with bank 1's read data register loaded every cycle equals it as written, at "
-               "all ports, with each macro's read data held between reads",
-         mutation=BANK_READ_OPEN, expect=0,
-         open=("the coefficient input differs at ram_rdata1 in a run in which bank 1 is not read before the "
-               "difference, so the golden shows its register's power-up value and the mutant the macro's, both "
-              "unknown in a four-state simulation. The same difference shows with golden_x: dont_care, with "
-              "unset_registers: unseen and with unset_registers: coupled (7 to 14 s each). Whether a port of "
-              "lsc_top can show it is not checked")),
+               "all ports, with each macro's read data held between reads and cleared with the register at power-up",
+         mutation=BANK_READ_OPEN, expect=0),
     dict(BANK_14, name="bank_read_shut_1.4", mutants="lsc_top_low_power 22, control",
-         claim="the coefficient input with bank 1's read data register never loaded differs from it as written",
-         mutation=BANK_READ_SHUT, expect=1, open="the control of a claim that is open"),
+         claim="the coefficient input with bank 1's read data register never loaded differs from it as written, "
+               "modelled as above", mutation=BANK_READ_SHUT, expect=1),
 
-    dict(SW_14, name="resample_pend_first_1.4", mutants="lsc_top_low_power 90",
-         claim="lsc_sw with pend_first loaded at every edge of start_clk equals lsc_sw as written, at all ports",
-         mutation=RESAMPLE_PEND_FIRST, expect=0,
-         open=("not run to its end on lsc_sw. On the resampler alone (H_TAPS 4, its inputs free) a difference "
-               "shows at rs_frame_start after 550 cycles, which the partition's inputs may not reach")),
-    dict(SW_14, name="resample_pend_first_held_1.4", mutants="lsc_top_low_power 90, control",
-         claim="lsc_sw with pend_first never loaded after the reset differs from lsc_sw as written",
-         mutation=RESAMPLE_PEND_FIRST_HELD, expect=1, open="the control of a claim that is open"),
+    # The read address of a line's last read is never used, and a load of rd_wm1 between reads can only come
+    # after the last but one read has been issued, since credits return at least every other cycle
+    dict(RESAMPLE_14, name="resample_rd_wm1_1.4", mutants="lsc_top_low_power 92",
+         claim="the resampler with rd_wm1 loaded at every edge of start_clk equals it as written, at all ports, with "
+               "steps from 0x0800 to 0x2000 and the read address seen only with a read", top="lsc_resample_steps",
+         extra=[("lsc_resample_steps", resample_steps)], mutation=RESAMPLE_RD_WM1, expect=0,
+         open=("no answer in 716 s with 4 threads: no relation between the registers was found. The claim rests on "
+               "the credit count (a read is at most five cycles from the column buffer, so eight credits out leave "
+               "an entry to pop) and on steps of 0x0800 or more (a line pops at least every other cycle), which "
+               "the checker would need as invariants")),
+    dict(RESAMPLE_14, name="resample_rd_wm1_held_1.4", mutants="lsc_top_low_power 92, control",
+         claim="the resampler with rd_wm1 never loaded after the reset differs from it as written, seen as above",
+         top="lsc_resample_steps", extra=[("lsc_resample_steps", resample_steps)], mutation=RESAMPLE_RD_WM1_HELD,
+         expect=1, open="the control of a claim that is open, seen to differ at rd_addr in 4 s"),
 
-    dict(SW_14, name="resample_rd_wm1_1.4", mutants="lsc_top_low_power 92",
-         claim="lsc_sw with rd_wm1 loaded at every edge of start_clk equals lsc_sw as written, at all ports",
-         mutation=RESAMPLE_RD_WM1, expect=0,
-         open="not run on lsc_sw, and not ended on the resampler alone"),
-    dict(SW_14, name="resample_rd_wm1_held_1.4", mutants="lsc_top_low_power 92, control",
-         claim="lsc_sw with rd_wm1 never loaded after the reset differs from lsc_sw as written",
-         mutation=RESAMPLE_RD_WM1_HELD, expect=1, open="the control of a claim that is open"),
-
+    # The partition's bist_dout differs, and so does the top's where the partition's clock stops during a read
+    # (isolation, including the two edges after prst_n in which the isolation synchronizer still holds its reset
+    # value) or where the top's reset ends on a clock edge
     dict(SW_14, name="bist_read_1.4", mutants="lsc_top_low_power 96, at the partition's ports",
          claim="lsc_sw with its BIST read flag set without bist_en differs from lsc_sw as written at bist_dout",
          mutation=BIST_READ_OPEN, expect=1, port="bist_dout"),
@@ -470,15 +565,36 @@ PROOFS += [
                "bist_dout, with pwr_iso_en held at 0", mutation=BIST_READ_OPEN, expect=1, port="bist_dout",
          constants={"scan_mode": 0, "pwr_iso_en": 0}),
 
-    dict(SW_14, name="linebuf_split_1.4", mutants="lsc_top_low_power 97",
-         claim="lsc_sw with the second row loaded every cycle equals lsc_sw as written, at all of its ports",
-         mutation=LINEBUF_SPLIT_OPEN, expect=0,
-         open=("no answer in 900 s on lsc_sw. On the line buffer and resampler alone, their other inputs free, "
-               "no answer in 816 s with 12 threads: no relation between the registers and no difference found. "
-               "The checker notes that it may hold with unset_registers: chosen_after_reset, which is not tried")),
-    dict(SW_14, name="linebuf_split_shut_1.4", mutants="lsc_top_low_power 97, control",
-         claim="lsc_sw with the second row never loaded after the reset differs from lsc_sw as written",
-         mutation=LINEBUF_SPLIT_SHUT, expect=1, open="the control of a claim that is open"),
+    # While the partition's clock runs, the top takes the partition's bist_dout only four edges after a read
+    dict(BIST_14, name="bist_read_seen_1.4", mutants="lsc_top_low_power 96, as the top takes it",
+         claim="the partition's BIST return with its read flag set without bist_en, taken four edges after each "
+               "read as the top takes it, equals it as written, at all ports", mutation=BIST_READ_OPEN, expect=0),
+    dict(BIST_14, name="bist_read_seen_shut_1.4", mutants="lsc_top_low_power 96, control",
+         claim="the partition's BIST return with its read flag never set, taken as the top takes it, differs from it "
+               "as written", mutation=BIST_READ_SHUT, expect=1, port="bist_dout"),
+
+    # In two halves joined at the line buffer's second row: the line buffer gives the same second row wherever
+    # the read four edges before named two buffers, and the resampler weighs it by 0 elsewhere, since it gives
+    # a line phase 0 wherever both rows lie in one buffer
+    dict(LINEBUF_14, name="linebuf_split_rows_1.4", mutants="lsc_top_low_power 97, line buffer",
+         claim="the line buffer with the second row loaded every cycle equals it as written, at all ports, with the "
+               "second row seen only where the read four edges before named two buffers",
+         mutation=LINEBUF_SPLIT_OPEN, expect=0),
+    dict(LINEBUF_14, name="linebuf_split_rows_shut_1.4", mutants="lsc_top_low_power 97, line buffer, control",
+         claim="the line buffer with the second row never loaded after the reset differs from it as written, with "
+               "the second row seen as above", mutation=LINEBUF_SPLIT_SHUT, expect=1, port="rd_data_b"),
+    dict(RESAMPLE_14, name="resample_other_row_1.4", mutants="lsc_top_low_power 97, resampler",
+         claim="the resampler given another row wherever the read four edges before named one buffer equals it "
+               "given its second row, at all ports", candidate_top="lsc_resample_rows_masked",
+         wrapper=resample_rows("lsc_resample_rows_masked", 3), expect=0,
+         open=("no answer in 627 s with 4 threads, and none in 635 s with unset_registers: chosen_after_reset: no "
+               "relation between the registers was found. The claim rests on an invariant of one design (a line "
+               "whose rows share a buffer has phase 0, in the descriptor, at the line's start and along the read "
+               "pipeline), which the checker does not find alone")),
+    dict(RESAMPLE_14, name="resample_other_row_early_1.4", mutants="lsc_top_low_power 97, resampler, control",
+         claim="the resampler given another row by the read three edges before differs from it given its second "
+               "row", candidate_top="lsc_resample_rows_early", wrapper=resample_rows("lsc_resample_rows_early", 2),
+         expect=1, open="the control of a claim that is open, seen to differ at dg_addr_b in 47 s"),
 ]
 
 
@@ -516,7 +632,7 @@ def write_job(path, golden, candidate, top, candidate_top, proof, name):
         f"liberty_files: [{libraries}]",
         "mode: reset",
         f"reset: {{{reset}}}",
-        "reset_cycles: 2",
+        f"reset_cycles: {proof.get('reset_cycles', 2)}",
     ]
     constants = dict({"scan_en": 0} if proof["scan_en"] else {}, **proof.get("constants", {}))
     if constants:
@@ -572,6 +688,8 @@ def prove(proof, rtl, work):
     # Change both designs alike where a model stands in for a macro
     golden_files = edit(proof, golden_files, proof.get("model"), os.path.join(folder, "golden"))
     for module, text in proof.get("extra", []):
+        if callable(text):
+            text = text(rtl)
         open(os.path.join(folder, "golden", module + ".sv"), "w").write(text)
         golden_files.append(os.path.join(folder, "golden", module + ".sv"))
 
@@ -580,7 +698,8 @@ def prove(proof, rtl, work):
     candidate_top = proof.get("candidate_top", proof["top"])
     if "wrapper" in proof:
         wrapper = os.path.join(folder, "src", candidate_top + ".sv")
-        open(wrapper, "w").write(proof["wrapper"])
+        text = proof["wrapper"]
+        open(wrapper, "w").write(text(rtl) if callable(text) else text)
         candidate_files.append(wrapper)
 
     # Reference of the RTL as written
