@@ -85,3 +85,9 @@ signoff-12,2026-12-27,41403f2,flat func slow release 1.4 (sign-off parasitics),0
 signoff-12,2026-12-27,41403f2,flat func fast release 1.4 (sign-off parasitics),2.090,0.000,0.042,,,,
 release-6,2026-12-27,41403f2,lsc_sw_low_power signoff run --release on the signoff-12 build (PASS),0.346,0.000,0.060,0,0,1383971,30142
 release-6,2026-12-27,41403f2,lsc_top_low_power signoff run --release on the signoff-12 build (PASS; block 66.26 mW),0.506,0.000,0.087,0,0,2905976,6007
+derivative-1,2026-12-27,5e76d79,lsc_sw_1k sign-off (FAIL: record had no row; release 2.0 first pass),0.105,0.000,0.084,0,0,1726801,30085
+derivative-1,2026-12-27,5e76d79,lsc_top_1k sign-off (FAIL: levels and record; release 2.0 first pass),0.389,0.000,0.075,0,0,3344589,5589
+derivative-1,2026-12-27,12ae5ca,lsc_sw_1k sign-off with --record on the derivative-1 build (PASS),0.105,0.000,0.084,0,0,1726801,30085
+derivative-1,2026-12-27,12ae5ca,lsc_top_1k sign-off with --record on the derivative-1 build (PASS; block 79.07 mW),0.389,0.000,0.075,0,0,3344589,5589
+derivative-1,2026-12-27,5e76d79,flat func slow release 2.0 (sign-off parasitics),0.043,0.000,0.218,,,,
+derivative-1,2026-12-27,5e76d79,flat func fast release 2.0 (sign-off parasitics),2.146,0.000,0.055,,,,
