@@ -507,8 +507,8 @@ derivative, each with the change it made and the check or run that covers it.
 The review recomputed the derivative's budgets from the requirements, the
 plan, the locked limits, release 1.4's RTL and records and the kit's SRAM
 Liberty and LEF. The macro areas, the row widths, the outline at 53 %, the
-SRAM reads at 8.695 ns, the scan chains and the BIST widths held. Every row
-stays open until the run that covers it has passed on the derivative.
+SRAM reads at 8.695 ns, the scan chains and the BIST widths held. Each row
+was closed by the run named in it, on the derivative's frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -531,9 +531,10 @@ stays open until the run that covers it has passed on the derivative.
        ``bench_line_cycles`` at most 1,040, and the bench has a limit for
        each line size.
      - both goals in the sign-off of ``lsc_top_1k``, and the bench's
-       512-to-512 run. Closes when that sign-off meets both goals (expected
-       1,036 and 524 cycles).
-     - open
+       512-to-512 run (``line_512``). Run derivative-1 met both, 1,036 and
+       524 cycles, and a binning case put in place of the 512-LED run fails
+       the bench's limit (``make bench-1k-probe-line-512``).
+     - closed
    * - D2
      - Only the LED counters were widened, but the taps of a line reach
        ``DST_WIDTH`` x ``H_STEP``. At 1,024 LEDs, ``H_STEP`` 0x1FFF and four
@@ -546,9 +547,11 @@ stays open until the run that covers it has passed on the derivative.
        return its last pixel, and the specification gives the line time at
        each ratio (2 x ``DST_WIDTH`` + 2 cycles for a full-width line binned
        along its length, 3,077 cycles for one binned 2x2).
-     - the bench's run at 1,024 LEDs and ``H_STEP`` 0x1FFF against the model.
-       Closes when it passes on the derivative's RTL.
-     - open
+     - the bench's run at 1,024 LEDs and ``H_STEP`` 0x1FFF and 0x2000
+       against the model (``step_max``), which passed in run derivative-1;
+       the RTL with a 12-bit column clamp fails it
+       (``make bench-1k-probe-wrap``).
+     - closed
    * - D3
      - The table wait of 453 ``hclk`` cycles left out the crossing. One line
        plus the handshake is about 1,056 ``pclk`` cycles (about 459
@@ -559,10 +562,11 @@ stays open until the run that covers it has passed on the derivative.
        1 and 1:2, about 22 for binned lines, which leave a table cycle free
        on every other cycle. The bound is one line plus the crossing, 1,056
        ``pclk`` cycles at 1,024 LEDs, and the integration notes give it.
-     - the bench's run of table access during video with its longest wait,
-       and the integration notes, section Release 2.0. Closes when that run
-       passes on the derivative with its longest wait recorded.
-     - open
+     - the bench's runs of table access during video with their longest
+       wait, held to one line and the crossing (1,035 ``pclk`` cycles at 1:2,
+       21 at a step near 2, run derivative-1), and the integration notes,
+       section Release 2.0.
+     - closed
    * - D4
      - The channel between the tables and the partition was given as 87 um,
        measured from the die edge. Release 1.4's is 56.7 um from the core
@@ -571,9 +575,11 @@ stays open until the run that covers it has passed on the derivative.
      - The floorplan keeps at least release 1.4's 56.7 um, about 79 um at the
        planned die, and an east leg of about 365 um (Prowler-LSC
        specification, section Release 2.0: the 1,024-LED derivative).
-     - the floorplan check of the derivative. Closes when it passes on the
-       derivative's placed layout.
-     - open
+     - the floorplan check of the derivative (``make checks``), which found
+       a channel of 75.56 um and an east leg of 365.92 um on the placed
+       layout of run derivative-1; a 100 um channel fails it
+       (``make checks-probe``).
+     - closed
 
 The review also pointed out that the read-data registers are scan flops with
 about 0.32 ns of setup at the slow corner, which leaves the two-port 1024 x 32

@@ -991,11 +991,15 @@ configuration set that crosses to ``pclk`` carries the wider field too.
 Width and step are independent registers, so the taps of a line reach source
 position ``DST_WIDTH`` x ``H_STEP`` / 4096 and a little beyond.
 At 1,024 LEDs, ``H_STEP`` 0x1FFF and four taps the last tap is at position
-2,048, which a 12-bit signed position would wrap to -2,048. Positions are
-therefore signed Q13.12 (25 bits), and the resampler's position accumulators
-and horizontal read counters are one bit wider as well. A read past the
-source line still returns its last pixel, so the formulas of section
-Resampler hold as written.
+2,048, which a 12-bit signed position would wrap to -2,048. The read
+position is therefore signed and 13 bits wide, and a read past the source
+line still returns its last pixel (before its start, pixel 0), so the
+formulas of section Resampler hold as written. The other terms of the
+resampler's line set-up keep release 1.4's widths, because the derivative's
+range fits them: ``H_STEP`` is held to 0x0800 to 0x2000, so the first tap of
+the last LED is at most position 2,046 (12-bit signed), a line reads at most
+2,051 positions (12-bit read counter), and the frame multiply's accumulator
+reaches at most 1023 x 0x2000 (23 bits).
 
 A coefficient line is ``DST_WIDTH`` words, written a line ahead into one of
 two 1024 x 64 banks. The next-line error ``S`` of 1,024 LEDs (three 10-bit
