@@ -192,7 +192,11 @@ data on ``bist_dout`` after edge *k* + 5, and ``bist_dout`` holds it until the
 next read's data arrives. While ``bist_en`` is high the selected macro
 takes only BIST accesses: its pipeline and AHB accesses are lost, and its
 pipeline reads return undefined data. The other macros work normally. BIST is
-meant for a stopped pipeline (input disabled and ``pwr_sw_idle`` high).
+meant for a stopped pipeline (input disabled and ``pwr_sw_idle`` high). Start
+it no earlier than four ``pclk`` cycles after ``prst_n`` and ``pwr_sw_rst_n``
+have risen, with ``VDD_SW`` on and ``pwr_iso_en`` low, because a read of a
+partition macro before then, or while the partition is isolated, returns
+undefined data on ``bist_dout``.
 
 Register map
 ------------
