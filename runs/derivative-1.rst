@@ -154,7 +154,9 @@ Configuration           Lines / branches (%)   Mutants caught          Survivors
 ======================  =====================  ======================  ======================================
 
 These runs used the bench as it stood at 12ae5ca. The BIST run's new tests of every release's bench
-(commit 3802da2) came later; CI gives the derivative's counts with them.
+(commit 3802da2) came later. With them, CI's mutant check at commit 096b619 caught 29 of 30 and 19 of
+20 in the partition (survivors 26 and 91) and 30 of 30 and 17 of 20 at the top (survivors 92, 96 and
+97): the frames of changing size catch partition 90 and top 90.
 
 Not run
 -------
