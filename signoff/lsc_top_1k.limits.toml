@@ -107,3 +107,10 @@ max = 1040
 [[goal]]
 figure = "bench_line_cycles_512"
 max = 528
+
+# outline 1.6:1 at 53% utilization of the frozen design's cells and macros (2.312 mm2) with the
+# spare sets at release 1.4's pitch (about 0.019 mm2): a die of about 2731 x 1707 um with a
+# 30.24 um core inset, and room for the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 4664000
