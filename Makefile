@@ -224,8 +224,8 @@ ci: model function 1k-ci
 
 .PHONY: 1k-ci
 1k-ci: 1k-sources
-	$(MAKE) --no-print-directory GRADE=1k BUILD_DIR=$(BUILD_DIR)/1k VIEW_STAGE=3_place \
-	  $(BUILD_DIR)/1k/lsc_sw/3_place.odb checks equiv early
+	$(MAKE) --no-print-directory GRADE=1k BUILD_DIR=$(BUILD_DIR)/1k/base VIEW_STAGE=3_place \
+	  $(BUILD_DIR)/1k/base/lsc_sw/3_place.odb checks equiv early
 
 # Release 1.1: the status-event fix as a functional ECO on release 1.0's routed top, in its own
 # makefile (flow/eco/eco.mk), which holds no rule for release 1.0's files. The patches in eco/ apply to a
@@ -298,6 +298,14 @@ LOW_POWER_LAYOUT_FILES := $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR
 	6_final.v 6_final.spef 6_final.gds scan_chains.txt)) $(SW_VIEWS)
 $(LOW_POWER_LAYOUT_FILES):
 	@[ -e $@ ] || { echo "make: $@ is missing, run make low-power first"; exit 1; }
+endif
+# The same in release 2.0's own checks (BUILD_DIR=.../1k), whose layout is the spare step's on the
+# derivative's layout from RTL in its base/ folder
+ifeq ($(RELEASE),2.0)
+DERIVATIVE_LAYOUT_FILES := $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,5_route.odb 6_final.odb 6_final.def \
+	6_final.v 6_final.spef 6_final.gds scan_chains.txt)) $(SW_VIEWS)
+$(DERIVATIVE_LAYOUT_FILES):
+	@[ -e $@ ] || { echo "make: $@ is missing, run make 1k-layout first"; exit 1; }
 endif
 -include flow/spares/checks.mk
 
@@ -419,11 +427,11 @@ FLAT_RUN := $(PNR_EXE) -threads 4 -no_init -no_splash -exit
 RELEASE_1_0_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(BUILD_DIR)/$(level)/,6_final.odb 6_final.def 6_final.gds 6_final.v)) \
 	$(SW_VIEWS)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-2.0 first-pass-checks publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-2.0 publish own-checks clock-tree flat-timing utilization topmetal2 ir-reports
 
 # Releases that a sign-off run covers, and whether its sign-off commands rewrite runs/signoff.csv (RECORD=1,
 # while working; a release run leaves it alone and writes only under the build folder)
-RELEASES ?= 1.0 1.1 1.2 1.3 1.3.1 1.4
+RELEASES ?= 1.0 1.1 1.2 1.3 1.3.1 1.4 2.0
 RECORD ?=
 SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record)
 G115_DIR := $(BUILD_DIR)/g115
@@ -439,6 +447,10 @@ LOW_POWER_BUILD := $(BUILD_DIR)/low_power
 LOW_POWER_BASE := $(LOW_POWER_BUILD)/base
 LOW_POWER_RTL_FILES = $(sort $(wildcard build/low_power_src/rtl/lsc_*.sv))
 LOW_POWER_CHECK_MAKE = $(MAKE) --no-print-directory GRADE=low_power RELEASE=1.4 BUILD_DIR=$(LOW_POWER_BUILD) REPORT_DIR=$(REPORT_DIR)
+
+# Release 1.4's layout as signed off, which release 2.0 leaves as it is
+RELEASE_1_4_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(LOW_POWER_BUILD)/$(level)/,6_final.odb 6_final.def 6_final.gds \
+	6_final.v scan_chains.txt)) $(addprefix $(LOW_POWER_BUILD)/lsc_sw/,lsc_sw.lef lsc_sw_slow.lib lsc_sw_typ.lib lsc_sw_fast.lib)
 
 # Release 1.3.1's layout as signed off, which release 1.4's frozen check reads
 RELEASE_1_3_1_FILES = $(foreach level,lsc_sw lsc_top,$(addprefix $(METAL_ECO_BUILD)/$(level)/,6_final.odb 6_final.def 6_final.gds \
@@ -554,32 +566,26 @@ signoff-1.4:
 	  -D signoff_out=$(LOW_POWER_BUILD)/signoff --out $(LOW_POWER_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
 	$(LOW_POWER_CHECK_MAKE) HANDOFF_DIR=$(BUILD_DIR)/handoff/1.4 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
 	sha256sum --quiet -c $(METAL_ECO_BUILD)/signoff/release_1.3.1.sha || { echo "signoff: release 1.3.1's layout changed after its sign-off FAIL"; status=1; }; \
+	sha256sum $(RELEASE_1_4_FILES) > $(LOW_POWER_BUILD)/signoff/release_1.4.sha; \
 	exit $$status
 
-# Release 2.0, first full pass: both levels from the derivative's RTL to GDS in build/1k, both netlists
-# proved equal to its RTL, the sign-off command on each level in every mode, then flat timing, the clock
-# tree, utilization and the gate-level benches. Closure, spares, the other own checks and the hand-off
-# follow the RTL freeze.
+# Release 2.0: both levels from the derivative's RTL with its own outline in build/1k/base, spare sets as
+# release 1.3's into build/1k, both netlists proved equal to its RTL, the sign-off command on each level in
+# every mode, release 1.4's own checks and the hand-off; release 1.4's layout must be the same afterwards
 DERIVATIVE_BUILD := $(BUILD_DIR)/1k
-DERIVATIVE_LAYOUT_MAKE = $(MAKE) --no-print-directory GRADE=1k BUILD_DIR=$(DERIVATIVE_BUILD) REPORT_DIR=$(REPORT_DIR)
+DERIVATIVE_CHECK_MAKE = $(MAKE) --no-print-directory GRADE=1k RELEASE=2.0 BUILD_DIR=$(DERIVATIVE_BUILD) REPORT_DIR=$(REPORT_DIR)
 signoff-2.0:
+	@[ -s $(LOW_POWER_BUILD)/signoff/release_1.4.sha ] || { echo "signoff-2.0: release 1.4 has no sign-off in $(LOW_POWER_BUILD), run signoff-1.4 first"; exit 1; }
 	rm -rf $(DERIVATIVE_BUILD) $(BUILD_DIR)/handoff/2.0
-	$(MAKE) --no-print-directory 1k-sources
-	$(DERIVATIVE_LAYOUT_MAKE) gds views
+	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) 1k-layout
 	status=0; \
-	$(DERIVATIVE_LAYOUT_MAKE) final-equiv || status=1; \
-	signoff run signoff/lsc_sw_1k.toml -D build=$(DERIVATIVE_BUILD) --out $(DERIVATIVE_BUILD)/signoff/lsc_sw $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lsc_top_1k.toml -D build=$(DERIVATIVE_BUILD) -D signoff_out=$(DERIVATIVE_BUILD)/signoff \
-	  --out $(DERIVATIVE_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
-	$(DERIVATIVE_LAYOUT_MAKE) RELEASE=2.0 first-pass-checks || status=1; \
-	exit $$status
-
-# The own checks of the first full pass, in the derivative's build (BUILD_DIR=.../1k, GRADE=1k, RELEASE=2.0)
-first-pass-checks:
-	status=0; \
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k clock-tree flat-timing utilization || status=1; \
-	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) NETSIM_LAYOUT=$(LAYOUT_ROOT) NETSIM_DIR=$(NETSIM_OUT) \
-	  NETSIM_TB=$(RELEASE_SOURCES)/tb NETSIM_CASES=$(RELEASE_SOURCES)/tests/cases $(NETSIM_PERIOD_SETTING) -k netsim || status=1; \
+	$(DERIVATIVE_CHECK_MAKE) final-equiv || status=1; \
+	signoff run signoff/lsc_sw_1k.toml -D build=$(DERIVATIVE_BUILD) -D base=$(DERIVATIVE_BUILD)/base --out $(DERIVATIVE_BUILD)/signoff/lsc_sw \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lsc_top_1k.toml -D build=$(DERIVATIVE_BUILD) -D base=$(DERIVATIVE_BUILD)/base \
+	  -D signoff_out=$(DERIVATIVE_BUILD)/signoff --out $(DERIVATIVE_BUILD)/signoff/lsc_top $(SIGNOFF_FLAGS) || status=1; \
+	$(DERIVATIVE_CHECK_MAKE) HANDOFF_DIR=$(BUILD_DIR)/handoff/2.0 HANDOFF_RUN=$(RUN) HANDOFF_COMMIT=$(SIGNOFF_COMMIT) release-checks || status=1; \
+	sha256sum --quiet -c $(LOW_POWER_BUILD)/signoff/release_1.4.sha || { echo "signoff: release 1.4's layout changed after its sign-off FAIL"; status=1; }; \
 	exit $$status
 
 # Copy a sign-off run's reports into runs/, and release 1.1's pin table into doc/, as in make publish
@@ -823,6 +829,13 @@ DERIVATIVE_MAKE = $(MAKE) --no-print-directory -f flow/1k/1k.mk BUILD_DIR=$(BUIL
 .PHONY: 1k-sources
 1k-sources: low-power-sources
 	$(DERIVATIVE_MAKE) $@
+
+# Both levels from the derivative's RTL in build/1k/base, then release 1.3's spare step on them into build/1k
+.PHONY: 1k-layout
+1k-layout: 1k-sources
+	$(MAKE) --no-print-directory GRADE=1k BUILD_DIR=$(BUILD_DIR)/1k/base gds views
+	$(MAKE) --no-print-directory -f flow/spares/spares.mk BUILD_DIR=$(BUILD_DIR) START_DIR=$(BUILD_DIR)/1k/base \
+	  SPARES_DIR=$(BUILD_DIR)/1k SPARES_CONFIG_ROOT=flow/1k spares
 
 # Release 1.4's own reports, for it and for release 1.3.1 beside it: the port comparison with its probe, the
 # breakdown of the sign-off's power figure, the SRAM access count and the standby power of the VDD domain,

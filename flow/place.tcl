@@ -29,9 +29,14 @@ source flow/scan_stitch.tcl
 buffer_ports
 
 # Electrical and setup repair, then legal placement. Nets of ports under case analysis, scan_en and
-# scan_mode among them, get their buffer trees too.
+# scan_mode among them, get their buffer trees too. Where a release's settings give MAX_WIRE_LENGTH, longer
+# wires are buffered as well.
 estimate_parasitics -placement
-repair_design -case_ports
+set wire_limit {}
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+    set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+repair_design -case_ports {*}$wire_limit
 repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring

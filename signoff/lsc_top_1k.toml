@@ -3,18 +3,19 @@
 include = "signoff/lsc_top_1k.limits.toml"
 design = "designs/lsc_top_1k.json"
 
-# The derivative's build folder (make GRADE=1k BUILD_DIR=...) and its sign-off runs
+# The derivative's build with its spare sets, its sign-off runs, and the layout from RTL below it
 [vars]
 build = "build/1k"
+base = "build/1k/base"
 signoff_out = "build/1k/signoff"
 
 # The flow lays out with the kit's own technology and cell LEF, which hold its TopMetal2 spacing rule
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# The derivative's layout from its RTL
+# The derivative's routed layout with spare sets; its synthesis is the layout's from RTL
 [files]
-synth = "$build/lsc_top/1_synth.v"
+synth = "$base/lsc_top/1_synth.v"
 def = "$build/lsc_top/6_final.def"
 gds = "$build/lsc_top/6_final.gds"
 

@@ -18,8 +18,10 @@ foreach box [macro_boxes] {
     }
 }
 
-# Two columns of eight sets in the east leg, and two sets at each end of the table row
-set spare_sets [grid_points $partition_urx $core_lly $core_urx $core_ury 2 8]
+# Two columns of eight sets in the east leg, or as many rows as keep the pitch near 189 um on a taller core
+# (SPARE_EAST_ROWS), and two sets at each end of the table row
+set east_rows [expr {[info exists ::env(SPARE_EAST_ROWS)] ? $::env(SPARE_EAST_ROWS) : 8}]
+set spare_sets [grid_points $partition_urx $core_lly $core_urx $core_ury 2 $east_rows]
 lappend spare_sets {*}[grid_points $core_llx $core_lly $table_llx $partition_lly 1 2]
 lappend spare_sets {*}[grid_points $table_urx $core_lly $partition_urx $partition_lly 1 2]
 

@@ -13,6 +13,7 @@ include flow/settings.mk
 include tools/tools.mk
 
 START_DIR ?= $(BUILD_DIR)/g115
+SPARES_CONFIG_ROOT ?= flow/g115
 SPARES_DIR ?= $(BUILD_DIR)/spares
 LEVELS := lsc_sw lsc_top
 
@@ -23,7 +24,8 @@ stamp = $(STAMP_DIR)/$(1).sum
 STAMP_start_lsc_sw := $(START_DIR)/lsc_sw/6_final.odb $(START_DIR)/lsc_sw/scan_chains.txt
 STAMP_start_lsc_top := $(START_DIR)/lsc_top/6_final.odb $(START_DIR)/lsc_top/scan_chains.txt
 STAMP_common := flow/settings.mk flow/load.tcl flow/checks.tcl tools/tools.mk flow/spares/stage.mk \
-	$(sort flow/lsc_sw/config.mk flow/lsc_top/config.mk $(wildcard flow/g115/*/config.mk)) $(wildcard constraints/lsc_*_g115*.sdc)
+	$(sort flow/lsc_sw/config.mk flow/lsc_top/config.mk $(wildcard flow/g115/*/config.mk) $(wildcard $(SPARES_CONFIG_ROOT)/*/config.mk)) \
+	$(sort $(wildcard constraints/lsc_*_g115*.sdc) $(wildcard constraints/lsc_*$(notdir $(SPARES_CONFIG_ROOT))*.sdc))
 STAMP_place := flow/spares/place.tcl $(addprefix flow/spares/,$(addsuffix .tcl,$(LEVELS)))
 STAMP_route := flow/spares/route.tcl
 STAMP_fill := flow/spares/fill.tcl
@@ -45,8 +47,8 @@ spares: $(SPARES_DIR)/lsc_top/6_final.gds $(SPARES_DIR)/lsc_sw/lsc_sw.lef \
 
 # One step of one level: the spare steps, then the flow's own final steps in the spare build
 spare_step = $(MAKE) --no-print-directory -f flow/spares/stage.mk BUILD_DIR=$(SPARES_DIR) START_DIR=$(START_DIR)/$(1) \
-	DESIGN_CONFIG=flow/g115/$(1)/config.mk $(2)
-final_step = $(MAKE) --no-print-directory -f flow/stage.mk BUILD_DIR=$(SPARES_DIR) DESIGN_CONFIG=flow/g115/$(1)/config.mk $(2)
+	DESIGN_CONFIG=$(SPARES_CONFIG_ROOT)/$(1)/config.mk $(2)
+final_step = $(MAKE) --no-print-directory -f flow/stage.mk BUILD_DIR=$(SPARES_DIR) DESIGN_CONFIG=$(SPARES_CONFIG_ROOT)/$(1)/config.mk $(2)
 
 # Sets placed in free sites with every start cell held
 $(SPARES_DIR)/%/5_1_spares.odb: $(call stamp,start_%) $(call stamp,place) $(call stamp,common)

@@ -13,3 +13,12 @@ export PINS_TCL := flow/lsc_sw/pins.tcl
 export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
 export MACRO_CLOCK_LEAD_MIN := 0.12
 export MACRO_CLOCK_LEAD_MAX := 0.16
+
+# Spare grid at release 1.3's pitch on the larger core: 14 x 7 sets, 163.6 x 169.0 um
+export SPARE_COLUMNS := 14
+export SPARE_ROWS := 7
+
+# Buffer wires over 500 um. Run derivative-1's worst flat path had 870 um unbuffered from a coefficient
+# bank's read-data register to the color matrix, 1.07 ns of clock-to-output at 1.0 ns of slew, where the
+# sign-off's extraction read 0.1 ns more than the flow's.
+export MAX_WIRE_LENGTH := 500

@@ -14,3 +14,6 @@ export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
 export MACRO_CLOCK_LEAD_MIN := 0.12
 export MACRO_CLOCK_LEAD_MAX := 0.18
 export MACRO_CLOCK_LEAD := 0.06
+
+# Spare grid at release 1.3's pitch on the taller core: nine rows in the east leg, 182.7 um apart
+export SPARE_EAST_ROWS := 9

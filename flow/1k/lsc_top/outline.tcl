@@ -1,9 +1,9 @@
 # lsc_top outline of the derivative
 
-# Die 2726 x 1704 um (1.6:1); core 30.24 um inside it, its far edges brought down onto the 0.48 um site and
-# 3.78 um row grid
-set die_width 2726.4
-set die_height 1704.0
+# Die 2731.2 x 1707.0 um (1.6:1), where cells, spare sets and macros fill 53 % of the core. The core lies
+# 30.24 um inside the die, its far edges brought down onto the 0.48 um site and 3.78 um row grid.
+set die_width 2731.2
+set die_height 1707.0
 set inset 30.24
 set site_width 0.48
 set row_height 3.78
