@@ -141,7 +141,7 @@ VIEW_STAGE ?= 3_place
 endif
 VIEW_STAGE ?= 6_final
 SW_VIEWS := $(SW_DIR)/lsc_sw.lef $(SW_DIR)/lsc_sw_slow.lib $(SW_DIR)/lsc_sw_typ.lib $(SW_DIR)/lsc_sw_fast.lib
-ifeq ($(filter 1.3 1.3.1 1.4,$(RELEASE)),)
+ifeq ($(filter 1.3 1.3.1 1.4 2.0,$(RELEASE)),)
 $(SW_VIEWS) &: $(SW_DIR)/$(VIEW_STAGE).odb $(call stamp,abstract)
 	$(call step,lsc_sw,abstract VIEW_STAGE=$(VIEW_STAGE))
 $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/4_cts.odb: $(SW_VIEWS)
@@ -395,7 +395,10 @@ SHIFT_VIEW_CORNERS := slow fast
 RELEASE_SOURCES := build/1k_src
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_1k.sdc) \
 	MACRO_CLOCKS=12
-NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695 NETSIM_ISO_WIDTH=1024 NETSIM_SW_SRAMS="$(DERIVATIVE_SW_MACROS)"
+NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695 NETSIM_ISO_WIDTH=1024 NETSIM_ISO_STANDBY=1 NETSIM_SW_SRAMS="$(DERIVATIVE_SW_MACROS)"
+# Further gate-level logs of the release for the hand-off, by name in the netsim log folder, each of which
+# must end with its pass: the isolation bench's own standby run
+HANDOFF_SIM_LOGS := iso_standby
 else
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
@@ -598,6 +601,7 @@ publish:
 	done
 	if [ -f $(REPORT_DIR)/lsc_top_pins.rst ]; then cp $(REPORT_DIR)/lsc_top_pins.rst doc/; fi
 	for table in $(REPORT_DIR)/lsc_top_pins_1.*.rst; do [ ! -f $$table ] || cp $$table runs/; done
+	for table in $(REPORT_DIR)/lsc_top_pins_2.*.rst; do [ ! -f $$table ] || cp $$table runs/; done
 	echo "publish: reports of run $(RUN) at $$(cat $(REPORT_DIR)/commit.txt) copied"
 
 # Both netlists of the grade's final layout against its RTL, the partition and the SRAMs at their pins
@@ -623,8 +627,13 @@ release-checks:
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) liberty-revision || status=1; \
 	$(if $(filter 1.1 1.2 1.3 1.3.1 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) pin-table || status=1;) \
 	$(if $(filter 1.3 1.3.1 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-checks || status=1;) \
-	$(if $(filter 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k low-power-reports || status=1;) \
+	$(if $(filter 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k low-power-reports || status=1;)$(if \
+	  $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) -k $(DERIVATIVE_CHECKS) || status=1;) \
 	exit $$status
+
+# Release 2.0's checks beside release 1.4's: its own pin table, the final floorplan and spare checks, the
+# probes of the pin edges, floorplan and utilization, and the reports of release 1.4's kind
+DERIVATIVE_CHECKS := pin-table pin-table-probe spare-checks final-floorplan-probe utilization-probe derivative-reports
 
 own-checks: clock-tree flat-timing utilization topmetal2 ir-reports
 
@@ -645,9 +654,28 @@ flat-timing:
 	status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) exit $$status
 
 # Cells and macros of both levels over the top's core
+ifeq ($(RELEASE),2.0)
+# Release 2.0 counts its spare sets with the cells, and a level without them fails
+utilization:
+	LEF_FILES="$(SC_LEF) $(call macro_lefs,$(ALL_MACROS)) $(SW_DIR)/lsc_sw.lef" \
+	  python3 scripts/utilization.py $(SW_DIR)/6_final.def $(TOP_LAYOUT)/6_final.def --target 53 --tolerance 0.5 --spares
+else
 utilization:
 	LEF_FILES="$(SC_LEF) $(call macro_lefs,$(ALL_MACROS)) $(SW_DIR)/lsc_sw.lef" \
 	  python3 scripts/utilization.py $(SW_DIR)/6_final.def $(TOP_LAYOUT)/6_final.def
+endif
+
+# Probe of the utilization check: the same layout over a die 1 % smaller in x and y, with the same core
+# inset, must fail on its figure
+.PHONY: utilization-probe
+utilization-probe:
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; LEF_FILES="$(SC_LEF) $(call macro_lefs,$(ALL_MACROS)) $(SW_DIR)/lsc_sw.lef" \
+	  python3 scripts/utilization.py $(SW_DIR)/6_final.def $(TOP_LAYOUT)/6_final.def --die-scale 0.99 \
+	  > $(SIGNOFF_DIR)/utilization_probe.log 2>&1 || status=$$?; cat $(SIGNOFF_DIR)/utilization_probe.log; \
+	if [ $$status = 0 ] || ! grep -qE '^utilization: [0-9.]+% .* FAIL$$' $(SIGNOFF_DIR)/utilization_probe.log; then \
+	  echo "utilization-probe: the smaller die was not caught (exit $$status) FAIL"; exit 1; fi
+	echo "utilization-probe: the die 1 % smaller fails, as it must"
 
 # TopMetal2 spacing of wide lines on the final GDS, which holds both levels
 topmetal2:
@@ -718,14 +746,17 @@ handoff: $(TOP_LAYOUT)/6_final.gds $(SW_VIEWS) $(TOP_VIEWS)
 	$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(HANDOFF_SDC)
 	python3 scripts/ir_reports.py $(SIGNOFF_DIR) $(HANDOFF_DIR) $(TOP_SIGNOFF_NAME)
 	for name in scan scan_wrong_length iso iso_power_off_early; do cp $(HANDOFF_LOGS)/$$name.log $(HANDOFF_DIR)/sim/; done
+	$(if $(filter 2.0,$(RELEASE)),$(if $(HANDOFF_SIM_LOGS),for name in $(HANDOFF_SIM_LOGS); do cp $(HANDOFF_LOGS)/$$name.log $(HANDOFF_DIR)/sim/; done))
 	for name in scan iso; do \
 	  { grep -E '^(SCAN|ISO) (PASS|FAIL)$$' $(HANDOFF_DIR)/sim/$$name.log || true; } | tail -n 1 > $(HANDOFF_DIR)/sim/$$name.verdict; \
 	done
 	$(if $(filter 1.3 1.4,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-report && cp $(SPARE_REPORT) $(HANDOFF_DIR)/spares.txt)
 	$(if $(filter 1.3.1,$(RELEASE)),cp $(REPORT_DIR)/spare_report_1.3.1.txt $(HANDOFF_DIR)/spares.txt && \
 	  cp $(REPORT_DIR)/masks_1.3.1.txt $(HANDOFF_DIR)/masks.txt)
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR) spare-report && cp $(SPARE_REPORT) $(HANDOFF_DIR)/spares.txt)
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_COMMIT) $(if $(SHIFT_VIEW_CORNERS),--shift-views) \
-	  $(if $(filter 1.3 1.3.1 1.4,$(RELEASE)),--spare-report) $(if $(filter 1.3.1,$(RELEASE)),--masks)
+	  $(if $(filter 1.3 1.3.1 1.4,$(RELEASE)),--spare-report) $(if $(filter 1.3.1,$(RELEASE)),--masks)$(if \
+	  $(filter 2.0,$(RELEASE)), --spare-report$(foreach name,$(HANDOFF_SIM_LOGS), --sim-log $(name)))
 
 clean:
 	rm -rf $(SW_DIR) $(TOP_DIR) $(STAMP_DIR)
@@ -766,18 +797,34 @@ liberty-revision: $(TOP_SIGNOFF)/report.json scripts/liberty_revision.tcl
 # Pin table of the hand-off LEF for the integration notes, which make publish copies into doc/. From
 # release 1.0 on the pins are fixed, so the table of release 1.1 also holds every pin to release 1.0's LEF,
 # and release 1.2's table must equal the released one (doc/lsc_top_pins.rst) line for line.
-PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2 1.3 1.3.1 1.4,$(RELEASE)),_$(RELEASE)).rst
+# Release 2.0's pins are placed by its own layout, so its table stands alone, and only the names, directions,
+# layers and edges of its pins must be release 1.4's.
+PIN_TABLE := $(REPORT_DIR)/lsc_top_pins$(if $(filter 1.2 1.3 1.3.1 1.4 2.0,$(RELEASE)),_$(RELEASE)).rst
 .PHONY: pin-table
 pin-table: $(TOP_LAYOUT)/lsc_top.lef scripts/pin_table.py
 	mkdir -p $(REPORT_DIR)
 	python3 scripts/pin_table.py $(TOP_LAYOUT)/lsc_top.lef $(PIN_TABLE) $(HANDOFF_RUN) $(if $(filter 1.1,$(RELEASE)),$(TOP_DIR)/lsc_top.lef) \
-	  $(if $(filter 1.2 1.3 1.3.1 1.4,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)
+	  $(if $(filter 1.2 1.3 1.3.1 1.4,$(RELEASE)),--same-as-table doc/lsc_top_pins.rst)$(if $(filter 2.0,$(RELEASE)), --same-edges-as doc/lsc_top_pins.rst)
+
+# Probe of release 2.0's edge check: the released table with its first signal pin on the south edge must fail
+.PHONY: pin-table-probe
+pin-table-probe: $(TOP_LAYOUT)/lsc_top.lef scripts/pin_table.py
+	mkdir -p $(SIGNOFF_DIR)/pin_table_probe
+	awk 'NR == 8 { sub(/ north /, " south ") } { print }' doc/lsc_top_pins.rst > $(SIGNOFF_DIR)/pin_table_probe/moved.rst
+	status=0; python3 scripts/pin_table.py $(TOP_LAYOUT)/lsc_top.lef $(SIGNOFF_DIR)/pin_table_probe/table.rst probe \
+	  --same-edges-as $(SIGNOFF_DIR)/pin_table_probe/moved.rst > $(SIGNOFF_DIR)/pin_table_probe/probe.log 2>&1 || status=$$?; \
+	cat $(SIGNOFF_DIR)/pin_table_probe/probe.log; \
+	if [ $$status = 0 ] || ! grep -q '^pin_table: 1 signal pins differ in name, direction, layer or edge' \
+	  $(SIGNOFF_DIR)/pin_table_probe/probe.log; then \
+	  echo "pin-table-probe: the pin on another edge was not caught (exit $$status) FAIL"; exit 1; fi
+	echo "pin-table-probe: the pin on another edge fails, as it must"
 
 # Each hand-off SDC read alone into the same kind of session, in every mode at both corners. Its worst setup
 # and hold must lie within 2% of the shortest period of the sign-off's figures. A second reading with
 # lsc_sw.v linked under u_sw must find every name, and its figures are for information.
 SDC_CHECK_REPORT := $(REPORT_DIR)/sdc_check$(RUNS_SUFFIX).txt
-sdc_check_run = $(call top_env,$(1),$(2)) PARTITION=$(3) SDC_FILE=$(HANDOFF_DIR)/lsc_top_$(1).sdc \
+SDC_CHECK_ENV := $(if $(filter 2.0,$(RELEASE)),NAME_WORST_PATHS=1)
+sdc_check_run = $(call top_env,$(1),$(2))$(if $(SDC_CHECK_ENV), $(SDC_CHECK_ENV)) PARTITION=$(3) SDC_FILE=$(HANDOFF_DIR)/lsc_top_$(1).sdc \
 	REFERENCE=$(TOP_SIGNOFF)/report.json $(FLAT_RUN) scripts/sdc_check.tcl 2>&1 \
 	| tee $(SIGNOFF_DIR)/sdc_check_$(1)_$(2)_$(3).log | grep '^sdc_check:' | tee -a $(SDC_CHECK_REPORT) || status=1;
 
@@ -858,6 +905,26 @@ low-power-reports:
 	$(call power_sim_release,1.4,build/low_power_src/rtl,$(BUILD_DIR)) macro-access macro-access-probe standby-power \
 	  standby-power-probe || status=1; \
 	for name in macro_access_1.3.1 macro_access_1.4 standby_1.3.1 standby_1.4; do \
+	  cp $(BUILD_DIR)/power_sim/$$name.txt $(REPORT_DIR)/ || status=1; \
+	done; \
+	exit $$status
+
+# Release 2.0's own reports of the same kind: the port comparison with release 1.4's RTL, the breakdown of the
+# sign-off's power figure, the SRAM access count and the standby power of the VDD domain, each with its probe,
+# from the derivative's sources and its sign-off folders in the build (BUILD_DIR=.../1k). Release 2.0 has no
+# power target.
+.PHONY: derivative-reports
+derivative-reports:
+	mkdir -p $(REPORT_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory -f tools/port_compare.mk BUILD_DIR=$(BUILD_DIR) derivative-compare derivative-compare-probe || status=1; \
+	cp $(BUILD_DIR)/port_compare/port_compare_2.0.txt $(REPORT_DIR)/port_compare_2.0.txt || status=1; \
+	$(MAKE) --no-print-directory power-breakdown RELEASE_DIR=$(BUILD_DIR)/signoff POWER_RELEASE=2.0 \
+	  POWER_SOURCE="run $(HANDOFF_RUN) at $(HANDOFF_COMMIT)" OUT=$(REPORT_DIR)/power_breakdown_2.0.txt || status=1; \
+	$(MAKE) --no-print-directory power-breakdown-probe RELEASE_DIR=$(BUILD_DIR)/signoff || status=1; \
+	$(call power_sim_release,2.0,build/1k_src/rtl,$(BUILD_DIR)) macro-access macro-access-probe standby-power \
+	  standby-power-probe || status=1; \
+	for name in macro_access_2.0 standby_2.0; do \
 	  cp $(BUILD_DIR)/power_sim/$$name.txt $(REPORT_DIR)/ || status=1; \
 	done; \
 	exit $$status

@@ -38,7 +38,10 @@ RULES = [
 ]
 
 
-def classify(path):
+def classify(path, sim_logs=()):
+    name = re.fullmatch(r"sim/(\w+)\.log", path)
+    if name and name.group(1) in sim_logs:
+        return "simulation log", "lsc_top with lsc_sw", name.group(1), "review"
     for pattern, kind, level, applies, reader in RULES:
         match = re.fullmatch(pattern, path)
         if match:
@@ -46,8 +49,9 @@ def classify(path):
     return "other", "", "", "not known"
 
 
-def expected_files(shift_views, spare_report, masks):
+def expected_files(shift_views, spare_report, masks, sim_logs=()):
     files = ["lsc_top.gds", "lsc_top.upf"]
+    files += [f"sim/{name}.log" for name in sim_logs]
     if spare_report:
         files.append("spares.txt")
     if masks:
@@ -101,7 +105,12 @@ parser.add_argument("commit", help="commit that the run was built from")
 parser.add_argument("--shift-views", action="store_true", help="the top's shift-mode views are part of the folder")
 parser.add_argument("--spare-report", action="store_true", help="the spare cell report is part of the folder")
 parser.add_argument("--masks", action="store_true", help="the mask list of a metal-only change is part of the folder")
+parser.add_argument("--sim-log", action="append", default=[], metavar="NAME",
+                    help="a further simulation log sim/NAME.log of the release, which must pass")
 args = parser.parse_args()
+for name in args.sim_log:
+    if not re.fullmatch(r"\w+", name) or name in SIMULATIONS:
+        sys.exit(f"handoff_manifest: '{name}' is no further simulation log name FAIL")
 
 handoff_dir = args.handoff_dir
 manifest_path = os.path.join(handoff_dir, MANIFEST)
@@ -114,7 +123,7 @@ if not os.path.isdir(handoff_dir):
 
 # Check the expected files
 problems = []
-expected = expected_files(args.shift_views, args.spare_report, args.masks)
+expected = expected_files(args.shift_views, args.spare_report, args.masks, args.sim_log)
 print(f"handoff_manifest: checking {len(expected)} expected files in {handoff_dir}", flush=True)
 for name in expected:
     path = os.path.join(handoff_dir, name)
@@ -145,6 +154,14 @@ for name, word in SIMULATIONS.items():
     elif verdict != f"{word} PASS":
         problems.append(f"sim/{name}.verdict says '{verdict}'")
 
+# A further log must end with its bench's pass
+for name in args.sim_log:
+    log_path = os.path.join(handoff_dir, "sim", f"{name}.log")
+    if os.path.isfile(log_path):
+        from_log = last_verdict(log_path, r"(?:ISO|BENCH|SCAN|XRESET)")
+        if not from_log.endswith(" PASS"):
+            problems.append(f"sim/{name}.log ends with '{from_log}', not a pass")
+
 if problems:
     for problem in problems:
         print(f"handoff_manifest: {problem}", flush=True)
@@ -171,7 +188,7 @@ for name in present:
     path = os.path.join(handoff_dir, name)
     size = os.path.getsize(path)
     total += size
-    kind, level, applies, reader = classify(name)
+    kind, level, applies, reader = classify(name, args.sim_log)
     if kind == "other":
         print(f"handoff_manifest: {name} is of no known kind, listed as other", flush=True)
     rows.append([name, kind, level, applies, f"{size:,}", sha256(path), args.run, args.commit, reader])

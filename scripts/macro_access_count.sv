@@ -112,12 +112,24 @@ endmodule
 // Attach to every kit macro of the design and to the top
 bind RM_IHPSG13_1P_1024x32_c2_bm_bist macro_access_port #("RM_IHPSG13_1P_1024x32_c2_bm_bist", "A") access_a (
   A_CLK, A_MEN, A_WEN, A_REN, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
+`ifdef MACRO_ACCESS_1K
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist macro_access_port #("RM_IHPSG13_1P_1024x64_c2_bm_bist", "A") access_a (
+  A_CLK, A_MEN, A_WEN, A_REN, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
+`else
 bind RM_IHPSG13_1P_512x64_c2_bm_bist macro_access_port #("RM_IHPSG13_1P_512x64_c2_bm_bist", "A") access_a (
   A_CLK, A_MEN, A_WEN, A_REN, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
+`endif
 bind RM_IHPSG13_1P_1024x16_c2_bm_bist macro_access_port #("RM_IHPSG13_1P_1024x16_c2_bm_bist", "A") access_a (
   A_CLK, A_MEN, A_WEN, A_REN, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
+`ifdef MACRO_ACCESS_1K
+bind RM_IHPSG13_2P_1024x32_c2_bm_bist macro_access_port #("RM_IHPSG13_2P_1024x32_c2_bm_bist", "A") access_a (
+  A_CLK, A_MEN, A_WEN, A_REN, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
+bind RM_IHPSG13_2P_1024x32_c2_bm_bist macro_access_port #("RM_IHPSG13_2P_1024x32_c2_bm_bist", "B") access_b (
+  B_CLK, B_MEN, B_WEN, B_REN, B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN);
+`else
 bind RM_IHPSG13_2P_512x32_c2_bm_bist macro_access_port #("RM_IHPSG13_2P_512x32_c2_bm_bist", "A") access_a (
   A_CLK, A_MEN, A_WEN, A_REN, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
 bind RM_IHPSG13_2P_512x32_c2_bm_bist macro_access_port #("RM_IHPSG13_2P_512x32_c2_bm_bist", "B") access_b (
   B_CLK, B_MEN, B_WEN, B_REN, B_BIST_CLK, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN);
+`endif
 bind lsc_top macro_access_block access_block (pclk, vid_valid, vid_ready, coef_valid, coef_ready, ser_valid);

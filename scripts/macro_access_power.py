@@ -192,7 +192,19 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--rtl", required=True, help="RTL folder that was simulated")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--ports", nargs="+", metavar="CELL=COUNT",
+                        help="SRAM ports expected of each cell, where a release has other macros than release 1.4")
     args = parser.parse_args()
+
+    # Macros of another release: their port count and short name
+    if args.ports:
+        EXPECTED_PORTS.clear()
+        for item in args.ports:
+            match = re.fullmatch(r"(RM_IHPSG13_(1P|2P)_(\d+x\d+)_c2_bm_bist)=(\d+)", item)
+            if not match:
+                fail(f"--ports {item} is not CELL=COUNT of a kit SRAM")
+            EXPECTED_PORTS[match.group(1)] = int(match.group(4))
+            SHORT[match.group(1)] = match.group(3) if match.group(2) == "1P" else f"2P {match.group(3)}"
 
     ports, window, block = read_log(args.log)
     print(f"macro_access_power: {len(ports)} macro ports counted in {args.log}")

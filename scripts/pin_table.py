@@ -1,12 +1,15 @@
 # Pin table of the top's LEF
 #
-# Usage: pin_table.py LEF OUT_RST RUN [SAME_AS_LEF] [--same-as-table RST]
+# Usage: pin_table.py LEF OUT_RST RUN [SAME_AS_LEF] [--same-as-table RST] [--same-edges-as RST]
 #
 # Writes every pin of lsc_top's abstract, signal pins by edge and position and the supply taps, as an
 # reStructuredText table for the integration notes. With a second LEF, every pin's shapes must be the
 # same in both, or the table is not written. With --same-as-table, the table written must equal a
-# released pin table line for line, its first line (the run it came from) aside.
+# released pin table line for line, its first line (the run it came from) aside. With --same-edges-as, every
+# signal pin must have the name, direction, layer and edge that a released table gives, and the supplies must
+# be the same, wherever along the edge the pins are placed.
 
+import itertools
 import re
 import sys
 
@@ -52,12 +55,37 @@ def edge_of(shape, width, height):
     return "inside", (x0 + x1) / 2
 
 
+def table_rows(path):
+    """Rows of the two simple tables of a pin table: signal pins, then supplies."""
+    tables = []
+    rows = None
+    borders = 0
+    for line in open(path).read().splitlines():
+        if re.fullmatch(r"=+( +=+)+", line):
+            borders += 1
+            if borders % 3 == 1:
+                rows = []
+            elif borders % 3 == 0:
+                tables.append(rows)
+            continue
+        if rows is not None and borders % 3 == 2 and line.strip():
+            rows.append(line.split())
+    if len(tables) != 2 or not tables[0]:
+        raise SystemExit(f"pin_table: {path} holds no pin and supply tables FAIL")
+    return tables
+
+
 def main():
     arguments = sys.argv[1:]
     released_table = None
+    edges_table = None
     if "--same-as-table" in arguments:
         index = arguments.index("--same-as-table")
         released_table = arguments[index + 1]
+        del arguments[index:index + 2]
+    if "--same-edges-as" in arguments:
+        index = arguments.index("--same-edges-as")
+        edges_table = arguments[index + 1]
         del arguments[index:index + 2]
     lef, out, run = arguments[0:3]
     pins, (width, height) = read_pins(lef)
@@ -112,6 +140,33 @@ def main():
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"pin_table: {len(table)} signal pins and {len(supplies)} supplies written to {out}")
+
+    # Against a released table's edges: name, direction, layer and edge of every signal pin, and the supplies.
+    # The order along each edge is given for information, since a new outline places the pins anew.
+    if edges_table:
+        released_pins, released_supplies = table_rows(edges_table)
+        written_pins, written_supplies = table_rows(out)
+        released = {row[0]: (row[1], row[2], row[3]) for row in released_pins}
+        written = {row[0]: (row[1], row[2], row[3]) for row in written_pins}
+        differ = sorted(name for name in set(released) | set(written) if released.get(name) != written.get(name))
+        if differ:
+            first = differ[0]
+            raise SystemExit(f"pin_table: {len(differ)} signal pins differ in name, direction, layer or edge from "
+                             f"{edges_table}, first {first}: {written.get(first, '(none)')} against "
+                             f"{released.get(first, '(none)')} FAIL")
+        if [row[:2] for row in written_supplies] != [row[:2] for row in released_supplies]:
+            raise SystemExit(f"pin_table: the supplies differ from {edges_table} FAIL")
+        for edge in ("north", "east", "south", "west"):
+            released_order = [row[0] for row in released_pins if row[3] == edge]
+            written_order = [row[0] for row in written_pins if row[3] == edge]
+            moved = sum(1 for old, new in zip(released_order, written_order) if old != new)
+            groups = [[key for key, _ in itertools.groupby(re.split(r"[_\[]", name)[0] for name in order)]
+                      for order in (released_order, written_order)]
+            if written_order:
+                print(f"pin_table: {edge} edge, {len(written_order)} pins, {moved} at another place in the order; "
+                      f"interfaces {' '.join(groups[1])}" + ("" if groups[0] == groups[1] else f" (released: {' '.join(groups[0])})"))
+        print(f"pin_table: all {len(written)} signal pins with the names, directions, layers and edges of {edges_table}, "
+              f"and its {len(written_supplies)} supplies PASS")
 
     # Against the released table: every line after the first
     if released_table:

@@ -176,15 +176,17 @@ def nanoseconds(stamp):
     return f"{stamp / 1000.0:.3f} ns"
 
 
-def compare_traces(reference_path, candidate_path):
-    """First time step at which the settled ports differ, with the cycles compared before it."""
+def compare_traces(reference_path, candidate_path, same_values=None):
+    """First time step at which the settled ports differ, with the cycles compared before it. A candidate value
+    named in same_values ({port: {candidate value: reference value}}) stands for its reference value."""
+    same_values = same_values or {}
     reference = Trace(reference_path)
     candidate = Trace(candidate_path)
     reference_steps = reference.steps()
     candidate_steps = candidate.steps()
     reference_state = {}
     candidate_state = {}
-    result = {"pclk_cycles": 0, "hclk_cycles": 0, "difference": None, "time_steps": 0}
+    result = {"pclk_cycles": 0, "hclk_cycles": 0, "difference": None, "time_steps": 0, "same_value_steps": {}}
     reference_next = next(reference_steps, None)
     candidate_next = next(candidate_steps, None)
     while reference_next or candidate_next:
@@ -204,7 +206,17 @@ def compare_traces(reference_path, candidate_path):
         result["time_steps"] += 1
 
         # Check every port that moved in either trace
-        differing = sorted(name for name in changed if reference_state.get(name) != candidate_state.get(name))
+        differing = []
+        for name in sorted(changed):
+            reference_value = reference_state.get(name)
+            candidate_value = candidate_state.get(name)
+            if reference_value == candidate_value:
+                continue
+            if same_values.get(name, {}).get(candidate_value) == reference_value:
+                steps = result["same_value_steps"]
+                steps[name] = steps.get(name, 0) + 1
+                continue
+            differing.append(name)
         if differing:
             result["difference"] = {
                 "time": time,
@@ -226,13 +238,19 @@ def compare_traces(reference_path, candidate_path):
     return result
 
 
-def check_ports(reference_rtl, candidate_rtl, widths):
-    """Problems with the port lists of both levels: differences between the releases and untraced ports."""
+def check_ports(reference_rtl, candidate_rtl, widths, port_widths=None):
+    """Problems with the port lists of both levels: differences between the releases and untraced ports. A port
+    named in port_widths ({module.port: range}) may have that range in the candidate."""
+    port_widths = port_widths or {}
     problems = []
     for level, module in LEVELS.items():
         reference_ports = module_ports(reference_rtl, module)
         candidate_ports = module_ports(candidate_rtl, module)
         for name in sorted(set(reference_ports) | set(candidate_ports)):
+            allowed = port_widths.get(f"{module}.{name}")
+            if allowed and name in reference_ports and name in candidate_ports and \
+                    reference_ports[name][0] == candidate_ports[name][0] and candidate_ports[name][1] == allowed:
+                continue
             if reference_ports.get(name) != candidate_ports.get(name):
                 problems.append(f"port {name} of {module}: {reference_ports.get(name, 'none')} in the reference, "
                                 f"{candidate_ports.get(name, 'none')} in the candidate")
@@ -253,6 +271,22 @@ def compare(args):
     print(f"port_compare: {args.run}: comparing {args.reference} with {args.candidate}", flush=True)
     problems = []
     lines = [f"run: {args.run}", f"plusargs: {args.plusargs}"]
+
+    # Differences that the candidate's interface gives: a value of a port, and a port's range
+    same_values = {}
+    for item in args.same_value or []:
+        match = re.fullmatch(r"(\w+\.\w+)=([0-9a-f]+):([0-9a-f]+)", item)
+        if not match:
+            sys.exit(f"port_compare: --same-value {item} is not PORT=REFERENCE:CANDIDATE in hex")
+        same_values.setdefault(match.group(1), {})[match.group(3)] = match.group(2)
+    port_widths = {}
+    for item in args.port_width or []:
+        match = re.fullmatch(r"(lsc_\w+)\.(\w+)=(\[\d+:\d+\])", item)
+        if not match or match.group(1) not in LEVELS.values():
+            sys.exit(f"port_compare: --port-width {item} is not MODULE.PORT=[MSB:LSB]")
+        port_widths[f"{match.group(1)}.{match.group(2)}"] = match.group(3)
+    trace_widths = {f"{level}.{key.split('.', 1)[1]}": range_bits(value) for key, value in port_widths.items()
+                    for level, module in LEVELS.items() if key.startswith(module + ".")}
     reference_verdict = log_verdict(args.reference_log)
     candidate_verdict = log_verdict(args.candidate_log)
     lines.append(f"reference bench: {reference_verdict}")
@@ -265,7 +299,7 @@ def compare(args):
         for path in (args.reference, args.candidate):
             if not os.path.isfile(path):
                 raise ValueError(f"{path} is missing")
-        result = compare_traces(args.reference, args.candidate)
+        result = compare_traces(args.reference, args.candidate, same_values)
     except (ValueError, OSError, EOFError) as error:
         problems.append(f"trace unreadable: {error}")
 
@@ -277,10 +311,15 @@ def compare(args):
                 problems.append(f"the {side} trace has no end mark, so its run did not end by the bench's $finish")
             if not trace.widths:
                 problems.append(f"the {side} trace declares no port")
-        if reference.widths != candidate.widths:
+        declared = dict(reference.widths)
+        for name, bits in trace_widths.items():
+            if name in declared and candidate.widths.get(name) == bits:
+                declared[name] = bits
+                lines.append(f"allowed: {name} is {reference.widths[name]} bits in the reference and {bits} in the candidate")
+        if declared != candidate.widths:
             problems.append("the two traces declare different ports")
         try:
-            problems.extend(check_ports(args.reference_rtl, args.candidate_rtl, reference.widths))
+            problems.extend(check_ports(args.reference_rtl, args.candidate_rtl, candidate.widths, port_widths))
         except ValueError as error:
             problems.append(f"port list unreadable: {error}")
         lines.append(f"ports: {len(reference.widths)}")
@@ -288,6 +327,10 @@ def compare(args):
         lines.append(f"pclk cycles: {result['pclk_cycles']}")
         lines.append(f"hclk cycles: {result['hclk_cycles']}")
         lines.append(f"time steps: {result['time_steps']}")
+        for name, values in sorted(same_values.items()):
+            for candidate_value, reference_value in sorted(values.items()):
+                lines.append(f"allowed: {name} {candidate_value} in the candidate for {reference_value} in the reference, "
+                             f"{result['same_value_steps'].get(name, 0)} time steps")
         difference = result["difference"]
         if difference:
             first = difference["ports"][0]
@@ -317,10 +360,10 @@ def compare(args):
 
 def read_result(path):
     """Keys of a result file, repeated keys as lists."""
-    result = {"also": [], "problem": []}
+    result = {"also": [], "problem": [], "allowed": []}
     for line in open(path):
         key, _, value = line.rstrip("\n").partition(": ")
-        if key in ("also", "problem"):
+        if key in ("also", "problem", "allowed"):
             result[key].append(value)
         else:
             result[key] = value
@@ -330,8 +373,15 @@ def read_result(path):
 def report(args):
     """Table of every run and the overall verdict."""
     _, runs = run_list(args.design)
+    stated = {}
+    for item in args.stated or []:
+        name, _, port = item.partition("=")
+        if name not in [run["name"] for run in runs] or not re.fullmatch(r"\w+\.\w+", port):
+            sys.exit(f"port_compare: --stated {item} is not RUN=PORT of a run of {args.design}")
+        stated[name] = port
     rows = []
     failed = []
+    as_stated = []
     for run in runs:
         path = os.path.join(args.results, f"{run['name']}.result")
         if not os.path.isfile(path):
@@ -340,7 +390,16 @@ def report(args):
             continue
         result = read_result(path)
         verdict = result.get("verdict", "FAIL")
-        if verdict != "PASS":
+
+        # A run may first differ at the port where the candidate's interface says it does, and nowhere else
+        if verdict != "PASS" and run["name"] in stated:
+            first = result.get("first difference", "").split()
+            others = [problem for problem in result["problem"]
+                      if not problem.startswith("ports differ from") and problem != "no pclk cycle was compared"]
+            if len(first) > 2 and first[2] == stated[run["name"]] and not others:
+                verdict = "STATED"
+                as_stated.append(run["name"])
+        if verdict not in ("PASS", "STATED"):
             failed.append(run["name"])
         rows.append((run["name"], result.get("pclk cycles", "-"), result.get("hclk cycles", "-"),
                      result.get("first difference", "-"), result.get("candidate bench", "-"), verdict))
@@ -361,11 +420,19 @@ def report(args):
             result = read_result(path)
             for item in result["also"]:
                 lines.append(f"{run['name']}: also {item}")
+            for item in result["allowed"]:
+                lines.append(f"{run['name']}: allowed {item}")
             for problem in result["problem"]:
                 lines.append(f"{run['name']}: {problem}")
     for note in args.note or []:
         lines.append(note)
-    lines.append(f"PORT COMPARE {'FAIL' if failed else 'PASS'}: {len(runs) - len(failed)} of {len(runs)} runs equal")
+    if stated:
+        lines.append("Stated differences: a run marked STATED first differs at the port that the candidate's interface "
+                     "names for it, and is not compared after that time step: "
+                     + ", ".join(f"{name} at {port}" for name, port in stated.items()) + ".")
+    equal = len(runs) - len(failed) - len(as_stated)
+    lines.append(f"PORT COMPARE {'FAIL' if failed else 'PASS'}: {equal} of {len(runs)} runs equal"
+                 + (f", {len(as_stated)} differ first where stated" if stated else ""))
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -390,6 +457,10 @@ def main():
     one.add_argument("--reference-rtl", required=True)
     one.add_argument("--candidate-rtl", required=True)
     one.add_argument("--out", required=True)
+    one.add_argument("--same-value", action="append", metavar="PORT=REFERENCE:CANDIDATE",
+                     help="the candidate's hex value on a traced port that stands for the reference's")
+    one.add_argument("--port-width", action="append", metavar="MODULE.PORT=[MSB:LSB]",
+                     help="the candidate's range of a port that differs from the reference's")
 
     summary = commands.add_parser("report")
     summary.add_argument("--design", required=True)
@@ -397,6 +468,8 @@ def main():
     summary.add_argument("--candidate", required=True)
     summary.add_argument("--results", required=True)
     summary.add_argument("--note", action="append")
+    summary.add_argument("--stated", action="append", metavar="RUN=PORT",
+                         help="a run that may first differ at this port, as the candidate's interface states")
     summary.add_argument("--out", required=True)
 
     args = parser.parse_args()

@@ -140,6 +140,20 @@ if {$partition eq "netlist"} {
 }
 puts [format "sdc_check: %s %s%s setup %.3f (sign-off %.3f) hold %.3f (sign-off %.3f) %s" \
     $mode $corner $label $setup $reference_setup $hold $reference_hold $verdict]
+
+# Name the worst setup and hold path of the hand-off SDC, where the release asks for it
+if {[info exists ::env(NAME_WORST_PATHS)] && $::env(NAME_WORST_PATHS) eq "1"} {
+    foreach side {max min} name {setup hold} {
+        set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            fail "no $name path to name"
+        }
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property [lindex [get_property $path points] end] pin]]
+        puts [format "sdc_check: %s %s%s worst %s %.3f ns from %s to %s" $mode $corner $label $name \
+            [get_property $path slack] $start $end]
+    }
+}
 if {$verdict eq "FAIL"} {
     puts [format "tolerance %.3f ns; worst ends:" $tolerance]
     report_checks -path_delay max -format end -digits 3
