@@ -27,7 +27,8 @@ BENCH_1K_MODELS := \
   $(BENCH_1K_CELL_DIR)/sg13g2_stdcell.v $(BENCH_1K_CELL_DIR)/sg13g2_udp.v
 
 .PHONY: bench-1k bench-1k-verilator bench-1k-sources bench-1k-probes bench-1k-on-1.4 bench-1k-probe-line-512 \
-  bench-1k-probe-wrap bench-1k-probe-bist $(addprefix bench-1k-,$(BENCH_1K_TESTS)) \
+  bench-1k-probe-wrap bench-1k-probe-bist bench-1k-probe-binned bench-1k-probe-first-blank \
+  $(addprefix bench-1k-,$(BENCH_1K_TESTS)) \
   $(addprefix bench-1k-vl-,$(BENCH_1K_TESTS))
 
 # Bring the derivative's sources and cases up to date before every build. The simulator compiles again only
@@ -92,7 +93,8 @@ $(addprefix bench-1k-,$(BENCH_1K_TESTS)): bench-1k-%: bench-1k-sources
 	grep -v '^- ' $(BENCH_1K_DIR)/logs/$*.poppy.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 # Probes: each check below must fail on its bad input
-bench-1k-probes: bench-1k-probe-line-512 bench-1k-probe-wrap bench-1k-probe-bist
+bench-1k-probes: bench-1k-probe-line-512 bench-1k-probe-wrap bench-1k-probe-bist bench-1k-probe-binned \
+  bench-1k-probe-first-blank
 
 # A case whose 512-LED lines take 2,053 cycles (binning, two source rows of 1,024 pixels a line) in place of
 # line_512 must fail the 528-cycle limit
@@ -123,6 +125,50 @@ bench-1k-probe-wrap: bench-1k-sources
 	grep -q 'LED 1023 shows' $(BENCH_1K_WRAP_DIR)/step_max.log
 	! grep -qx 'BENCH PASS' $(BENCH_1K_WRAP_DIR)/step_max.log
 	echo "probe: a read position that wraps at 2,048 fails the step_max run at LED 1023"
+
+# The derivative's RTL with the video input kept two rows ahead of the resampler in place of three, so that a 2x2 binned
+# line of 1,024 LEDs waits for both of its next rows after it (4,101 cycles), must fail the ahb run's binned line time
+BENCH_1K_ROWS_DIR := $(BENCH_1K_DIR)/probe_binned
+
+bench-1k-probe-binned: bench-1k-sources
+	rm -rf $(BENCH_1K_ROWS_DIR)/rtl
+	mkdir -p $(BENCH_1K_ROWS_DIR)
+	cp -r $(BENCH_1K_SRC)/rtl $(BENCH_1K_ROWS_DIR)/rtl
+	sed -i -e "s/assign row_free = row_gap\[11\] || row_gap < 12'd3;/assign row_free = row_gap[11] || row_gap < 12'd2;/" \
+	  $(BENCH_1K_ROWS_DIR)/rtl/lsc_video_in.sv
+	test $$(diff $(BENCH_1K_SRC)/rtl/lsc_video_in.sv $(BENCH_1K_ROWS_DIR)/rtl/lsc_video_in.sv | grep -c '^>') -eq 1 || \
+	  { echo "probe: the row check no longer applies to lsc_video_in.sv"; exit 1; }
+	$(call bench_1k_list,$(BENCH_1K_ROWS_DIR)/rtl,$(BENCH_1K_ROWS_DIR)/bench.f)
+	$(call bench_1k_build,$(BENCH_1K_ROWS_DIR)/bench.f,$(BENCH_1K_ROWS_DIR)/verilator)
+	$(call bench_1k_run,$(BENCH_1K_ROWS_DIR)/verilator/lsc_tb,ahb,$(BENCH_1K_ROWS_DIR)/ahb.log,$(BENCH_1K_CASES))
+	grep -q '2x2 binned lines of 1024 LEDs: 7 intervals of [0-9]* to [0-9]* cycles between line starts, expected 7 of 3077' \
+	  $(BENCH_1K_ROWS_DIR)/ahb.log
+	! grep -qx 'BENCH PASS' $(BENCH_1K_ROWS_DIR)/ahb.log
+	echo "probe: 2x2 binned lines slower than 3,077 cycles fail the ahb run"
+
+# The derivative's RTL with a blank-line timer that counts up to the period in force, so that the first blank line after
+# prst_n waits for DST_WIDTH + 2 of a set that crosses after the release, must fail the resets run at 1,024 LEDs
+BENCH_1K_TIMER_DIR := $(BENCH_1K_DIR)/probe_first_blank
+
+bench-1k-probe-first-blank: bench-1k-sources
+	rm -rf $(BENCH_1K_TIMER_DIR)/rtl
+	mkdir -p $(BENCH_1K_TIMER_DIR)
+	cp -r $(BENCH_1K_SRC)/rtl $(BENCH_1K_TIMER_DIR)/rtl
+	sed -i -e "s/period_left <= 12'h20F;/period_left <= 12'd0;/" \
+	  -e "s/period_left <= period_load;/period_left <= 12'd0;/" \
+	  -e "s/end else if (period_left != 12'd0) begin/end else if (period_left != 12'hFFF) begin/" \
+	  -e "s/period_left <= period_left - 12'd1;/period_left <= period_left + 12'd1;/" \
+	  -e "s/assign period_due = (period_left == 12'd0);/assign period_due = (period_left >= period_load);/" \
+	  $(BENCH_1K_TIMER_DIR)/rtl/lsc_timing.sv
+	test $$(diff $(BENCH_1K_SRC)/rtl/lsc_timing.sv $(BENCH_1K_TIMER_DIR)/rtl/lsc_timing.sv | grep -c '^>') -eq 5 || \
+	  { echo "probe: the counting timer no longer applies to lsc_timing.sv"; exit 1; }
+	$(call bench_1k_list,$(BENCH_1K_TIMER_DIR)/rtl,$(BENCH_1K_TIMER_DIR)/bench.f)
+	$(call bench_1k_build,$(BENCH_1K_TIMER_DIR)/bench.f,$(BENCH_1K_TIMER_DIR)/verilator)
+	$(call bench_1k_run,$(BENCH_1K_TIMER_DIR)/verilator/lsc_tb,resets,$(BENCH_1K_TIMER_DIR)/resets.log,$(BENCH_1K_CASES))
+	grep -q 'first blank line after prst_n starts on pclk edge 1028 after the rise, expected 2 + 528 (DST_WIDTH 1024)' \
+	  $(BENCH_1K_TIMER_DIR)/resets.log
+	! grep -qx 'BENCH PASS' $(BENCH_1K_TIMER_DIR)/resets.log
+	echo "probe: a first blank line after prst_n at DST_WIDTH + 2 fails the resets run"
 
 # The derivative's bench on release 1.4's RTL: the 512-LED runs pass, every run that needs 1,024 LEDs or
 # 1,024-word macros fails, and so does the sweep of the new macros alone

@@ -10,9 +10,11 @@
 # NETSIM_DIR, and each ends with a run on a bad input that must fail.
 #
 # NETSIM_ISO_WIDTH, where a release sets it, replaces the bench's standby run in iso-sim by frames of that
-# many LEDs and NETSIM_ISO_LINES lines, written by the release's model/iso_case.py. Release 2.0 runs as
+# many LEDs and NETSIM_ISO_LINES lines, written by the release's model/iso_case.py. NETSIM_ISO_STANDBY=1
+# then brings the bench's standby run back beside them (narrow frames, a pending event, mid-frame resets),
+# into logs/iso_standby.log, with its own run on a bad input. Release 2.0 runs as
 #   make netsim NETSIM_LAYOUT=build/1k NETSIM_DIR=build/1k/netsim NETSIM_TB=build/1k_src/tb \
-#     NETSIM_CASES=build/1k_src/tests/cases NETSIM_PERIOD=8.695 NETSIM_ISO_WIDTH=1024 \
+#     NETSIM_CASES=build/1k_src/tests/cases NETSIM_PERIOD=8.695 NETSIM_ISO_WIDTH=1024 NETSIM_ISO_STANDBY=1 \
 #     NETSIM_SW_SRAMS="RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 NETSIM_DIR ?= build/netsim
@@ -27,6 +29,7 @@ NETSIM_TB ?= tb
 NETSIM_SW_SRAMS ?= RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 NETSIM_ISO_WIDTH ?=
 NETSIM_ISO_LINES ?= 32
+NETSIM_ISO_STANDBY ?=
 NETSIM_NETLISTS := $(NETSIM_DIR)/netlists
 
 # Kit models of the cells and macros, in the order of earlier releases' runs
@@ -52,9 +55,9 @@ netsim_expect = verdict=$$(grep -E '^(SCAN|ISO|XRESET) (PASS|FAIL)$$' $(1) | tai
   if [ "$(2)" = FAIL ] && { [ "$$verdict" != FAIL ] || [ "$(3)" = 0 ]; }; then \
     tail -n 30 $(1); echo "netsim: $(1): the bad input was not caught (verdict '$$verdict', exit $(3))"; exit 1; fi
 
-.PHONY: scan-sim iso-sim xreset-sim netsim netsim-netlists
+.PHONY: scan-sim iso-sim iso-standby-sim xreset-sim netsim netsim-netlists
 
-netsim: scan-sim iso-sim xreset-sim
+netsim: scan-sim iso-sim xreset-sim $(if $(and $(NETSIM_ISO_WIDTH),$(NETSIM_ISO_STANDBY)),iso-standby-sim)
 
 # Copy both final netlists and the stitch records, only as a pair from one build. The top is built on the
 # partition's views, so its netlist must be newer than the partition's; a file that changes during the copy
@@ -187,6 +190,24 @@ iso-sim: $(NETSIM_DIR)/lsc_sw_powered.v $(NETSIM_DIR)/lsc_top_state.svh $(NETSIM
 	$(call netsim_expect,$(NETSIM_DIR)/logs/iso_power_off_early.log,FAIL,$$status)
 	grep -q 'iso: FAIL: .* is unknown while isolated' $(NETSIM_DIR)/logs/iso_power_off_early.log
 	@echo "netsim: iso-sim: PASS"
+
+# The bench's own standby run beside the frames of full lines
+NETSIM_STANDBY_ARGS := --top lsc_iso_tb +incdir+$(NETSIM_DIR) +test=standby +h_taps=$(NETSIM_H_TAPS) +cases=$(NETSIM_CASES) \
+  +period_ns=$(NETSIM_PERIOD)
+
+iso-standby-sim: $(NETSIM_DIR)/lsc_sw_powered.v $(NETSIM_DIR)/lsc_top_state.svh $(NETSIM_DIR)/lsc_sw_state.svh
+	mkdir -p $(NETSIM_DIR)/logs
+	@echo "netsim: the bench's standby run with the partition unpowered, narrow frames, a pending event and resets"
+	status=0; $(NETSIM_POPPY) $(NETSIM_ISO_FILES) $(NETSIM_STANDBY_ARGS) > $(NETSIM_DIR)/logs/iso_standby.log 2>&1 || status=$$?; \
+	grep -E 'iso: |FAIL|matched the model|^ISO' $(NETSIM_DIR)/logs/iso_standby.log || true; \
+	$(call netsim_expect,$(NETSIM_DIR)/logs/iso_standby.log,PASS,$$status)
+	@echo "netsim: the standby run with VDD_SW off as pwr_iso_en rises, before the clamps close, which must fail"
+	status=0; $(NETSIM_POPPY) $(NETSIM_ISO_FILES) $(NETSIM_STANDBY_ARGS) +power_off_early \
+	  > $(NETSIM_DIR)/logs/iso_standby_power_off_early.log 2>&1 || status=$$?; \
+	grep -E 'iso: |^ISO' $(NETSIM_DIR)/logs/iso_standby_power_off_early.log | head -n 12 || true; \
+	$(call netsim_expect,$(NETSIM_DIR)/logs/iso_standby_power_off_early.log,FAIL,$$status)
+	grep -q 'iso: FAIL: .* is unknown while isolated' $(NETSIM_DIR)/logs/iso_standby_power_off_early.log
+	@echo "netsim: iso-standby-sim: PASS"
 
 NETSIM_XRESET_FILES := $(NETSIM_NETLISTS)/lsc_sw.v $(NETSIM_NETLISTS)/lsc_top.v $(NETSIM_TB)/lsc_xreset_tb.sv
 

@@ -66,6 +66,50 @@ low-power-compare-probe:
 	  PORT_COMPARE_CANDIDATE=$(PORT_COMPARE_PROBE_RTL) | grep '^port-compare: the bench alone' | tee -a $(PORT_COMPARE_PROBE_REPORT)
 	echo "low-power-compare-probe: PASS, the comparison fails on the mutant at vid_ready" | tee -a $(PORT_COMPARE_PROBE_REPORT)
 
+# Release 2.0's RTL against release 1.4's, through release 1.4's bench runs at 512 LEDs, which both releases
+# run. The ID value on ahb_hrdata and the partition's wider cfg_dst_width, which the interface gives, are
+# taken as equal. Four runs may first differ where the interface or the wider registers say: ahb at the
+# read-back of a DST_WIDTH write above 512, bist at the first read of a bank word above 511, and each
+# resets_sweep at time 0, since the one bit wider configuration stage draws another random start value.
+DERIVATIVE_COMPARE_REFERENCE := build/low_power_src/rtl
+DERIVATIVE_COMPARE_ALLOW := --same-value top.ahb_hrdata=4c530003:4c534b01 --port-width lsc_sw.cfg_dst_width=[10:0]
+DERIVATIVE_COMPARE_STATED := --stated ahb=top.ahb_hrdata --stated bist=sw.bist_dout --stated resets_sweep=sw.cfg_dst_height \
+  --stated resets_sweep_seed2=sw.cfg_dst_height
+DERIVATIVE_COMPARE_NOTE := --note "Release 2.0: ID reads 0x4C534B01, DST_WIDTH spans 1 to 1024 and every macro decodes all ten \
+  bits of bist_addr (interface, section Release 2.0 registers), and u_cfg_cdc.stage_set is 87 bits wide."
+DERIVATIVE_COMPARE_REPORT := $(PORT_COMPARE_DIR)/port_compare_2.0.txt
+derivative_compare = $(PORT_COMPARE_MAKE) -j $(PORT_COMPARE_JOBS) $(3) port-compare PORT_COMPARE_OUT=$(PORT_COMPARE_DIR)/$(1) \
+	PORT_COMPARE_REFERENCE=$(DERIVATIVE_COMPARE_REFERENCE) PORT_COMPARE_CANDIDATE=$(2) PORT_COMPARE_DERIVATIVE=1 \
+	PORT_COMPARE_ALLOW="$(DERIVATIVE_COMPARE_ALLOW)" PORT_COMPARE_STATED='$(DERIVATIVE_COMPARE_STATED) $(DERIVATIVE_COMPARE_NOTE)'
+
+.PHONY: derivative-compare derivative-compare-probe
+derivative-compare:
+	$(MAKE) --no-print-directory -f Makefile 1k-sources
+	rm -rf $(PORT_COMPARE_DIR)/1k $(DERIVATIVE_COMPARE_REPORT)
+	$(call derivative_compare,1k,build/1k_src/rtl) PORT_COMPARE_REPORT=$(DERIVATIVE_COMPARE_REPORT)
+
+# Release 2.0's RTL with vid_ready rising one cycle late after every cycle it is low. The comparison must
+# fail, and each run that fails must first differ at vid_ready.
+DERIVATIVE_PROBE_RTL := $(PORT_COMPARE_DIR)/probe_1k_rtl
+DERIVATIVE_PROBE_REPORT := $(PORT_COMPARE_DIR)/port_compare_probe_2.0.txt
+
+derivative-compare-probe:
+	$(MAKE) --no-print-directory -f Makefile 1k-sources
+	rm -rf $(DERIVATIVE_PROBE_RTL) $(PORT_COMPARE_DIR)/probe_1k $(DERIVATIVE_PROBE_REPORT)
+	mkdir -p $(PORT_COMPARE_DIR)
+	cp -r build/1k_src/rtl $(DERIVATIVE_PROBE_RTL)
+	patch -d $(DERIVATIVE_PROBE_RTL) -p1 -s --no-backup-if-mismatch < scripts/port_compare_probe_1k.patch
+	if $(call derivative_compare,probe_1k,$(DERIVATIVE_PROBE_RTL),-k) PORT_COMPARE_REPORT=$(DERIVATIVE_PROBE_REPORT); then \
+	  echo "derivative-compare-probe: the comparison passed on the mutant, FAIL"; exit 1; fi
+	tail -n 1 $(DERIVATIVE_PROBE_REPORT) | grep -q '^PORT COMPARE FAIL' || \
+	  { echo "derivative-compare-probe: no verdict in $(DERIVATIVE_PROBE_REPORT), FAIL"; exit 1; }
+	failing=$$(grep -cE '  FAIL *$$' $(DERIVATIVE_PROBE_REPORT) || true); \
+	at_ready=$$(grep -E '  FAIL *$$' $(DERIVATIVE_PROBE_REPORT) | grep -cE ' [a-z]+\.vid_ready ' || true); \
+	echo "derivative-compare-probe: $$failing runs fail, $$at_ready of them first at vid_ready" | tee -a $(DERIVATIVE_PROBE_REPORT); \
+	[ $$failing -gt 0 ] && [ $$at_ready = $$failing ] || \
+	  { echo "derivative-compare-probe: the comparison did not fail on vid_ready alone, FAIL"; exit 1; }
+	echo "derivative-compare-probe: PASS, the comparison fails on the mutant at vid_ready" | tee -a $(DERIVATIVE_PROBE_REPORT)
+
 # One comparison, with PORT_COMPARE_OUT, PORT_COMPARE_CANDIDATE and PORT_COMPARE_REPORT set by the targets above
 ifdef PORT_COMPARE_OUT
 include $(PORT_COMPARE_OUT)/runs.mk
@@ -85,6 +129,12 @@ PORT_COMPARE_MODELS := \
   $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(PORT_COMPARE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PORT_COMPARE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# The partition macros of release 2.0
+ifeq ($(PORT_COMPARE_DERIVATIVE),1)
+PORT_COMPARE_MODELS += $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+  $(PORT_COMPARE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
+endif
 
 PORT_COMPARE_RTL_reference := $(PORT_COMPARE_REFERENCE)
 PORT_COMPARE_RTL_candidate := $(PORT_COMPARE_CANDIDATE)
@@ -118,7 +168,7 @@ $(PORT_COMPARE_OUT)/results/%.result: $(PORT_COMPARE_OUT)/reference/%.trace.gz $
 	python3 scripts/port_compare.py compare --run $* --plusargs "$(PORT_COMPARE_ARGS_$*)" \
 	  --reference $(PORT_COMPARE_OUT)/reference/$*.trace.gz --candidate $(PORT_COMPARE_OUT)/candidate/$*.trace.gz \
 	  --reference-log $(PORT_COMPARE_OUT)/reference/$*.log --candidate-log $(PORT_COMPARE_OUT)/candidate/$*.log \
-	  --reference-rtl $(PORT_COMPARE_REFERENCE) --candidate-rtl $(PORT_COMPARE_CANDIDATE) --out $@
+	  --reference-rtl $(PORT_COMPARE_REFERENCE) --candidate-rtl $(PORT_COMPARE_CANDIDATE) --out $@$(if $(PORT_COMPARE_ALLOW), $(PORT_COMPARE_ALLOW))
 
 # Locked bench alone on the candidate, for its own verdict on a run
 port-compare-bench-%: $(PORT_COMPARE_OUT)/candidate/sim.f
@@ -130,6 +180,6 @@ port-compare-bench-%: $(PORT_COMPARE_OUT)/candidate/sim.f
 port-compare: $(foreach run,$(PORT_COMPARE_RUNS),$(PORT_COMPARE_OUT)/results/$(run).result)
 	python3 scripts/port_compare.py report --design $(PORT_COMPARE_DESIGN) --reference $(PORT_COMPARE_REFERENCE) \
 	  --candidate $(PORT_COMPARE_CANDIDATE) --results $(PORT_COMPARE_OUT)/results --out $(PORT_COMPARE_REPORT) \
-	  --note "Simulator: one thread a run, pclk $(PORT_COMPARE_PCLK_NS) ns." \
+	  --note "Simulator: one thread a run, pclk $(PORT_COMPARE_PCLK_NS) ns."$(if $(PORT_COMPARE_STATED), $(PORT_COMPARE_STATED)) \
 	  --note "Start state: the resets_sweep runs start from the simulator's random two-state state of lsc_top, drawn from the run's seed and each register's hierarchical name, the same seed on both sides. A register that the candidate adds or renames starts from another value, and where such a value reaches a port before a reset or a load clears it, the ports differ and the run fails; such a difference is examined, never masked."
 endif

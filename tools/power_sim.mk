@@ -14,8 +14,12 @@ POWER_SIM_SIGNOFF ?= build/metal_eco/signoff
 POWER_SIM_LAYOUT ?= build/metal_eco
 POWER_SIM_RTL_FILES = $(sort $(wildcard $(POWER_SIM_RTL)/lsc_*.sv))
 
-# Release 1.3.1's locked testbench and cases at the grade's period
+# Release 1.3.1's locked testbench and cases at the grade's period; release 2.0 runs its own at 1,024 LEDs
+ifeq ($(POWER_SIM_RELEASE),2.0)
+POWER_SIM_BENCH := build/1k_src
+else
 POWER_SIM_BENCH := build/metal_eco_src
+endif
 POWER_SIM_PERIOD := 8.695
 POWER_SIM_BENCH_ARGS := +h_taps=4 +cases=$(POWER_SIM_BENCH)/tests/cases +period_ns=$(POWER_SIM_PERIOD)
 
@@ -23,6 +27,17 @@ POWER_SIM_BENCH_ARGS := +h_taps=4 +cases=$(POWER_SIM_BENCH)/tests/cases +period_
 POWER_SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_SIM_SRAMS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
   RM_IHPSG13_1P_1024x16_c2_bm_bist
+POWER_SIM_STANDBY_SDC := constraints/lsc_top_g115_standby.sdc
+
+# Release 2.0's partition macros, their monitors and their count of ports
+ifeq ($(POWER_SIM_RELEASE),2.0)
+POWER_SIM_SRAMS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist \
+  RM_IHPSG13_1P_1024x16_c2_bm_bist
+POWER_SIM_ACCESS_DEFINES := +define+MACRO_ACCESS_1K
+POWER_SIM_ACCESS_PORTS := --ports RM_IHPSG13_1P_1024x32_c2_bm_bist=3 RM_IHPSG13_1P_1024x64_c2_bm_bist=2 \
+  RM_IHPSG13_2P_1024x32_c2_bm_bist=2 RM_IHPSG13_1P_1024x16_c2_bm_bist=6
+POWER_SIM_STANDBY_SDC := constraints/lsc_top_1k_standby.sdc
+endif
 POWER_SIM_MODELS := $(POWER_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(POWER_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(foreach macro,$(POWER_SIM_SRAMS),$(POWER_SIM_KIT)/sg13g2_sram/verilog/$(macro).v) \
   $(POWER_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -46,7 +61,7 @@ POWER_SIM_SIGNOFF_ARGS = $(if $(POWER_SIM_SIGNOFF),--signoff $(POWER_SIM_SIGNOFF
   $(POWER_SIM_SIGNOFF)/lsc_top/power/instances.tsv --signoff-report $(POWER_SIM_SIGNOFF)/lsc_top/report.json \
   --signoff-activity $(POWER_SIM_SIGNOFF)/lsc_sw/activity/activity.tcl $(POWER_SIM_SIGNOFF)/lsc_top/activity/activity.tcl)
 macro_access_power = python3 scripts/macro_access_power.py --log $(1) --liberty $(2) $(POWER_SIM_SIGNOFF_ARGS) \
-  --release $(POWER_SIM_RELEASE) --rtl $(POWER_SIM_RTL) --out $(3)
+  --release $(POWER_SIM_RELEASE) --rtl $(POWER_SIM_RTL) --out $(3)$(if $(POWER_SIM_ACCESS_PORTS), $(POWER_SIM_ACCESS_PORTS))
 
 macro-access:
 	[ -n "$(POWER_SIM_RTL_FILES)" ] || { echo "macro-access: no RTL in $(POWER_SIM_RTL), FAIL"; exit 1; }
@@ -54,7 +69,7 @@ macro-access:
 	@echo "macro-access: workload run of release $(POWER_SIM_RELEASE) on $(POWER_SIM_RTL), SRAM edges counted"
 	start=$$(date +%s.%N); \
 	$(POWER_SIM_POPPY) $(POWER_SIM_RTL_FILES) $(POWER_SIM_BENCH)/tb/lsc_tb.sv scripts/macro_access_count.sv --top lsc_tb \
-	  +test=workload $(POWER_SIM_BENCH_ARGS) > $(POWER_SIM_ACCESS_LOG) 2>&1 || true; \
+	  +test=workload $(POWER_SIM_BENCH_ARGS)$(if $(POWER_SIM_ACCESS_DEFINES), $(POWER_SIM_ACCESS_DEFINES)) > $(POWER_SIM_ACCESS_LOG) 2>&1 || true; \
 	echo "macro-access: simulation took $$(awk "BEGIN {printf \"%.1f\", $$(date +%s.%N) - $$start}") s"
 	$(call macro_access_power,$(POWER_SIM_ACCESS_LOG),$(POWER_SIM_SRAM_LIBS),$(POWER_SIM_ACCESS_REPORT))
 
@@ -103,7 +118,7 @@ standby_router = mkdir -p $(1) && read begin end < $(POWER_SIM_STANDBY_DIR)/wind
   TECH_LEF=$(POWER_SIM_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef SC_LEF=$(POWER_SIM_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(POWER_SIM_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef" SW_LEF=$(POWER_SIM_LAYOUT)/lsc_sw/lsc_sw.lef \
   LIBS="$(POWER_SIM_STANDBY_LIBS)" TOP_NETLIST=$(POWER_SIM_TOP_NETLIST) TOP_SPEF=$(POWER_SIM_TOP_SPEF) \
-  SDC=constraints/lsc_top_g115_standby.sdc \
+  SDC=$(POWER_SIM_STANDBY_SDC) \
   $(POWER_SIM_PNR) -threads 4 -no_init -no_splash -exit scripts/standby_power.tcl > $(1)/power.log 2>&1
 standby_report = python3 scripts/standby_power_report.py --sim-log $(POWER_SIM_STANDBY_LOG) --vcd $(POWER_SIM_VCD) --power-dir $(1) \
   --release $(POWER_SIM_RELEASE) --netlist $(POWER_SIM_TOP_NETLIST) --spef $(POWER_SIM_TOP_SPEF) --libs $(POWER_SIM_STANDBY_LIBS) --out $(2)
