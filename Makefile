@@ -36,7 +36,7 @@ else ifeq ($(GRADE),1k)
 # BUILD_DIR=build/1k gds views
 RTL_FILES := $(sort $(wildcard build/1k_src/rtl/lsc_*.sv))
 CONFIG_ROOT := flow/1k
-GRADE_FLOW := $(wildcard flow/g115/*.tcl flow/low_power/*.tcl flow/1k/*/*.tcl)
+GRADE_FLOW := $(wildcard flow/g115/*.tcl flow/low_power/*.tcl flow/1k/*.tcl flow/1k/*/*.tcl)
 CONFIG_SUFFIX := _1k
 CONFIG_INCLUDES_lsc_sw := flow/low_power/lsc_sw/config.mk flow/g115/lsc_sw/config.mk
 CONFIG_INCLUDES_lsc_top := flow/low_power/lsc_top/config.mk flow/g115/lsc_top/config.mk

@@ -5,12 +5,13 @@
 # registers is the earliest sink of the flat tree, which sets the skew. A macro clock more than
 # MACRO_CLOCK_LEAD_MAX ahead of its earliest read-data register gets a buffer of its own in front of its
 # clock pins, the largest that keeps it at least MACRO_CLOCK_LEAD_MIN ahead, and a second one where the
-# first is not enough.
+# first is not enough. Where a macro's clock pins lie on two nets, each net is judged and delayed alone.
 
 set lead_max $::env(MACRO_CLOCK_LEAD_MAX)
 set lead_min $::env(MACRO_CLOCK_LEAD_MIN)
 set delay_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Lead of a macro: its latest clock pin less its earliest read-data register, at the slow estimate
 proc macro_lead {macro} {
@@ -25,54 +26,158 @@ proc macro_lead {macro} {
     return [expr {$late - $early}]
 }
 
+# The macro's clock pins grouped by the net that drives them
+proc clock_pin_groups {macro} {
+    set groups [dict create]
+    foreach pin [macro_clocks::clock_pins $macro] {
+        set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+        dict lappend groups [$net getName] $pin
+    }
+    return $groups
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Late macros. The earlier steps can leave a macro behind its registers where the tree's shape defeats them,
+# as a leaf that serves two macros does. Such a macro gets a leaf of its own, a sg13g2_buf_8 beside its clock
+# pins, on the latest tree net within reach that still has room under the fanout limit of 8 and whose
+# arrival leaves the margin. The delay step below then takes back any lead beyond MACRO_CLOCK_LEAD_MAX.
+set reach [expr {400 * $dbu}]
+set own_leaves 0
+foreach macro [get_cells -hierarchical *] {
+    if {![string match RM_IHPSG13_* [get_property $macro ref_name]]} {
+        continue
+    }
+    set lead [macro_lead $macro]
+    if {$lead <= -$lead_min} {
+        continue
+    }
+    set name [get_full_name $macro]
+    set inst [$block findInst $name]
+    set pin_box [[$block findITerm [get_full_name [lindex [macro_clocks::clock_pins $macro] 0]]] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set early 1e9
+    foreach pin [macro_clocks::register_clock_pins $macro] {
+        set early [expr {min($early, [macro_clocks::arrival $pin])}]
+    }
+
+    # Latest tree net in reach with room that arrives 0.25 ns ahead of the registers, the leaf's own delay
+    set chosen NULL
+    set chosen_arrival -1e9
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [macro_clocks::driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            continue
+        }
+        if {[macro_clocks::loads $net] >= $macro_clocks::fanout_limit} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $reach} {
+            continue
+        }
+        set arrival [get_property [get_pins [$driver getName]/X] arrival_max_rise]
+        if {$arrival + 0.25 + $lead_min <= $early && $arrival > $chosen_arrival} {
+            set chosen $net
+            set chosen_arrival $arrival
+        }
+    }
+    if {$chosen eq "NULL"} {
+        error "macro_clock_delay: no tree net in reach of $name leaves it $lead_min ns ahead"
+    }
+
+    # Own leaf buffer beside the clock pins
+    set buffer_name [string map {. _ [ _ ] _} $name]_clock_leaf
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+    set leaf [odb::dbNet_create $block ${buffer_name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm X] connect $leaf
+    foreach pin [macro_clocks::clock_pins $macro] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    $buffer setLocation $pin_x [expr {$pin_y < [[$inst getBBox] yMin] + 1000 ? $pin_y - 4 * $dbu : $pin_y + 2 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr own_leaves
+    puts [format "macro_clock_delay: %s from %+.3f to %+.3f ns against its registers on a leaf of its own from %s" \
+        $name $lead [macro_lead $macro] [$chosen getName]]
+}
+puts "macro_clock_delay: $own_leaves late macros given a leaf of their own"
+
 set added 0
 foreach macro [get_cells -hierarchical *] {
     if {![string match RM_IHPSG13_* [get_property $macro ref_name]]} {
         continue
     }
     set name [get_full_name $macro]
-    for {set stage 0} {$stage < 2} {incr stage} {
-        set lead [macro_lead $macro]
-        if {$lead >= -$lead_max} {
-            break
-        }
-
-        # Insert the fastest buffer, then take slower ones while the macro stays far enough ahead
-        set buffer_name [string map {. _ [ _ ] _} $name]_clock_delay$stage
-        insert_buffer -buffer_cell [lindex $delay_sizes 0] -load_pins [macro_clocks::clock_pins $macro] \
-            -buffer_name $buffer_name -net_name ${buffer_name}_net
-        # The command may append a number to the name it is given
-        set buffer NULL
-        foreach inst [$block getInsts] {
-            if {[string match ${buffer_name}* [$inst getName]]} {
-                set buffer $inst
+    set early 1e9
+    foreach pin [macro_clocks::register_clock_pins $macro] {
+        set early [expr {min($early, [macro_clocks::arrival $pin])}]
+    }
+    set group 0
+    dict for {net_name pins} [clock_pin_groups $macro] {
+        for {set stage 0} {$stage < 2} {incr stage} {
+            set lead [expr {[tcl::mathfunc::max {*}[lmap pin $pins {macro_clocks::arrival $pin}]] - $early}]
+            if {$lead >= -$lead_max} {
+                break
             }
-        }
-        if {$buffer eq "NULL"} {
-            error "macro_clock_delay: no buffer $buffer_name was inserted for $name"
-        }
-        set buffer_name [$buffer getName]
-        estimate_parasitics -placement
-        if {[macro_lead $macro] > -$lead_min} {
-            remove_buffers $buffer_name
+
+            # Insert the fastest buffer, then take slower ones while the pins stay far enough ahead
+            set buffer_name [string map {. _ [ _ ] _} $name]_clock_delay$group$stage
+            insert_buffer -buffer_cell [lindex $delay_sizes 0] -load_pins $pins -buffer_name $buffer_name \
+                -net_name ${buffer_name}_net
+            # The command may append a number to the name it is given
+            set buffer NULL
+            foreach inst [$block getInsts] {
+                if {[string match ${buffer_name}* [$inst getName]]} {
+                    set buffer $inst
+                }
+            }
+            if {$buffer eq "NULL"} {
+                error "macro_clock_delay: no buffer $buffer_name was inserted for $name"
+            }
+            set buffer_name [$buffer getName]
             estimate_parasitics -placement
-            break
-        }
-        foreach size [lrange $delay_sizes 1 end] {
-            set previous [[$buffer getMaster] getName]
-            $buffer swapMaster [[ord::get_db] findMaster $size]
-            estimate_parasitics -placement
-            if {[macro_lead $macro] > -$lead_min} {
-                $buffer swapMaster [[ord::get_db] findMaster $previous]
+            set now [expr {[tcl::mathfunc::max {*}[lmap pin $pins {macro_clocks::arrival $pin}]] - $early}]
+            if {$now > -$lead_min} {
+                remove_buffers $buffer_name
                 estimate_parasitics -placement
                 break
             }
+            foreach size [lrange $delay_sizes 1 end] {
+                set previous [[$buffer getMaster] getName]
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                set now [expr {[tcl::mathfunc::max {*}[lmap pin $pins {macro_clocks::arrival $pin}]] - $early}]
+                if {$now > -$lead_min} {
+                    $buffer swapMaster [[ord::get_db] findMaster $previous]
+                    estimate_parasitics -placement
+                    break
+                }
+            }
+            incr added
+            set now [expr {[tcl::mathfunc::max {*}[lmap pin $pins {macro_clocks::arrival $pin}]] - $early}]
+            puts [format "macro_clock_delay: %s (%d pins on %s) from %.3f to %.3f ns ahead behind %s" $name \
+                [llength $pins] $net_name [expr {-$lead}] [expr {-$now}] [[$buffer getMaster] getName]]
         }
-        incr added
-        puts [format "macro_clock_delay: %s from %.3f to %.3f ns ahead behind %s" $name [expr {-$lead}] \
-            [expr {-[macro_lead $macro]}] [[$buffer getMaster] getName]]
+        incr group
     }
 }
 puts "macro_clock_delay: $added buffers ahead of macro clock pins"
+
+# Report each macro's lead as left
+foreach macro [get_cells -hierarchical *] {
+    if {[string match RM_IHPSG13_* [get_property $macro ref_name]]} {
+        set groups [clock_pin_groups $macro]
+        puts [format "macro_clock_delay: final %s %+.3f ns against its registers, clock pins on %s" [get_full_name $macro] \
+            [macro_lead $macro] [dict keys $groups]]
+    }
+}

@@ -6,13 +6,13 @@ export SDC_FILE := constraints/lsc_top_1k_func.sdc
 export OUTLINE_TCL := flow/1k/lsc_top/outline.tcl
 export PINS_TCL := flow/lsc_top/pins.tcl
 
-# Tables held 0.12 to 0.18 ns ahead of their read-data registers after the tree, so that routing leaves them
-# ahead without delaying their registers, which are then the latest sinks, and no further, since the
-# earliest macro clock sets the flat skew
+# Tables held 0.06 to 0.14 ns ahead of their read-data registers after the tree, and no further, since the
+# earliest macro clock sets the flat skew. Routing adds lead here: run derivative-1's tables were set to
+# 0.12 to 0.18 ns and came out 0.16 to 0.23 ns ahead in the flat sign-off timing.
 export MACRO_CLOCK_MARGIN := 0.12
 export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
-export MACRO_CLOCK_LEAD_MIN := 0.12
-export MACRO_CLOCK_LEAD_MAX := 0.18
+export MACRO_CLOCK_LEAD_MIN := 0.06
+export MACRO_CLOCK_LEAD_MAX := 0.14
 export MACRO_CLOCK_LEAD := 0.06
 
 # Spare grid at release 1.3's pitch on the taller core: nine rows in the east leg, 182.7 um apart
