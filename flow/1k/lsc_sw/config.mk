@@ -8,8 +8,8 @@ export OUTLINE_TCL := flow/1k/lsc_sw/outline.tcl
 export MACROS_TCL := flow/1k/lsc_sw/macros.tcl
 export PINS_TCL := flow/lsc_sw/pins.tcl
 
-# The error macro's read needs about 0.12 ns of clock lead at the slow corner, and a lead above 0.16 ns
-# widens the flat skew
+# SRAM clocks held ahead of their read-data registers after the tree, at most 0.16 ns, since a larger lead
+# widens the flat skew. A delay buffer leaves at least 0.12 ns, which the error macro's read needs.
 export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
 export MACRO_CLOCK_LEAD_MIN := 0.12
 export MACRO_CLOCK_LEAD_MAX := 0.16
