@@ -17,3 +17,10 @@ export MACRO_CLOCK_LEAD := 0.06
 
 # Spare grid at release 1.3's pitch on the taller core: nine rows in the east leg, 182.7 um apart
 export SPARE_EAST_ROWS := 9
+
+# The routing stage sizes up a table's leaf until the table leads by these margins. Most leaves here serve
+# two or three tables, so a size-up for one table took the others 0.22 to 0.24 ns ahead at the slow
+# corner, where they set the flat skew (0.591 ns in run closure-1). The margins match the tree step's
+# minimum, and the fast one keeps 0.03 ns for the sign-off's extraction.
+export MACRO_CLOCK_LEAD := 0.06
+export MACRO_CLOCK_LEAD_FAST := 0.03
