@@ -28,6 +28,7 @@ BENCH_1K_MODELS := \
 
 .PHONY: bench-1k bench-1k-verilator bench-1k-sources bench-1k-probes bench-1k-on-1.4 bench-1k-probe-line-512 \
   bench-1k-probe-wrap bench-1k-probe-bist bench-1k-probe-binned bench-1k-probe-first-blank \
+  bench-1k-probe-narrow-accumulator bench-1k-probe-narrow-first-tap bench-1k-probe-narrow-reads \
   $(addprefix bench-1k-,$(BENCH_1K_TESTS)) \
   $(addprefix bench-1k-vl-,$(BENCH_1K_TESTS))
 
@@ -94,7 +95,8 @@ $(addprefix bench-1k-,$(BENCH_1K_TESTS)): bench-1k-%: bench-1k-sources
 
 # Probes: each check below must fail on its bad input
 bench-1k-probes: bench-1k-probe-line-512 bench-1k-probe-wrap bench-1k-probe-bist bench-1k-probe-binned \
-  bench-1k-probe-first-blank
+  bench-1k-probe-first-blank bench-1k-probe-narrow-accumulator bench-1k-probe-narrow-first-tap \
+  bench-1k-probe-narrow-reads
 
 # A case whose 512-LED lines take 2,053 cycles (binning, two source rows of 1,024 pixels a line) in place of
 # line_512 must fail the 528-cycle limit
@@ -125,6 +127,61 @@ bench-1k-probe-wrap: bench-1k-sources
 	grep -q 'LED 1023 shows' $(BENCH_1K_WRAP_DIR)/step_max.log
 	! grep -qx 'BENCH PASS' $(BENCH_1K_WRAP_DIR)/step_max.log
 	echo "probe: a read position that wraps at 2,048 fails the step_max run at LED 1023"
+
+# Check that step_max fails with the frame multiply's accumulator one bit narrower (mult_acc of 22 bits)
+BENCH_1K_ACC_DIR := $(BENCH_1K_DIR)/probe_narrow_accumulator
+
+bench-1k-probe-narrow-accumulator: bench-1k-sources
+	rm -rf $(BENCH_1K_ACC_DIR)/rtl
+	mkdir -p $(BENCH_1K_ACC_DIR)
+	cp -r $(BENCH_1K_SRC)/rtl $(BENCH_1K_ACC_DIR)/rtl
+	sed -i -e 's/logic \[22:0\]\( *\)mult_acc;/logic [21:0]\1mult_acc;/' \
+	  $(BENCH_1K_ACC_DIR)/rtl/lsc_resample.sv
+	test $$(diff $(BENCH_1K_SRC)/rtl/lsc_resample.sv $(BENCH_1K_ACC_DIR)/rtl/lsc_resample.sv | grep -c '^>') -eq 1 || \
+	  { echo "probe: the 22-bit accumulator no longer applies to lsc_resample.sv"; exit 1; }
+	$(call bench_1k_list,$(BENCH_1K_ACC_DIR)/rtl,$(BENCH_1K_ACC_DIR)/bench.f)
+	$(call bench_1k_build,$(BENCH_1K_ACC_DIR)/bench.f,$(BENCH_1K_ACC_DIR)/verilator)
+	$(call bench_1k_run,$(BENCH_1K_ACC_DIR)/verilator/lsc_tb,step_max,$(BENCH_1K_ACC_DIR)/step_max.log,$(BENCH_1K_CASES))
+	grep -q 'FAIL: pixel: frame 0 (index 0) line 0 pixel 512: ' $(BENCH_1K_ACC_DIR)/step_max.log
+	! grep -qx 'BENCH PASS' $(BENCH_1K_ACC_DIR)/step_max.log
+	echo "probe: a 22-bit frame accumulator fails the step_max run at pixel 512"
+
+# Check that step_max fails with the last first-tap position one bit narrower (i0_last of 11 bits, signed)
+BENCH_1K_TAP_DIR := $(BENCH_1K_DIR)/probe_narrow_first_tap
+
+bench-1k-probe-narrow-first-tap: bench-1k-sources
+	rm -rf $(BENCH_1K_TAP_DIR)/rtl
+	mkdir -p $(BENCH_1K_TAP_DIR)
+	cp -r $(BENCH_1K_SRC)/rtl $(BENCH_1K_TAP_DIR)/rtl
+	sed -i -e 's/logic signed \[11:0\] i0_last;/logic signed [10:0] i0_last;/' \
+	  $(BENCH_1K_TAP_DIR)/rtl/lsc_resample.sv
+	test $$(diff $(BENCH_1K_SRC)/rtl/lsc_resample.sv $(BENCH_1K_TAP_DIR)/rtl/lsc_resample.sv | grep -c '^>') -eq 1 || \
+	  { echo "probe: the 11-bit first-tap position no longer applies to lsc_resample.sv"; exit 1; }
+	$(call bench_1k_list,$(BENCH_1K_TAP_DIR)/rtl,$(BENCH_1K_TAP_DIR)/bench.f)
+	$(call bench_1k_build,$(BENCH_1K_TAP_DIR)/bench.f,$(BENCH_1K_TAP_DIR)/verilator)
+	$(call bench_1k_run,$(BENCH_1K_TAP_DIR)/verilator/lsc_tb,step_max,$(BENCH_1K_TAP_DIR)/step_max.log,$(BENCH_1K_CASES))
+	grep -q 'FAIL: frame start: frame 0 (index 0) line 0 pixel 0: ' $(BENCH_1K_TAP_DIR)/step_max.log
+	! grep -qx 'BENCH PASS' $(BENCH_1K_TAP_DIR)/step_max.log
+	echo "probe: an 11-bit last first-tap position fails the step_max run at the frame start"
+
+# Check that step_max fails with both read counters one bit narrower (fr_reads and rd_left of 11 bits)
+BENCH_1K_READS_DIR := $(BENCH_1K_DIR)/probe_narrow_reads
+
+bench-1k-probe-narrow-reads: bench-1k-sources
+	rm -rf $(BENCH_1K_READS_DIR)/rtl
+	mkdir -p $(BENCH_1K_READS_DIR)
+	cp -r $(BENCH_1K_SRC)/rtl $(BENCH_1K_READS_DIR)/rtl
+	sed -i -e 's/logic \[11:0\]\( *\)fr_reads;/logic [10:0]\1fr_reads;/' \
+	  -e 's/logic \[11:0\]\( *\)rd_left;/logic [10:0]\1rd_left;/' \
+	  $(BENCH_1K_READS_DIR)/rtl/lsc_resample.sv
+	test $$(diff $(BENCH_1K_SRC)/rtl/lsc_resample.sv $(BENCH_1K_READS_DIR)/rtl/lsc_resample.sv | grep -c '^>') -eq 2 || \
+	  { echo "probe: the 11-bit read counters no longer apply to lsc_resample.sv"; exit 1; }
+	$(call bench_1k_list,$(BENCH_1K_READS_DIR)/rtl,$(BENCH_1K_READS_DIR)/bench.f)
+	$(call bench_1k_build,$(BENCH_1K_READS_DIR)/bench.f,$(BENCH_1K_READS_DIR)/verilator)
+	$(call bench_1k_run,$(BENCH_1K_READS_DIR)/verilator/lsc_tb,step_max,$(BENCH_1K_READS_DIR)/step_max.log,$(BENCH_1K_CASES))
+	grep -q 'FAIL: frame start: frame 0 (index 0) line 0 pixel 0: ' $(BENCH_1K_READS_DIR)/step_max.log
+	! grep -qx 'BENCH PASS' $(BENCH_1K_READS_DIR)/step_max.log
+	echo "probe: 11-bit read counters fail the step_max run at the frame start"
 
 # The derivative's RTL with the video input kept two rows ahead of the resampler in place of three, so that a 2x2 binned
 # line of 1,024 LEDs waits for both of its next rows after it (4,101 cycles), must fail the ahb run's binned line time
