@@ -3331,6 +3331,7 @@ module lsc_tb;
     end
     pclk_align();
     bist_off(2);
+    bist_first_read();
 
     for (int select = 0; select < 12 + zero; select++) begin
       depth = macro_depth(select);
@@ -3411,6 +3412,47 @@ module lsc_tb;
 
     // Play frames of changing size back to back. They run here, as the sign-off takes no more runs.
     run_size_changes();
+  endtask
+
+  // Clear bist_dout with both resets and take the first read on the fourth edge after them. The port's
+  // registers hold bist_men and bist_ren through the resets, with bist_en low, which is no access.
+  task automatic bist_first_read();
+    logic [63:0] word;
+    int address;
+    int errors_before;
+    errors_before = error_count;
+    word = {test_random(), test_random()};
+    address = int'(test_random() % 512);
+
+    // Leave another word on bist_dout
+    bist_cycle(1'b1, 3, 1'b0, address, word, 64'hFFFFFFFFFFFFFFFF, 1'b1, 1'b1, 1'b0);
+    bist_cycle(1'b1, 3, 1'b0, address ^ 1, ~word, 64'hFFFFFFFFFFFFFFFF, 1'b1, 1'b1, 1'b0);
+    bist_cycle(1'b1, 3, 1'b0, address ^ 1, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+    bist_off(7);
+
+    // Expect 0 from prst_n on, in every cycle until the read's data arrives
+    prst_n = 1'b0;
+    pwr_sw_rst_n = 1'b0;
+    monitor_reset();
+    pred_index = 0;
+    bist_expect = 64'h0;
+    bist_expect_known = 1;
+    for (int i = 0; i < 8 + zero; i++) begin
+      bist_cycle(1'b0, 3, 1'b0, address, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+    end
+
+    // Release both resets and read on the fourth edge
+    prst_n = 1'b1;
+    pwr_sw_rst_n = 1'b1;
+    for (int i = 0; i < 3 + zero; i++) begin
+      bist_cycle(1'b0, 3, 1'b0, address, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+    end
+    bist_cycle(1'b1, 3, 1'b0, address, 64'h0, 64'h0, 1'b1, 1'b0, 1'b1);
+    bist_off(8);
+    if (error_count == errors_before) begin
+      note("bist_dout read 0 from prst_n on, and a read on the fourth edge after the resets returned its word");
+    end
+    wait_pclk_ready(1'b1);
   endtask
 
   // Raise bist_men and bist_ren with bist_en low, alone, next to reads and after an access that selects another
