@@ -590,12 +590,273 @@ PROOFS += [
          open=("no answer in 627 s with 4 threads, and none in 635 s with unset_registers: chosen_after_reset: no "
                "relation between the registers was found. The claim rests on an invariant of one design (a line "
                "whose rows share a buffer has phase 0, in the descriptor, at the line's start and along the read "
-               "pipeline), which the checker does not find alone")),
+               "pipeline), which the checker does not find alone"),
+         settled_by="resample_other_row_induction_1.4"),
     dict(RESAMPLE_14, name="resample_other_row_early_1.4", mutants="lsc_top_low_power 97, resampler, control",
          claim="the resampler given another row by the read three edges before differs from it given its second "
                "row", candidate_top="lsc_resample_rows_early", wrapper=resample_rows("lsc_resample_rows_early", 2),
-         expect=1, open="the control of a claim that is open, seen to differ at dg_addr_b in 47 s"),
+         expect=1, open="the control of a claim that is open, seen to differ at dg_addr_b in 47 s",
+         settled_by="resample_other_row_early_model_1.4"),
 ]
+
+
+# Release 2.0 (make 1k-sources) keeps release 1.4's line buffer, BIST return and output stage, and widens the
+# dither, the video input and the resampler, with its own macros
+DERIVATIVE_RTL = "build/1k_src/rtl"
+SW_FILES_20 = ["lsc_clock_gate", "lsc_ram_1024x32", "lsc_ram_1024x64", "lsc_ram_2p_1024x32", "lsc_resample_weights",
+               "lsc_video_in", "lsc_linebuf", "lsc_resample", "lsc_coef_in", "lsc_calib", "lsc_dither", "lsc_sw_bist",
+               "lsc_sw"]
+SW_MACROS_20 = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+                "RM_IHPSG13_2P_1024x32_c2_bm_bist"]
+
+
+# The dither of the release with its line marker masked by its own valid output
+def dither_masked(rtl):
+    return module_text("lsc_dither_masked", port_lines(rtl, "lsc_dither"), """
+  logic line_start_raw;
+
+  lsc_dither u_dither (.*, .pwm_line_start (line_start_raw));
+
+  assign pwm_line_start = line_start_raw & pwm_valid;
+""")
+
+
+SW_20 = {"top": "lsc_sw", "files": SW_FILES_20, "macros": SW_MACROS_20, "reset": {"sw_rst_n": 0}, "scan_en": True,
+         "rtl": DERIVATIVE_RTL, "release": "2.0"}
+DITHER_20 = {"top": "lsc_dither", "files": ["lsc_clock_gate", "lsc_ram_2p_1024x32", "lsc_dither"],
+             "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist"], "reset": {"sw_rst_n": 0}, "scan_en": True,
+             "rtl": DERIVATIVE_RTL, "release": "2.0"}
+OUTPUT_20 = dict(OUTPUT_14, rtl=DERIVATIVE_RTL, release="2.0")
+TOP_20 = dict(TOP_14, files=["lsc_sync", "lsc_reset_sync"] + SW_FILES_20[:-1] + [
+                  "lsc_ram_1024x16", "lsc_sw", "lsc_ahb_regs", "lsc_cfg_cdc", "lsc_ahb", "lsc_tables", "lsc_timing",
+                  "lsc_output", "lsc_clamp", "lsc_top"],
+              macros=SW_MACROS_20 + ["RM_IHPSG13_1P_1024x16_c2_bm_bist"], rtl=DERIVATIVE_RTL, release="2.0")
+VIDEO_20 = dict(VIDEO_14, rtl=DERIVATIVE_RTL, release="2.0")
+LINEBUF_20 = dict(LINEBUF_14, rtl=DERIVATIVE_RTL, release="2.0")
+BIST_20 = dict(BIST_14, rtl=DERIVATIVE_RTL, release="2.0")
+
+PROOFS += [
+    dict(DITHER_20, name="dither_line_start_2.0", mutants="lsc_sw_1k 26, first half",
+         claim="the mutated dither's pwm_line_start AND pwm_valid, and its other outputs, equal the dither",
+         candidate_top="lsc_dither_masked", wrapper=dither_masked, mutation=DITHER_LINE_START, expect=0),
+    dict(DITHER_20, name="dither_line_start_unmasked_2.0", mutants="lsc_sw_1k 26, control",
+         claim="the mutated dither differs from the dither at pwm_line_start",
+         mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
+    dict(OUTPUT_20, name="output_line_start_2.0", mutants="lsc_sw_1k 26, second half",
+         claim="the output stage with pwm_line_start masked by pwm_valid equals the output stage as written",
+         candidate_top="lsc_output_masked", wrapper=output_masked("lsc_output_masked", "pwm_valid"), expect=0),
+    dict(OUTPUT_20, name="output_line_start_frame_2.0", mutants="lsc_sw_1k 26, control",
+         claim="the output stage with pwm_line_start masked by pwm_frame_start differs from it as written",
+         candidate_top="lsc_output_framed", wrapper=output_masked("lsc_output_framed", "pwm_frame_start"),
+         expect=1),
+    dict(SW_20, name="dither_line_start_partition_2.0", mutants="lsc_sw_1k 26, at the partition's ports",
+         claim="lsc_sw with the mutated dither differs from lsc_sw as written at the partition's pwm_line_start",
+         mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
+
+    dict(VIDEO_20, name="video_height_2.0", mutants="lsc_sw_1k 91",
+         claim="the video input taking the frame height in every waiting cycle equals it as written, at all ports",
+         mutation=VIDEO_HEIGHT_WAITING, expect=0),
+    dict(VIDEO_20, name="video_height_lost_2.0", mutants="lsc_sw_1k 91, control",
+         claim="the video input that never takes the frame height differs from it as written",
+         mutation=VIDEO_HEIGHT_LOST, expect=1),
+
+    dict(SW_20, name="bist_read_2.0", mutants="lsc_top_1k 96, at the partition's ports",
+         claim="lsc_sw with its BIST read flag set without bist_en differs from lsc_sw as written at bist_dout",
+         mutation=BIST_READ_OPEN, expect=1, port="bist_dout"),
+    dict(TOP_20, name="bist_read_powered_2.0", mutants="lsc_top_1k 96, at the top's ports, no isolation",
+         claim="lsc_top with the partition's BIST read flag set without bist_en differs from lsc_top as written at "
+               "bist_dout, with pwr_iso_en held at 0", mutation=BIST_READ_OPEN, expect=1, port="bist_dout",
+         constants={"scan_mode": 0, "pwr_iso_en": 0}),
+    dict(BIST_20, name="bist_read_seen_2.0", mutants="lsc_top_1k 96, as the top takes it",
+         claim="the partition's BIST return with its read flag set without bist_en, taken four edges after each "
+               "read as the top takes it, equals it as written, at all ports", mutation=BIST_READ_OPEN, expect=0),
+    dict(BIST_20, name="bist_read_seen_shut_2.0", mutants="lsc_top_1k 96, control",
+         claim="the partition's BIST return with its read flag never set, taken as the top takes it, differs from it "
+               "as written", mutation=BIST_READ_SHUT, expect=1, port="bist_dout"),
+
+    dict(LINEBUF_20, name="linebuf_split_rows_2.0", mutants="lsc_top_1k 97, line buffer",
+         claim="the line buffer with the second row loaded every cycle equals it as written, at all ports, with the "
+               "second row seen only where the read four edges before named two buffers",
+         mutation=LINEBUF_SPLIT_OPEN, expect=0),
+    dict(LINEBUF_20, name="linebuf_split_rows_shut_2.0", mutants="lsc_top_1k 97, line buffer, control",
+         claim="the line buffer with the second row never loaded after the reset differs from it as written, with "
+               "the second row seen as above", mutation=LINEBUF_SPLIT_SHUT, expect=1, port="rd_data_b"),
+]
+
+
+# Claims that the equivalence checker leaves open go to the model checker, on one copy of the resampler that
+# holds both designs: the mutant's registers stand beside the design's own, and an assertion compares the two
+# where they could differ. The clock gate is the kit cell's function, a latch open while the clock is low.
+CLOCK_GATE_MODEL = """module lsc_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+  logic enable;
+
+  always_latch begin
+    if (!clk) begin
+      enable = en | test_en;
+    end
+  end
+
+  assign gclk = clk & enable;
+endmodule
+"""
+
+
+# The resampler of the release with a claim added. Inputs change only with a rising edge of pclk, as registers
+# drive them in the partition, scan_en is 0, both steps keep to 0x0800 to 0x2000 as the registers hold them, and
+# sw_rst_n is low for the first four cycles, which fill the registers that have no reset.
+def resample_formal(claim):
+    def text(rtl):
+        source = open(os.path.join(rtl, "lsc_resample.sv")).read()
+        inputs = [re.match(r"input\s+logic\s*(\[[^\]]*\])?\s*(\w+)", line).groups()
+                  for line in port_lines(rtl, "lsc_resample") if line.startswith("input")]
+        inputs = [(width or "", name) for width, name in inputs if name != "pclk"]
+        ports = ("  input  logic        scan_en,\n  input  logic [29:0] other_row,\n"
+                 "  (* gclk *) input logic step_clk\n);")
+        source = source.replace("  input  logic        scan_en\n);", ports, 1)
+        held = "\n".join(f"  logic {width:8} held_{name};" for width, name in inputs)
+        take = "\n".join(f"    held_{name} <= {name};" for width, name in inputs)
+        keep = "\n".join(f"      assume ({name} == held_{name});" for width, name in inputs)
+        frame = f"""
+  // Proof set-up
+  logic [3:0]  steps = 4'd0;
+  logic        last_pclk;
+{held}
+
+  always_ff @(posedge step_clk) begin
+    last_pclk <= pclk;
+    if (steps != 4'd15) begin
+      steps <= steps + 4'd1;
+    end
+{take}
+  end
+
+  always_comb begin
+    assume (pclk != last_pclk);
+    assume (!scan_en);
+    assume (snap_h_step >= 14'h0800 && snap_h_step <= 14'h2000);
+    assume (snap_v_step >= 14'h0800 && snap_v_step <= 14'h2000);
+    if (steps < 4'd9) begin
+      assume (!sw_rst_n);
+    end
+    if (steps != 4'd0 && !(pclk && !last_pclk)) begin
+{keep}
+    end
+  end
+"""
+        end = source.rstrip().rfind("endmodule")
+        return source[:end] + frame + claim(source) + "\n" + source[end:]
+    return text
+
+
+# The second row as the claim gives it: as is where the read at a stage of the read pipeline named two buffers,
+# another row where not. The vertical filter, the only reader of rd_data_b, weighs it by vt_weight_b at each
+# load, so the two designs load the same sum where that weight is 0 or the rows agree.
+def other_row(stage):
+    def claim(source):
+        return f"""
+  // Second row of the claim
+  logic [3:0]  split_delay;
+  logic [29:0] second_row;
+
+  always_ff @(posedge pclk) begin
+    split_delay <= {{split_delay[2:0], rd_buf_a != rd_buf_b}};
+  end
+
+  assign second_row = split_delay[{stage}] ? rd_data_b : other_row;
+
+  always_comb begin
+    if (tk_valid[3] && vt_weight_b != 5'd0) begin
+      assert (second_row == rd_data_b);
+    end
+  end
+"""
+    return claim
+
+
+# The mutant's rd_wm1, loaded at every edge of start_clk (or never, as the control), and the read address that
+# it gives. The line buffer takes the address only with a read.
+def mutant_wm1(load):
+    def claim(source):
+        if "clamp_column" in source:
+            follow = "clamp_column(v_follow, rd_wm1_mutant)"
+        else:
+            follow = "v_next[11] ? 10'd0 : (v_next > $signed({2'b00, rd_wm1_mutant})) ? rd_wm1_mutant : v_next[9:0]"
+        return f"""
+  // Registers of the mutant
+  logic [9:0] rd_wm1_mutant;
+  logic [9:0] rd_addr_mutant;
+
+  always_ff @(posedge start_clk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      rd_wm1_mutant <= 10'd0;
+    end else begin
+      rd_wm1_mutant <= {load};
+    end
+  end
+
+  always_ff @(posedge pclk or negedge sw_rst_n) begin
+    if (!sw_rst_n) begin
+      rd_addr_mutant <= 10'd0;
+    end else if (line_start) begin
+      rd_addr_mutant <= addr_next;
+    end else if (issue) begin
+      rd_addr_mutant <= {follow};
+    end
+  end
+
+  always_comb begin
+    if (rd_en) begin
+      assert (rd_addr_mutant == rd_addr);
+    end
+  end
+"""
+    return claim
+
+
+# Each claim is proved for all time by the model checker's property-directed reachability, and each control is
+# seen to fail within a bounded run from the reset. The early row's control fails only at step 101, which took
+# 12 to 15 minutes, so it has a budget of its own.
+def formal_claims(release, rtl, counts, open_wm1):
+    mutant_92, mutant_97 = counts
+    common = {"formal": True, "files": ["lsc_resample_weights"], "rtl": rtl, "release": release, "mutation": None}
+    return [
+        dict(common, name=f"resample_other_row_induction_{release}", mutants=f"{mutant_97}, resampler",
+             claim="the resampler given another row wherever the read four edges before named one buffer equals it "
+                   "given its second row, load by load at the vertical filter, the only reader of the row",
+             formal_model=resample_formal(other_row(3)), mode="prove", expect=0),
+        dict(common, name=f"resample_other_row_early_model_{release}", mutants=f"{mutant_97}, resampler, control",
+             claim="the resampler given another row by the read three edges before differs from it given its second "
+                   "row", formal_model=resample_formal(other_row(2)), mode="bmc", depth=140, expect=1,
+             budget=2400),
+        dict(common, name=f"resample_rd_wm1_induction_{release}", mutants=f"{mutant_92}",
+             claim="the resampler with rd_wm1 loaded at every edge of start_clk gives the same read address as "
+                   "written at every read, with steps from 0x0800 to 0x2000", formal_model=resample_formal(mutant_wm1(
+                       "sf_src_wm1")), mode="prove", expect=0, open=open_wm1[0]),
+        dict(common, name=f"resample_rd_wm1_held_model_{release}", mutants=f"{mutant_92}, control",
+             claim="the resampler with rd_wm1 never loaded after the reset gives another read address at some read",
+             formal_model=resample_formal(mutant_wm1("rd_wm1_mutant")), mode="bmc", depth=100, expect=1,
+             open=open_wm1[1]),
+    ]
+
+
+# The address differs only where a line is left with two reads for two cycles without a pop while eight reads
+# are out. Steps of 0x0800 or more pop at least every other cycle within a line, so that needs a line that ends
+# with reads of its own still out, which the model checker would have to exclude by counting a line's pops
+# against its reads, a sum of steps against the frame multiply. The bench cannot reach the state either, since
+# the H_STEP register holds steps of 0x0800 to 0x2000.
+WM1_OPEN = ("no answer in 900 s on one thread{first}: property-directed reachability found no invariant. The "
+            "claim rests on a line popping exactly as many columns as it reads, which it does not find alone")
+PROOFS += formal_claims("1.4", LOW_POWER_RTL, ("lsc_top_low_power 92", "lsc_top_low_power 97"), (
+    WM1_OPEN.format(first=""),
+    "the control of a claim that is open, seen to fail at step 81 of the bounded run in 23 s"))
+PROOFS += formal_claims("2.0", DERIVATIVE_RTL, ("lsc_top_1k 92", "lsc_top_1k 97"), (
+    WM1_OPEN.format(first=", and none in 1200 s in a first run of a like model"),
+    "the control of a claim that is open, seen to fail at step 81 of the bounded run in 27 s"))
 
 
 def run(command, log, cwd=None, env=None, timeout=None):
@@ -758,6 +1019,48 @@ def prove(proof, rtl, work):
     return results
 
 
+# A claim on the model checker: the instrumented resampler, the clock gate's model and the weights, one run
+def prove_formal(proof, rtl, work):
+    folder = os.path.join(work, proof["name"])
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    open(os.path.join(folder, "lsc_resample.sv"), "w").write(proof["formal_model"](rtl))
+    open(os.path.join(folder, "lsc_clock_gate.sv"), "w").write(CLOCK_GATE_MODEL)
+    shutil.copy(os.path.join(rtl, "lsc_resample_weights.sv"), folder)
+    files = ["lsc_resample_weights.sv", "lsc_clock_gate.sv", "lsc_resample.sv"]
+    engine = "abc pdr" if proof["mode"] == "prove" else "smtbmc yices"
+    depth = f"depth {proof['depth']}\n" if "depth" in proof else ""
+    open(os.path.join(folder, "claim.sby"), "w").write(
+        f"[options]\nmode {proof['mode']}\n{depth}multiclock on\n\n[engines]\n{engine}\n\n[script]\n"
+        f"read_slang {' '.join(files)} --top lsc_resample -G H_TAPS=4\nprep -top lsc_resample\n\n"
+        "[files]\n" + "\n".join(files) + "\n")
+
+    start = time.time()
+    try:
+        run(["sby", "-f", "claim.sby"], os.path.join(folder, "claim.out"), cwd=folder,
+            timeout=proof.get("budget", WALL_SECONDS))
+    except subprocess.TimeoutExpired:
+        pass
+    seconds = time.time() - start
+    lines = open(os.path.join(folder, "claim.out")).read().splitlines()
+    done = [line for line in lines if " DONE (" in line]
+    if done and "DONE (PASS" in done[-1]:
+        status = 0
+        text = ("PASS: the property holds in every reachable state (property-directed reachability)"
+                if proof["mode"] == "prove" else f"PASS: no difference within {proof['depth']} steps")
+    elif done and "DONE (FAIL" in done[-1]:
+        status = 1
+        failed = [line.split("summary: ", 1)[-1].strip() for line in lines if "failed assertion" in line]
+        text = "FAIL: " + (failed[0] if failed else done[-1].split("] ", 1)[-1])
+    else:
+        status = "no answer"
+        text = (f"no answer in {seconds:.0f} s" if not done else done[-1].split("] ", 1)[-1])
+    results = {"model check": (status, proof["expect"], seconds, text)}
+    print(f"mutant_proofs: {proof['name']} model check: {status} (expected {proof['expect']}) in {seconds:.0f} s",
+          flush=True)
+    return results
+
+
 def main():
     work = os.path.realpath(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "mutant_proofs"))
     rtl_name = sys.argv[2] if len(sys.argv) > 2 else "rtl"
@@ -774,7 +1077,8 @@ def main():
     skipped = [proof for proof in PROOFS if proof.get("release", "") == release and "open" in proof
                and proof not in proofs]
     title = f"release {release} " if release else ""
-    summary = [f"Written by tools/mutant_proofs.py: eqcheck verdicts of the {title}mutant proofs, on "
+    checkers = "eqcheck and sby" if any(proof.get("formal") for proof in proofs) else "eqcheck"
+    summary = [f"Written by tools/mutant_proofs.py: {checkers} verdicts of the {title}mutant proofs, on "
                + rtl_name, ""]
     failed = 0
     for proof in proofs:
@@ -783,27 +1087,29 @@ def main():
         if not os.path.isdir(sources):
             sys.exit(f"mutant_proofs: {proof['name']}: no sources in {sources}; run make metal-eco-sources "
                      "or make low-power-sources first")
-        results = prove(proof, sources, work)
+        results = (prove_formal if proof.get("formal") else prove)(proof, sources, work)
         summary.append(f"{proof['name']} ({proof['mutants']})")
         summary.append(f"  claim: {proof['claim']}")
         if "rtl" in proof:
             summary.append(f"  sources: {proof['rtl']}")
-        for check in ("synthesis", "claim"):
-            status, expect, seconds, text = results[check]
+        for check, (status, expect, seconds, text) in results.items():
             mark = "as expected" if status == expect else "UNEXPECTED"
             failed += status != expect
             summary.append(f"  {check}: exit {status}, {mark}, {seconds:.0f} s: {text}")
         summary.append("")
 
-    # List the open claims, which are not run
+    # List the open claims, which are not run, and the claim that settles a survivor in another way
     for proof in skipped:
         summary.append(f"{proof['name']} ({proof['mutants']}), open and not run")
         summary.append(f"  claim: {proof['claim']}")
         summary.append(f"  seen: {proof['open']}")
+        if "settled_by" in proof:
+            summary.append(f"  settled by: {proof['settled_by']}")
         summary.append("")
     run = len(proofs)
+    unsettled = [proof for proof in skipped if "settled_by" not in proof]
     verdict = f"every verdict of the {run} claims run as expected" if failed == 0 else f"FAIL ({failed} unexpected)"
-    opened = f"; {len(skipped)} claims open and not run, so their survivors stay unproved" if skipped else ""
+    opened = f"; {len(unsettled)} claims open and not run, so their survivors stay unproved" if unsettled else ""
     summary.append("RESULT " + verdict + opened)
     open(os.path.join(work, "summary.txt"), "w").write("\n".join(summary) + "\n")
     print("\n".join(summary))

@@ -36,3 +36,12 @@ mutant-proofs-1.4: low-power-sources
 	status=0; python3 tools/mutant_proofs.py $(BUILD_DIR)/mutant_proofs_14 build/low_power_src/rtl 1.4 || status=$$?; \
 	  if [ -f $(BUILD_DIR)/mutant_proofs_14/summary.txt ]; then cp $(BUILD_DIR)/mutant_proofs_14/summary.txt \
 	  tools/mutant_proofs_1.4.log; fi; exit $$status
+
+# Release 2.0's claims on its own sources, with the verdicts kept in tools/mutant_proofs_2.0.log, a
+# failed run's too
+.PHONY: mutant-proofs-2.0
+mutant-proofs-2.0: 1k-sources
+	rm -f $(BUILD_DIR)/mutant_proofs_20/summary.txt
+	status=0; python3 tools/mutant_proofs.py $(BUILD_DIR)/mutant_proofs_20 build/1k_src/rtl 2.0 || status=$$?; \
+	  if [ -f $(BUILD_DIR)/mutant_proofs_20/summary.txt ]; then cp $(BUILD_DIR)/mutant_proofs_20/summary.txt \
+	  tools/mutant_proofs_2.0.log; fi; exit $$status
