@@ -23,23 +23,9 @@ foreach point [grid_points {*}$core_box $columns $rows] {
 }
 set spare_parts {}
 
-# Parts of sets every SPARE_NORTH_PITCH um in the strip between a north row of SRAMs and the core's north
-# edge, where a level's settings give it, since no grid point there clears the SRAMs
-if {[info exists ::env(SPARE_NORTH_PITCH)]} {
-    set north_row_top [lindex $core_box 1]
-    foreach box [macro_boxes] {
-        lassign $box name llx lly urx ury
-        if {$ury > [lindex $core_box 3] - 100} {
-            set north_row_top [expr {max($north_row_top, $ury)}]
-        }
-    }
-    set north_window [expr {([lindex $core_box 3] - $north_row_top) / 2 - 2}]
-    set parts [expr {int(([lindex $core_box 2] - [lindex $core_box 0]) / $::env(SPARE_NORTH_PITCH))}]
-    foreach point [grid_points [lindex $core_box 0] $north_row_top [lindex $core_box 2] [lindex $core_box 3] $parts 1] {
-        lappend spare_parts [list {*}$point $north_window]
-    }
-
-    # One more part in each gap of the north row, whose pin buffers lie far from any grid point
+# One part of a set in each gap of a north row of SRAMs, where a level's settings ask for it, since the
+# grid's points there fall on the SRAMs and the gaps' pin buffers lie far from any set
+if {[info exists ::env(SPARE_NORTH_GAPS)]} {
     set north_row {}
     foreach box [macro_boxes] {
         if {[lindex $box 4] > [lindex $core_box 3] - 100} {

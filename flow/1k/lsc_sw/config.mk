@@ -14,13 +14,13 @@ export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
 export MACRO_CLOCK_LEAD_MIN := 0.12
 export MACRO_CLOCK_LEAD_MAX := 0.16
 
-# Spare grid at release 1.3's pitch on the larger core: 14 x 7 sets, 163.6 x 169.0 um. The channel above
-# the north row of SRAMs, which holds the video and coefficient input buffers, gets parts of sets every
-# 165 um where it has room, as the top's channel does, and each gap of that row gets one. Without them,
-# cells lay up to 427 um from a set.
+# Spare grid at release 1.3's pitch on the larger core: 14 x 7 sets, 163.6 x 169.0 um, and a part of a set
+# in each gap of the north row of SRAMs, whose pin buffers lay up to 427 um from a set. Parts in the 20 um
+# channel above that row would take the router through the pin nets there, which changed the partition's
+# LEF (antenna areas of its pins), so that channel has none.
 export SPARE_COLUMNS := 14
 export SPARE_ROWS := 7
-export SPARE_NORTH_PITCH := 165
+export SPARE_NORTH_GAPS := 1
 
 # Buffer wires over 500 um. Run derivative-1's worst flat path had 870 um unbuffered from a coefficient
 # bank's read-data register to the color matrix, 1.07 ns of clock-to-output at 1.0 ns of slew, where the
