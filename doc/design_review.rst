@@ -507,8 +507,10 @@ derivative, each with the change it made and the check or run that covers it.
 The review recomputed the derivative's budgets from the requirements, the
 plan, the locked limits, release 1.4's RTL and records and the kit's SRAM
 Liberty and LEF. The macro areas, the row widths, the outline at 53 %, the
-SRAM reads at 8.695 ns, the scan chains and the BIST widths held. Each row
-was closed by the run named in it, on the derivative's frozen RTL.
+SRAM reads at 8.695 ns, the scan chains and the BIST widths held. Each of
+these rows was closed by the run named in it, on the derivative's frozen RTL.
+D5 was found when the outline was fixed from the frozen netlist, and D6 by the
+derivative's mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -542,15 +544,28 @@ was closed by the run named in it, on the derivative's frozen RTL.
        1.4's 12-bit signed position and reads pixel 0 instead of the line's
        last pixel (LED 1023 shows 532 instead of 512).
      - medium
-     - Source positions (signed Q13.12), their accumulators and the
-       horizontal read counters are one bit wider, reads past the line
-       return its last pixel, and the specification gives the line time at
-       each ratio (2 x ``DST_WIDTH`` + 2 cycles for a full-width line binned
-       along its length, 3,077 cycles for one binned 2x2).
+     - The read position is one bit wider (13-bit signed), and reads past
+       the line return its last pixel. The frame's set-up terms (first-tap
+       positions, 12-bit signed), the read counter (12 bits) and the frame
+       multiply's accumulator (23 bits) keep release 1.4's widths, which
+       departs from the planned fix of one more bit in every accumulator and
+       counter. They are kept because the range fits them: ``H_STEP`` is
+       held to 0x0800 to 0x2000, so at 1,024 LEDs the last first tap is at
+       most 2,046, a line reads at most 2,050 positions and the accumulator
+       reaches at most 1023 x 0x2000 = 8,380,416 (23 bits hold 8,388,607).
+       The specification gives the line time at each ratio (2 x
+       ``DST_WIDTH`` + 2 cycles for a full-width line binned along its
+       length, 3,077 cycles for one binned 2x2).
      - the bench's run at 1,024 LEDs and ``H_STEP`` 0x1FFF and 0x2000
-       against the model (``step_max``), which passed in run derivative-1;
-       the RTL with a 12-bit column clamp fails it
-       (``make bench-1k-probe-wrap``).
+       against the model (``step_max``), which takes each of these fields to
+       its largest value and passed in run derivative-1. The RTL with a
+       12-bit read position fails it at LED 1023
+       (``make bench-1k-probe-wrap``). Copies with one of the kept fields a
+       bit narrower fail it too: the accumulator at 22 bits at pixel 512
+       (``make bench-1k-probe-narrow-accumulator``), the last first-tap
+       position at 11 bits and the read counters at 11 bits at the frame
+       start (``make bench-1k-probe-narrow-first-tap`` and
+       ``bench-1k-probe-narrow-reads``).
      - closed
    * - D3
      - The table wait of 453 ``hclk`` cycles left out the crossing. One line
@@ -579,6 +594,64 @@ was closed by the run named in it, on the derivative's frozen RTL.
        a channel of 75.56 um and an east leg of 365.92 um on the placed
        layout of run derivative-1; a 100 um channel fails it
        (``make checks-probe``).
+     - closed
+   * - D5
+     - The die that 53 % gave after run derivative-1, 2720.6 x 1700.4 um,
+       counted the frozen netlist's cells and macros (2.312 mm2) but not the
+       spare sets that this release holds. Release 1.4's 82 sets took
+       15,539 um2, 0.42 points of utilization, so the final layout would sit
+       near 53.45 %, 0.05 points below the check's limit before any cell
+       that closure adds.
+     - medium
+     - The outline counts cells, spare sets and macros, about 2.331 mm2.
+       At 53 % that gives a die of about 2731.2 x 1707.0 um, which was laid
+       out first. Its core holds a 435th row, and the ground rail of that
+       row in the strip north of the partition met no TopMetal2 strap, so
+       the sign-off's drop check failed it at 1.39 % of VSS. The die is
+       therefore 2726.4 x 1704.0 um (1.6:1, core 30.24 um inside it, 434
+       rows), the planned die of run derivative-1, which holds cells, spare
+       sets and macros at 53.36 %. Its 4,645,786 um2 meet the die area goal
+       of ``lsc_top_1k`` (at most 4,664,000 um2).
+     - the utilization check on the final layout (53 % +- 0.5 of the top's
+       core, cells, spare sets and macros of both levels, without fill),
+       which found 53.36 % in run closure-1. With a die 1 % smaller in each
+       direction the check fails at 54.47 % (``make utilization-probe``).
+       The die area goal and the drop limits in the sign-off of
+       ``lsc_top_1k``.
+     - closed
+   * - D6
+     - Top mutant 96 (the partition's BIST read flag set without
+       ``bist_en``) survives, as in release 1.4. It shows only where a read
+       finds the partition's clock stopped, and the design gives such reads
+       wrong data too. A partition macro read sampled on the second or third
+       ``pclk`` edge after ``prst_n`` rises returns the partition's last
+       read, or undefined data after power-up, and not the word addressed.
+     - low
+     - BIST starts no earlier than four ``pclk`` cycles after ``prst_n`` and
+       ``pwr_sw_rst_n`` rise and ``pwr_iso_en`` falls (Prowler-LSC
+       interface, section BIST port). The reason is that the two-flop
+       synchronizer of ``prst_n`` and the isolation synchronizer behind it
+       keep the partition's clock gate shut on the third and fourth edges
+       after ``prst_n`` rises, so the partition's BIST registers, which have
+       no reset, first take a read sampled on edge 4. Four cycles leave one
+       edge for a synchronizer that misses the first edge. The partition's
+       reset (``pwr_sw_rst_n`` through two flops and a ``pclk`` register,
+       released after edge 5 when both resets rise together and after edge 3
+       when it rises alone) does not reach the BIST path.
+       ``bist_dout`` is cleared by ``prst_n`` and reads 0 until a read's
+       data arrives, but the data of a partition read sampled before edge 4
+       is not defined by the design. Table reads are correct from edge 2.
+     - release 1.4's mutant proofs (``make mutant-proofs-1.4``): the mutant
+       equals the design as the top takes the partition's return, four
+       edges after each read, and differs at ``bist_dout`` when a read may
+       fall on the edges after ``prst_n``. The BIST path and the reset and
+       isolation synchronizers of release 2.0 are release 1.4's. The bench's
+       test of the first read after the resets (``bist_first_read`` in the
+       BIST run of every release) holds ``bist_dout`` at 0 from ``prst_n``
+       and takes a read on the fourth edge. It passes in all thirteen
+       configurations; a read on the third edge fails it, and mutant 96
+       passes it, as the proof says it must. Release 2.0's own proof of the
+       mutant (``make mutant-proofs-2.0``) gives the same answer.
      - closed
 
 The review also pointed out that the read-data registers are scan flops with

@@ -19,7 +19,7 @@ Release 1.2, the 115 MHz grade, is a drop-in for release 1.1, and release
 metal-only change on release 1.3, is a drop-in for release 1.3, and release
 1.4, which recovers power, is a drop-in for release 1.3.1. Their own sections
 near the end give what differs for each. Release 2.0, the 1,024-LED
-derivative, is in progress and is not a drop-in (see Release 2.0).
+derivative, is not a drop-in (see Release 2.0).
 
 Outline and pins
 ----------------
@@ -847,47 +847,110 @@ once more on the hand-off netlist, SPEF and func SDC to name its paths.
 Release 2.0: the 1,024-LED derivative
 -------------------------------------
 
-Release 2.0 is in progress and has no hand-off yet. It is a derivative of
-release 1.4 for lines of up to 1,024 LEDs (Prowler-LSC specification, section
-Release 2.0: the 1,024-LED derivative) and is not a drop-in. The die grows to
-about 2726 x 1704 um, the pins keep their edges and their order but move
-along them, ``DST_WIDTH`` takes values up to 1024, and ``ID`` reads
-0x4C534B01 (Prowler-LSC interface, section Release 2.0 registers). The ports,
-the power intent and the standby sequence, the resets, the supply taps by
-edge, the grade's period of 8.695 ns and the port budgets in ns are release
-1.4's. The figures below are derived from release 1.4's RTL and the
-derivative's specification, and the derivative's own runs will replace them.
+Release 2.0 is a derivative of release 1.4 for lines of up to 1,024 LEDs
+(Prowler-LSC specification, section Release 2.0: the 1,024-LED derivative).
+It is not a drop-in for release 1.4, because its die is larger and its pins
+stand at new places along the same edges. The ports, the power intent and the
+standby sequence, the resets, the supply taps by edge, the grade's period of
+8.695 ns and the port budgets in ns are release 1.4's. ``DST_WIDTH`` takes
+values up to 1024 and ``ID`` reads 0x4C534B01 (Prowler-LSC interface, section
+Release 2.0 registers). The layout figures below come from run closure-1 at
+commit 9090594, a development build, and the bench's figures from run
+derivative-1 on the same frozen RTL. The release run of release 2.0 has not
+run yet.
+
+What changes for you:
+
+* The die is 2726.4 x 1704.0 um (1.6:1) in place of 2520 x 1575 um. The core
+  lies 30.24 um inside the west, south and east edges and
+  33.24 um inside the north edge.
+* The pins stand on their interface's edges as section Outline and pins
+  gives, at places that the derivative's layout fixes. The pin table is
+  ``runs/lsc_top_pins_2.0.rst``.
+* Lines are up to twice as long, and so are the line time and the longest
+  table wait.
+* Every view of the hand-off is new.
+
+==========================================  ================================  ====================
+Pin group                                   Span (um)                         Run
+==========================================  ================================  ====================
+``pclk``                                    x 39.84                          closure-1
+``vid_*``                                   x 739.20 to 1273.92              closure-1
+``coef_*``                                  x 1460.16 to 1944.96             closure-1
+``ser_*``                                   y 310.80 to 425.04               closure-1
+``hclk``, ``ahb_*``, ``prst_n``, ``pwr_*``  x 50.88 to 484.80                closure-1
+``scan_*``, ``bist_*``                      x 1973.76 to 2671.68             closure-1
+==========================================  ================================  ====================
 
 A 1,024-LED line from 1,024 source pixels takes at most 1,040 ``pclk``
 cycles (9.04 us) between line starts, sustained, and a 512-LED line from 512
-pixels at most 528. At full width a line binned 2:1 along its length takes
-2,050 cycles, and a 2x2 binned line 3,077 cycles, since the three line
+pixels at most 528. A full-width line binned 2:1 along its length takes
+2,050 cycles, and one binned 2x2 takes 3,077 cycles, since the three line
 buffers let the input write only one of its two new rows while the line
 before is read.
 
+==============================  ============================  ======  =====  ============
+Case                            Figure                        Bench   Limit  Run
+==============================  ============================  ======  =====  ============
+1,024 to 1,024 LEDs             ``bench_line_cycles``         1,036   1,040  derivative-1
+512 to 512 LEDs                 ``bench_line_cycles_512``     524     528    derivative-1
+==============================  ============================  ======  =====  ============
+
 A table access during video waits for the longest run of pixels that the
 pipeline sends in consecutive cycles, plus the crossing of 16 to 21 ``pclk``
-cycles. Design for one line plus the crossing, 1,056 ``pclk`` cycles (9.2 us,
-459 ``hclk`` cycles) at 1,024 LEDs.
+cycles. Design for one line plus the crossing, 1,056 ``pclk`` cycles
+(9.2 us, 459 ``hclk`` cycles) at 1,024 LEDs. A binned line leaves a table
+cycle free on every other cycle, so its accesses wait for little more than
+the crossing.
 
-=================================  ==============  ====================  ===========================
-Case                               ``H_STEP``      Longest run (pixels)  Longest wait
-=================================  ==============  ====================  ===========================
-Ratio 1, 1,024 LEDs                0x1000          1,024                 about 1,045 ``pclk``, 9.1 us,
-                                                                         454 ``hclk``
-Upscaling 1:2, 1,024 LEDs          0x0800          1,024                 about 1,045 ``pclk``, 9.1 us,
-                                                                         454 ``hclk``
-Ratio 1, 512 LEDs                  0x1000          512                   about 533 ``pclk``, 4.6 us,
-                                                                         232 ``hclk``
-Scaling 3:2                        0x1800          2                     about 23 ``pclk``, 0.2 us,
-                                                                         10 ``hclk``
-Binning 2:1, any width             0x1FFF, 0x2000  1                     about 22 ``pclk``, 0.2 us,
-                                                                         10 ``hclk``
-=================================  ==============  ====================  ===========================
+==================================  ==============  ========================  ============
+Case                                ``H_STEP``      Longest wait (``pclk``)   Run
+==================================  ==============  ========================  ============
+Upscaling 1:2, 1,024 LEDs           0x0800          1,035                     derivative-1
+Binning along the line              0x1FFF, 0x2000  21                        derivative-1
+==================================  ==============  ========================  ============
 
-Its hand-off will fill ``build/handoff/2.0/`` with the files of release 1.4's
-folder, from the derivative's own sign-off configurations, and this section
-will then give its outline, pins, timing, power and drop.
+The SDC of each mode is release 1.4's with the derivative's file names:
+``pclk`` at 8.695 ns in func, standby and capture and 40 ns in shift, the
+crossings and asynchronous inputs bounded by 8.695 ns, and the BIST, scan and
+test inputs at 4.854 ns outside shift. Run closure-1 filled
+``build/handoff/2.0/`` with the same kinds of files as release 1.4's folder
+(57 files and the manifest, which passed). Each
+hand-off SDC was read against the sign-off at every mode and corner. The
+largest difference is 0.106 ns, in func and capture at the slow corner, where 2 % of the
+period (0.174 ns) is allowed, and ``runs/sdc_check_2.0.txt`` gives each mode
+and corner.
+
+Timing at 8.695 ns, worst path of every mode:
+
+=================================  ================  =====================  =====================
+Level                              Corner            Setup (ns)             Hold (ns)
+=================================  ================  =====================  =====================
+``lsc_sw``                         all               +0.208                 +0.070
+``lsc_top`` with the partition     all               +0.440                 +0.087
+Both levels flat                   slow              +0.183                 +0.219
+Both levels flat                   fast              +2.066                 +0.055
+=================================  ================  =====================  =====================
+
+The tree's insertion is 1.67 to 2.26 ns at the slow corner, with 0.581 ns
+of skew against the 0.6 ns limit, and its clock slew is at most 0.446 ns. All
+twelve SRAM clocks lead their earliest read-data register at both corners, by
+0.069 to 0.237 ns slow and 0.012 to 0.105 ns fast. Utilization is 53.36 %
+with 91 spare sets and parts, and the worst static drop is 0.286 % (VSS of
+the top).
+
+Workload power at 8.695 ns, at the typical corner, in the bench's workload
+run at 1,024 LEDs. It has no target.
+
+==============================================  ======================  ======================
+mW                                              ``lsc_sw``              Block
+==============================================  ======================  ======================
+Sign-off's figure                               58.91                   78.95
+Macros in the sign-off's figure                 32.25                   47.36
+Macros by access count                                                  59.81
+Block with the macros by access                                         91.41
+Standby, VDD domain (VDD_SW counted as 0)                               1.84
+==============================================  ======================  ======================
 
 Pin table
 ---------

@@ -30,9 +30,10 @@ Release 2.0, the 1,024-LED derivative, has the ports of release 1.4, with the
 same names, widths, directions, clocks and edges, and the same behavior at
 them. Output lines hold up to 1,024 LEDs, so ``DST_WIDTH`` is one bit wider,
 and ``ID`` reads 0x4C534B01 (section Release 2.0 registers). The pins stand on
-the same edges in the same order, at places that the derivative's own layout
-fixes (Prowler-LSC specification, section Release 2.0: the 1,024-LED
-derivative).
+the same edges as release 1.4's, grouped by interface, at places that the
+derivative's own layout fixes, so their order along an edge can differ from
+release 1.4's. The integration notes give the derivative's pin table
+(Prowler-LSC specification, section Release 2.0: the 1,024-LED derivative).
 
 Clocks and resets
 -----------------
@@ -194,9 +195,10 @@ takes only BIST accesses: its pipeline and AHB accesses are lost, and its
 pipeline reads return undefined data. The other macros work normally. BIST is
 meant for a stopped pipeline (input disabled and ``pwr_sw_idle`` high). Start
 it no earlier than four ``pclk`` cycles after ``prst_n`` and ``pwr_sw_rst_n``
-have risen, with ``VDD_SW`` on and ``pwr_iso_en`` low, because a read of a
-partition macro before then, or while the partition is isolated, returns
-undefined data on ``bist_dout``.
+have risen and ``pwr_iso_en`` has fallen, with ``VDD_SW`` on, because a read
+of a partition macro before then, or while the partition is isolated, returns
+undefined data on ``bist_dout``. ``bist_dout`` is cleared by ``prst_n`` and
+reads 0 until the data of a read arrives.
 
 Register map
 ------------

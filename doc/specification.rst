@@ -994,12 +994,42 @@ At 1,024 LEDs, ``H_STEP`` 0x1FFF and four taps the last tap is at position
 2,048, which a 12-bit signed position would wrap to -2,048. The read
 position is therefore signed and 13 bits wide, and a read past the source
 line still returns its last pixel (before its start, pixel 0), so the
-formulas of section Resampler hold as written. The other terms of the
-resampler's line set-up keep release 1.4's widths, because the derivative's
-range fits them: ``H_STEP`` is held to 0x0800 to 0x2000, so the first tap of
-the last LED is at most position 2,046 (12-bit signed), a line reads at most
-2,051 positions (12-bit read counter), and the frame multiply's accumulator
-reaches at most 1023 x 0x2000 (23 bits).
+formulas of section Resampler hold as written.
+
+The rest of the resampler's line set-up keeps release 1.4's widths. This
+departs from the fix planned for row D2 of the Prowler-LSC design review
+(section Release 2.0 review), which gave every source position, accumulator
+and read counter one more bit. The fields are kept because the derivative's
+range fits them. ``H_STEP`` is held to 0x0800 to 0x2000, which gives these
+largest values at 1,024 LEDs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Field
+     - Width
+     - Largest value
+     - Largest it holds
+   * - Read position (``rd_v``)
+     - 13-bit signed (release 1.4: 12)
+     - 2,048
+     - 4,095
+   * - First taps of the first and last LED (``i0_first``, ``i0_last``)
+     - 12-bit signed
+     - 2,046
+     - 2,047
+   * - Read counter (``fr_reads``, ``rd_left``)
+     - 12 bits
+     - 2,050
+     - 4,095
+   * - Frame multiply's accumulator (``mult_acc``)
+     - 23 bits
+     - 8,380,416 (1023 x 0x2000)
+     - 8,388,607
+
+The bench's run at 1,024 LEDs and ``H_STEP`` 0x1FFF and 0x2000 reaches each
+of these values and is compared with the model.
 
 A coefficient line is ``DST_WIDTH`` words, written a line ahead into one of
 two 1024 x 64 banks. The next-line error ``S`` of 1,024 LEDs (three 10-bit
@@ -1218,6 +1248,18 @@ edge. The cell area, and with it the outline, is an estimate until the
 derivative's netlist is frozen. The outline is then fixed from that netlist
 and added to the derivative's limits as a goal on ``die_area_um2``.
 
+At the freeze the netlist took 0.621 mm2 of cells, 2.312 mm2 with the
+macros. The spare sets come on top, about 0.019 mm2 at release 1.4's pitch
+(82 sets took 15,539 um2 there), so the outline counts about 2.331 mm2. At
+53 % this gives a die of about 2731.2 x 1707.0 um. That die was laid out
+first, but its core holds a 435th row, whose ground rail in the strip north
+of the partition meets no TopMetal2 strap, and the sign-off's drop check
+failed it. The die is therefore the planned 2726.4 x 1704.0 um
+(4,645,786 um2), whose core of 2665.9 x 1640.5 um holds cells, spare sets
+and macros at 53.3 %. The top's limits hold the die at most 4,664,000 um2.
+The partition keeps 2300 x 1200 um, so the channel and the east leg are the
+figures above.
+
 The die grows by about 206 um east and 129 um north, so the ``pclk`` trunk
 from the southwest corner gets longer. Release 1.4's tree has 1.835 to 2.408
 ns of insertion and 0.573 ns of skew at the slow corner, most of the skew from
@@ -1273,12 +1315,12 @@ full-rate noise video at ratio 1, 1,024 to 1,024, with every table read each
 cycle, and prints ``FIGURE line_cycles N``. A 512-to-512 run prints
 ``FIGURE line_cycles_512 N``, and each line size has its own limit. The other
 runs cover binning 1,024 to 512, upscaling 512 to 1,024, 1,024 LEDs at
-``H_STEP`` 0x1FFF against the model, stalls on both input ports, table access
-during video with its longest wait, each reset alone and together, standby
-entry and exit, source and coefficient errors, ``DST_WIDTH`` written out of
-range, and BIST over every word of each new macro. The isolation simulation
-runs 32-line frames of 1,024 LEDs on the final netlists. Mutants and coverage
-are judged on the derivative's RTL.
+``H_STEP`` 0x1FFF and 0x2000 against the model, stalls on both input ports,
+table access during video with its longest wait, each reset alone and
+together, standby entry and exit, source and coefficient errors,
+``DST_WIDTH`` written out of range, and BIST over every word of each new
+macro. The isolation simulation runs 32-line frames of 1,024 LEDs on the
+final netlists. Mutants and coverage are judged on the derivative's RTL.
 
 The derivative's RTL is release 1.4's RTL with the patch ``eco/1k/rtl.patch``
 and its bench, model and case generator release 1.4's with

@@ -91,3 +91,7 @@ derivative-1,2026-12-27,12ae5ca,lsc_sw_1k sign-off with --record on the derivati
 derivative-1,2026-12-27,12ae5ca,lsc_top_1k sign-off with --record on the derivative-1 build (PASS; block 79.07 mW),0.389,0.000,0.075,0,0,3344589,5589
 derivative-1,2026-12-27,5e76d79,flat func slow release 2.0 (sign-off parasitics),0.043,0.000,0.218,,,,
 derivative-1,2026-12-27,5e76d79,flat func fast release 2.0 (sign-off parasitics),2.146,0.000,0.055,,,,
+closure-1,2026-12-27,9090594,lsc_sw_1k sign-off with --record (PASS; release 2.0 with spare sets),0.208,0.000,0.070,0,0,1738387,31333
+closure-1,2026-12-27,9090594,lsc_top_1k sign-off with --record (PASS; block 78.95 mW; die 2726.4 x 1704.0 um),0.440,0.000,0.087,0,0,3355182,6599
+closure-1,2026-12-27,9090594,flat func slow release 2.0 (sign-off parasitics),0.183,0.000,0.219,,,,
+closure-1,2026-12-27,9090594,flat func fast release 2.0 (sign-off parasitics),2.066,0.000,0.055,,,,

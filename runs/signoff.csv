@@ -16,20 +16,21 @@ lsc_sw,wire_length_um,2.23453e+06
 lsc_sw_1k,bench_cycles,81778
 lsc_sw_1k,bench_line_cycles,1036
 lsc_sw_1k,bench_line_cycles_512,524
+lsc_sw_1k,bench_line_cycles_binned,3077
 lsc_sw_1k,bench_table_wait_cycles,1035
 lsc_sw_1k,bench_table_wait_cycles_step,21
-lsc_sw_1k,cell_area_um2,514194
+lsc_sw_1k,cell_area_um2,525779
 lsc_sw_1k,core_area_um2,2.70949e+06
 lsc_sw_1k,die_area_um2,2.76e+06
 lsc_sw_1k,excepted_endpoints,0
 lsc_sw_1k,exceptions,6
-lsc_sw_1k,hold_slack_ns,0.083527
+lsc_sw_1k,hold_slack_ns,0.070234
 lsc_sw_1k,period_ns,8.695
-lsc_sw_1k,power_mw,59.17
-lsc_sw_1k,setup_slack_ns,0.105146
+lsc_sw_1k,power_mw,58.9064
+lsc_sw_1k,setup_slack_ns,0.208153
 lsc_sw_1k,synth_cells,24004
 lsc_sw_1k,timed_endpoints,32757
-lsc_sw_1k,wire_length_um,2.29421e+06
+lsc_sw_1k,wire_length_um,2.29693e+06
 lsc_sw_g115,bench_cycles,44403
 lsc_sw_g115,bench_line_cycles,524
 lsc_sw_g115,cell_area_um2,514023
@@ -104,21 +105,22 @@ lsc_top,wire_length_um,1.02518e+06
 lsc_top_1k,bench_cycles,81778
 lsc_top_1k,bench_line_cycles,1036
 lsc_top_1k,bench_line_cycles_512,524
+lsc_top_1k,bench_line_cycles_binned,3077
 lsc_top_1k,bench_table_wait_cycles,1035
 lsc_top_1k,bench_table_wait_cycles_step,21
-lsc_top_1k,cell_area_um2,106547
+lsc_top_1k,cell_area_um2,117139
 lsc_top_1k,core_area_um2,4.3735e+06
 lsc_top_1k,die_area_um2,4.64579e+06
 lsc_top_1k,excepted_endpoints,2700
 lsc_top_1k,exceptions,15
-lsc_top_1k,hold_slack_ns,0.07467
+lsc_top_1k,hold_slack_ns,0.087376
 lsc_top_1k,max_delays_ns,8.695
 lsc_top_1k,period_ns,8.695
-lsc_top_1k,power_mw,79.0652
-lsc_top_1k,setup_slack_ns,0.389071
+lsc_top_1k,power_mw,78.9506
+lsc_top_1k,setup_slack_ns,0.439621
 lsc_top_1k,synth_cells,2682
 lsc_top_1k,timed_endpoints,13959
-lsc_top_1k,wire_length_um,1.0273e+06
+lsc_top_1k,wire_length_um,1.03293e+06
 lsc_top_eco,bench_cycles,44393
 lsc_top_eco,bench_line_cycles,524
 lsc_top_eco,cell_area_um2,107229
