@@ -10,8 +10,14 @@ release 1.3's spare step into ``build/1k``, about a minute), ``signoff run --rec
 then on ``lsc_top_1k`` (17 and 9 minutes), ``make GRADE=1k RELEASE=2.0 release-checks
 HANDOFF_RUN=closure-1``, which ran every own check of release 1.4 on the derivative and wrote the
 hand-off folder (36 minutes), and ``make final-equiv``. This is not the release run: ``make signoff`` over
-releases 1.0 to 2.0 from a clean checkout, and ``--release`` on both derivative configurations, have not
-run.
+releases 1.0 to 2.0 from a clean checkout has not run.
+
+Release run release-7: ``signoff run --release`` on ``signoff/lsc_sw_1k.toml`` and then on
+``signoff/lsc_top_1k.toml`` (with the partition's ``--release`` folder as ``signoff_out``), from a clean
+checkout of commit d4388f8 on this build, whose layout files are those of 9090594: SIGNOFF PASS for both
+(30 and 31 passed, 8.4 and 8.0 minutes), with the top's ``levels`` check on the partition's release run.
+The partition's release run notes that the kit's extra DRC rules were not run, since the sign-off leaves
+them out of a release of over 10,000 cells; the partition's sign-off of run closure-1 ran them.
 
 The layouts and sign-off runs between run derivative-1 and this one, each judged on the flow's own flat
 timing before a sign-off run, are summed up below.
@@ -202,7 +208,7 @@ repair and resizing on the detailed routes.
 Not run or open
 ---------------
 
-- ``make signoff`` over releases 1.0 to 2.0 and ``--release`` on both derivative configurations.
+- ``make signoff`` over releases 1.0 to 2.0 from a clean checkout, and ``--release`` on its build.
 - Skew above the aim, as above. Flat setup +0.183 ns, short of release 1.4's +0.187 ns.
 - The top's grid leaves the strip north of the partition to the strap at the core's edge, which only the
   sign-off's drop check looks at.

@@ -95,3 +95,5 @@ closure-1,2026-12-27,9090594,lsc_sw_1k sign-off with --record (PASS; release 2.0
 closure-1,2026-12-27,9090594,lsc_top_1k sign-off with --record (PASS; block 78.95 mW; die 2726.4 x 1704.0 um),0.440,0.000,0.087,0,0,3355182,6599
 closure-1,2026-12-27,9090594,flat func slow release 2.0 (sign-off parasitics),0.183,0.000,0.219,,,,
 closure-1,2026-12-27,9090594,flat func fast release 2.0 (sign-off parasitics),2.066,0.000,0.055,,,,
+release-7,2026-12-27,d4388f8,lsc_sw_1k signoff run --release on the closure-1 build (PASS; 30 passed),0.208,0.000,0.070,0,0,1738387,31333
+release-7,2026-12-27,d4388f8,lsc_top_1k signoff run --release on the closure-1 build (PASS; 31 passed),0.440,0.000,0.087,0,0,3355182,6599
