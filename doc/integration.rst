@@ -874,12 +874,12 @@ What changes for you:
 ==========================================  ================================  ====================
 Pin group                                   Span (um)                         Run
 ==========================================  ================================  ====================
-``pclk``                                    x 39.84                          closure-1
-``vid_*``                                   x 739.20 to 1273.92              closure-1
-``coef_*``                                  x 1460.16 to 1944.96             closure-1
-``ser_*``                                   y 310.80 to 425.04               closure-1
-``hclk``, ``ahb_*``, ``prst_n``, ``pwr_*``  x 50.88 to 484.80                closure-1
-``scan_*``, ``bist_*``                      x 1973.76 to 2671.68             closure-1
+``pclk``                                    x 39.84                           closure-1
+``vid_*``                                   x 739.20 to 1273.92               closure-1
+``coef_*``                                  x 1460.16 to 1944.96              closure-1
+``ser_*``                                   y 310.80 to 425.04                closure-1
+``hclk``, ``ahb_*``, ``prst_n``, ``pwr_*``  x 50.88 to 484.80                 closure-1
+``scan_*``, ``bist_*``                      x 1973.76 to 2671.68              closure-1
 ==========================================  ================================  ====================
 
 A 1,024-LED line from 1,024 source pixels takes at most 1,040 ``pclk``
