@@ -192,7 +192,9 @@ samples on edge *k* (``bist_en``, ``bist_men`` and ``bist_ren`` high) shows its
 data on ``bist_dout`` after edge *k* + 5, and ``bist_dout`` holds it until the
 next read's data arrives. While ``bist_en`` is high the selected macro
 takes only BIST accesses: its pipeline and AHB accesses are lost, and its
-pipeline reads return undefined data. The other macros work normally. BIST is
+pipeline reads return undefined data. When that macro is a table, an AHB
+access to it still ends with OKAY after the usual wait. A write has no effect
+and a read returns undefined data. The other macros work normally. BIST is
 meant for a stopped pipeline (input disabled and ``pwr_sw_idle`` high). Start
 it no earlier than four ``pclk`` cycles after ``prst_n`` and ``pwr_sw_rst_n``
 have risen and ``pwr_iso_en`` has fallen, with ``VDD_SW`` on, because a read
@@ -343,7 +345,11 @@ Table transfer and ``ahb_hresetn``                   A request already passed to
 Register write and ``vid_frame_start``               The frame uses the old set if the handshake has not
                                                      delivered the new one by that edge, else the new one.
                                                      Never a mixture.
-Two writes within one handshake                      The later value wins. Both are applied as one set.
+Two writes within one handshake                      Writes made while a set is crossing are sent together as
+                                                     the next set, and the later value of a field wins. A write
+                                                     made while none is crossing is sent alone, so write fields
+                                                     that must apply together between frames or with ``IN_EN``
+                                                     low.
 Coefficient bank swap and a late stream              An output line with ``CAL_EN`` waits until its bank is
                                                      complete. ``vid_ready`` falls when the line buffers fill.
 Short source line (``vid_line_end`` early)           The rest of the line is filled with its last pixel and
@@ -357,6 +363,10 @@ Long coefficient line                                The line ends at ``DST_WIDT
                                                      with ``coef_line_end`` are dropped. ``COEF_ERR`` is set.
 ``coef_frame_start`` on a line other than line 0,    ``COEF_ERR`` is set. The coefficient line count restarts at
 or missing on line 0                                 the marker. Lines are still paired with output lines in order.
+``coef_frame_start`` after a line's first word       The marker is ignored and ``COEF_ERR`` is set. The count
+                                                     restarts only at a marker on a line's first word. A marker
+                                                     on a word dropped after a long line is ignored and sets
+                                                     nothing.
 BIST and functional use of one macro                 BIST wins. The functional access is lost.
 ``OUT_EN`` or standby change within a line           The line completes in its old state. The change applies from
                                                      the next line start.

@@ -94,19 +94,22 @@ Waiting         Pixels are taken and dropped until one carries
                 taken or the next row's buffer is not free, since the
                 registered ready cannot look at the offered pixel first.
 Receiving       Pixels are written to the line buffers. ``vid_ready`` falls
-                while no buffer is free, while a short line is padded, and on a
-                frame-start pixel until the previous frame's first output line
-                has started.
+                while no buffer is free, and on a frame-start pixel until the
+                previous frame's first output line has started.
 ==============  ==============================================================
 
 Line-length errors are handled so that every stored line has exactly
 ``SRC_WIDTH`` pixels.
 
 * A line that ends (``vid_line_end``) before ``SRC_WIDTH`` pixels is padded
-  with copies of its last pixel, one per cycle, with ``vid_ready`` low.
+  with copies of its last pixel, one per cycle, with ``vid_ready`` low. The
+  word after it can still be taken into the input's buffer before the padding
+  starts, and it is stored after the padding.
 * A line that reaches ``SRC_WIDTH`` pixels without ``vid_line_end`` ends
   there. Later pixels are dropped up to and including the next one with
-  ``vid_line_end``.
+  ``vid_line_end``. This holds on a frame's last line too, so a frame start
+  among the dropped words is dropped with ``SRC_ERR``, and the input leaves
+  Receiving only after the word with ``vid_line_end``.
 * ``vid_frame_start`` on a pixel other than the first of a frame is ignored.
 
 A word that is taken raises ``src_err_event`` once if it carries any of these
@@ -234,11 +237,16 @@ Waiting, or from Receiving at the end of the coefficient frame (after line
 ``DST_HEIGHT`` - 1), so that the output lines of a frame already started still
 get their banks. Length errors
 are handled like those of video, except that a short line is completed with
-zero words (those LEDs show black). A coefficient line count runs from 0 at
+zero words (those LEDs show black). Here too the word that follows a short
+line can be taken before the zero fill starts, and it is stored after the
+fill. A coefficient line count runs from 0 at
 each ``coef_frame_start`` to ``DST_HEIGHT`` - 1. ``coef_frame_start`` on a line
 whose count is not 0, or its absence on a line whose count is 0, raises
-``coef_err_event``, and the count restarts at the marker. Banks are still
-paired with output lines in arrival order.
+``coef_err_event``, and the count restarts at the marker.
+``coef_frame_start`` on a word other than a line's first is ignored and raises
+``coef_err_event``, and the count restarts only at a marker on a line's first
+word. A marker on a word that is dropped after a long line is ignored and
+raises no event. Banks are still paired with output lines in arrival order.
 
 From release 1.3.1 the coefficient input raises ``coef_err_event`` once for
 each word that has an error, as the video input does. A word carries at most
@@ -319,7 +327,9 @@ blank otherwise. It only changes state at a line start.
   sent, live or blank. It is ``DST_WIDTH`` pixels of zero counts in
   consecutive cycles, with ``ser_line_start`` on the first. Blank lines are
   counted from 0 on entering blank, modulo ``DST_HEIGHT``, and line 0 carries
-  ``ser_subframe_start``. Pipeline pixels are dropped.
+  ``ser_subframe_start``. At each blank line start the count advances by one,
+  or to 0 if that reaches or passes the ``DST_HEIGHT`` taken at that start.
+  Pipeline pixels are dropped.
 
 Live to blank happens once the output is required to blank and the live line
 in progress is complete, that is ``DST_WIDTH`` pixels have been sent since its
@@ -330,7 +340,9 @@ last line start sent, or at once if that time has passed. Pipeline lines that
 start after the switch are dropped. Blank to live happens at a pipeline pixel
 that carries ``pwm_frame_start`` while the output is required to be live. A
 blank line in progress then ends early. The output is blank after ``prst_n``,
-and its first blank line starts ``LINE_PERIOD`` cycles after the release. The
+and its first blank line starts on the 530th ``pclk`` edge after ``prst_n``
+rises (two edges in the reset synchronizer, then the reset value of
+``LINE_PERIOD``), whatever ``LINE_PERIOD`` holds. The
 blank-line period is the larger of ``LINE_PERIOD`` and ``DST_WIDTH`` + 2, and
 the blank line's width and count are taken at each blank line start.
 
@@ -349,7 +361,10 @@ to ``pclk`` together, through a four-phase handshake whose ``hclk`` side holds
 a copy of the set that has no reset and is only loaded between handshakes. The
 ``pclk`` side keeps the last set received (the staging set, in VDD). A new set
 is sent after every register write, after ``ahb_hresetn``, and when
-``PCLK_READY`` rises after ``prst_n``.
+``PCLK_READY`` rises after ``prst_n``. ``prst_n`` loads the registers' reset
+values into the staging set, and they stay there until the next set arrives.
+That is the set sent when ``PCLK_READY`` rises, unless a set that is still
+crossing at the release, or is sent for a write before then, arrives first.
 
 The pixel side uses the staging set at three points.
 
@@ -395,6 +410,10 @@ No toggle in flight                         5 ``hclk`` cycles at most
 A toggle in flight, the bit cleared by       3 ``pclk`` + 8 ``hclk`` cycles at most (about 190 ns)
 software before it lands
 ==========================================  =====================================================
+
+A word's event edge is the first ``pclk`` edge after the edge on which its port
+takes it, or later if the word waits in the input's buffer, for example for a
+free line buffer or bank.
 
 The second row counts the rest of the round trip of the toggle in flight
 (3 ``hclk`` cycles to the ``hclk`` synchronizer, 3 ``pclk`` cycles back, 1
