@@ -135,19 +135,19 @@ index f8ecd65..df89205 100644
    logic        acknowledge;
    logic        load_copy;
 diff --git a/rtl/lsc_coef_in.sv b/rtl/lsc_coef_in.sv
-index fe3e821..30a5a92 100644
+index 69a6d61..b409873 100644
 --- a/rtl/lsc_coef_in.sv
 +++ b/rtl/lsc_coef_in.sv
-@@ -11,7 +11,7 @@ module lsc_coef_in (
-   input  logic        coef_line_end,
- 
-   input  logic        cfg_in_en,
+@@ -14,7 +14,7 @@ module lsc_coef_in (
+   input  logic        video_frame,
+   input  logic        video_cal_en,
+   input  logic [9:0]  video_height,
 -  input  logic [9:0]  cfg_dst_width,
 +  input  logic [10:0] cfg_dst_width,
    input  logic [9:0]  cfg_dst_height,
    output logic        coef_err_event,
  
-@@ -21,7 +21,7 @@ module lsc_coef_in (
+@@ -24,7 +24,7 @@ module lsc_coef_in (
  
    input  logic        rd_en,
    input  logic        rd_bank,
@@ -156,7 +156,7 @@ index fe3e821..30a5a92 100644
    output logic [63:0] rd_data,
    input  logic        bank_release,
    input  logic        release_bank,
-@@ -30,7 +30,7 @@ module lsc_coef_in (
+@@ -33,7 +33,7 @@ module lsc_coef_in (
    input  logic        bist_men,
    input  logic        bist_wen,
    input  logic        bist_ren,
@@ -165,7 +165,7 @@ index fe3e821..30a5a92 100644
    input  logic [63:0] bist_din,
    input  logic [63:0] bist_mask,
    output logic [63:0] ram_rdata0,
-@@ -59,13 +59,13 @@ module lsc_coef_in (
+@@ -62,8 +62,8 @@ module lsc_coef_in (
    logic        filling_next;
    logic        dropping;
    logic        dropping_next;
@@ -175,7 +175,11 @@ index fe3e821..30a5a92 100644
 +  logic [9:0]  position_next;
    logic [9:0]  line_count;
    logic [9:0]  line_count_next;
-   logic        frame_open;
+   logic signed [11:0] lines_owed;
+@@ -73,8 +73,8 @@ module lsc_coef_in (
+   logic        lines_wanted;
+   logic        wanted_next;
+   logic        port_open;
 -  logic [8:0]  width_m1;
 -  logic [8:0]  width_m1_next;
 +  logic [9:0]  width_m1;
@@ -183,7 +187,7 @@ index fe3e821..30a5a92 100644
    logic [9:0]  height_m1;
    logic [9:0]  height_m1_next;
    logic        write_bank;
-@@ -98,7 +98,7 @@ module lsc_coef_in (
+@@ -107,7 +107,7 @@ module lsc_coef_in (
    logic [1:0]  bank_men;
    logic [1:0]  bank_wen;
    logic [1:0]  bank_ren;
@@ -192,7 +196,7 @@ index fe3e821..30a5a92 100644
    // Each bank's half runs on its own clock. Keep the array packed, because
    // synthesis reads an unpacked one as a two-clock memory.
    logic [1:0][63:0] bank_din;
-@@ -115,9 +115,9 @@ module lsc_coef_in (
+@@ -124,9 +124,9 @@ module lsc_coef_in (
    logic [63:0] head_data;
    logic        head_frame_start;
    logic        head_line_end;
@@ -204,7 +208,7 @@ index fe3e821..30a5a92 100644
    logic [9:0]  head_height;
    logic        take_ready;
    logic [1:0]  fill_worst;
-@@ -165,7 +165,7 @@ module lsc_coef_in (
+@@ -174,7 +174,7 @@ module lsc_coef_in (
    // is read by synthesis as a two-clock memory, which it cannot map to flops.
    for (genvar i = 0; i < 2; i++) begin : g_entry
      logic [63:0] data;
@@ -213,7 +217,7 @@ index fe3e821..30a5a92 100644
      logic [9:0]  height;
  
      always_ff @(posedge entry_clk[i]) begin
-@@ -189,7 +189,7 @@ module lsc_coef_in (
+@@ -198,7 +198,7 @@ module lsc_coef_in (
  
    // Decode the word at the head
    assign take        = head_valid & take_ready;
@@ -222,7 +226,7 @@ index fe3e821..30a5a92 100644
    assign accept_word = take & ~dropping & ~filling
                       & ((state == RECEIVING) | ((state == WAITING) & head_frame_start));
    assign fill_word   = (state == RECEIVING) & filling;
-@@ -201,7 +201,7 @@ module lsc_coef_in (
+@@ -210,7 +210,7 @@ module lsc_coef_in (
  
    always_comb begin
      if (marker_restart) begin
@@ -231,7 +235,7 @@ index fe3e821..30a5a92 100644
      end else begin
        word_is_last = (position == width_m1);
      end
-@@ -254,13 +254,13 @@ module lsc_coef_in (
+@@ -263,13 +263,13 @@ module lsc_coef_in (
  
      // Copy the sizes at a frame marker
      if (accept_word && marker_restart) begin
@@ -247,7 +251,7 @@ index fe3e821..30a5a92 100644
        if (head_line_end && !word_is_last) begin
          filling_next = 1'b1;
        end else if (word_is_last && !head_line_end) begin
-@@ -269,12 +269,12 @@ module lsc_coef_in (
+@@ -278,12 +278,12 @@ module lsc_coef_in (
      end
  
      if (fill_word) begin
@@ -262,16 +266,16 @@ index fe3e821..30a5a92 100644
        filling_next  = 1'b0;
        if (count_this_line == height_this_line) begin
          line_count_next = 10'd0;
-@@ -320,7 +320,7 @@ module lsc_coef_in (
-           ready_next = 1'b0;
+@@ -338,7 +338,7 @@ module lsc_coef_in (
+           take_next = 1'b0;
          end else if (dropping_next) begin
-           ready_next = frame_open;
+           take_next = 1'b1;
 -        end else if (position_next == 9'd0) begin
 +        end else if (position_next == 10'd0) begin
-           ready_next = frame_open & (bank_state_next[write_bank_next] == BANK_FREE);
+           take_next = (bank_state_next[write_bank_next] == BANK_FREE);
          end else begin
-           ready_next = 1'b1;
-@@ -360,7 +360,7 @@ module lsc_coef_in (
+           take_next = 1'b1;
+@@ -378,7 +378,7 @@ module lsc_coef_in (
        state           <= DISABLED;
        filling         <= 1'b0;
        dropping        <= 1'b0;
@@ -280,7 +284,7 @@ index fe3e821..30a5a92 100644
        line_count      <= 10'd0;
        write_bank      <= 1'b0;
        read_bank       <= 1'b0;
-@@ -397,7 +397,7 @@ module lsc_coef_in (
+@@ -417,7 +417,7 @@ module lsc_coef_in (
  
    always_ff @(posedge size_clk or negedge sw_rst_n) begin
      if (!sw_rst_n) begin
@@ -289,7 +293,7 @@ index fe3e821..30a5a92 100644
        height_m1 <= 10'd0;
      end else begin
        width_m1  <= width_m1_next;
-@@ -485,7 +485,7 @@ module lsc_coef_in (
+@@ -505,7 +505,7 @@ module lsc_coef_in (
      bank_din[1] <= filling ? 64'd0 : head_data;
    end
  
@@ -298,7 +302,7 @@ index fe3e821..30a5a92 100644
      .clk       (pclk),
      .men       (bank_men[0]),
      .wen       (bank_wen[0]),
-@@ -504,7 +504,7 @@ module lsc_coef_in (
+@@ -524,7 +524,7 @@ module lsc_coef_in (
      .bist_mask (bist_mask)
    );
  
@@ -983,7 +987,7 @@ index d976cfa..feb95c7 100644
        rs_dither_en <= s_flags[1];
        rs_bank      <= s_flags[0];
 diff --git a/rtl/lsc_sw.sv b/rtl/lsc_sw.sv
-index 030cb01..91c6214 100644
+index 99c391e..71c14d9 100644
 --- a/rtl/lsc_sw.sv
 +++ b/rtl/lsc_sw.sv
 @@ -26,7 +26,7 @@ module lsc_sw #(
@@ -1031,7 +1035,7 @@ index 030cb01..91c6214 100644
    logic [63:0] coef_rd_data;
    logic        bank_release;
    logic        release_bank;
-@@ -355,7 +355,7 @@ module lsc_sw #(
+@@ -358,7 +358,7 @@ module lsc_sw #(
      .bist_men         (macro_men),
      .bist_wen         (macro_wen),
      .bist_ren         (macro_ren),
@@ -1040,7 +1044,7 @@ index 030cb01..91c6214 100644
      .bist_din         (macro_din),
      .bist_mask        (macro_mask),
      .ram_rdata0       (coef_rdata0),
-@@ -414,7 +414,7 @@ module lsc_sw #(
+@@ -417,7 +417,7 @@ module lsc_sw #(
      .bist_men        (macro_men),
      .bist_wen        (macro_wen),
      .bist_ren        (macro_ren),
@@ -1050,7 +1054,7 @@ index 030cb01..91c6214 100644
      .bist_mask       (macro_mask[31:0]),
      .ram_a_rdata     (error_a_rdata),
 diff --git a/rtl/lsc_timing.sv b/rtl/lsc_timing.sv
-index c4a52b1..eabc206 100644
+index 78b67c2..cf594f0 100644
 --- a/rtl/lsc_timing.sv
 +++ b/rtl/lsc_timing.sv
 @@ -4,7 +4,7 @@ module lsc_timing (
@@ -1061,8 +1065,8 @@ index c4a52b1..eabc206 100644
 +  input  logic [10:0] cfg_dst_width,
    input  logic [9:0]  cfg_dst_height,
    input  logic        frame_marker,
-   input  logic        line_sent,
-@@ -29,7 +29,7 @@ module lsc_timing (
+   input  logic        pipeline_pixel,
+@@ -32,7 +32,7 @@ module lsc_timing (
    logic        blank_clk;
  
    // Apply the shortest blank period
@@ -1071,7 +1075,7 @@ index c4a52b1..eabc206 100644
    assign period_load = (cfg_line_period < period_min) ? period_min - 12'd1 : cfg_line_period - 12'd1;
  
    // Count cycles to the next blank line start
-@@ -61,7 +61,7 @@ module lsc_timing (
+@@ -77,7 +77,7 @@ module lsc_timing (
      if (!rst_n) begin
        pixels_left <= 10'd0;
      end else if (blank_start) begin
@@ -1081,10 +1085,10 @@ index c4a52b1..eabc206 100644
        pixels_left <= 10'd0;
      end else if (pixels_left != 10'd0) begin
 diff --git a/rtl/lsc_top.sv b/rtl/lsc_top.sv
-index 77bebc3..d37228c 100644
+index 9d2e1d6..0829155 100644
 --- a/rtl/lsc_top.sv
 +++ b/rtl/lsc_top.sv
-@@ -72,15 +72,15 @@ module lsc_top (
+@@ -74,15 +74,15 @@ module lsc_top (
    logic        sw_pclk;
  
    logic        cfg_send;
@@ -1103,7 +1107,7 @@ index 77bebc3..d37228c 100644
    logic [9:0]  cfg_dst_height;
    logic [13:0] cfg_h_step;
    logic [13:0] cfg_v_step;
-@@ -340,11 +340,11 @@ module lsc_top (
+@@ -347,11 +347,11 @@ module lsc_top (
    assign cfg_dither_en   = stage_set[3];
    assign cfg_src_width   = stage_set[14:4];
    assign cfg_src_height  = stage_set[25:15];
@@ -1121,7 +1125,7 @@ index 77bebc3..d37228c 100644
    // Register the BIST port with no reset
    always_ff @(posedge pclk) begin
 diff --git a/rtl/lsc_video_in.sv b/rtl/lsc_video_in.sv
-index 76b8f64..01b032a 100644
+index 75e0f87..765ce0a 100644
 --- a/rtl/lsc_video_in.sv
 +++ b/rtl/lsc_video_in.sv
 @@ -17,7 +17,7 @@ module lsc_video_in (
@@ -1159,7 +1163,7 @@ index 76b8f64..01b032a 100644
    logic [9:0]  head_dst_height;
    logic [13:0] head_h_step;
    logic [13:0] head_v_step;
-@@ -150,7 +150,7 @@ module lsc_video_in (
+@@ -151,7 +151,7 @@ module lsc_video_in (
    // is read by synthesis as a two-clock memory, which it cannot map to flops.
    for (genvar i = 0; i < 2; i++) begin : g_entry
      logic [31:0] word;
@@ -1168,7 +1172,7 @@ index 76b8f64..01b032a 100644
  
      always_ff @(posedge entry_clk[i] or negedge sw_rst_n) begin
        if (!sw_rst_n) begin
-@@ -425,7 +425,7 @@ module lsc_video_in (
+@@ -432,7 +432,7 @@ module lsc_video_in (
        snap_dither_en  <= 1'b0;
        snap_src_width  <= 11'd1;
        snap_src_height <= 11'd1;

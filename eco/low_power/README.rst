@@ -10,7 +10,8 @@ The patch adds clock gates through the ``lsc_clock_gate`` wrapper and holds oper
 cancels. Entries that sit behind gates of their own are registers of their own in generate blocks, so that
 no array is written on two clocks. Every new gate takes its enable from registers, one cycle ahead, and opens for scan shift on
 ``scan_en``. Every SRAM clock pin stays on ``pclk``. The ports of both levels behave exactly as in
-release 1.3.1, which ``make low-power-compare`` checks on every run of the bench.
+release 1.3.1, but for the port repairs below, which ``make low-power-compare`` checks on every run of the
+bench.
 
 =======================  ==================================================================================
 File                     Change
@@ -36,4 +37,21 @@ File                     Change
 ``lsc_timing.sv``        Blank-line counters gated during live output
 ``lsc_output.sv``        Serial data gated outside pixels
 ``lsc_top.sv``           BIST read select gated outside BIST reads
+=======================  ==================================================================================
+
+The patch also repairs five port defects that release 1.3.1 has, each in the specification's and the
+interface's terms (release 2.0 takes the same lines through this patch):
+
+=======================  ==================================================================================
+File                     Repair
+=======================  ==================================================================================
+``lsc_output.sv``,       A live line ends at the next pipeline line or once no pixel has come for a blank-line
+``lsc_timing.sv``        period, never on the blank timer counted from its start
+``lsc_tables.sv``        Read data has no reset and is loaded only with a read's data, so a read acknowledged
+                         before ``prst_n`` returns its entry
+``lsc_top.sv``           Isolation, the partition reset and its clock enable take the pixel reset through the
+                         copy synchronized on both edges, so ``prst_n`` between edges moves no table pin
+``lsc_coef_in.sv``,      With ``IN_EN`` low the coefficient input takes only the lines that received
+``lsc_sw.sv``            ``CAL_EN`` frames still need, one word at a time, and keeps its place
+``lsc_video_in.sv``      A frame whose first word is taken is received whole before the input is disabled
 =======================  ==================================================================================
