@@ -175,7 +175,9 @@ set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_out
 # prst_n is asserted asynchronously and released through the reset synchronizer, and pwr_iso_en and
 # pwr_sw_rst_n come from the power controller on no clock. Each reaches only synchronizers, or in test
 # mode the reset pins directly, so its wire is bounded to one pclk period of the grade and hold does not
-# apply.
+# apply. From release 1.4, isolation, the partition reset and clock enable and the table logic take prst_n
+# through the copy synchronized on both edges, so its asynchronous assertion never reaches a table pin
+# register.
 set async_inputs [get_ports {prst_n pwr_iso_en pwr_sw_rst_n}]
 set_max_delay 8.695 -ignore_clock_latency -from $async_inputs
 # Asynchronous inputs: no hold relation to any clock.

@@ -103,4 +103,4 @@ reason = "configuration set, held in hclk while the request is up and loaded in 
 [[crossing]]
 scheme = "qualified"
 from = ["u_tables.table_rdata"]
-reason = "table read data, held in pclk from the acknowledge on and taken in hclk only after the synchronized acknowledge"
+reason = "table read data, held in pclk from the acknowledge on until the next read or the table reset, and taken in hclk only after the synchronized acknowledge; a read acknowledged as prst_n clears it can end OKAY with 0, a known fault of this release that release 1.4 repairs"

@@ -111,7 +111,7 @@ reason = "configuration set, held in hclk while the request is up and loaded in 
 [[crossing]]
 scheme = "qualified"
 from = ["u_tables.table_rdata"]
-reason = "table read data, held in pclk from the acknowledge on and taken in hclk only after the synchronized acknowledge"
+reason = "table read data, without reset and loaded only with a read's data on the edge that raises the acknowledge, so it holds through prst_n until the next read; taken in hclk only after the synchronized acknowledge"
 
 # The grade's period: pclk at 115 MHz; the included limits give the longest period allowed
 [[goal]]

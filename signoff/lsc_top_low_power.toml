@@ -113,7 +113,7 @@ reason = "configuration set, held in hclk while the request is up and loaded in 
 [[crossing]]
 scheme = "qualified"
 from = ["u_tables.table_rdata"]
-reason = "table read data, held in pclk from the acknowledge on and taken in hclk only after the synchronized acknowledge"
+reason = "table read data, without reset and loaded only with a read's data on the edge that raises the acknowledge, so it holds through prst_n until the next read; taken in hclk only after the synchronized acknowledge"
 
 # What the drop-in keeps of release 1.3.1's routed top
 # (its routed DEF, since the sign-off's reader takes no database of the router's newer schema)
