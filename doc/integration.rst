@@ -230,6 +230,8 @@ Step  Action                                               Minimum time
 ====  ===================================================  ===========================
 1     Software clears ``IN_EN`` and waits until
       ``STATUS.SW_IDLE`` (``pwr_sw_idle``) is high.
+      Keep the video and coefficient sources sending
+      until then.
 2     Raise ``pwr_iso_en``. After two ``pclk`` edges the
       clamps hold every partition output at 0 and the
       partition clock stops.
@@ -713,12 +715,19 @@ recovery on the 115 MHz grade). It is a drop-in for release 1.3.1, and you
 place it as you place release 1.3.1. The die, pins, pin order and pin table,
 power intent, taps, register map, ``ID`` (0x4C530003), scan ports and the
 grade's constraints are unchanged, and every port behaves as in release 1.3.1
-on every cycle. Cells, clock tree and wires are new. The figures below come
+on every cycle except for the port rules that the specification gives from
+release 1.4. Cells, clock tree and wires are new. The figures below come
 from run signoff-12 at commit 41403f2, which signed off releases 1.0 to 1.4,
 and ``signoff run --release`` passed on both configurations (run release-6).
 
 What changes for you:
 
+* After ``IN_EN`` is cleared, ``SW_IDLE`` rises only once the video input has
+  received every frame whose first pixel it took and the coefficient input
+  has taken the lines that those frames need. A live line that must go blank
+  is sent whole. A word that a source hands over on the first or second
+  ``pclk`` edge after ``prst_n`` falls is lost (Prowler-LSC specification,
+  section Release 1.4: power recovery on the 115 MHz grade).
 * The block's workload power at 8.695 ns falls from 75.0 to 66.3 mW.
 * The standby power of the VDD domain falls from 2.12 to 1.74 mW.
 * The timing views are new. Setup and hold at the worst path change as the

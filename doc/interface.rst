@@ -22,7 +22,8 @@ however many errors it carries (Prowler-LSC specification, section Release
 1.3.1: metal-only change on release 1.3).
 
 Release 1.4 has the ports, pins, register map and ``ID`` (0x4C530003) of
-release 1.3.1, and every port behaves as in release 1.3.1 on every cycle
+release 1.3.1, and every port behaves as in release 1.3.1 on every cycle,
+except where the specification gives port rules from release 1.4
 (Prowler-LSC specification, section Release 1.4: power recovery on the 115 MHz
 grade).
 
@@ -136,12 +137,15 @@ Port               Dir   Description
 ``pwr_sw_idle``    out   High when the switched partition may be isolated. Registered.
 =================  ====  ============================================================
 
-``pwr_sw_idle`` is high when isolation is on, or when the input is disabled,
-``vid_ready`` and ``coef_ready`` are both held low and no output line is
-pending or in progress. The power controller must keep ``pwr_iso_en`` high for
-at least 4 ``pclk`` cycles before it asserts ``pwr_sw_rst_n`` or switches
-VDD_SW off, and must release ``pwr_sw_rst_n`` at least 4 ``pclk`` cycles
-before it lowers ``pwr_iso_en``.
+``pwr_sw_idle`` is high when isolation is on, or when the input is disabled and
+no output line is pending or in progress. The input is disabled when ``IN_EN``
+is low, the video input is Disabled (no frame being received and no frame-start
+pixel in its buffer) and the coefficient input needs no further line for the
+frames already taken, so ``vid_ready`` and ``coef_ready`` are both held low.
+The power controller must keep ``pwr_iso_en`` high for at least 4 ``pclk``
+cycles before it asserts ``pwr_sw_rst_n`` or switches VDD_SW off, and must
+release ``pwr_sw_rst_n`` at least 4 ``pclk`` cycles before it lowers
+``pwr_iso_en``.
 
 Scan (south edge)
 -----------------
@@ -296,8 +300,12 @@ does not read that table. The pipeline leaves one such cycle at the start of
 every output line, so an access waits at most one output line (528 ``pclk``
 cycles) plus the crossing, about 2 ``hclk`` cycles each way. The transfer
 holds ``ahb_hreadyout`` low until then. A table access ends with ERROR when
-``PCLK_READY`` is low as it starts, or falls while it waits. A write that ends
-with ERROR has been carried out whole, or not at all.
+``PCLK_READY`` is low as it starts. When ``PCLK_READY`` falls while an access
+waits, the access ends OKAY if the pixel side acknowledged it before the fall,
+a read with its entry in bits 15:0, and with ERROR if the pixel side never
+acknowledged it. One acknowledged on the first or second ``pclk`` edge after
+the fall can end either way. So a read never ends OKAY with other data, and a
+write that ends with ERROR has been carried out whole, or not at all.
 
 Configuration and when it takes effect
 --------------------------------------
@@ -311,9 +319,14 @@ uses each field as follows.
 ==============================================  ======================================================
 Field                                           Takes effect
 ==============================================  ======================================================
-``IN_EN`` set                                   At once. The ports take and drop words until a frame start.
-``IN_EN`` cleared                               At the end of the frame being received, or at once
-                                                between frames.
+``IN_EN`` set                                   At once. An input in Disabled takes and drops words
+                                                until a frame start. A coefficient input that held
+                                                within a frame continues there.
+``IN_EN`` cleared                               Video: at the end of the frame being received, or at
+                                                once between frames unless a frame-start pixel has
+                                                been taken, whose frame is then received whole.
+                                                Coefficients: once no line that a taken ``CAL_EN``
+                                                frame needs is outstanding.
 ``SRC_WIDTH``, ``SRC_HEIGHT``                   At the next ``vid_frame_start``.
 ``H_STEP``, ``V_STEP``, ``DST_WIDTH``,          Captured with the input fields at ``vid_frame_start``,
 ``DST_HEIGHT``, ``CAL_EN``, ``DITHER_EN``       and used from that frame's first output line.
@@ -321,58 +334,71 @@ Field                                           Takes effect
 ``DST_WIDTH``, ``DST_HEIGHT`` (coefficients)    At the next ``coef_frame_start``.
 ==============================================  ======================================================
 
-So every frame is processed with the set in force at its ``vid_frame_start``,
-whatever software writes while the previous frame is still being output.
+So every frame is processed with the set held before the edge that takes its
+``vid_frame_start`` pixel, whatever software writes while the previous frame
+is still being output.
 
 Where requests meet
 -------------------
 
-===================================================  ===========================================================
-Case                                                 Outcome
-===================================================  ===========================================================
-AHB table access and pipeline read, same table       The pipeline wins. The access waits for a free cycle.
-AHB table write and the same entry's pipeline        The pipeline reads the old or the new entry, by the cycle
-read in the same line                                in which the write is carried out. Write tables between
-                                                     frames for a clean change.
-Table write and ``prst_n``                           Carried out whole or not at all. The transfer ends with
-                                                     ERROR if ``PCLK_READY`` falls while it waits, else OKAY.
-                                                     No other entry changes.
-Table write and ``pwr_sw_rst_n`` or ``pwr_iso_en``   Carried out whole. A partition reset or isolation never
-                                                     reaches a table pin within a cycle.
-Table transfer and ``ahb_hresetn``                   A request already passed to ``pclk`` is carried out whole.
-                                                     The first transfer after the reset is accepted and held
-                                                     with wait states until that request is finished.
-Register write and ``vid_frame_start``               The frame uses the old set if the handshake has not
-                                                     delivered the new one by that edge, else the new one.
-                                                     Never a mixture.
-Two writes within one handshake                      Writes made while a set is crossing are sent together as
-                                                     the next set, and the later value of a field wins. A write
-                                                     made while none is crossing is sent alone, so write fields
-                                                     that must apply together between frames or with ``IN_EN``
-                                                     low.
-Coefficient bank swap and a late stream              An output line with ``CAL_EN`` waits until its bank is
-                                                     complete. ``vid_ready`` falls when the line buffers fill.
-Short source line (``vid_line_end`` early)           The rest of the line is filled with its last pixel and
-                                                     ``SRC_ERR`` is set.
-Long source line (no ``vid_line_end`` by             The line ends at ``SRC_WIDTH`` pixels. Words up to the one
-``SRC_WIDTH``)                                       with ``vid_line_end`` are dropped. ``SRC_ERR`` is set.
-``vid_frame_start`` inside a frame                   The marker is ignored and ``SRC_ERR`` is set.
-Short coefficient line                               The rest of the line is filled with zero words (those LEDs
-                                                     are black) and ``COEF_ERR`` is set.
-Long coefficient line                                The line ends at ``DST_WIDTH`` words. Words up to the one
-                                                     with ``coef_line_end`` are dropped. ``COEF_ERR`` is set.
-``coef_frame_start`` on a line other than line 0,    ``COEF_ERR`` is set. The coefficient line count restarts at
-or missing on line 0                                 the marker. Lines are still paired with output lines in order.
-``coef_frame_start`` after a line's first word       The marker is ignored and ``COEF_ERR`` is set. The count
-                                                     restarts only at a marker on a line's first word. A marker
-                                                     on a word dropped after a long line is ignored and sets
-                                                     nothing.
-BIST and functional use of one macro                 BIST wins. The functional access is lost.
-``OUT_EN`` or standby change within a line           The line completes in its old state. The change applies from
-                                                     the next line start.
-``pwr_sw_rst_n`` in mid-line                         The output line in progress ends early at ``ser_*``. The next
-                                                     line starts with ``ser_line_start``.
-===================================================  ===========================================================
+======================================================================  ===========================================================
+Case                                                                    Outcome
+======================================================================  ===========================================================
+AHB table access and pipeline read, same table                          The pipeline wins. The access waits for a free cycle.
+AHB table write and the same entry's pipeline read in the same line     The pipeline reads the old or the new entry, by the cycle
+                                                                        in which the write is carried out. Write tables between
+                                                                        frames for a clean change.
+Table access and ``prst_n``                                             A write is carried out whole or not at all, and no other
+                                                                        entry changes. The transfer ends OKAY, a read with its
+                                                                        entry, or with ERROR, as section Tables gives.
+Table write and ``pwr_sw_rst_n`` or ``pwr_iso_en``                      Carried out whole. A partition reset or isolation never
+                                                                        reaches a table pin within a cycle.
+Table transfer and ``ahb_hresetn``                                      A request already passed to ``pclk`` is carried out whole.
+                                                                        The first transfer after the reset is accepted and held
+                                                                        with wait states until that request is finished.
+Register write and ``vid_frame_start``                                  The frame uses the set held before the edge that takes its
+                                                                        frame-start pixel, so a set that arrives on that edge
+                                                                        applies from the next frame. Never a mixture.
+``IN_EN`` cleared and ``vid_frame_start``                               A frame whose frame-start pixel has been taken, also on the
+                                                                        edge on which the set arrives, is received whole before the
+                                                                        input is disabled.
+``IN_EN`` cleared and coefficient lines still needed                    The port takes the lines that taken ``CAL_EN`` frames still
+                                                                        need, one word at a time, and then holds ``coef_ready``
+                                                                        low. It keeps its place in the coefficient frame, so
+                                                                        setting ``IN_EN`` again continues there.
+Two writes within one handshake                                         Writes made while a set is crossing are sent together as
+                                                                        the next set, and the later value of a field wins. A write
+                                                                        made while none is crossing is sent alone, so write fields
+                                                                        that must apply together between frames or with ``IN_EN``
+                                                                        low.
+Coefficient bank swap and a late stream                                 An output line with ``CAL_EN`` waits until its bank is
+                                                                        complete. ``vid_ready`` falls when the line buffers fill.
+Short source line (``vid_line_end`` early)                              The rest of the line is filled with its last pixel and
+                                                                        ``SRC_ERR`` is set.
+Long source line (no ``vid_line_end`` by ``SRC_WIDTH``)                 The line ends at ``SRC_WIDTH`` pixels. Words up to the one
+                                                                        with ``vid_line_end`` are dropped. ``SRC_ERR`` is set.
+``vid_frame_start`` inside a frame                                      The marker is ignored and ``SRC_ERR`` is set.
+Short coefficient line                                                  The rest of the line is filled with zero words (those LEDs
+                                                                        are black) and ``COEF_ERR`` is set.
+Long coefficient line                                                   The line ends at ``DST_WIDTH`` words. Words up to the one
+                                                                        with ``coef_line_end`` are dropped. ``COEF_ERR`` is set.
+``coef_frame_start`` on a line other than line 0, or missing on line 0  ``COEF_ERR`` is set. The coefficient line count restarts at
+                                                                        the marker. Lines are still paired with output lines in order.
+``coef_frame_start`` after a line's first word                          The marker is ignored and ``COEF_ERR`` is set. The count
+                                                                        restarts only at a marker on a line's first word. A marker
+                                                                        on a word dropped after a long line is ignored and sets
+                                                                        nothing.
+BIST and functional use of one macro                                    BIST wins. The functional access is lost.
+``OUT_EN`` or standby change within a line                              A live line completes, up to the next pipeline line or a
+                                                                        gap of one blank-line period, and blank lines follow
+                                                                        (Prowler-LSC specification, section Output stage and
+                                                                        timing). A blank line stops at the first pixel of a live
+                                                                        frame.
+``pwr_sw_rst_n`` in mid-line                                            The output line in progress ends early at ``ser_*``. The next
+                                                                        line starts with ``ser_line_start``.
+``prst_n`` and a video or coefficient word                              A word taken on the first or second ``pclk`` edge after
+                                                                        ``prst_n`` falls is lost in the partition's reset.
+======================================================================  ===========================================================
 
 Boundary of the switched partition
 ----------------------------------

@@ -86,13 +86,16 @@ The input has three states.
 State           Behavior
 ==============  ==============================================================
 Disabled        ``vid_ready`` low. Entered at reset, and when ``IN_EN`` is low
-                while waiting for a frame or at the end of a frame.
+                while waiting for a frame or at the end of a frame, provided
+                no frame-start pixel is in the input's buffer or being taken
+                on that edge.
 Waiting         Pixels are taken and dropped until one carries
                 ``vid_frame_start``. Entered when ``IN_EN`` is high in
                 Disabled, and after the last line of a frame. ``vid_ready`` is
-                high, except while the previous frame's snapshot has not been
-                taken or the next row's buffer is not free, since the
-                registered ready cannot look at the offered pixel first.
+                high, except while ``IN_EN`` is low, while the previous
+                frame's snapshot has not been taken or while the next row's
+                buffer is not free, since the registered ready cannot look at
+                the offered pixel first.
 Receiving       Pixels are written to the line buffers. ``vid_ready`` falls
                 while no buffer is free, and on a frame-start pixel until the
                 previous frame's first output line has started.
@@ -116,9 +119,17 @@ A word that is taken raises ``src_err_event`` once if it carries any of these
 errors, so a stray frame start on the word that ends a short line, or on the
 word at which a long line is cut, counts once. In drop mode a stray frame start
 on a dropped word raises the event too. The event sets ``STATUS.SRC_ERR`` (see
-Status events). After
-``SRC_HEIGHT`` lines the input goes to Waiting, or to Disabled if ``IN_EN`` is
-low.
+Status events).
+
+A frame whose ``vid_frame_start`` pixel has been taken is received whole,
+whatever ``IN_EN`` does after. When ``IN_EN`` is low at the end of a frame, or
+while the input waits, the input stays in Waiting as long as a frame-start
+pixel is in its two-word buffer or is taken on that edge, with ``vid_ready``
+low. It takes that pixel from the buffer once the previous frame's snapshot has
+been taken and the row's buffer is free, and then receives the frame with one
+pixel at a time in flight, at most one pixel every second cycle. After
+``SRC_HEIGHT`` lines the input goes to Waiting if ``IN_EN`` is high or a
+further frame-start pixel has been taken, and to Disabled otherwise.
 
 Line buffers
 ------------
@@ -209,10 +220,15 @@ The PWM lookup has the same edges 0 to 3, and edge 4 is the ``ser_*``
 register. Only the top's address register drives a table's pins. Its data
 input is chosen each cycle: the pipeline's lookup when ``dg_valid`` (or
 ``pwm_valid``) is high, else a waiting AHB access. The logic that feeds these
-registers is reset synchronously, from ``prst_n`` synchronized on both edges,
-and the partition's reset and the isolation enable both change only on
-``pclk`` edges. So no reset or isolation change can alter a table pin within a
-cycle.
+registers is reset synchronously, from ``prst_n`` synchronized on both edges.
+The isolation synchronizer, the partition's reset and the partition's clock
+gate take the same copy, so the isolation enable and the partition's reset
+change only on ``pclk`` edges, and no reset or isolation change can alter a
+table pin within a cycle.
+
+The register that returns an AHB read's entry has no reset and is loaded only
+by a read. It holds the entry from the access's acknowledge until the next
+read, through ``prst_n`` too.
 
 Coefficient input
 -----------------
@@ -230,17 +246,44 @@ bank in order and does not start before that bank is complete. Without
 ``CAL_EN`` no bank is used and the coefficient port is not waited for.
 
 The port has the same Disabled, Waiting and Receiving states as the video
-input, driven by ``IN_EN`` and ``coef_frame_start``. It leaves Disabled only
-for Waiting, so after a reset or an enable it drops words up to the next
-``coef_frame_start``. Once ``IN_EN`` is low it enters Disabled at once from
-Waiting, or from Receiving at the end of the coefficient frame (after line
-``DST_HEIGHT`` - 1), so that the output lines of a frame already started still
-get their banks. Length errors
-are handled like those of video, except that a short line is completed with
-zero words (those LEDs show black). Here too the word that follows a short
-line can be taken before the zero fill starts, and it is stored after the
-fill. A coefficient line count runs from 0 at
-each ``coef_frame_start`` to ``DST_HEIGHT`` - 1. ``coef_frame_start`` on a line
+input. It leaves Disabled only for Waiting, so after a reset or an enable it
+drops words up to the next ``coef_frame_start``. With ``IN_EN`` high it takes a
+word whenever the word has a place, so it can run ahead of the video by the two
+banks and the two words of its buffer.
+
+With ``IN_EN`` low the port takes only words of coefficient lines that the
+frames already received still need. Every frame that the video input starts to
+receive with ``CAL_EN`` in its snapshot needs ``DST_HEIGHT`` coefficient lines
+(the snapshot's value). Each line that the port completes counts against that
+need in arrival order, lines taken ahead and short lines completed with zero
+words included. While a needed line is outstanding the port takes one word at
+a time, at most one word every second cycle, and in Waiting it drops words up
+to ``coef_frame_start`` as usual. ``coef_ready`` is low in the cycle after the
+last word of the last needed line, and stays low until another such frame is
+started or ``IN_EN`` is set. Because ``coef_ready`` is registered, a set that
+arrives on edge *n* governs it from edge *n* + 1, and a word taken on edge
+*n* + 1 still follows the previous set. The set must therefore arrive at least
+one edge before the last needed word is taken, or the word behind it is taken
+too.
+
+While the port holds, it keeps its place in the coefficient frame. Complete
+lines stay in their banks, and words already in its buffer are still written to
+the banks. If you set ``IN_EN`` again without standby, the port continues with
+the next word, so coefficient lines still pair with output lines in order. If
+it holds between coefficient frames, after line ``DST_HEIGHT`` - 1, it enters
+Disabled. When you then set ``IN_EN``, it drops words up to the next
+``coef_frame_start``, so the next frame starts with its first word, whether
+that word waited in the port's buffer or with the controller. A ``CAL_EN``
+frame that the video input starts while the port is Disabled sends the port
+back to Waiting for the lines of that frame. A standby in between resets the
+port, so the controller must send the coefficient frame again from its first
+word.
+
+Length errors are handled like those of video, except that a short line is
+completed with zero words (those LEDs show black). Here too the word that
+follows a short line can be taken before the zero fill starts, and it is stored
+after the fill. A coefficient line count runs from 0 at each
+``coef_frame_start`` to ``DST_HEIGHT`` - 1. ``coef_frame_start`` on a line
 whose count is not 0, or its absence on a line whose count is 0, raises
 ``coef_err_event``, and the count restarts at the marker.
 ``coef_frame_start`` on a word other than a line's first is ignored and raises
@@ -318,7 +361,8 @@ Output stage and timing
 -----------------------
 
 The output stage is live when ``OUT_EN`` is high and isolation is off, and
-blank otherwise. It only changes state at a line start.
+blank otherwise. It goes blank only once a live line is complete, and live only
+at a frame start.
 
 * Live: every pipeline pixel is sent, with ``ser_line_start`` from
   ``pwm_line_start`` and ``ser_subframe_start`` from ``pwm_frame_start``.
@@ -331,20 +375,38 @@ blank otherwise. It only changes state at a line start.
   or to 0 if that reaches or passes the ``DST_HEIGHT`` taken at that start.
   Pipeline pixels are dropped.
 
-Live to blank happens once the output is required to blank and the live line
-in progress is complete, that is ``DST_WIDTH`` pixels have been sent since its
-start, or no pipeline pixel has come for ``LINE_PERIOD`` cycles. A binned line
-can take twice ``DST_WIDTH`` cycles, so the blank timer alone never ends a
-live line. The first blank line then starts ``LINE_PERIOD`` cycles after the
-last line start sent, or at once if that time has passed. Pipeline lines that
-start after the switch are dropped. Blank to live happens at a pipeline pixel
-that carries ``pwm_frame_start`` while the output is required to be live. A
-blank line in progress then ends early. The output is blank after ``prst_n``,
-and its first blank line starts on the 530th ``pclk`` edge after ``prst_n``
-rises (two edges in the reset synchronizer, then the reset value of
-``LINE_PERIOD``), whatever ``LINE_PERIOD`` holds. The
-blank-line period is the larger of ``LINE_PERIOD`` and ``DST_WIDTH`` + 2, and
-the blank line's width and count are taken at each blank line start.
+The blank-line period P is the larger of ``LINE_PERIOD`` and ``DST_WIDTH`` + 2,
+and the blank line's width and count are taken at each blank line start.
+
+Live to blank happens once the output is required to blank and the live line in
+progress is complete. The line is complete when the next pipeline line starts,
+or when no pipeline pixel has come for P cycles. Pipeline lines that start
+after the switch are dropped, the next one included. Neither the blank timer
+nor a pixel count ends a live line, so a binned line, which can take twice
+``DST_WIDTH`` cycles, is sent whole, and a gap of P cycles in its pixels ends
+it there.
+
+Count ``ser_*`` cycles by the ``pclk`` edge that loads them. Let L be the edge
+that loads the live line's ``ser_line_start``, S the edge that loads its last
+pixel, and B the edge on which the set with ``OUT_EN`` low arrives or
+isolation turns on. The first blank line's ``ser_line_start`` is loaded on the
+latest of these edges:
+
+* L + P, with P taken at the live line's start,
+* S + P, with P taken at its last pixel, or, when the next pipeline line
+  starts first, the edge that would have loaded that line's first pixel,
+* B + 2.
+
+Blank to live happens at a pipeline pixel that carries ``pwm_frame_start``
+while the output is required to be live. The edge that loads its
+``ser_line_start`` and ``ser_subframe_start`` (F) is the fourth after the edge
+on which the partition registers the pixel's ``pwm_frame_start``. A blank line
+in progress stops there, and its last zero pixel is loaded on F - 1.
+
+The output is blank after ``prst_n``, and its first blank line starts on the
+530th ``pclk`` edge after ``prst_n`` rises (two edges in the reset
+synchronizer, then the reset value of ``LINE_PERIOD``), whatever
+``LINE_PERIOD`` holds.
 
 ``lsc_timing`` keeps the blank-line counters and the frame index. The frame
 index counts the ``pwm_frame_start`` markers that reach the top, modulo 4, from
@@ -371,7 +433,8 @@ The pixel side uses the staging set at three points.
 ==============================  ==============================================
 Point                           Fields
 ==============================  ==============================================
-Continuously                    ``IN_EN`` (see Video input), ``OUT_EN``,
+Continuously                    ``IN_EN`` (see Video input and Coefficient
+                                input), ``OUT_EN``,
                                 ``LINE_PERIOD`` and the blank-line sizes
                                 (at line starts)
 ``vid_frame_start``             All fields into the frame's snapshot. The
@@ -386,9 +449,16 @@ The frame's first output line   The resampler, matrix and dither take
 The last output lines of frame *f* are made after ``vid_frame_start`` of frame
 *f* + 1 (at ratio 1, up to two lines later). Because the frame's snapshot is
 taken whole at its own ``vid_frame_start`` and used only from its own first
-output line, each frame is processed with one set. A frame-start pixel waits
-(``vid_ready`` low) while the previous frame's snapshot has not yet been taken
-by its first output line.
+output line, each frame is processed with one set.
+
+A frame-start pixel can be taken while the previous frame's snapshot has not
+yet been taken by its first output line. It then waits in the video input's
+buffer, with ``vid_ready`` low, until that snapshot is taken. A frame's
+snapshot is the staging set held in the cycle before the ``pclk`` edge at
+which its frame-start pixel is taken at the port (``vid_valid`` and
+``vid_ready`` high). A set that arrives on that edge is used from the next
+frame. The frame is received whole even if its own set, or the set that
+arrives on that edge, clears ``IN_EN``.
 
 Status events
 -------------
@@ -461,8 +531,9 @@ Resets
 Reset               Clears                                 Minimum length
 ==================  =====================================  ===========================================
 ``prst_n``          Every ``pclk`` register of VDD except   8 ``pclk`` cycles and 4 ``hclk`` cycles,
-                    table contents and BIST port            so that ``PCLK_READY`` falls at the
-                    registers. Also resets the partition.   ``hclk`` side and a waiting access ends.
+                    table contents, the table read data     so that ``PCLK_READY`` falls at the
+                    and BIST port registers. Also resets    ``hclk`` side and a waiting access ends.
+                    the partition.
 ``ahb_hresetn``     Every ``hclk`` register except the      4 ``hclk`` cycles (8 ``pclk`` cycles), so
                     table request's address and data and    that the crossing synchronizers in both
                     the configuration copy being sent.      directions are flushed.
@@ -470,29 +541,36 @@ Reset               Clears                                 Minimum length
 ==================  =====================================  ===========================================
 
 ``prst_n`` is asserted asynchronously and released through a two-flop
-synchronizer, except in the table logic, which uses a copy synchronized on
-both edges. ``ahb_hresetn`` is used as delivered in ``hclk``, and only the
-``pclk`` flops of the status handshake follow it, through a flag and a reset
-synchronizer (see Status events). ``sw_rst_n`` is low while
-``prst_n`` or ``pwr_sw_rst_n`` is low, and is made by ``pclk`` flops, so it is
-asserted and released on a ``pclk`` edge. The partition's clock runs while
-``prst_n`` is low, even with the clamps closed, so the partition's registers
-see clock edges during their reset. With ``scan_mode`` high the
-synchronizers are bypassed and the ports reset the registers directly.
+synchronizer, except in the table logic, the isolation synchronizer, the
+partition's reset and its clock gate, which use a copy synchronized on both
+edges. Isolation therefore turns on after the second ``pclk`` edge after
+``prst_n`` falls, and ``sw_rst_n`` falls after the third. A word that the video
+or coefficient port takes on the first or second edge is lost in the
+partition's reset. ``ahb_hresetn`` is used as delivered in ``hclk``, and only
+the ``pclk`` flops of the status handshake follow it, through a flag and a
+reset synchronizer (see Status events). ``sw_rst_n`` follows ``prst_n`` and
+``pwr_sw_rst_n`` through ``pclk`` flops, so it is asserted and released on a
+``pclk`` edge. The partition's clock runs while ``prst_n`` is low, even with
+the clamps closed, so the partition's registers see clock edges during their
+reset. With ``scan_mode`` high the synchronizers are bypassed and the ports
+reset the registers directly.
 
 No port takes a transfer while the logic behind it is in reset: ``vid_ready``
-and ``coef_ready`` are low during ``sw_rst_n``, and an AHB table access ends
-with ERROR while ``PCLK_READY`` is low. Register accesses need only ``hclk``
-and are taken in the first cycle after ``ahb_hresetn`` rises. A table access
-in that cycle is accepted and waits until the ``pclk`` side has finished any
-request from before the reset.
+and ``coef_ready`` are low during ``sw_rst_n``, and an AHB table access that
+starts while ``PCLK_READY`` is low ends with ERROR. Register accesses need only
+``hclk`` and are taken in the first cycle after ``ahb_hresetn`` rises. A table
+access in that cycle is accepted and waits until the ``pclk`` side has finished
+any request from before the reset.
 
 Standby
 -------
 
 Standby entry:
 
-1. Software clears ``IN_EN`` and waits for ``STATUS.SW_IDLE``.
+1. Software clears ``IN_EN`` and waits for ``STATUS.SW_IDLE``. The video
+   input first receives every frame whose frame-start pixel it has taken, and
+   the coefficient input takes the lines that the ``CAL_EN`` frames among them
+   need, so both sources must go on sending until ``SW_IDLE`` rises.
 2. The power controller raises ``pwr_iso_en``. After two ``pclk`` edges the
    clamps hold every partition output at 0, the partition's clock stops (it
    runs again only during a pixel reset), and
@@ -920,13 +998,30 @@ Release 1.4: power recovery on the 115 MHz grade
 
 Release 1.4 is release 1.3.1's function implemented again from RTL at the
 grade's period of 8.695 ns, with less workload power. It is a drop-in for
-release 1.3.1: the same function at every port on every cycle, the same die,
-pins and pin order, power intent, supply taps, grid, register map and ``ID``
-(0x4C530003), the grade's constraints, 20 scan chains in their domains, and
-spare sets as in release 1.3. The SRAMs, their sizes and the lookup's four
-cycles are unchanged. Its workload power must be at most 67.5 mW, 10 % under
-release 1.3.1's 75.0 mW, in the sign-off's figure (typical corner, the
-bench's workload run).
+release 1.3.1: the same function at every port on every cycle outside the port
+rules below, the same die, pins and pin order, power intent, supply taps, grid,
+register map and ``ID`` (0x4C530003), the grade's constraints, 20 scan chains
+in their domains, and spare sets as in release 1.3. The SRAMs, their sizes and
+the lookup's four cycles are unchanged. Its workload power must be at most
+67.5 mW, 10 % under release 1.3.1's 75.0 mW, in the sign-off's figure (typical
+corner, the bench's workload run).
+
+From release 1.4 the ports follow this document where ``IN_EN`` is cleared
+while a frame or its coefficient lines are still to come (sections Video
+input, Coefficient input, Configuration and Standby), where a live line must
+go blank (section Output stage and timing), and where ``prst_n`` meets a table
+access or falls between ``pclk`` edges (sections Tables and Resets). Releases
+before 1.4 differ there:
+
+* A live line that must go blank ends once the blank-line period has passed
+  since its start, even with pixels still to come.
+* With ``IN_EN`` low the coefficient input completes only the coefficient
+  frame in progress, and the video input goes to Disabled at the end of a
+  frame even when the next frame's first pixel is in its buffer.
+* A table read that meets ``prst_n`` can end OKAY with data 0.
+* ``prst_n`` turns isolation on at once and asserts ``sw_rst_n`` after the
+  first ``pclk`` edge, so the clamps and the inputs of the table pin registers
+  can change between ``pclk`` edges.
 
 The SRAMs take 47.5 mW when their accesses are counted and priced at the
 Liberty's state energies, and every access serves an output, so the saving
