@@ -12,3 +12,13 @@ foreach box [spare_room_boxes] {
     incr spare_room
 }
 puts "spare_room: $spare_room boxes of the spare grid held free"
+
+# Keep signal wires off Metal2 and Metal3 over the boxes too. A base wire across a box made the spare step
+# route a partition pin's net again, which changed the antenna figures of that pin in the partition's LEF.
+set tech [ord::get_db_tech]
+foreach box [spare_room_boxes] {
+    foreach layer {Metal2 Metal3} {
+        odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] {*}$box
+    }
+}
+puts "spare_room: Metal2 and Metal3 kept free over the same boxes"
