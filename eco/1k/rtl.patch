@@ -1085,7 +1085,7 @@ index 78b67c2..cf594f0 100644
        pixels_left <= 10'd0;
      end else if (pixels_left != 10'd0) begin
 diff --git a/rtl/lsc_top.sv b/rtl/lsc_top.sv
-index 9d2e1d6..0829155 100644
+index e6d9cb4..e9e35df 100644
 --- a/rtl/lsc_top.sv
 +++ b/rtl/lsc_top.sv
 @@ -74,15 +74,15 @@ module lsc_top (
