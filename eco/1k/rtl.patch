@@ -1085,10 +1085,10 @@ index 78b67c2..cf594f0 100644
        pixels_left <= 10'd0;
      end else if (pixels_left != 10'd0) begin
 diff --git a/rtl/lsc_top.sv b/rtl/lsc_top.sv
-index e6d9cb4..e9e35df 100644
+index 83a9b09..5cf5a73 100644
 --- a/rtl/lsc_top.sv
 +++ b/rtl/lsc_top.sv
-@@ -74,15 +74,15 @@ module lsc_top (
+@@ -75,15 +75,15 @@ module lsc_top (
    logic        sw_pclk;
  
    logic        cfg_send;
@@ -1107,7 +1107,7 @@ index e6d9cb4..e9e35df 100644
    logic [9:0]  cfg_dst_height;
    logic [13:0] cfg_h_step;
    logic [13:0] cfg_v_step;
-@@ -347,11 +347,11 @@ module lsc_top (
+@@ -348,11 +348,11 @@ module lsc_top (
    assign cfg_dither_en   = stage_set[3];
    assign cfg_src_width   = stage_set[14:4];
    assign cfg_src_height  = stage_set[25:15];
