@@ -55,6 +55,7 @@ endif
 include tools/tools.mk
 -include tools/bench.mk
 -include tools/bench_1k.mk
+-include tools/bench_low_power.mk
 -include tools/netsim.mk
 
 SW_DIR := $(BUILD_DIR)/lsc_sw
@@ -374,7 +375,7 @@ CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.
 NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
 else ifeq ($(RELEASE),1.4)
 # Release 1.4 runs in its own build (BUILD_DIR=.../low_power, GRADE=low_power) with release 1.3.1's checks;
-# its bench and the netlist simulations are release 1.3.1's
+# its netlist simulations are release 1.3.1's, and its bench is release 1.3.1's with the port rule tests
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
 TOP_SDC := lsc_top_g115

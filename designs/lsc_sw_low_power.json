@@ -42,31 +42,31 @@
       "build/low_power_src/rtl/lsc_output.sv",
       "build/low_power_src/rtl/lsc_clamp.sv",
       "build/low_power_src/rtl/lsc_top.sv",
-      "build/metal_eco_src/tb/lsc_tb.sv"
+      "build/low_power_src/tb/lsc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/metal_eco_src/tests/cases"
+      "build/low_power_src/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_sw",
     "plusargs": [
-      "+test=workload +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=binning +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=upscale +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=stalls +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=ahb +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=resets +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=resets_sweep +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=standby +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=errors +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=bist +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=stalls +seed=2 +h_taps=4 +cases=build/metal_eco_src/tests/cases",
-      "+test=resets_sweep +seed=2 +h_taps=4 +cases=build/metal_eco_src/tests/cases"
+      "+test=workload +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=binning +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=upscale +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=stalls +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=ahb +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=resets +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=resets_sweep +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=standby +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=errors +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=bist,live_to_blank,table_read_reset,coef_in_en_low,video_in_en_low,prst_table_pins +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=stalls +seed=2 +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=resets_sweep +seed=2 +h_taps=4 +cases=build/low_power_src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/metal_eco_src/model/lsc_model.py",
+  "model": "build/low_power_src/model/lsc_model.py",
   "macros": [
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

@@ -3,8 +3,9 @@ Release 1.4 RTL patch
 
 Release 1.4 is release 1.3.1's function with less workload power. Its RTL is release 1.3.1's patched RTL
 with ``rtl.patch`` applied. ``make low-power-sources`` copies ``build/metal_eco_src/rtl`` to
-``build/low_power_src/rtl`` and applies the patch there with ``patch -p1``. The bench, model and cases
-stay release 1.3.1's, in ``build/metal_eco_src``.
+``build/low_power_src/rtl`` and applies the patch there with ``patch -p1``. The bench is release 1.3.1's
+with ``bench.patch``, which adds a test for each port repair below, and the model and cases stay release
+1.3.1's; all are copied into ``build/low_power_src``.
 
 The patch adds clock gates through the ``lsc_clock_gate`` wrapper and holds operands that a zero weight
 cancels. Entries that sit behind gates of their own are registers of their own in generate blocks, so that

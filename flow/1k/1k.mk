@@ -10,8 +10,7 @@ SHELL := /bin/bash
 BUILD_DIR ?= build
 
 # Release 2.0's RTL is release 1.4's RTL with eco/1k/rtl.patch; its bench, model and case generator are
-# release 1.4's (release 1.3.1's) with eco/1k/bench.patch, and its cases are generated in the copy
-METAL_ECO_SRC := build/metal_eco_src
+# release 1.4's with eco/1k/bench.patch, and its cases are generated in the copy
 LOW_POWER_SRC := build/low_power_src
 DERIVATIVE_SRC := build/1k_src
 DERIVATIVE_PATCHES := $(wildcard eco/1k/rtl.patch eco/1k/bench.patch eco/1k/netsim.patch)
@@ -19,11 +18,10 @@ DERIVATIVE_PATCHES := $(wildcard eco/1k/rtl.patch eco/1k/bench.patch eco/1k/nets
 .PHONY: 1k-sources
 1k-sources: $(DERIVATIVE_SRC)/applied
 
-$(DERIVATIVE_SRC)/applied: $(DERIVATIVE_PATCHES) $(LOW_POWER_SRC)/applied $(METAL_ECO_SRC)/applied
+$(DERIVATIVE_SRC)/applied: $(DERIVATIVE_PATCHES) $(LOW_POWER_SRC)/applied
 	rm -rf $(DERIVATIVE_SRC)
 	mkdir -p $(DERIVATIVE_SRC)
-	cp -r $(LOW_POWER_SRC)/rtl $(DERIVATIVE_SRC)/
-	cp -r $(METAL_ECO_SRC)/tb $(METAL_ECO_SRC)/model $(METAL_ECO_SRC)/tests $(DERIVATIVE_SRC)/
+	cp -r $(LOW_POWER_SRC)/rtl $(LOW_POWER_SRC)/tb $(LOW_POWER_SRC)/model $(LOW_POWER_SRC)/tests $(DERIVATIVE_SRC)/
 	for patch in $(DERIVATIVE_PATCHES); do patch -d $(DERIVATIVE_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
 	touch $@
 
