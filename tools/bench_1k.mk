@@ -10,7 +10,9 @@ BENCH_1K_SEED ?= 1
 BENCH_1K_H_TAPS ?= 4
 BENCH_1K_SECONDS ?= 40
 BENCH_1K_CASES := $(BENCH_1K_SRC)/tests/cases
-BENCH_1K_TESTS := workload line_512 binning step_max upscale stalls ahb resets resets_sweep standby errors bist
+BENCH_1K_RULE_TESTS := live_to_blank table_read_reset coef_in_en_low video_in_en_low prst_table_pins
+BENCH_1K_TESTS := workload line_512 binning step_max upscale stalls ahb resets resets_sweep standby errors bist \
+  $(BENCH_1K_RULE_TESTS)
 
 # Kit models of the derivative's macros and of the two cells that the RTL instantiates
 BENCH_1K_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -26,7 +28,7 @@ BENCH_1K_MODELS := \
   $(BENCH_1K_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(BENCH_1K_CELL_DIR)/sg13g2_stdcell.v $(BENCH_1K_CELL_DIR)/sg13g2_udp.v
 
-.PHONY: bench-1k bench-1k-verilator bench-1k-sources bench-1k-probes bench-1k-on-1.4 bench-1k-probe-line-512 \
+.PHONY: bench-1k bench-1k-verilator bench-1k-sources bench-1k-probes bench-1k-on-1.4 bench-1k-pins bench-1k-probe-line-512 \
   bench-1k-probe-wrap bench-1k-probe-bist bench-1k-probe-binned bench-1k-probe-first-blank \
   bench-1k-probe-narrow-accumulator bench-1k-probe-narrow-first-tap bench-1k-probe-narrow-reads \
   $(addprefix bench-1k-,$(BENCH_1K_TESTS)) \
@@ -228,7 +230,8 @@ bench-1k-probe-first-blank: bench-1k-sources
 	echo "probe: a first blank line after prst_n at DST_WIDTH + 2 fails the resets run"
 
 # The derivative's bench on release 1.4's RTL: the 512-LED runs pass, every run that needs 1,024 LEDs or
-# 1,024-word macros fails, and so does the sweep of the new macros alone
+# 1,024-word macros fails, and so does the sweep of the new macros alone. The port rule runs hold for both
+# releases and are left out.
 BENCH_1K_14_DIR := $(BENCH_1K_DIR)/on_1.4
 
 $(BENCH_1K_14_DIR)/verilator/lsc_tb: bench-1k-sources
@@ -242,7 +245,7 @@ bench-1k-probe-bist: $(BENCH_1K_14_DIR)/verilator/lsc_tb
 
 bench-1k-on-1.4: $(BENCH_1K_14_DIR)/verilator/lsc_tb
 	wrong=0; \
-	for test in $(BENCH_1K_TESTS); do \
+	for test in $(filter-out $(BENCH_1K_RULE_TESTS),$(BENCH_1K_TESTS)); do \
 	  log=$(BENCH_1K_14_DIR)/$$test.log; \
 	  $(call bench_1k_run,$<,$$test,$$log,$(BENCH_1K_CASES)); \
 	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then verdict=pass; else verdict=fail; fi; \
@@ -251,3 +254,18 @@ bench-1k-on-1.4: $(BENCH_1K_14_DIR)/verilator/lsc_tb
 	done; \
 	[ $$wrong -eq 0 ]
 	echo "on 1.4: the two 512-LED runs pass and the other ten fail"
+
+# The pin probe bench with the derivative's RTL, which reaches inside the design and so runs here alone: it must
+# pass and must have watched all six falls of prst_n
+BENCH_1K_PINS_DIR := $(BENCH_1K_DIR)/pins
+
+bench-1k-pins: bench-1k-sources
+	$(call bench_1k_list,$(BENCH_1K_SRC)/rtl,$(BENCH_1K_PINS_DIR)/bench.f)
+	echo "$(CURDIR)/$(BENCH_1K_SRC)/tb/lsc_pin_tb.sv" >> $(BENCH_1K_PINS_DIR)/bench.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top lsc_pin_tb -Mdir $(BENCH_1K_PINS_DIR)/verilator \
+	  -o lsc_pin_tb -j $(BENCH_1K_THREADS) -f $(BENCH_1K_PINS_DIR)/bench.f > $(BENCH_1K_PINS_DIR)/verilator.log 2>&1 || \
+	  { tail -n 30 $(BENCH_1K_PINS_DIR)/verilator.log; exit 1; }
+	$(call bench_1k_run,$(BENCH_1K_PINS_DIR)/verilator/lsc_pin_tb,prst_table_pins,$(BENCH_1K_PINS_DIR)/pins.log,$(BENCH_1K_CASES))
+	grep -v '^- ' $(BENCH_1K_PINS_DIR)/pins.log | tail -n 1 | grep -qx 'BENCH PASS'
+	grep -q 'pin probe: prst_n fall 6,' $(BENCH_1K_PINS_DIR)/pins.log
+	echo "pins: the clamp enable, the resets and the table pin inputs held between pclk edges at six prst_n falls"
