@@ -70,13 +70,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Smaller cells where slack allows, then legal places. Electrical repair follows with the level's slew
-# margin, because the sign-off's extraction gave long nets into the tables' BIST pins more slew than the
-# flow's did.
+# Smaller cells where slack allows, then legal places. Electrical repair follows with the level's slew and
+# capacitance margins, because the sign-off's extraction gave long nets into the tables' BIST pins more slew
+# than the flow's did, and a long net more capacitance than the estimate on the global routes.
 remove_fillers
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $margin
-repair_design -slew_margin $::env(DOWNSIZE_SLEW_MARGIN) -cap_margin 10
+set cap_margin [expr {[info exists ::env(DOWNSIZE_CAP_MARGIN)] ? $::env(DOWNSIZE_CAP_MARGIN) : 10}]
+repair_design -slew_margin $::env(DOWNSIZE_SLEW_MARGIN) -cap_margin $cap_margin
 
 # A buffer beside each SRAM input whose driver lies farther than the level's reach, since the flow's fast
 # corner did not see the slew that the sign-off's extraction gives such a pin

@@ -9,6 +9,9 @@ export TREE_HOOKS += flow/low_power/macro_clock_margin.tcl
 export MACRO_CLOCK_MARGIN := 0.06
 export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/spare_room_release.tcl
 export DOWNSIZE_SLEW_MARGIN := 25
+# A slew buffer left driving an 870 um net of ahb_hwdata[3] read 341 fF in the sign-off's extraction, over
+# the 300 fF limit, where the estimate on the global routes had passed it with the stock 10 % margin
+export DOWNSIZE_CAP_MARGIN := 25
 export MACRO_CLOCK_LEAD := 0.09
 # At the fast corner the sign-off's extraction put table dg2's clock 24 ps later against its read-data
 # registers than the flow's extraction did, so the fast corner's lead keeps that much and 21 ps more
