@@ -229,3 +229,86 @@ foreach corner $::env(CORNERS) {
     puts [format "downsize: %s %s after, wns %.3f ns, hold %.3f ns" $design $corner \
         [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
+
+# Drivers over their capacitance limit on the extracted wires are sized up a step, and their nets routed
+# again, up to three rounds. The repair above judged capacitance on estimates, and a slew buffer driving
+# 870 um of wire read 0.31 pF here (341 fF in the sign-off's extraction) against 0.30 pF.
+for {set round 1} {$round <= 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)/[A-Z0-9_]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            dict set drivers [string map {\\ {}} $name] 1
+        }
+    }
+    if {[dict size $drivers] == 0} {
+        puts "downsize: $design, no driver over its capacitance limit on the extracted wires"
+        break
+    }
+    global_route -start_incremental
+    remove_fillers
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [$inst getLocation]
+    }
+    set nets [dict create]
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+            error "downsize: $name ($master) is over its capacitance limit and has no size to step to"
+        }
+        set step 0
+        foreach library [[ord::get_db] getLibs] {
+            foreach lib_master [$library getMasters] {
+                if {[regexp "^${family}(\[0-9\]+)\$" [$lib_master getName] -> candidate] && $candidate > $size &&
+                    ($step == 0 || $candidate < $step)} {
+                    set step $candidate
+                }
+            }
+        }
+        set bigger [expr {$step ? "${family}$step" : ""}]
+        if {$bigger eq ""} {
+            error "downsize: $name ($master) is over its capacitance limit at its largest size"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        puts "downsize: $name sized from $master to $bigger for its capacitance"
+    }
+    detailed_placement
+    check_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} {
+            continue
+        }
+        if {[dict exists $drivers $name] || [dict get $placed $name] ne [$inst getLocation]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "downsize: $design, round $round, [dict size $drivers] drivers sized up, [dict size $nets] nets to route again"
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_capacitance_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    puts "downsize: $design, [check_antennas] antenna violations after routing again"
+    check_wiring
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    foreach corner $::env(CORNERS) {
+        puts [format "downsize: %s %s after round %d, wns %.3f ns, hold %.3f ns" $design $corner $round \
+            [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
+}
