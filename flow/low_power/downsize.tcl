@@ -232,8 +232,10 @@ foreach corner $::env(CORNERS) {
 
 # Drivers over their capacitance limit on the extracted wires are sized up a step, and their nets routed
 # again, up to three rounds. The repair above judged capacitance on estimates, and a slew buffer driving
-# 870 um of wire read 0.31 pF here (341 fF in the sign-off's extraction) against 0.30 pF.
-for {set round 1} {$round <= 3} {incr round} {
+# 870 um of wire read 0.31 pF here (341 fF in the sign-off's extraction) against 0.30 pF. The timer takes
+# an extraction only with -for_timing (or through a SPEF).
+for {set round 1} {$round <= 4} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     sta::redirect_string_begin
     report_check_types -max_capacitance -violators
     set report [sta::redirect_string_end]
@@ -241,11 +243,16 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach line [split $report "\n"] {
         if {[regexp {^\s*(\S+)/[A-Z0-9_]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
             dict set drivers [string map {\\ {}} $name] 1
+        } elseif {[string match *VIOLATED* $line]} {
+            error "downsize: capacitance report line not understood: $line"
         }
     }
     if {[dict size $drivers] == 0} {
         puts "downsize: $design, no driver over its capacitance limit on the extracted wires"
         break
+    }
+    if {$round == 4} {
+        error "downsize: $design, [dict size $drivers] drivers still over their capacitance limit after three rounds"
     }
     global_route -start_incremental
     remove_fillers
@@ -306,9 +313,4 @@ for {set round 1} {$round <= 3} {incr round} {
         -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
     puts "downsize: $design, [check_antennas] antenna violations after routing again"
     check_wiring
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    foreach corner $::env(CORNERS) {
-        puts [format "downsize: %s %s after round %d, wns %.3f ns, hold %.3f ns" $design $corner $round \
-            [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
-    }
 }
