@@ -725,9 +725,10 @@ What changes for you:
 * After ``IN_EN`` is cleared, ``SW_IDLE`` rises only once the video input has
   received every frame whose first pixel it took and the coefficient input
   has taken the lines that those frames need. A live line that must go blank
-  is sent whole. A word that a source hands over on the first or second
-  ``pclk`` edge after ``prst_n`` falls is lost (Prowler-LSC specification,
-  section Release 1.4: power recovery on the 115 MHz grade).
+  is sent whole. ``vid_ready`` and ``coef_ready`` still fall at once with
+  ``prst_n``, while isolation and the partition's reset follow on the second
+  and third ``pclk`` edges (Prowler-LSC specification, section Release 1.4:
+  power recovery on the 115 MHz grade).
 * The block's workload power at 8.695 ns falls from 75.0 to 66.3 mW.
 * The standby power of the VDD domain falls from 2.12 to 1.74 mW.
 * The timing views are new. Setup and hold at the worst path change as the

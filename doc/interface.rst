@@ -396,8 +396,8 @@ BIST and functional use of one macro                                    BIST win
                                                                         frame.
 ``pwr_sw_rst_n`` in mid-line                                            The output line in progress ends early at ``ser_*``. The next
                                                                         line starts with ``ser_line_start``.
-``prst_n`` and a video or coefficient word                              A word taken on the first or second ``pclk`` edge after
-                                                                        ``prst_n`` falls is lost in the partition's reset.
+``prst_n`` and a video or coefficient word                              ``vid_ready`` and ``coef_ready`` fall at once with ``prst_n``,
+                                                                        so no word is taken after it falls.
 ======================================================================  ===========================================================
 
 Boundary of the switched partition

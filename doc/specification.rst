@@ -544,9 +544,9 @@ Reset               Clears                                 Minimum length
 synchronizer, except in the table logic, the isolation synchronizer, the
 partition's reset and its clock gate, which use a copy synchronized on both
 edges. Isolation therefore turns on after the second ``pclk`` edge after
-``prst_n`` falls, and ``sw_rst_n`` falls after the third. A word that the video
-or coefficient port takes on the first or second edge is lost in the
-partition's reset. ``ahb_hresetn`` is used as delivered in ``hclk``, and only
+``prst_n`` falls, and ``sw_rst_n`` falls after the third. ``vid_ready`` and
+``coef_ready`` fall at once with ``prst_n``, through a register that it clears,
+so no word is taken at the ports in those edges. ``ahb_hresetn`` is used as delivered in ``hclk``, and only
 the ``pclk`` flops of the status handshake follow it, through a flag and a
 reset synchronizer (see Status events). ``sw_rst_n`` follows ``prst_n`` and
 ``pwr_sw_rst_n`` through ``pclk`` flops, so it is asserted and released on a
