@@ -375,13 +375,14 @@ CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.
 NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
 else ifeq ($(RELEASE),1.4)
 # Release 1.4 runs in its own build (BUILD_DIR=.../low_power, GRADE=low_power) with release 1.3.1's checks;
-# its netlist simulations are release 1.3.1's, and its bench is release 1.3.1's with the port rule tests
+# its netlist simulations are release 1.3.1's gate-level benches around release 1.4's bench, which has the port
+# rule tests
 LAYOUT_ROOT := $(BUILD_DIR)
 TOP_SIGNOFF_NAME := lsc_top
 TOP_SDC := lsc_top_g115
 RUNS_SUFFIX := _1.4
 SHIFT_VIEW_CORNERS := slow fast
-RELEASE_SOURCES := build/metal_eco_src
+RELEASE_SOURCES := build/low_power_src
 CLOCK_SLEW_ENV := CLOCK_SLEW_LIMIT=$(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/lsc_top_g115.sdc) \
 	MACRO_CLOCKS=12
 NETSIM_PERIOD_SETTING := NETSIM_PERIOD=8.695
