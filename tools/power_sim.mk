@@ -14,9 +14,12 @@ POWER_SIM_SIGNOFF ?= build/metal_eco/signoff
 POWER_SIM_LAYOUT ?= build/metal_eco
 POWER_SIM_RTL_FILES = $(sort $(wildcard $(POWER_SIM_RTL)/lsc_*.sv))
 
-# Release 1.3.1's locked testbench and cases at the grade's period; release 2.0 runs its own at 1,024 LEDs
+# Each release's own testbench and cases at the grade's period: release 1.3.1's locked bench, release 1.4's with
+# the port rule tests, and release 2.0's at 1,024 LEDs
 ifeq ($(POWER_SIM_RELEASE),2.0)
 POWER_SIM_BENCH := build/1k_src
+else ifeq ($(POWER_SIM_RELEASE),1.4)
+POWER_SIM_BENCH := build/low_power_src
 else
 POWER_SIM_BENCH := build/metal_eco_src
 endif
