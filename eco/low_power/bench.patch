@@ -62,7 +62,7 @@ index 0000000..bb47769
 +
 +endmodule
 diff --git a/tb/lsc_tb.sv b/tb/lsc_tb.sv
-index 2bfd43b..d19b50c 100644
+index 2bfd43b..687b646 100644
 --- a/tb/lsc_tb.sv
 +++ b/tb/lsc_tb.sv
 @@ -1393,9 +1393,9 @@ module lsc_tb;
@@ -78,7 +78,7 @@ index 2bfd43b..d19b50c 100644
          end
        end
      end
-@@ -4959,6 +4959,1073 @@ module lsc_tb;
+@@ -4959,6 +4959,1074 @@ module lsc_tb;
      report_frames("size_changes");
    endtask
  
@@ -960,10 +960,11 @@ index 2bfd43b..d19b50c 100644
 +  // prst_n between pclk edges
 +
 +  // Lower prst_n at offset ns after a pclk edge at which vid_ready is high. The ready outputs must fall at once, and
-+  // scan_out, which passes the clamps, must hold until the next edge.
++  // the partition's scan outputs, bits 11:0, which pass the clamps, must hold until the next edge. The top's own
++  // chains end in flops that prst_n clears at once.
 +  task automatic lower_prst_between_edges(input real offset, input string what);
 +    logic held_vid_ready;
-+    logic [19:0] held_scan_out;
++    logic [11:0] held_scan_out;
 +    realtime fall;
 +    for (int tries = 0; tries < 2000; tries++) begin
 +      @(posedge pclk);
@@ -973,7 +974,7 @@ index 2bfd43b..d19b50c 100644
 +    end
 +    #(offset);
 +    held_vid_ready = vid_ready;
-+    held_scan_out = scan_out;
++    held_scan_out = scan_out[11:0];
 +    fall = $realtime;
 +    assert_prst(1);
 +
@@ -983,14 +984,14 @@ index 2bfd43b..d19b50c 100644
 +      fail($sformatf("%s: vid_ready %0d, coef_ready %0d just after prst_n fell %0.3f ns after a pclk edge, where both fall at once",
 +                     what, vid_ready, coef_ready, offset));
 +    end
-+    if (scan_out !== held_scan_out) begin
-+      fail($sformatf("%s: scan_out %05h to %05h as prst_n fell %0.3f ns after a pclk edge, before the next", what,
-+                     held_scan_out, scan_out, offset));
++    if (scan_out[11:0] !== held_scan_out) begin
++      fail($sformatf("%s: scan_out[11:0] %03h to %03h as prst_n fell %0.3f ns after a pclk edge, before the next", what,
++                     held_scan_out, scan_out[11:0], offset));
 +    end
 +    #(pclk_period - offset - 0.012);
-+    if (vid_ready !== 1'b0 || coef_ready !== 1'b0 || scan_out !== held_scan_out) begin
-+      fail($sformatf("%s: vid_ready %0d, coef_ready %0d, scan_out %05h to %05h before the pclk edge after prst_n fell",
-+                     what, vid_ready, coef_ready, held_scan_out, scan_out));
++    if (vid_ready !== 1'b0 || coef_ready !== 1'b0 || scan_out[11:0] !== held_scan_out) begin
++      fail($sformatf("%s: vid_ready %0d, coef_ready %0d, scan_out[11:0] %03h to %03h before the pclk edge after prst_n fell",
++                     what, vid_ready, coef_ready, held_scan_out, scan_out[11:0]));
 +    end
 +    note($sformatf("%s: prst_n fell %0.3f ns after a pclk edge with vid_ready %0d", what, offset, held_vid_ready));
 +  endtask
@@ -1152,7 +1153,7 @@ index 2bfd43b..d19b50c 100644
    // Start, watchdog and result
  
    initial begin
-@@ -5120,6 +6187,20 @@ module lsc_tb;
+@@ -5120,6 +6188,20 @@ module lsc_tb;
      end
      reset_reg_shadow();
  
@@ -1173,7 +1174,7 @@ index 2bfd43b..d19b50c 100644
      // Drive every input, resets asserted
      pclk = 1'b0;
      hclk = 1'b0;
-@@ -5152,26 +6233,17 @@ module lsc_tb;
+@@ -5152,26 +6234,17 @@ module lsc_tb;
      bist_ren = 1'b0;
  
      // Run time allowed in simulated time
@@ -1207,7 +1208,7 @@ index 2bfd43b..d19b50c 100644
      note($sformatf("test %s, seed %0d, H_TAPS %0d, pclk %0.3f ns, hclk %0.3f ns", test_name, seed, h_taps,
                     pclk_period, hclk_period));
  
-@@ -5304,11 +6376,13 @@ module lsc_tb;
+@@ -5304,11 +6377,13 @@ module lsc_tb;
    end
  
    initial begin
@@ -1223,7 +1224,7 @@ index 2bfd43b..d19b50c 100644
      end
    end
  
-@@ -5331,4 +6405,59 @@ module lsc_tb;
+@@ -5331,4 +6406,59 @@ module lsc_tb;
      end
    end
  
