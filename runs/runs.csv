@@ -97,3 +97,12 @@ closure-1,2026-12-27,9090594,flat func slow release 2.0 (sign-off parasitics),0.
 closure-1,2026-12-27,9090594,flat func fast release 2.0 (sign-off parasitics),2.066,0.000,0.055,,,,
 release-7,2026-12-27,d4388f8,lsc_sw_1k signoff run --release on the closure-1 build (PASS; 30 passed),0.208,0.000,0.070,0,0,1738387,31333
 release-7,2026-12-27,d4388f8,lsc_top_1k signoff run --release on the closure-1 build (PASS; 31 passed),0.440,0.000,0.087,0,0,3355182,6599
+repair-1,2026-12-27,2d2a7ed,lsc_sw_1k sign-off with --record (PASS; five port repairs; laid out at 8782a92),0.172,0.000,0.060,0,0,,
+repair-1,2026-12-27,0950762,lsc_top_1k sign-off with --record (FAIL: gatesim; the bench's scan_out check read the top's own chains),0.391,0.000,0.090,0,0,,
+repair-1,2026-12-27,0b4eb6d,lsc_sw_low_power sign-off with --record (PASS; five port repairs),0.289,0.000,0.083,0,0,,
+repair-1,2026-12-28,0afb98e,lsc_top_low_power sign-off with --record (PASS; block 66.57 mW against 67.5),0.162,0.000,0.076,0,0,,
+repair-1,2026-12-28,0afb98e,lsc_top_1k sign-off with --record (PASS; block 79.19 mW),0.391,0.000,0.090,0,0,,
+repair-1,2026-12-28,0afb98e,flat func slow release 1.4 (sign-off parasitics; FAIL at coef_ready),-0.070,-0.070,0.201,,,,
+repair-1,2026-12-28,0afb98e,flat func fast release 1.4 (sign-off parasitics),1.705,0.000,0.053,,,,
+repair-1,2026-12-28,0afb98e,flat func slow release 2.0 (sign-off parasitics),0.139,0.000,0.207,,,,
+repair-1,2026-12-28,0afb98e,flat func fast release 2.0 (sign-off parasitics),1.960,0.000,0.048,,,,

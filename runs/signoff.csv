@@ -19,18 +19,18 @@ lsc_sw_1k,bench_line_cycles_512,524
 lsc_sw_1k,bench_line_cycles_binned,3077
 lsc_sw_1k,bench_table_wait_cycles,1035
 lsc_sw_1k,bench_table_wait_cycles_step,21
-lsc_sw_1k,cell_area_um2,525779
+lsc_sw_1k,cell_area_um2,527615
 lsc_sw_1k,core_area_um2,2.70949e+06
 lsc_sw_1k,die_area_um2,2.76e+06
 lsc_sw_1k,excepted_endpoints,0
 lsc_sw_1k,exceptions,6
-lsc_sw_1k,hold_slack_ns,0.070234
+lsc_sw_1k,hold_slack_ns,0.059958
 lsc_sw_1k,period_ns,8.695
-lsc_sw_1k,power_mw,58.9064
-lsc_sw_1k,setup_slack_ns,0.208153
-lsc_sw_1k,synth_cells,24004
-lsc_sw_1k,timed_endpoints,32757
-lsc_sw_1k,wire_length_um,2.29693e+06
+lsc_sw_1k,power_mw,59.1474
+lsc_sw_1k,setup_slack_ns,0.172114
+lsc_sw_1k,synth_cells,24091
+lsc_sw_1k,timed_endpoints,32865
+lsc_sw_1k,wire_length_um,2.29337e+06
 lsc_sw_g115,bench_cycles,44403
 lsc_sw_g115,bench_line_cycles,524
 lsc_sw_g115,cell_area_um2,514023
@@ -47,18 +47,18 @@ lsc_sw_g115,timed_endpoints,31467
 lsc_sw_g115,wire_length_um,2.25873e+06
 lsc_sw_low_power,bench_cycles,44403
 lsc_sw_low_power,bench_line_cycles,524
-lsc_sw_low_power,cell_area_um2,512568
+lsc_sw_low_power,cell_area_um2,515516
 lsc_sw_low_power,core_area_um2,1.78665e+06
 lsc_sw_low_power,die_area_um2,2.31504e+06
 lsc_sw_low_power,excepted_endpoints,0
 lsc_sw_low_power,exceptions,6
-lsc_sw_low_power,hold_slack_ns,0.059627
+lsc_sw_low_power,hold_slack_ns,0.083432
 lsc_sw_low_power,period_ns,8.695
-lsc_sw_low_power,power_mw,47.5891
-lsc_sw_low_power,setup_slack_ns,0.346192
-lsc_sw_low_power,synth_cells,23839
-lsc_sw_low_power,timed_endpoints,32463
-lsc_sw_low_power,wire_length_um,2.25891e+06
+lsc_sw_low_power,power_mw,47.7711
+lsc_sw_low_power,setup_slack_ns,0.288916
+lsc_sw_low_power,synth_cells,23949
+lsc_sw_low_power,timed_endpoints,32571
+lsc_sw_low_power,wire_length_um,2.27337e+06
 lsc_sw_metal_eco,bench_cycles,44403
 lsc_sw_metal_eco,bench_line_cycles,524
 lsc_sw_metal_eco,cell_area_um2,523690
@@ -108,19 +108,19 @@ lsc_top_1k,bench_line_cycles_512,524
 lsc_top_1k,bench_line_cycles_binned,3077
 lsc_top_1k,bench_table_wait_cycles,1035
 lsc_top_1k,bench_table_wait_cycles_step,21
-lsc_top_1k,cell_area_um2,117139
+lsc_top_1k,cell_area_um2,115285
 lsc_top_1k,core_area_um2,4.3735e+06
 lsc_top_1k,die_area_um2,4.64579e+06
-lsc_top_1k,excepted_endpoints,2700
+lsc_top_1k,excepted_endpoints,2684
 lsc_top_1k,exceptions,15
-lsc_top_1k,hold_slack_ns,0.087376
+lsc_top_1k,hold_slack_ns,0.089687
 lsc_top_1k,max_delays_ns,8.695
 lsc_top_1k,period_ns,8.695
-lsc_top_1k,power_mw,78.9506
-lsc_top_1k,setup_slack_ns,0.439621
-lsc_top_1k,synth_cells,2682
-lsc_top_1k,timed_endpoints,13959
-lsc_top_1k,wire_length_um,1.03293e+06
+lsc_top_1k,power_mw,79.1874
+lsc_top_1k,setup_slack_ns,0.391333
+lsc_top_1k,synth_cells,2719
+lsc_top_1k,timed_endpoints,14111
+lsc_top_1k,wire_length_um,1.06822e+06
 lsc_top_eco,bench_cycles,44393
 lsc_top_eco,bench_line_cycles,524
 lsc_top_eco,cell_area_um2,107229
@@ -153,19 +153,19 @@ lsc_top_g115,timed_endpoints,13903
 lsc_top_g115,wire_length_um,1.04817e+06
 lsc_top_low_power,bench_cycles,44403
 lsc_top_low_power,bench_line_cycles,524
-lsc_top_low_power,cell_area_um2,112857
+lsc_top_low_power,cell_area_um2,114238
 lsc_top_low_power,core_area_um2,3.71879e+06
 lsc_top_low_power,die_area_um2,3.969e+06
-lsc_top_low_power,excepted_endpoints,2688
+lsc_top_low_power,excepted_endpoints,2672
 lsc_top_low_power,exceptions,15
-lsc_top_low_power,hold_slack_ns,0.089689
+lsc_top_low_power,hold_slack_ns,0.076027
 lsc_top_low_power,max_delays_ns,8.695
 lsc_top_low_power,period_ns,8.695
-lsc_top_low_power,power_mw,66.2456
-lsc_top_low_power,setup_slack_ns,0.494729
-lsc_top_low_power,synth_cells,2670
-lsc_top_low_power,timed_endpoints,13923
-lsc_top_low_power,wire_length_um,1.03697e+06
+lsc_top_low_power,power_mw,66.569
+lsc_top_low_power,setup_slack_ns,0.162215
+lsc_top_low_power,synth_cells,2676
+lsc_top_low_power,timed_endpoints,14075
+lsc_top_low_power,wire_length_um,1.04111e+06
 lsc_top_metal_eco,bench_cycles,44403
 lsc_top_metal_eco,bench_line_cycles,524
 lsc_top_metal_eco,cell_area_um2,111511
