@@ -1060,8 +1060,9 @@ data is registered beside it, and the BIST read latency is five cycles.
 The bench of release 1.3.1 checks the ready outputs only in reset, isolation,
 idle and after a frame start, so it cannot tell a ``vid_ready`` that rises one
 cycle late. The ports of both levels of release 1.3.1's and release 1.4's RTL
-are therefore compared on every cycle through every run of the bench, X
-included (``make low-power-compare``). A copy of release 1.3.1 with
+are therefore compared on every cycle through every run of that bench, X
+included, except where the port rules from release 1.4 above differ
+(``make low-power-compare``). A copy of release 1.3.1 with
 ``vid_ready`` rising one cycle late fails that comparison and passes the
 bench.
 
