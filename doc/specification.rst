@@ -126,8 +126,11 @@ whatever ``IN_EN`` does after. When ``IN_EN`` is low at the end of a frame, or
 while the input waits, the input stays in Waiting as long as a frame-start
 pixel is in its two-word buffer or is taken on that edge, with ``vid_ready``
 low. It takes that pixel from the buffer once the previous frame's snapshot has
-been taken and the row's buffer is free, and then receives the frame with one
-pixel at a time in flight, at most one pixel every second cycle. After
+been taken and the row's buffer is free, and then receives the frame at full
+rate. Every row ends at the word with ``vid_line_end``, whether it is short,
+long or exact, so the input counts the line ends that the frame still owes and
+keeps ``vid_ready`` high while more are owed than its buffer holds. It takes no
+pixel after the frame's last. After
 ``SRC_HEIGHT`` lines the input goes to Waiting if ``IN_EN`` is high or a
 further frame-start pixel has been taken, and to Disabled otherwise.
 
@@ -256,15 +259,18 @@ frames already received still need. Every frame that the video input starts to
 receive with ``CAL_EN`` in its snapshot needs ``DST_HEIGHT`` coefficient lines
 (the snapshot's value). Each line that the port completes counts against that
 need in arrival order, lines taken ahead and short lines completed with zero
-words included. While a needed line is outstanding the port takes one word at
-a time, at most one word every second cycle, and in Waiting it drops words up
-to ``coef_frame_start`` as usual. ``coef_ready`` is low in the cycle after the
-last word of the last needed line, and stays low until another such frame is
-started or ``IN_EN`` is set. Because ``coef_ready`` is registered, a set that
-arrives on edge *n* governs it from edge *n* + 1, and a word taken on edge
-*n* + 1 still follows the previous set. The set must therefore arrive at least
-one edge before the last needed word is taken, or the word behind it is taken
-too.
+words included. While a needed line is outstanding the port takes a word in
+every cycle, as long as the words in its buffer and the word taken on that edge
+leave a needed line short of its end. A line ends at its last position, or
+earlier at a word with ``coef_line_end``. While a frame marker is in its buffer
+or is taken, and in Waiting, the port takes one word at a time, at most one
+every second cycle, and in Waiting it drops words up to ``coef_frame_start`` as
+usual. ``coef_ready`` is low in the cycle after the last word of the last
+needed line, and stays low until another such frame is started or ``IN_EN`` is
+set. Because ``coef_ready`` is registered, a set that arrives on edge *n*
+governs it from edge *n* + 1, and a word taken on edge *n* + 1 still follows
+the previous set. The set must therefore arrive at least one edge before the
+last needed word is taken, or the word behind it is taken too.
 
 While the port holds, it keeps its place in the coefficient frame. Complete
 lines stay in their banks, and words already in its buffer are still written to

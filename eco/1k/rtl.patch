@@ -135,7 +135,7 @@ index f8ecd65..df89205 100644
    logic        acknowledge;
    logic        load_copy;
 diff --git a/rtl/lsc_coef_in.sv b/rtl/lsc_coef_in.sv
-index 69a6d61..b409873 100644
+index 8cc9d18..99bf9e3 100644
 --- a/rtl/lsc_coef_in.sv
 +++ b/rtl/lsc_coef_in.sv
 @@ -14,7 +14,7 @@ module lsc_coef_in (
@@ -196,7 +196,7 @@ index 69a6d61..b409873 100644
    // Each bank's half runs on its own clock. Keep the array packed, because
    // synthesis reads an unpacked one as a two-clock memory.
    logic [1:0][63:0] bank_din;
-@@ -124,9 +124,9 @@ module lsc_coef_in (
+@@ -124,15 +124,15 @@ module lsc_coef_in (
    logic [63:0] head_data;
    logic        head_frame_start;
    logic        head_line_end;
@@ -208,7 +208,14 @@ index 69a6d61..b409873 100644
    logic [9:0]  head_height;
    logic        take_ready;
    logic [1:0]  fill_worst;
-@@ -174,7 +174,7 @@ module lsc_coef_in (
+   logic        room_next;
+   logic signed [11:0] lines_left;
+-  logic [8:0]  held_position;
++  logic [9:0]  held_position;
+   logic        held_dropping;
+   logic [1:0]  held_ends;
+   logic        held_marker;
+@@ -183,7 +183,7 @@ module lsc_coef_in (
    // is read by synthesis as a two-clock memory, which it cannot map to flops.
    for (genvar i = 0; i < 2; i++) begin : g_entry
      logic [63:0] data;
@@ -217,7 +224,7 @@ index 69a6d61..b409873 100644
      logic [9:0]  height;
  
      always_ff @(posedge entry_clk[i]) begin
-@@ -198,7 +198,7 @@ module lsc_coef_in (
+@@ -207,7 +207,7 @@ module lsc_coef_in (
  
    // Decode the word at the head
    assign take        = head_valid & take_ready;
@@ -226,7 +233,7 @@ index 69a6d61..b409873 100644
    assign accept_word = take & ~dropping & ~filling
                       & ((state == RECEIVING) | ((state == WAITING) & head_frame_start));
    assign fill_word   = (state == RECEIVING) & filling;
-@@ -210,7 +210,7 @@ module lsc_coef_in (
+@@ -219,7 +219,7 @@ module lsc_coef_in (
  
    always_comb begin
      if (marker_restart) begin
@@ -235,7 +242,7 @@ index 69a6d61..b409873 100644
      end else begin
        word_is_last = (position == width_m1);
      end
-@@ -263,13 +263,13 @@ module lsc_coef_in (
+@@ -272,13 +272,13 @@ module lsc_coef_in (
  
      // Copy the sizes at a frame marker
      if (accept_word && marker_restart) begin
@@ -251,7 +258,7 @@ index 69a6d61..b409873 100644
        if (head_line_end && !word_is_last) begin
          filling_next = 1'b1;
        end else if (word_is_last && !head_line_end) begin
-@@ -278,12 +278,12 @@ module lsc_coef_in (
+@@ -287,12 +287,12 @@ module lsc_coef_in (
      end
  
      if (fill_word) begin
@@ -266,7 +273,7 @@ index 69a6d61..b409873 100644
        filling_next  = 1'b0;
        if (count_this_line == height_this_line) begin
          line_count_next = 10'd0;
-@@ -338,7 +338,7 @@ module lsc_coef_in (
+@@ -347,7 +347,7 @@ module lsc_coef_in (
            take_next = 1'b0;
          end else if (dropping_next) begin
            take_next = 1'b1;
@@ -275,7 +282,7 @@ index 69a6d61..b409873 100644
            take_next = (bank_state_next[write_bank_next] == BANK_FREE);
          end else begin
            take_next = 1'b1;
-@@ -378,7 +378,7 @@ module lsc_coef_in (
+@@ -425,7 +425,7 @@ module lsc_coef_in (
        state           <= DISABLED;
        filling         <= 1'b0;
        dropping        <= 1'b0;
@@ -284,7 +291,7 @@ index 69a6d61..b409873 100644
        line_count      <= 10'd0;
        write_bank      <= 1'b0;
        read_bank       <= 1'b0;
-@@ -417,7 +417,7 @@ module lsc_coef_in (
+@@ -464,7 +464,7 @@ module lsc_coef_in (
  
    always_ff @(posedge size_clk or negedge sw_rst_n) begin
      if (!sw_rst_n) begin
@@ -293,7 +300,7 @@ index 69a6d61..b409873 100644
        height_m1 <= 10'd0;
      end else begin
        width_m1  <= width_m1_next;
-@@ -505,7 +505,7 @@ module lsc_coef_in (
+@@ -552,7 +552,7 @@ module lsc_coef_in (
      bank_din[1] <= filling ? 64'd0 : head_data;
    end
  
@@ -302,7 +309,7 @@ index 69a6d61..b409873 100644
      .clk       (pclk),
      .men       (bank_men[0]),
      .wen       (bank_wen[0]),
-@@ -524,7 +524,7 @@ module lsc_coef_in (
+@@ -571,7 +571,7 @@ module lsc_coef_in (
      .bist_mask (bist_mask)
    );
  
@@ -1125,7 +1132,7 @@ index 83a9b09..5cf5a73 100644
    // Register the BIST port with no reset
    always_ff @(posedge pclk) begin
 diff --git a/rtl/lsc_video_in.sv b/rtl/lsc_video_in.sv
-index 75e0f87..765ce0a 100644
+index 5c86006..e6b5272 100644
 --- a/rtl/lsc_video_in.sv
 +++ b/rtl/lsc_video_in.sv
 @@ -17,7 +17,7 @@ module lsc_video_in (
@@ -1163,7 +1170,7 @@ index 75e0f87..765ce0a 100644
    logic [9:0]  head_dst_height;
    logic [13:0] head_h_step;
    logic [13:0] head_v_step;
-@@ -151,7 +151,7 @@ module lsc_video_in (
+@@ -157,7 +157,7 @@ module lsc_video_in (
    // is read by synthesis as a two-clock memory, which it cannot map to flops.
    for (genvar i = 0; i < 2; i++) begin : g_entry
      logic [31:0] word;
@@ -1172,7 +1179,7 @@ index 75e0f87..765ce0a 100644
  
      always_ff @(posedge entry_clk[i] or negedge sw_rst_n) begin
        if (!sw_rst_n) begin
-@@ -432,7 +432,7 @@ module lsc_video_in (
+@@ -465,7 +465,7 @@ module lsc_video_in (
        snap_dither_en  <= 1'b0;
        snap_src_width  <= 11'd1;
        snap_src_height <= 11'd1;
