@@ -60,7 +60,7 @@
       "+test=resets_sweep +h_taps=4 +cases=build/low_power_src/tests/cases",
       "+test=standby +h_taps=4 +cases=build/low_power_src/tests/cases",
       "+test=errors +h_taps=4 +cases=build/low_power_src/tests/cases",
-      "+test=bist,live_to_blank,table_read_reset,coef_in_en_low,video_in_en_low,prst_table_pins +h_taps=4 +cases=build/low_power_src/tests/cases",
+      "+test=bist,live_to_blank,table_read_reset,coef_in_en_low,video_in_en_low,prst_table_pins,coef_in_en_low_rate,video_in_en_low_rate +h_taps=4 +cases=build/low_power_src/tests/cases",
       "+test=stalls +seed=2 +h_taps=4 +cases=build/low_power_src/tests/cases",
       "+test=resets_sweep +seed=2 +h_taps=4 +cases=build/low_power_src/tests/cases"
     ]
