@@ -10,7 +10,8 @@ BENCH_1K_SEED ?= 1
 BENCH_1K_H_TAPS ?= 4
 BENCH_1K_SECONDS ?= 40
 BENCH_1K_CASES := $(BENCH_1K_SRC)/tests/cases
-BENCH_1K_RULE_TESTS := live_to_blank table_read_reset coef_in_en_low video_in_en_low prst_table_pins
+BENCH_1K_RULE_TESTS := live_to_blank table_read_reset coef_in_en_low video_in_en_low prst_table_pins \
+  coef_in_en_low_rate video_in_en_low_rate
 BENCH_1K_TESTS := workload line_512 binning step_max upscale stalls ahb resets resets_sweep standby errors bist \
   $(BENCH_1K_RULE_TESTS)
 

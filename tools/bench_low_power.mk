@@ -5,7 +5,7 @@
 # make bench-low-power-verilator    every run in Verilator, as the sign-off builds it
 # make bench-low-power-vl-NAME      one run in Verilator
 # make bench-low-power-pins         the pin probe bench's prst_table_pins run in Verilator and Poppy
-# make bench-low-power-on-1.3.1     the port rule runs on release 1.3.1's RTL, where each must fail
+# make bench-low-power-on-1.3.1     the port rule runs that must fail on release 1.3.1's RTL, each on its cause
 
 BUILD_DIR ?= build
 BENCH_LOW_POWER_SRC := build/low_power_src
@@ -15,7 +15,8 @@ BENCH_LOW_POWER_THREADS ?= 4
 BENCH_LOW_POWER_PERIOD ?= 8.695
 BENCH_LOW_POWER_SEED ?= 1
 BENCH_LOW_POWER_CASES := $(BENCH_LOW_POWER_SRC)/tests/cases
-BENCH_LOW_POWER_RULE_TESTS := live_to_blank table_read_reset coef_in_en_low video_in_en_low prst_table_pins
+BENCH_LOW_POWER_RULE_TESTS := live_to_blank table_read_reset coef_in_en_low video_in_en_low prst_table_pins \
+  coef_in_en_low_rate video_in_en_low_rate
 BENCH_LOW_POWER_TESTS := workload binning upscale stalls ahb resets resets_sweep standby errors bist \
   $(BENCH_LOW_POWER_RULE_TESTS)
 
@@ -37,6 +38,12 @@ BENCH_LOW_POWER_CAUSE_live_to_blank := the live line sent 44 of its 85 pixels
 BENCH_LOW_POWER_CAUSE_table_read_reset := OKAY with 0x00000000
 BENCH_LOW_POWER_CAUSE_coef_in_en_low := case a: 801 of the 1600 words
 BENCH_LOW_POWER_CAUSE_video_in_en_low := a frame taken in part
+BENCH_LOW_POWER_CAUSE_video_in_en_low_rate := video line time: line 1 starts 949 cycles after line 0, limit 528
+
+# Release 1.3.1 takes the coefficient words of an open coefficient frame at full rate with IN_EN low, so its line
+# times meet coef_in_en_low_rate. That run fails there only on the next frame's first word, which coef_in_en_low
+# already shows, and is left out.
+BENCH_LOW_POWER_ON_1_3_1_TESTS := $(filter-out coef_in_en_low_rate,$(BENCH_LOW_POWER_RULE_TESTS))
 
 .PHONY: bench-low-power bench-low-power-verilator bench-low-power-sources bench-low-power-pins \
   bench-low-power-on-1.3.1 $(addprefix bench-low-power-,$(BENCH_LOW_POWER_TESTS)) \
@@ -123,7 +130,7 @@ bench-low-power-on-1.3.1: bench-low-power-sources
 	$(call bench_low_power_list,$(BENCH_LOW_POWER_1_3_1_RTL),$(BENCH_LOW_POWER_1_3_1_DIR)/bench.f,lsc_tb.sv lsc_pin_tb.sv)
 	$(call bench_low_power_build,$(BENCH_LOW_POWER_1_3_1_DIR)/bench.f,$(BENCH_LOW_POWER_1_3_1_DIR)/verilator,lsc_pin_tb)
 	wrong=0; \
-	for test in $(BENCH_LOW_POWER_RULE_TESTS); do \
+	for test in $(BENCH_LOW_POWER_ON_1_3_1_TESTS); do \
 	  log=$(BENCH_LOW_POWER_1_3_1_DIR)/$$test.log; \
 	  $(call bench_low_power_run,$(BENCH_LOW_POWER_1_3_1_DIR)/verilator/lsc_pin_tb,$$test,$$log); \
 	  case $$test in \
@@ -131,10 +138,11 @@ bench-low-power-on-1.3.1: bench-low-power-sources
 	    table_read_reset) cause="$(BENCH_LOW_POWER_CAUSE_table_read_reset)";; \
 	    coef_in_en_low) cause="$(BENCH_LOW_POWER_CAUSE_coef_in_en_low)";; \
 	    video_in_en_low) cause="$(BENCH_LOW_POWER_CAUSE_video_in_en_low)";; \
+	    video_in_en_low_rate) cause="$(BENCH_LOW_POWER_CAUSE_video_in_en_low_rate)";; \
 	    *) cause="pin probe: isolated";; esac; \
 	  if grep -qx 'BENCH PASS' $$log || ! grep -q "FAIL: .*$$cause" $$log; then \
 	    echo "on 1.3.1: $$test did not fail on '$$cause'"; wrong=$$((wrong + 1)); \
 	  fi; \
 	done; \
 	[ $$wrong -eq 0 ]
-	echo "on 1.3.1: the five port rule runs fail, each on its cause"
+	echo "on 1.3.1: the $(words $(BENCH_LOW_POWER_ON_1_3_1_TESTS)) port rule runs fail, each on its cause"

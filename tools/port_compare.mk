@@ -23,20 +23,24 @@ PORT_COMPARE_PROBE_PATCH := scripts/port_compare_probe.patch
 # after the second pclk edge after prst_n falls and asserts the partition's reset after the third, so the
 # partition's ports are compared from that third edge on. Its partition still makes the lookups of those edges,
 # so the degamma read data is compared again once both sides agree, and the PWM addresses only with pwm_valid,
-# the only time the top takes them. With IN_EN low the coefficient input takes a word every second cycle at
-# most, and only for lines that taken frames still need, so coef_ready is compared there only while a word is
-# offered. The registered ready follows IN_EN one edge late.
+# the only time the top takes them. With IN_EN low both inputs take words at full rate where release 1.3.1's
+# video input takes one every second cycle, and the coefficient input takes only words of lines that taken
+# frames still need, so vid_ready and coef_ready are compared there only while a word is offered. The
+# registered ready follows IN_EN one edge late.
 LOW_POWER_COMPARE_RULES := --partition-hold 3 --settle sw.dg_rdata_r,sw.dg_rdata_g,sw.dg_rdata_b \
   --ignore-while sw.pwm_addr_r,sw.pwm_addr_g,sw.pwm_addr_b:sw.pwm_valid=0 \
-  --ignore-while top.coef_ready,sw.coef_ready:sw.cfg_in_en@edge=0,top.coef_valid=0
+  --ignore-while top.coef_ready,sw.coef_ready:sw.cfg_in_en@edge=0,top.coef_valid=0 \
+  --ignore-while top.vid_ready,sw.vid_ready:sw.cfg_in_en@edge=0,top.vid_valid=0
 
 # The first blank line after a live line starts P cycles after the line's last pixel, no longer P cycles after
-# its start, so the standby run is compared up to that line
-LOW_POWER_COMPARE_STATED := --stated standby=top.ser_line_start@99077.876
+# its start, so the standby run is compared up to that line. In the resets run the video input takes a pixel
+# with IN_EN low on an edge where release 1.3.1 takes none, and both run apart from there.
+LOW_POWER_COMPARE_STATED := --stated standby=top.ser_line_start@99077.876 --stated resets=sw.vid_ready@181089.852
 LOW_POWER_COMPARE_NOTES := \
   --note "Release 1.4 (specification, Resets): isolation turns on after the second pclk edge after prst_n falls and the partition reset falls after the third, where release 1.3.1 does both at once and after the first. The partition ports are not compared from time 0 and from each prst_n fall up to that third edge, and are all compared on it. The top ports are compared on every time step." \
   --note "Release 1.4 (specification, Tables and Resets): the partition runs two edges into prst_n with the clamps open, and their lookups are carried out. The degamma read data, which has no reset, is compared again from the time step in which both sides agree, and the PWM addresses are compared while pwm_valid is high, since the top takes them only then." \
-  --note "Release 1.4 (specification, Coefficient input): with IN_EN low the port takes only words of lines that taken CAL_EN frames still need, one word every second cycle at most, where release 1.3.1 keeps coef_ready high to the end of the coefficient frame. coef_ready is not compared while IN_EN was low at the last pclk edge and coef_valid is low, so every word offered is compared." \
+  --note "Release 1.4 (specification, Coefficient input): with IN_EN low the port takes only words of lines that taken CAL_EN frames still need, at full rate, where release 1.3.1 keeps coef_ready high to the end of the coefficient frame. coef_ready is not compared while IN_EN was low at the last pclk edge and coef_valid is low, so every word offered is compared." \
+  --note "Release 1.4 (specification, Video input): with IN_EN low the input receives the frame in progress at full rate, where release 1.3.1 takes one pixel every second cycle. vid_ready is not compared while IN_EN was low at the last pclk edge and vid_valid is low, so every pixel offered is compared." \
   --note "Release 1.4, random start (specification, Resets): before the first pclk edge the simulator has applied no reset, and release 1.4 also gates vid_ready and coef_ready with a register that the synchronized prst_n clears, so the top ports show other functions of the random start state and are compared from the first pclk edge, on which all are compared. The partition clock gate takes the copy of prst_n synchronized on both edges, so the partition registers without reset (the BIST read path) shift their random start values on other edges before the partition reset. A partition port that differs when the first hold ends is compared from the time step in which both sides agree, and one that never agrees fails the run." \
   --note "Release 1.4 (specification, Output stage and timing): the first blank line after the last live line starts on the latest of L + P, S + P and B + 2. In the standby run S = L + 63 and P = 528, so release 1.4 starts it at L + 591, where release 1.3.1 starts it at L + 528 (99077.876 ns). The bench of release 1.3.1 checks L + 528 and fails the standby run on release 1.4 there."
 
