@@ -88,6 +88,13 @@ skew. The new logic in the partition laid both tops out again on new
 partition views, and the spread moved with them, as it did in run repair-2's
 trials. The skews and release 2.0's flat setup stand in ``signoff/pending``.
 
+Release 2.0's ``make bench-1k-verilator`` passed all 19 runs but failed its
+40 s bound on their total time (65.9 s, 25.1 s of it the ``resets`` run, the
+two new runs 0.8 s) on a machine loaded with layout and sign-off runs; the
+sign-off noted 46 s (``lsc_top_1k``) and 56 s (``lsc_sw_1k``) for the same
+runs. It was not run again on an idle machine, so whether the bound is met
+there is open.
+
 What was not run
 ----------------
 
