@@ -95,9 +95,30 @@ sign-off noted 46 s (``lsc_top_1k``) and 56 s (``lsc_sw_1k``) for the same
 runs. It was not run again on an idle machine, so whether the bound is met
 there is open.
 
+Release 1.4's full sign-off
+---------------------------
+
+In the same development build, after ``make GRADE=low_power RELEASE=1.4
+final-equiv``, ``signoff run`` with ``--record`` at both levels. The RTL was
+this commit's, but the sign-off's bench was commit 267ec85's, without the two
+new runs:
+
+- ``lsc_sw_low_power``: SIGNOFF PASS, 30 passed (rebuilt, levels, faults and
+  record not applicable), +0.289 / +0.093 ns, 41 minutes. Mutants: survivors
+  24 and 32 of the whole design, and 91 of the control logic (above).
+- ``lsc_top_low_power``: SIGNOFF PASS, 31 passed, +0.193 / +0.095 ns,
+  66.776 mW, 16 minutes. Mutants: survivor 22 of the whole design, and 90,
+  93, 97, 98 and 99 of the control logic. Survivor 98 is ``held_marker``
+  stuck at 1 in ``lsc_coef_in``, which makes the port take one word at a time
+  with ``IN_EN`` low; ``coef_in_en_low_rate``, which was not in this bench,
+  is the test for it.
+
+The run's sign-off record row was not committed, since its bench is not this
+commit's.
+
 What was not run
 ----------------
 
-The full sign-off of either release's new layout, ``release-checks``, the
-release run and ``signoff run --release``. The figures of run repair-2 in the
+Release 2.0's full sign-off of its new layout, ``release-checks`` of both
+releases, the release run and ``signoff run --release``. The figures of run repair-2 in the
 README belong to the RTL of commit 283522f.
