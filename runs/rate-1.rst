@@ -110,8 +110,9 @@ new runs:
   66.776 mW, 16 minutes. Mutants: survivor 22 of the whole design, and 90,
   93, 97, 98 and 99 of the control logic. Survivor 98 is ``held_marker``
   stuck at 1 in ``lsc_coef_in``, which makes the port take one word at a time
-  with ``IN_EN`` low; ``coef_in_en_low_rate``, which was not in this bench,
-  is the test for it.
+  with ``IN_EN`` low. ``signoff run --only lock,design,bench,mutants`` of
+  ``lsc_top_low_power`` with this commit's bench kills it: survivors 22, 90,
+  93, 97 and 99 remain.
 
 The run's sign-off record row was not committed, since its bench is not this
 commit's.
