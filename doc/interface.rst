@@ -363,9 +363,10 @@ Register write and ``vid_frame_start``                                  The fram
                                                                         edge on which the set arrives, is received whole before the
                                                                         input is disabled.
 ``IN_EN`` cleared and coefficient lines still needed                    The port takes the lines that taken ``CAL_EN`` frames still
-                                                                        need, at full rate, and then holds ``coef_ready``
-                                                                        low. It keeps its place in the coefficient frame, so
-                                                                        setting ``IN_EN`` again continues there.
+                                                                        need, at full rate, one word at a time at a frame marker
+                                                                        (specification, Coefficient input), and then holds
+                                                                        ``coef_ready`` low. It keeps its place in the coefficient
+                                                                        frame, so setting ``IN_EN`` again continues there.
 Two writes within one handshake                                         Writes made while a set is crossing are sent together as
                                                                         the next set, and the later value of a field wins. A write
                                                                         made while none is crossing is sent alone, so write fields

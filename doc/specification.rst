@@ -1261,9 +1261,12 @@ with four taps and both inputs at full rate.
      - 3,077, one source row during the line and one after it
      - 3,077 (26.8 us)
 
-Without ``CAL_EN`` the lines at ratio 1 and at 1:2 take 1,027 cycles. The
+Without ``CAL_EN`` the lines at ratio 1 and at 1:2 take 1,027 cycles. With
+``IN_EN`` low and ``CAL_EN``, the line whose coefficients follow a frame marker
+takes one cycle more, 525 cycles at 512 LEDs and 1,037 at 1,024 LEDs, since the
+port takes one word at a time at a frame marker (Coefficient input). The
 limits hold 1,040 cycles for 1,024 LEDs from 1,024 pixels and 528 cycles for
-512 LEDs from 512 pixels, 4 cycles above the figures. The 512-LED figure is
+512 LEDs from 512 pixels, 4 cycles above the table's figures. The 512-LED figure is
 release 1.4's (the workload run of run signoff-12 gives 524 cycles). The
 figures at 1,024 LEDs follow from the resampler, whose structure the
 derivative keeps with the widths of this section, and the derivative's bench
