@@ -10,7 +10,7 @@ export PINS_TCL := flow/lsc_sw/pins.tcl
 
 # SRAM clocks held ahead of their read-data registers after the tree, at most 0.16 ns, since a larger lead
 # widens the flat skew. A delay buffer leaves at least 0.12 ns, which the error macro's read needs.
-export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
+export TREE_HOOKS += flow/low_power/macro_clock_delay.tcl
 export MACRO_CLOCK_LEAD_MIN := 0.12
 export MACRO_CLOCK_LEAD_MAX := 0.16
 

@@ -12,9 +12,12 @@ export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/spare_room_rele
 # earliest macro clock sets the flat skew. Routing adds lead here: run derivative-1's tables were set to
 # 0.12 to 0.18 ns and came out 0.16 to 0.23 ns ahead in the flat sign-off timing.
 export MACRO_CLOCK_MARGIN := 0.12
-export TREE_HOOKS += flow/1k/macro_clock_delay.tcl
 export MACRO_CLOCK_LEAD_MIN := 0.06
 export MACRO_CLOCK_LEAD_MAX := 0.14
+# Release 1.4's tree steps up to the delay step, without its flat step: the partition's own sinks spanned
+# 0.68 ns in run rate-1's flat timing, more than the flat skew allows, which no step at the top can mend
+export TREE_HOOKS := flow/g115/macro_clocks.tcl flow/g115/clock_slew.tcl flow/low_power/macro_clock_margin.tcl \
+	flow/low_power/macro_clock_delay.tcl
 export MACRO_CLOCK_LEAD := 0.06
 
 # Spare grid at release 1.3's pitch on the taller core: nine rows in the east leg, 182.7 um apart

@@ -7,7 +7,22 @@ export PRE_PLACE_HOOKS := flow/low_power/spare_room.tcl
 export PRE_TREE_HOOKS := flow/low_power/clock_gates.tcl
 export TREE_HOOKS += flow/low_power/macro_clock_margin.tcl
 export MACRO_CLOCK_MARGIN := 0.06
-export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/ready_sizing.tcl flow/low_power/spare_room_release.tcl
+# The margin's rounds can move a table's leaf a whole level up: run rate-1 left table dg0 0.42 ns ahead of its
+# read-data registers and the earliest sink of the flat tree, which set the flat skew (0.837 ns). The delay
+# step takes a table back to between the routing step's lead below and 0.16 ns, and the flat step then
+# draws the two levels' trees together (flow/low_power/flat_clock.tcl).
+export TREE_HOOKS += flow/low_power/macro_clock_delay.tcl flow/low_power/flat_clock.tcl
+export MACRO_CLOCK_LEAD_MIN := 0.09
+export MACRO_CLOCK_LEAD_MAX := 0.16
+# The partition's sinks spanned 2.23 to 2.43 ns late in run rate-1's flat timing and the top's 2.35 to 2.57.
+# A delay of 0.10 ns at the partition's pin would keep the partition's ends inside the top's; in run
+# balance-1 its buffer moved them by less (flow/low_power/flat_clock.tcl).
+export PARTITION_CLOCK_DELAY := 0.10
+export LATE_GATE_MARGIN := 0.02
+export LATE_SINK_MARGIN := 0.02
+export ROUTE_HOOKS := flow/low_power/downsize.tcl flow/low_power/ready_sizing.tcl flow/low_power/slow_capacitance.tcl \
+	flow/low_power/spare_room_release.tcl
+export SLOW_WIRE_CAP_SCALE := 1.12
 # The flat timing of both levels counts port budgets 0.2 ns earlier than the top's own timing
 export READY_SLACK_MARGIN := 0.5
 export DOWNSIZE_SLEW_MARGIN := 25

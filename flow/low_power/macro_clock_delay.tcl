@@ -1,4 +1,4 @@
-# SRAM clocks held near their read-data registers (release 2.0)
+# SRAM clocks held near their read-data registers (release 1.4's top, release 2.0)
 #
 # Sourced by the clock tree stage after the macro clock steps, where the level's settings name it. Moving a
 # macro's leaf buffer up the tree gains a whole level, 0.2 to 0.4 ns, and a macro that far ahead of its
