@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
 # Equivalence proofs of surviving mutants
+#
+# Each claim names its survivor by the number that the sign-off gave it in run balance-1; the numbers move when
+# the RTL changes.
 
 import json
 import os
@@ -476,20 +479,20 @@ BIST_14 = {"top": "lsc_sw_bist_seen", "files": ["lsc_clock_gate", "lsc_sw_bist"]
 
 # Each claim is followed by its control, a like mutant that a port shows
 PROOFS += [
-    dict(DITHER_14, name="dither_line_start_1.4", mutants="lsc_sw_low_power 23, first half",
+    dict(DITHER_14, name="dither_line_start_1.4", mutants="lsc_sw_low_power 24, first half",
          claim="the mutated dither's pwm_line_start AND pwm_valid, and its other outputs, equal the dither",
          candidate_top="lsc_dither_masked", wrapper=DITHER_MASKED, mutation=DITHER_LINE_START, expect=0),
-    dict(DITHER_14, name="dither_line_start_unmasked_1.4", mutants="lsc_sw_low_power 23, control",
+    dict(DITHER_14, name="dither_line_start_unmasked_1.4", mutants="lsc_sw_low_power 24, control",
          claim="the mutated dither differs from the dither at pwm_line_start",
          mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
-    dict(OUTPUT_14, name="output_line_start_1.4", mutants="lsc_sw_low_power 23, second half",
+    dict(OUTPUT_14, name="output_line_start_1.4", mutants="lsc_sw_low_power 24, second half",
          claim="the output stage with pwm_line_start masked by pwm_valid equals the output stage as written",
          candidate_top="lsc_output_masked", wrapper=output_masked("lsc_output_masked", "pwm_valid"), expect=0),
-    dict(OUTPUT_14, name="output_line_start_frame_1.4", mutants="lsc_sw_low_power 23, control",
+    dict(OUTPUT_14, name="output_line_start_frame_1.4", mutants="lsc_sw_low_power 24, control",
          claim="the output stage with pwm_line_start masked by pwm_frame_start differs from it as written",
          candidate_top="lsc_output_framed", wrapper=output_masked("lsc_output_framed", "pwm_frame_start"),
          expect=1),
-    dict(SW_14, name="dither_line_start_partition_1.4", mutants="lsc_sw_low_power 23, at the partition's ports",
+    dict(SW_14, name="dither_line_start_partition_1.4", mutants="lsc_sw_low_power 24, at the partition's ports",
          claim="lsc_sw with the mutated dither differs from lsc_sw as written at the partition's pwm_line_start",
          mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
 
@@ -502,10 +505,10 @@ PROOFS += [
 
     # The register loads at every edge of the partition's clock, so the two edges of the proof's reset clear it. A
     # reset with that clock stopped still ends with both banks free, so a stale take finds no full bank.
-    dict(SW_14, name="resample_bank_take_1.4", mutants="lsc_sw_low_power 31",
+    dict(SW_14, name="resample_bank_take_1.4", mutants="lsc_sw_low_power 32",
          claim="lsc_sw with coef_bank_take never reset equals lsc_sw as written, at all of its ports",
          mutation=RESAMPLE_BANK_TAKE, expect=0),
-    dict(SW_14, name="resample_bank_take_shut_1.4", mutants="lsc_sw_low_power 31, control",
+    dict(SW_14, name="resample_bank_take_shut_1.4", mutants="lsc_sw_low_power 32, control",
          claim="lsc_sw with coef_bank_take never set differs from lsc_sw as written",
          mutation=RESAMPLE_BANK_TAKE_SHUT, expect=1),
 
@@ -559,14 +562,14 @@ PROOFS += [
     # In two halves joined at the line buffer's second row: the line buffer gives the same second row wherever
     # the read four edges before named two buffers, and the resampler weighs it by 0 elsewhere, since it gives
     # a line phase 0 wherever both rows lie in one buffer
-    dict(LINEBUF_14, name="linebuf_split_rows_1.4", mutants="lsc_top_low_power 98, line buffer",
+    dict(LINEBUF_14, name="linebuf_split_rows_1.4", mutants="lsc_top_low_power 99, line buffer",
          claim="the line buffer with the second row loaded every cycle equals it as written, at all ports, with the "
                "second row seen only where the read four edges before named two buffers",
          mutation=LINEBUF_SPLIT_OPEN, expect=0),
-    dict(LINEBUF_14, name="linebuf_split_rows_shut_1.4", mutants="lsc_top_low_power 98, line buffer, control",
+    dict(LINEBUF_14, name="linebuf_split_rows_shut_1.4", mutants="lsc_top_low_power 99, line buffer, control",
          claim="the line buffer with the second row never loaded after the reset differs from it as written, with "
                "the second row seen as above", mutation=LINEBUF_SPLIT_SHUT, expect=1, port="rd_data_b"),
-    dict(RESAMPLE_14, name="resample_other_row_1.4", mutants="lsc_top_low_power 98, resampler",
+    dict(RESAMPLE_14, name="resample_other_row_1.4", mutants="lsc_top_low_power 99, resampler",
          claim="the resampler given another row wherever the read four edges before named one buffer equals it "
                "given its second row, at all ports", candidate_top="lsc_resample_rows_masked",
          wrapper=resample_rows("lsc_resample_rows_masked", 3), expect=0,
@@ -575,7 +578,7 @@ PROOFS += [
                "whose rows share a buffer has phase 0, in the descriptor, at the line's start and along the read "
                "pipeline), which the checker does not find alone"),
          settled_by="resample_other_row_induction_1.4"),
-    dict(RESAMPLE_14, name="resample_other_row_early_1.4", mutants="lsc_top_low_power 98, resampler, control",
+    dict(RESAMPLE_14, name="resample_other_row_early_1.4", mutants="lsc_top_low_power 99, resampler, control",
          claim="the resampler given another row by the read three edges before differs from it given its second "
                "row", candidate_top="lsc_resample_rows_early", wrapper=resample_rows("lsc_resample_rows_early", 2),
          expect=1, open="the control of a claim that is open, seen to differ at dg_addr_b in 47 s",
@@ -677,20 +680,20 @@ PROOFS += [
 ]
 
 PROOFS += [
-    dict(DITHER_20, name="dither_line_start_2.0", mutants="lsc_sw_1k 25, first half",
+    dict(DITHER_20, name="dither_line_start_2.0", mutants="lsc_sw_1k 26, first half",
          claim="the mutated dither's pwm_line_start AND pwm_valid, and its other outputs, equal the dither",
          candidate_top="lsc_dither_masked", wrapper=dither_masked, mutation=DITHER_LINE_START, expect=0),
-    dict(DITHER_20, name="dither_line_start_unmasked_2.0", mutants="lsc_sw_1k 25, control",
+    dict(DITHER_20, name="dither_line_start_unmasked_2.0", mutants="lsc_sw_1k 26, control",
          claim="the mutated dither differs from the dither at pwm_line_start",
          mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
-    dict(OUTPUT_20, name="output_line_start_2.0", mutants="lsc_sw_1k 25, second half",
+    dict(OUTPUT_20, name="output_line_start_2.0", mutants="lsc_sw_1k 26, second half",
          claim="the output stage with pwm_line_start masked by pwm_valid equals the output stage as written",
          candidate_top="lsc_output_masked", wrapper=output_masked("lsc_output_masked", "pwm_valid"), expect=0),
-    dict(OUTPUT_20, name="output_line_start_frame_2.0", mutants="lsc_sw_1k 25, control",
+    dict(OUTPUT_20, name="output_line_start_frame_2.0", mutants="lsc_sw_1k 26, control",
          claim="the output stage with pwm_line_start masked by pwm_frame_start differs from it as written",
          candidate_top="lsc_output_framed", wrapper=output_masked("lsc_output_framed", "pwm_frame_start"),
          expect=1),
-    dict(SW_20, name="dither_line_start_partition_2.0", mutants="lsc_sw_1k 25, at the partition's ports",
+    dict(SW_20, name="dither_line_start_partition_2.0", mutants="lsc_sw_1k 26, at the partition's ports",
          claim="lsc_sw with the mutated dither differs from lsc_sw as written at the partition's pwm_line_start",
          mutation=DITHER_LINE_START, expect=1, port="pwm_line_start"),
 
@@ -715,11 +718,11 @@ PROOFS += [
          claim="the partition's BIST return with its read flag never set, taken as the top takes it, differs from it "
                "as written", mutation=BIST_READ_SHUT, expect=1, port="bist_dout"),
 
-    dict(LINEBUF_20, name="linebuf_split_rows_2.0", mutants="lsc_top_1k 98, line buffer",
+    dict(LINEBUF_20, name="linebuf_split_rows_2.0", mutants="lsc_top_1k 99, line buffer",
          claim="the line buffer with the second row loaded every cycle equals it as written, at all ports, with the "
                "second row seen only where the read four edges before named two buffers",
          mutation=LINEBUF_SPLIT_OPEN, expect=0),
-    dict(LINEBUF_20, name="linebuf_split_rows_shut_2.0", mutants="lsc_top_1k 98, line buffer, control",
+    dict(LINEBUF_20, name="linebuf_split_rows_shut_2.0", mutants="lsc_top_1k 99, line buffer, control",
          claim="the line buffer with the second row never loaded after the reset differs from it as written, with "
                "the second row seen as above", mutation=LINEBUF_SPLIT_SHUT, expect=1, port="rd_data_b"),
 
@@ -902,10 +905,10 @@ def formal_claims(release, rtl, counts, open_wm1):
 # the H_STEP register holds steps of 0x0800 to 0x2000.
 WM1_OPEN = ("no answer in 900 s on one thread{first}: property-directed reachability found no invariant. The "
             "claim rests on a line popping exactly as many columns as it reads, which it does not find alone")
-PROOFS += formal_claims("1.4", LOW_POWER_RTL, ("lsc_top_low_power 93", "lsc_top_low_power 98"), (
+PROOFS += formal_claims("1.4", LOW_POWER_RTL, ("lsc_top_low_power 93", "lsc_top_low_power 99"), (
     WM1_OPEN.format(first=""),
     "the control of a claim that is open, seen to fail at step 81 of the bounded run in 23 s"))
-PROOFS += formal_claims("2.0", DERIVATIVE_RTL, ("lsc_top_1k 93", "lsc_top_1k 98"), (
+PROOFS += formal_claims("2.0", DERIVATIVE_RTL, ("lsc_top_1k 93", "lsc_top_1k 99"), (
     WM1_OPEN.format(first=", and none in 1200 s in a first run of a like model"),
     "the control of a claim that is open, seen to fail at step 81 of the bounded run in 27 s"))
 
