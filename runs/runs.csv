@@ -120,3 +120,11 @@ repair-2,2026-12-28,283522f,lsc_sw_1k sign-off with --record (PASS; the DEF of r
 repair-2,2026-12-28,283522f,lsc_top_1k sign-off with --record (PASS; the DEF of run repair-1; block 79.19 mW),0.391,0.000,0.090,0,0,,
 repair-2,2026-12-28,283522f,flat func slow release 2.0 (sign-off parasitics; error macro +0.014 fast FAIL),0.139,0.000,0.207,,,,
 repair-2,2026-12-28,283522f,flat func fast release 2.0 (sign-off parasitics),1.960,0.000,0.048,,,,
+balance-1,2026-12-28,4e1354c,lsc_sw_low_power sign-off with --record (PASS),0.289,0.000,0.093,0,0,,
+balance-1,2026-12-28,4e1354c,lsc_top_low_power sign-off with --record (PASS; block 66.83 mW),0.278,0.000,0.090,0,0,,
+balance-1,2026-12-28,4e1354c,flat func slow release 1.4 (sign-off parasitics; skew 0.541 PASS),0.108,0.000,0.202,,,,
+balance-1,2026-12-28,4e1354c,flat func fast release 1.4 (sign-off parasitics),1.971,0.000,0.058,,,,
+balance-1,2026-12-28,4e1354c,lsc_sw_1k sign-off with --record (PASS; the DEF of run rate-1),0.112,0.000,0.037,0,0,,
+balance-1,2026-12-28,4e1354c,lsc_top_1k sign-off with --record (PASS; the DEF of run rate-1; block 79.37 mW),0.266,0.000,0.075,0,0,,
+balance-1,2026-12-28,4e1354c,flat func slow release 2.0 (sign-off parasitics; skew 0.738 FAIL),-0.151,-0.151,0.199,,,,
+balance-1,2026-12-28,4e1354c,flat func fast release 2.0 (sign-off parasitics),1.976,0.000,0.020,,,,

@@ -19,18 +19,18 @@ lsc_sw_1k,bench_line_cycles_512,524
 lsc_sw_1k,bench_line_cycles_binned,3077
 lsc_sw_1k,bench_table_wait_cycles,1035
 lsc_sw_1k,bench_table_wait_cycles_step,21
-lsc_sw_1k,cell_area_um2,527615
+lsc_sw_1k,cell_area_um2,530587
 lsc_sw_1k,core_area_um2,2.70949e+06
 lsc_sw_1k,die_area_um2,2.76e+06
 lsc_sw_1k,excepted_endpoints,0
 lsc_sw_1k,exceptions,6
-lsc_sw_1k,hold_slack_ns,0.059958
+lsc_sw_1k,hold_slack_ns,0.036961
 lsc_sw_1k,period_ns,8.695
-lsc_sw_1k,power_mw,59.1474
-lsc_sw_1k,setup_slack_ns,0.172114
-lsc_sw_1k,synth_cells,24091
+lsc_sw_1k,power_mw,59.2819
+lsc_sw_1k,setup_slack_ns,0.11204
+lsc_sw_1k,synth_cells,24448
 lsc_sw_1k,timed_endpoints,32865
-lsc_sw_1k,wire_length_um,2.29337e+06
+lsc_sw_1k,wire_length_um,2.32211e+06
 lsc_sw_g115,bench_cycles,44403
 lsc_sw_g115,bench_line_cycles,524
 lsc_sw_g115,cell_area_um2,514023
@@ -47,18 +47,18 @@ lsc_sw_g115,timed_endpoints,31467
 lsc_sw_g115,wire_length_um,2.25873e+06
 lsc_sw_low_power,bench_cycles,44403
 lsc_sw_low_power,bench_line_cycles,524
-lsc_sw_low_power,cell_area_um2,515516
+lsc_sw_low_power,cell_area_um2,520820
 lsc_sw_low_power,core_area_um2,1.78665e+06
 lsc_sw_low_power,die_area_um2,2.31504e+06
 lsc_sw_low_power,excepted_endpoints,0
 lsc_sw_low_power,exceptions,6
-lsc_sw_low_power,hold_slack_ns,0.083432
+lsc_sw_low_power,hold_slack_ns,0.092715
 lsc_sw_low_power,period_ns,8.695
-lsc_sw_low_power,power_mw,47.7711
-lsc_sw_low_power,setup_slack_ns,0.288916
-lsc_sw_low_power,synth_cells,23949
+lsc_sw_low_power,power_mw,47.9991
+lsc_sw_low_power,setup_slack_ns,0.288907
+lsc_sw_low_power,synth_cells,24282
 lsc_sw_low_power,timed_endpoints,32571
-lsc_sw_low_power,wire_length_um,2.27337e+06
+lsc_sw_low_power,wire_length_um,2.26612e+06
 lsc_sw_metal_eco,bench_cycles,44403
 lsc_sw_metal_eco,bench_line_cycles,524
 lsc_sw_metal_eco,cell_area_um2,523690
@@ -108,19 +108,19 @@ lsc_top_1k,bench_line_cycles_512,524
 lsc_top_1k,bench_line_cycles_binned,3077
 lsc_top_1k,bench_table_wait_cycles,1035
 lsc_top_1k,bench_table_wait_cycles_step,21
-lsc_top_1k,cell_area_um2,115285
+lsc_top_1k,cell_area_um2,120837
 lsc_top_1k,core_area_um2,4.3735e+06
 lsc_top_1k,die_area_um2,4.64579e+06
 lsc_top_1k,excepted_endpoints,2684
 lsc_top_1k,exceptions,15
-lsc_top_1k,hold_slack_ns,0.089687
+lsc_top_1k,hold_slack_ns,0.075402
 lsc_top_1k,max_delays_ns,8.695
 lsc_top_1k,period_ns,8.695
-lsc_top_1k,power_mw,79.1874
-lsc_top_1k,setup_slack_ns,0.391333
+lsc_top_1k,power_mw,79.3742
+lsc_top_1k,setup_slack_ns,0.266472
 lsc_top_1k,synth_cells,2719
 lsc_top_1k,timed_endpoints,14111
-lsc_top_1k,wire_length_um,1.06822e+06
+lsc_top_1k,wire_length_um,1.04382e+06
 lsc_top_eco,bench_cycles,44393
 lsc_top_eco,bench_line_cycles,524
 lsc_top_eco,cell_area_um2,107229
@@ -153,19 +153,19 @@ lsc_top_g115,timed_endpoints,13903
 lsc_top_g115,wire_length_um,1.04817e+06
 lsc_top_low_power,bench_cycles,44403
 lsc_top_low_power,bench_line_cycles,524
-lsc_top_low_power,cell_area_um2,114327
+lsc_top_low_power,cell_area_um2,115223
 lsc_top_low_power,core_area_um2,3.71879e+06
 lsc_top_low_power,die_area_um2,3.969e+06
 lsc_top_low_power,excepted_endpoints,2672
 lsc_top_low_power,exceptions,15
-lsc_top_low_power,hold_slack_ns,0.076036
+lsc_top_low_power,hold_slack_ns,0.089896
 lsc_top_low_power,max_delays_ns,8.695
 lsc_top_low_power,period_ns,8.695
-lsc_top_low_power,power_mw,66.5689
-lsc_top_low_power,setup_slack_ns,0.233333
+lsc_top_low_power,power_mw,66.8266
+lsc_top_low_power,setup_slack_ns,0.278223
 lsc_top_low_power,synth_cells,2676
 lsc_top_low_power,timed_endpoints,14075
-lsc_top_low_power,wire_length_um,1.04117e+06
+lsc_top_low_power,wire_length_um,1.05549e+06
 lsc_top_metal_eco,bench_cycles,44403
 lsc_top_metal_eco,bench_line_cycles,524
 lsc_top_metal_eco,cell_area_um2,111511
